@@ -1,0 +1,266 @@
+Retry combiner interfaces
+=========================
+
+This note lists every port of the two levels, the protocols between them, and the registers. What the
+datapath computes is defined in the plan (`Retry combiner plan`, sections *Data formats* and *Segment
+processing*). All core-side ports are sampled and driven on the rising edge of ``clk``; the register bus
+is on ``hclk``. Bit 0 is the least significant bit of every vector.
+
+Top-level ports (``rcb_top``)
+-----------------------------
+
+Every input and output of the core clock is registered at the port (a pin-edge register) except the
+clock, reset and scan ports.
+
+========================  ====  =====  ======  =====================================================
+Port                      Dir   Width  Clock   Function
+========================  ====  =====  ======  =====================================================
+``clk``                   in    1      --      core clock, 800 MHz
+``hclk``                  in    1      --      fabric clock, 400 MHz, asynchronous to ``clk``
+``rst_n``                 in    1      --      core reset, active low, asserted asynchronously
+``hresetn``               in    1      --      fabric reset, active low, asserted asynchronously
+``rc_valid``              in    1      clk     sample beat valid
+``rc_seg_start``          in    1      clk     beat is the first of a segment (qualified by ``rc_valid``)
+``rc_data``               in    64     clk     four positions, two readers (layout below)
+``det_dec_valid``         in    1      clk     decision word valid
+``det_dec_data``          in    36     clk     18 positions of (decision, erasure)
+``det_drain_req``         in    1      clk     drain request: four soft samples
+``det_soft_valid``        out   1      clk     soft samples valid
+``det_soft_data``         out   32     clk     four soft samples
+``ahb_hsel``              in    1      hclk    AHB-Lite slave select
+``ahb_haddr``             in    32     hclk    address
+``ahb_htrans``            in    2      hclk    transfer type
+``ahb_hwrite``            in    1      hclk    write
+``ahb_hsize``             in    3      hclk    size; only 3'b010 (word) is accepted
+``ahb_hwdata``            in    32     hclk    write data
+``ahb_hready``            in    1      hclk    bus ready in
+``ahb_hreadyout``         out   1      hclk    slave ready
+``ahb_hrdata``            out   32     hclk    read data
+``ahb_hresp``             out   1      hclk    1 = ERROR
+``ldpc_n_data``           in    256    clk     LDPC data bus from the north
+``ldpc_n_ctrl``           in    32     clk     bit 0 valid, bits 31:1 tag
+``ldpc_s_data``           out   256    clk     the same bus two cycles later, to the south
+``ldpc_s_ctrl``           out   32     clk     the same control two cycles later
+``scan_en``               in    1      --      scan shift enable
+``scan_mode``             in    1      --      test mode: reset synchronizers bypassed
+``scan_in``               in    20     --      scan chain inputs
+``scan_out``              out   20     --      scan chain outputs
+========================  ====  =====  ======  =====================================================
+
+Data layouts:
+
+* ``rc_data``: position ``i`` (0 to 3, in order of arrival) has reader 1 at bits ``16i+7:16i`` and reader 2
+  at bits ``16i+15:16i+8``, each an 8-bit two's complement sample.
+* ``det_dec_data``: position ``i`` (0 to 17) of the word has its decision at bit ``2i`` (1 means +1, 0 means -1)
+  and its erasure flag at bit ``2i+1`` (1 = erased). Word ``w`` holds sector positions ``18w`` to ``18w+17``.
+* ``det_soft_data``: position ``i`` (0 to 3) of the request at bits ``8i+7:8i``, two's complement.
+* ``ldpc_n_ctrl[0]`` is the valid bit and the only pass-through bit with a reset.
+
+Bank ports (``rcb_bank``)
+-------------------------
+
+The bank is a hardened partition. Its inputs are registered at its pin edge, and its outputs come
+straight from registers, except ``scan_out``. ``rst_n`` is the top's synchronized core reset (already
+synchronous to ``clk``); the bank registers it once more before use.
+
+========================  ====  =====  =========================================================
+Port                      Dir   Width  Function
+========================  ====  =====  =========================================================
+``clk``                   in    1      core clock
+``rst_n``                 in    1      synchronous reset, active low
+``scan_en``               in    1      scan shift enable, also the clock gates' test enable
+``scan_mode``             in    1      test mode
+``scan_in``               in    4      scan chain inputs
+``scan_out``              out   4      scan chain outputs
+``cfg_tap0``              in    8      target tap t0, two's complement
+``cfg_tap1``              in    8      target tap t1
+``cfg_tap2``              in    8      target tap t2
+``cfg_leak``              in    4      covariance leak shift L (2 to 10)
+``cfg_vref``              in    16     reference variance
+``cfg_det_floor``         in    32     determinant floor
+``cfg_cov11``             in    21     covariance seed c11, record format
+``cfg_cov22``             in    21     covariance seed c22, record format
+``cfg_cov12``             in    22     covariance seed c12, record format
+``abort``                 in    1      pulse: drop all work
+``wr_valid``              in    1      sample beat for this bank
+``wr_first``              in    1      beat is the first of a segment
+``wr_seg``                in    7      sector segment index, valid with ``wr_first``
+``wr_data``               in    64     beat, ``rc_data`` layout
+``wr_drop``               in    1      pulse: drop the segment being filled
+``seg_done``              out   1      pulse: one segment finished or dropped
+``idle``                  out   1      no segment held and no request outstanding
+``dec_req``               out   1      pulse: request one decision word
+``dec_addr``              out   11     decision word address
+``dec_rvalid``            in    1      decision word returned
+``dec_rdata``             in    36     decision word
+``rec_req``               out   1      pulse: one record access
+``rec_we``                out   1      record access is a write
+``rec_addr``              out   8      record word address
+``rec_wdata``             out   64     record write data
+``rec_rvalid``            in    1      record access done (read data valid for a read)
+``rec_rdata``             in    64     record read data
+``drn_valid``             in    1      drain read
+``drn_addr``              in    8      sum macro word address
+``drn_field``             in    4      field (0 to 9) within the word
+``drn_data``              out   48     four sums: macro ``m`` at bits ``12m+11:12m``
+``sat_event``             out   1      pulse: a sum saturated
+``floor_event``           out   1      pulse: a segment took the determinant floor
+========================  ====  =====  =========================================================
+
+Bank protocols
+~~~~~~~~~~~~~~
+
+The configuration inputs are static while any bank is not idle. The top changes them only in the start
+state, when every bank is idle.
+
+Write bus
+   A segment is one beat with ``wr_valid`` and ``wr_first`` high (carrying ``wr_seg``), then 127 beats with
+   ``wr_valid`` high and ``wr_first`` low, in any cycles. Beat ``b`` of the segment is stored at address
+   ``b`` of a segment buffer. ``wr_drop`` may follow an incomplete segment at any time, and the bank then
+   discards it. The top never sends more than 128 beats of a segment, and never starts a segment while
+   two are held by the bank (see ``seg_done``).
+
+``seg_done``
+   For every ``wr_first`` the bank gives exactly one ``seg_done`` pulse: after the segment's last record
+   write is acknowledged, or in the cycle after a ``wr_drop`` is taken. The top counts segments sent
+   minus segments done per bank, and a bank holds at most two. After ``abort`` no pulse is owed.
+
+``idle``
+   High while the bank holds no segment and has no decision or record request outstanding. It is
+   registered and may lag the bank's state by up to three cycles, so the top ignores it for four cycles
+   after it sends a ``wr_first`` or an ``abort``.
+
+``abort``
+   A one-cycle pulse. The bank stops filling, estimating, inverting and combining, issues no new request,
+   waits for its outstanding requests to be answered, and raises ``idle`` within 32 cycles. It writes no
+   sum and no record after the pulse, except a record write that was already requested.
+
+Decision requests
+   ``dec_req`` is a one-cycle pulse carrying ``dec_addr``. The top answers each request with one
+   ``dec_rvalid`` pulse carrying ``dec_rdata``, in request order, at least three cycles later. A bank
+   never has more than two requests outstanding. Answers come within 24 cycles of the request.
+
+Record requests
+   ``rec_req`` is a one-cycle pulse carrying ``rec_we``, ``rec_addr`` and ``rec_wdata``. The top answers with
+   one ``rec_rvalid`` pulse, at least three cycles later and within 24 cycles; for a read, ``rec_rdata``
+   holds the word in that cycle, and for a write the word is written when ``rec_rvalid`` is seen. A bank
+   never has more than one record request outstanding.
+
+Drain reads
+   If ``drn_valid`` is high in cycle ``t`` at the bank's pins, ``drn_data`` holds the four sums of word
+   ``drn_addr``, field ``drn_field`` of the four sum macros in cycle ``t+3`` and keeps them until the next
+   result. The top issues drain reads only while every bank is idle.
+
+Events
+   ``sat_event`` and ``floor_event`` are one-cycle pulses; the top turns them into sticky bits.
+
+Registers
+---------
+
+The register file sits in the core domain behind the AHB-Lite front end. It decodes ``ahb_haddr[11:2]``;
+``ahb_hsel`` selects the block. Only word transfers are accepted. Configuration registers read back the
+last value written; their values take effect at the next sector start, once every bank is idle.
+
+======  =============  ======  ===========  ==================================================
+Offset  Name           Access  Reset        Fields
+======  =============  ======  ===========  ==================================================
+0x000   ``ID``         RO      0x52434231   block identifier
+0x004   ``CTRL``       WO      0            bit 0 ``START``: write 1 to start a sector; reads 0
+0x008   ``SEGMENTS``   RW      72           bits 6:0, segments a read (4 to 72 in steps of 4)
+0x00C   ``TARGET``     RW      0            bits 7:0 t0, 15:8 t1, 23:16 t2 (two's complement)
+0x010   ``LEAK``       RW      6            bits 3:0, leak shift L (2 to 10)
+0x014   ``VREF``       RW      256          bits 15:0, reference variance
+0x018   ``DET_FLOOR``  RW      0            bits 31:0, determinant floor
+0x01C   ``COV_INIT11`` RW      2048         bits 20:0, seed c11 (record format)
+0x020   ``COV_INIT22`` RW      2048         bits 20:0, seed c22 (record format)
+0x024   ``COV_INIT12`` RW      0            bits 21:0, seed c12 (record format, two's complement)
+0x028   ``STATUS``     RO      --           bits 2:0 state, 7:4 reads combined, 11:8 bank idle,
+                                            23:12 decision words loaded
+0x02C   ``ERROR``      RW1C    0            sticky bits, table below
+0x030   ``REC_ADDR``   RW      0            bits 7:0; a write starts a read of that record word
+0x034   ``REC_DATA0``  RO      0            bits 31:0 of the record word last read
+0x038   ``REC_DATA1``  RO      0            bits 63:32 of the record word last read
+======  =============  ======  ===========  ==================================================
+
+A write of ``SEGMENTS`` outside 4, 8, ... 72 or of ``LEAK`` outside 2 to 10 is ignored and sets
+``ERROR.CONFIG``. Unused bits read 0 and ignore writes. ``REC_DATA0`` and ``REC_DATA1`` hold the word
+within 16 core cycles of the ``REC_ADDR`` write.
+
+``STATUS.state`` codes: 0 idle, 1 start, 2 open (load-and-drain window), 3 read, 4 close, 5 abort.
+
+``ERROR`` bits (write 1 to clear):
+
+===  ===========  =========================================================================
+Bit  Name         Set when
+===  ===========  =========================================================================
+0    ``BEAT``     a sample beat is refused (any reason but ``NINTH``)
+1    ``LOAD``     a decision load is refused (outside the open window, or past the sector)
+2    ``DRAIN``    a drain request is refused (outside the open window)
+3    ``NINTH``    a beat would open a read window but eight reads are combined
+4    ``SEGMENT``  a segment is malformed: cut short by the next segment start, or its bank
+                  still holds two segments
+5    ``CONFIG``   an illegal configuration value was written
+8    ``SAT``      a sum saturated
+9    ``FLOOR``    a segment's determinant was at or below the floor
+===  ===========  =========================================================================
+
+AHB-Lite front end
+------------------
+
+A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high. IDLE and BUSY
+transfers get a zero-wait OKAY. A taken transfer with ``ahb_hsize`` other than word, an address not
+aligned to a word, or an offset above 0x038 gets a two-cycle ERROR response and has no effect. Any other
+transfer crosses to the core: the data phase holds ``ahb_hreadyout`` low until the core has done the
+access, then completes with OKAY (and ``ahb_hrdata`` for a read). Typical length is four to six ``hclk``
+cycles.
+
+The crossing is a four-phase request and acknowledge. The fabric side holds address, direction and
+write data in registers without reset, raises the request, and waits for the synchronized acknowledge;
+the core side performs the access once on the synchronized rising request and answers; the fabric
+side drops the request and may raise it again only once the acknowledge has fallen.
+
+Resets at the ports
+-------------------
+
+Each reset is asserted asynchronously and released through a two-stage synchronizer in its own clock.
+Minimum lengths: ``rst_n`` low for 16 ``clk`` cycles, ``hresetn`` low for 4 ``hclk`` cycles, with both
+clocks running.
+
+* While the core is in reset (``rst_n`` low and the two ``clk`` cycles after it rises), beats, loads and drain
+  requests are ignored, no drain response is produced, ``det_soft_valid`` and ``ldpc_s_ctrl[0]`` are low, and
+  an LDPC beat is dropped. A core reset ends any read or window and returns the top to idle. The
+  configuration registers return to their reset values; the SRAM contents are kept.
+* The fabric side learns of a core reset through a synchronizer of its own. While it sees the core in
+  reset it answers every taken transfer with ERROR and starts no crossing, and a transfer that waits for
+  the acknowledge completes with ERROR. A transfer taken within two ``hclk`` cycles after ``rst_n`` rises
+  gets ERROR; one taken eight or more cycles after gets OKAY.
+* While the fabric side is in reset (``hresetn`` low and the two ``hclk`` cycles after it rises) every taken
+  transfer gets ERROR, and the core side sees no new request. A crossing in flight when ``hresetn`` falls is
+  done once or not at all (the order is free); the front end then waits for the acknowledge to fall before
+  its next request.
+* Both resets together: each side behaves as above; no register access takes place until both have ended.
+
+Requests that meet on one resource
+----------------------------------
+
+=====================  ======================================================================
+Resource               Outcome
+=====================  ======================================================================
+decision memory        Loads are taken only in the open window, reads for the banks only in
+                       the read and close states, so they never meet. Bank reads are served
+                       round-robin, one a cycle.
+record memory          One access a cycle, fixed priority: bank 0, 1, 2, 3, then the
+                       sector-start clear, then the normalizer, then ``REC_ADDR`` reads. The
+                       clear runs only in the start state, when no bank request exists.
+sum macros             The combine pass writes them only in the read and close states, drain
+                       reads come only in the open window.
+read window opening    A beat with ``rc_seg_start`` in the open window opens a read if eight
+                       reads are not yet combined and ``rc_valid`` was low for the 256 cycles
+                       before it. Otherwise the beat is refused.
+START in read or close The read is aborted (state abort); the new configuration and the open
+                       window take effect once every bank is idle and the clear is done.
+START in start/abort   No further effect; the configuration applied is the one in the
+                       registers when the clear starts.
+load and drain         Both may come in the same cycle; each is taken or refused on its own.
+core and fabric reset  See *Resets at the ports*; the order of the two releases is free.
+=====================  ======================================================================

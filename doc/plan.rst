@@ -1,0 +1,283 @@
+Retry combiner plan
+===================
+
+The retry combiner rebuilds a failed sector from up to eight re-reads taken with the two readers of a
+TDMR head. Each read is cut into segments of 512 positions. For every segment we estimate the two
+readers' noise covariance from the detector's decisions, invert it into two combining weights, and add
+the weighted read into a running sum. After each read a normalizer divides every sum by its segment's
+accumulated weight and drains the combined sector to the detector as 8-bit soft samples.
+
+The block runs at 800 MHz in ASAP7. It is built as four copies of one hardened partition (``rcb_bank``)
+placed 2x2 around a central spine that holds the top level (``rcb_top``). Ports and registers are in
+*Retry combiner interfaces*; this note defines the function, the latencies, the clocking and the
+floorplan.
+
+Sizes
+-----
+
+==========================  ===========================================================
+Item                        Value
+==========================  ===========================================================
+sector                      36,864 positions, ``SEGMENTS`` x 512 (``SEGMENTS`` = 4 to 72)
+segment                     512 positions = 128 beats of four positions
+bank of segment ``s``       ``s mod 4``; bank-local segment ``q = s div 4`` (0 to 17)
+lanes                       ``LANES`` positions a cycle in a bank (``rcb_pkg``), 2 or 4
+decision memory             2048 words x 39 bits (18 positions a word, bits 38:36 unused)
+record memory               256 words x 64 bits, two words a segment
+sum memory (per bank)       four macros of 256 words x 128 bits, ten 12-bit sums a word
+segment buffer (per bank)   two macros of 128 words x 64 bits, one beat a word
+==========================  ===========================================================
+
+Data formats
+------------
+
+All values are two's complement unless marked unsigned. "Fraction bits" gives the binary point.
+
+====================  =====  ========  =========  =========================================
+Quantity              Bits   Fraction  Range      Note
+====================  =====  ========  =========  =========================================
+sample ``y1``, ``y2``     8      0         -128..127  one per reader and position
+decision ``d``        1      --        +1 / -1    bit 1 is +1
+target tap ``t0..t2`` 8      0         -128..127  ``TARGET`` register
+noise ``n1``, ``n2``  10     0         -511..511  clipped below at -511
+covariance ``c``      28     8         see below  loop register, ``c11``, ``c22`` >= 0
+record covariance     21/22  3         unsigned   ``c11``, ``c22`` 21 bits unsigned, ``c12`` 22 bits
+weight ``W1``, ``W2`` 13     10        -2048..2048  ``abs(W1) + abs(W2) <= 2048``
+combined value ``v``  10     0         -256..256
+sum ``S``             12     0         -2048..2047  saturating
+weight sum ``W``      16     10        0..16384   unsigned
+reciprocal ``R``      16     --        0..65535   unsigned, ``min(65535, floor(2^24 / W))``
+soft sample           8      0         -128..127
+====================  =====  ========  =========  =========================================
+
+Below, ``floor`` is rounding toward minus infinity, ``x >> k`` is ``floor(x / 2^k)`` (an arithmetic shift),
+``trunc`` rounds toward zero and ``sat(x, lo, hi)`` clamps.
+
+Bank-local storage addresses
+   Position ``k`` (0 to 511) of segment ``s`` has bank-local index ``j = 512q + k``. Its sum lives in macro
+   ``m = k mod 4``, at index ``i = 128q + (k div 4)``, in word ``i div 10``, field ``i mod 10`` (bits
+   ``12f+11:12f``; bits 127:120 of a word are unused and written as zero). The largest word is 230.
+
+Record words
+   Segment ``s`` has record words ``2s`` and ``2s+1``.
+
+   * word ``2s`` (covariance): bits 20:0 ``c11``, 41:21 ``c22``, 63:42 ``c12``, record format.
+   * word ``2s+1`` (weights): bits 12:0 ``W1``, 25:13 ``W2``, 41:26 ``W``, 63:42 zero.
+
+Sector operation
+----------------
+
+The top holds the window state (``STATUS.state``). After a core reset it is idle and refuses every beat,
+load and drain request.
+
+``START`` (start state)
+   A write of ``CTRL.START`` from idle or open enters the start state. The top copies the configuration
+   registers to the active configuration that drives the banks, sets the read count, the decision load
+   pointer and the drain pointer to zero, and clears record word ``2s+1`` of every segment ``s`` below
+   ``SEGMENTS`` (one word a cycle through the record arbiter). It then prepares the reciprocal of segment
+   0 and opens the load-and-drain window. This takes at most 128 cycles.
+
+Open (load-and-drain window)
+   * ``det_dec_valid`` writes ``det_dec_data`` to decision word ``p`` (the load pointer) and increments
+     ``p``. A load with ``p`` at or past ``ceil(SEGMENTS x 512 / 18)`` is refused.
+   * ``det_drain_req`` returns the four soft samples of drain index ``n`` (the drain pointer, positions
+     ``4n`` to ``4n+3``) exactly nine cycles later, and increments ``n``; after the last index of the
+     sector (``SEGMENTS x 128 - 1``) it wraps to zero.
+   * A beat with ``rc_seg_start`` opens a read window if fewer than eight reads are combined and
+     ``rc_valid`` was low in each of the 256 cycles before it (the quiet rule). That beat is the first of
+     segment 0.
+
+Read window
+   Beats are counted into segments. Segment ``s`` goes to bank ``s mod 4``.
+
+   * A beat with ``rc_seg_start`` starts the next segment. If the current segment has fewer than 128
+     beats, it is dropped (``wr_drop``, ``ERROR.SEGMENT``).
+   * A segment whose bank already holds two segments is refused whole (``ERROR.SEGMENT``).
+   * A beat without ``rc_seg_start`` after 128 beats of the current segment is refused (``ERROR.BEAT``).
+   * When segment ``SEGMENTS - 1`` has its 128th beat, or is dropped, the read's input is complete
+     (close state) and later beats are refused. A beat with ``rc_seg_start`` after segment ``SEGMENTS - 1``
+     has started drops it if it is incomplete and is itself refused.
+
+Close
+   Once every segment sent to a bank is done and every bank is idle, the read count increments, the load
+   and drain pointers return to zero, the reciprocal of segment 0 is prepared, and the window opens
+   again. The close takes at most ``1024 / LANES + 128`` cycles from the read's last beat (640 at two
+   lanes).
+
+Abort
+   ``START`` written in the read or close state aborts the read: further beats are refused, the banks get
+   ``abort`` and drop their work without writing sums or records, and the start state follows once every
+   bank is idle (at most 40 cycles). The abort with its start takes at most 168 cycles.
+
+Refusals
+   A refused beat or load is dropped. A refused drain request is answered, nine cycles later, with zero
+   samples and does not move the drain pointer. Each refusal sets its ``ERROR`` bit.
+
+The quiet rule is there because the read channel has no back-pressure: after an abort or a core reset
+the rest of the old read keeps arriving, and without the rule its next segment start would open a read
+window as segment 0 of the new sector. Inside a read ``rc_valid`` is low for at most 255 cycles in a
+row, while the gap between two revolutions is far longer, so the rule never delays a real read.
+
+Segment processing in a bank
+----------------------------
+
+A bank receives one segment every 512 cycles at line rate. With cycle 0 at the first beat of a
+segment, the planned schedule at two lanes is:
+
+==========  ===================  =========================================================
+Cycles      Unit                 Work
+==========  ===================  =========================================================
+0-127       segment buffer       fill one buffer (ping-pong), prefetch seed and decisions
+128-383     estimate             noise former and covariance loop, ``LANES`` positions a cycle
+384-420     inversion            determinant, weights with the sequential divider
+420-680     combine              weighted sums, read-modify-write of the sum words
+512-639     segment buffer       the bank's next segment fills the other buffer
+==========  ===================  =========================================================
+
+Each unit is busy for less than 300 of every 512 cycles, so line rate needs no back-pressure. A unit
+that is still busy holds the next segment until it is free; the result does not depend on such waits.
+
+Seed
+   Before the estimate pass the bank reads the segment's record words. If ``W`` (word ``2s+1``) is zero the
+   covariance starts from the active ``COV_INIT`` values, otherwise from word ``2s``. In both cases the loop
+   register is the record value shifted left by 5 (``c12`` sign-extended). ``W`` = 0 marks a segment that
+   no read has combined yet in this sector, including one refused on an earlier read.
+
+Noise
+   For position ``k`` of the sector and reader ``r``: ``n_r = max(-511, y_r[k] - (t0 d[k] + t1 d[k-1] + t2 d[k-2]))``.
+
+Valid positions
+   Position ``k`` updates the covariance only if positions ``k``, ``k-1`` and ``k-2`` are all not erased.
+   Positions before sector position 0 count as erased, so positions 0 and 1 of a sector never update
+   it. An erased position's decision is also the history of the next two positions, which is why all
+   three are checked.
+
+Covariance loop
+   The positions of a segment are taken in groups of ``LANES``, from the segment's position 0. For each
+   of ``c11``, ``c22`` and ``c12`` with its product ``P`` (``n1 n1``, ``n2 n2``, ``n1 n2``) and the leak ``L``,
+   one group updates the loop register ``C`` as
+
+   ``C <- C - m (C >> L) + binom(m, 2) (C >> 2L) + Q``
+
+   ``Q = sum over valid k of ( ((256 P_k) >> L) - r_k ((256 P_k) >> 2L) )``
+
+   where ``m`` is the number of valid positions in the group and ``r_k`` the number of valid positions
+   after ``k`` in the group. This is the product of the per-position leak ``C <- C + (256 P - C) 2^-L``
+   over the group, with terms below ``2^-2L`` dropped. ``Q`` does not depend on ``C`` and is computed a
+   stage ahead, so the loop is one 28-bit carry-save sum and one carry-propagate adder each cycle. The
+   result depends on ``LANES``; the reference model takes it as a parameter.
+
+Snapshot
+   After the last group the loop register is copied to a snapshot and converted to the record format
+   (``c11 >> 5``, ``c22 >> 5``, ``c12 >> 5``), which is written to record word ``2s`` and used by the
+   inversion.
+
+Inversion
+   With ``a``, ``c``, ``b`` the record-format ``c11``, ``c22``, ``c12`` of the snapshot:
+
+   * ``det = a c - b^2``. If ``det <= 64 DET_FLOOR``: ``W1 = W2 = 1024`` and ``floor_event``.
+   * otherwise ``u1 = c - b``, ``u2 = a - b``, ``s = abs(u1) + abs(u2)``, and
+
+     - if ``4 VREF s > det``: ``Wi = sign(ui) floor(2048 abs(ui) / s)``;
+     - else ``Wi = sign(ui) floor(8192 VREF abs(ui) / det)``.
+
+   The second line is ``w = VREF C^-1 1`` in 10 fraction bits. The first applies when
+   ``abs(w1) + abs(w2)`` would exceed 2: both weights are scaled by ``2 / (abs(w1) + abs(w2))`` with the
+   same sequential divider, which keeps their ratio and bounds a segment's contribution to 256, so that
+   eight reads fit the 12-bit sum. Both branches give ``W1 + W2 >= 0``.
+
+Combine
+   For every position of the segment, erased or not:
+   ``v = (W1 y1 + W2 y2 + 512) >> 10``. If the segment's ``W`` was zero at the seed, the sum is written as
+   ``S = v``; otherwise ``S = sat(S + v, -2048, 2047)``, and a clipped sum gives ``sat_event``. A sum word is
+   always read before it is written, because a segment starts inside a word and the macro has no
+   write mask. At the end the bank writes record word ``2s+1`` with ``W1``, ``W2`` and ``W + W1 + W2``.
+
+A dropped or refused segment writes no sum and no record. An aborted bank writes nothing after the
+abort, except a record write that it had already requested.
+
+Normalizer and drain
+--------------------
+
+Drain index ``n`` covers positions ``4n`` to ``4n+3`` of segment ``s = n div 128``, in bank ``s mod 4``, word
+``i div 10`` and field ``i mod 10`` with ``i = 128 (s div 4) + (n mod 128)``. Sample ``i`` of the request
+comes from sum macro ``i``. With ``W`` from record word ``2s+1``:
+
+* ``W = 0``: all four samples are 0.
+* otherwise ``R = min(65535, floor(2^24 / W))`` and each sample is
+  ``sat((S R + 8192) >> 14, -128, 127)``.
+
+The reciprocal is computed by a sequential divider, one segment ahead of the drain pointer, so that a
+drain request every cycle never waits.
+
+Latencies
+---------
+
+Drain, one register a stage, the same for every bank by construction:
+
+=====  ===============  ===================================================
+Stage  Where            Does
+=====  ===============  ===================================================
+1      top, east        port register of ``det_drain_req``
+2      top, hub         sequencer: bank, word, field; reciprocal select
+3      bank, pin edge   drain address input register
+4      bank             sum macros read
+5      bank, pin edge   field select, output register
+6      top, hub         bank return multiplexer register
+7      top              multiply
+8      top              round and saturate
+9      top, east        ``det_soft_*`` port register
+=====  ===============  ===================================================
+
+A request in cycle ``t`` is answered in cycle ``t + 9``, within the requirement of ten. The write bus has
+four: west port register, hub register, bank input register, macro write. Neither may gain a stage, so
+a long wire is fixed by placement and buffering.
+
+The LDPC pass-through has a register at the north end of the spine and one at the south end. The
+south outputs equal the north inputs of exactly two cycles earlier whenever ``ldpc_s_ctrl[0]`` is high;
+while it is low the other bits are not specified, because the data registers are clock-gated by the
+valid bit.
+
+Resets
+------
+
+Both resets are asserted asynchronously and released through two-stage synchronizers. Only the first
+stage of each reset synchronizer has an asynchronous clear; every other register resets synchronously
+from the synchronized reset or has no reset. In ``scan_mode`` each synchronized reset is replaced by its
+port.
+
+Minimum lengths
+   ``rst_n`` must stay low for 16 ``clk`` cycles (20 ns). The synchronized core reset then stays low for
+   about 18 cycles. In that time the fabric side must see the core reset through its own two-stage
+   synchronizer (up to three ``hclk`` edges, 7.5 ns), end any transfer with ERROR and drop its request
+   (one more edge, 10 ns in all), and the core's request synchronizer must then read the dropped
+   request before it leaves reset. The clock gates pass the clock while reset is asserted, so every
+   gated register sees at least two reset edges. ``hresetn`` must stay low for 4 ``hclk`` cycles (10 ns):
+   two to clear the fabric side's synchronizer and state, and two more in which the core side sees the
+   request fall.
+
+Each reset alone
+   A core reset returns the top to idle, clears the read count, the window state, the banks' work, the
+   error register and the configuration, and leaves the SRAM contents as they were. Records written
+   before it still hold ``W``, so the next sector must start with ``START``. A fabric reset ends the
+   front end's transfer and leaves the core side untouched.
+
+Clocks, clock gates and scan
+----------------------------
+
+``clk`` has one tree at each level. At the top the trunk runs from the north clock pin down the spine to
+the hub, and the tree balances the four bank clock pins (with each bank's own insertion as its timing
+view gives it), the hub registers and both LDPC stations. Port budgets count from the mean clock
+arrival at the port registers, so every port register must lie within sign-off's port-skew bound of
+that mean. In a bank the tree reaches the pin-edge registers early and the far sum macros late. SRAM
+clock pins hang on the register tree. ``hclk`` clocks only the AHB front end.
+
+Clock gates (wrapper ``rcb_clock_gate`` around an ICG cell) stop the estimate, inversion and combine units
+of an idle bank and the LDPC data registers while their valid bit is low. The enable is forced on while
+the synchronized reset is asserted, so gated registers see their reset, and ``scan_en`` drives the test
+enable.
+
+Scan is full. Each bank has four chains; the top has four more (one for ``hclk``), 20 top-level chains in
+all. Flops are swapped for scan flops after the floorplan and stitched by location after global
+placement. The reset synchronizers' first stages stay off the chains, and no chain ends on a
+synchronizer's first stage or mixes clocks.
