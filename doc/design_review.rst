@@ -1,0 +1,160 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, each
+working concrete cases through it. A second round read the plan again for operational hazards. Each
+finding below holds for the plan as it was; the fix is now part of the specification (*Retry combiner
+plan*) and each row names the testbench run or the layout run that covers it. The last column says
+whether that run has been made on the current design; `runs/` holds the results.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The single-port segment buffer is written every cycle of the 128-beat fill, and an estimate pass
+       two beats behind collides with it 63 times a segment at two lanes.
+     - serious
+     - The estimate pass starts after the segment's last beat; bank schedule fill 0-127, estimate
+       128-383, inversion to about 420, combine to about 680.
+     - bench ``workload`` (72 segments, three reads at line rate, bit exact)
+   * - R2
+     - Unbounded weights: a segment 3 dB quieter than the reference gives w1 = w2 = 2, the 12-bit sum
+       clips in the sixth read, and a bit-exact model clips the same way.
+     - serious
+     - Weights are bounded to abs(w1) + abs(w2) <= 2 by scaling both with the divider (second round,
+       N2); a clipped sum sets ``ERROR.SAT``.
+     - bench ``quiet``: eight quiet reads, bit exact and within the stated tolerance of the noiseless
+       samples
+   * - R3
+     - W was never cleared: the next sector adds to the old W, and after reset W is unknown.
+     - serious
+     - ``START`` clears W of every record of the sector; sums and W are written while W is zero; a
+       segment with W = 0 drains as zeros.
+     - bench ``sectors`` (two sectors, refused segment on a first read); four-state check in every run
+   * - R4
+     - The covariance written back at the end of the combine pass would come after the next segment
+       reseeded the loop.
+     - minor
+     - Snapshot at the end of the estimate pass, written through the record arbiter.
+     - bench ``workload`` from read 2 on, record read-back
+   * - R5
+     - No exit from a read window and no idle state; a core reset mid-read lets the next segment start
+       open a read as segment 0.
+     - serious
+     - Idle state after reset; ``START`` in a read aborts it; the configuration applies once every bank
+       is idle; the quiet rule (N1).
+     - bench ``abort``
+   * - R6
+     - The AHB port accepted a transfer while the core register file was in reset, and the write landed
+       after the reset.
+     - serious
+     - The fabric side synchronizes the core reset state, answers ERROR and starts no crossing; its
+       stages count in the core reset's minimum length.
+     - bench ``crossing`` (an access in each cycle around each edge of ``rst_n``), bench ``resets``
+   * - R7
+     - Clock-gated units never saw their synchronous reset after power-up.
+     - serious
+     - The clock-gate wrapper forces its enable on while the synchronized reset is asserted.
+     - four-state check in every run; bench ``resets`` (reset while the banks are idle)
+   * - R8
+     - Segment 0's history read wraps to decision word 2047.
+     - minor
+     - Positions before sector position 0 count as erased and are not fetched.
+     - every bit-exact run (first segment)
+   * - R9
+     - The south LDPC station is at the far end of the longest clock branch.
+     - minor
+     - The top tree balances bank clock pins with their abstract insertion, the hub and both stations.
+     - sign-off clocks and slack at the first full pass; flat timing (not yet run)
+   * - R10
+     - A 125 x 165 um bank has aspect 1.32 and cannot stack the sum macros two high.
+     - minor
+     - Bank about 128 x 160 um, sum macros side by side on the die-boundary edge.
+     - floorplan picture and the floorplan check
+   * - R11
+     - The decision memory fills the spine's north half beside the north banks' pin band.
+     - minor
+     - North banks' buses cross the memory on M5 to M7; judged on the global-route congestion map.
+     - top global route (not yet run)
+   * - R12
+     - A first-read write of a whole sum word erases the neighbouring segment's sums.
+     - minor
+     - A sum word is always read before it is written.
+     - bench ``workload``, ``segments4``
+   * - R13
+     - The two-lane covariance loop closes only with SLVT.
+     - note
+     - The loop is a carry-save sum of four terms and one carry-propagate adder (group update below).
+     - placed timing at SS, SLVT share
+   * - R14
+     - The top's 2% IR share needs M9 feed points at 100 um or less.
+     - note
+     - Feed points at about 50 um.
+     - sign-off ir at the top (not yet run)
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - After an abort or a core reset the read channel keeps sending; its next segment start meets the
+       only condition for opening a read, so old segments 40 to 71 become new segments 0 to 31.
+     - serious
+     - A read window opens only at a segment start that follows 256 cycles of ``rc_valid`` low; gaps
+       inside a read are at most 255 cycles.
+     - bench ``abort`` (core reset and abort with the read channel still sending)
+   * - N2
+     - Shifting both weights right until their sum is at most 2 gives a read of variance 24 half the
+       weight of a read of variance 100.
+     - serious
+     - When the bound applies, both weights are scaled by 2 / (abs(w1) + abs(w2)) with the divider.
+     - bench ``quiet`` (variance 100 then 24 at VREF 100, weights read back)
+   * - N3
+     - An erased position's wrong decision is also the history of the next two positions, whose noise
+       is then off by the target taps and inflates the covariance.
+     - serious
+     - A position updates the covariance only if it and the two before it are not erased.
+     - bench ``erasure`` (wrong decisions under erasures, covariance read back)
+   * - N4
+     - A segment refused on the first read is seeded on the second read from the previous sector's
+       covariance, or from unknown SRAM contents.
+     - serious
+     - The covariance seed is ``COV_INIT`` whenever the segment's W is zero.
+     - bench ``sectors``
+
+Changes made while writing the specification
+--------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Change
+     - Review
+   * - Covariance update per group of ``LANES`` positions, with the leak expanded to second order.
+     - Exact per-position floors would chain two carry-propagate adders a cycle at two lanes. The group form
+       keeps one. At two lanes the expansion is exact apart from the floors; at four lanes the dropped
+       terms move the steady state by about 2^-2L (0.02% at L = 6). The result depends on ``LANES``, which
+       the model takes as a parameter.
+   * - Noise clipped at -511.
+     - Keeps the squares below 2^18, so the loop register fits 28 bits and the record 21 bits.
+   * - ``seg_done`` counting instead of a ready signal from the bank.
+     - A ready flag would lag the bank's state by the pin registers, and short malformed segments can
+       reach the same bank four beats apart. The top counts segments sent minus done.
