@@ -1,0 +1,6 @@
+`verilator_config
+// The package holds constants for every unit.
+lint_off -rule UNUSEDPARAM -file "*/rcb_pkg.sv"
+// The snapshot keeps the record format: guard bits and fraction bits below it are dropped.
+lint_off -rule UNUSEDSIGNAL -file "*/rcb_estimate.sv" -match "*'cov1*"
+lint_off -rule UNUSEDSIGNAL -file "*/rcb_estimate.sv" -match "*'cov22'*"
