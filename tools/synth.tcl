@@ -1,0 +1,44 @@
+# Run as: gatesyn tools/synth.tcl, with the settings in the environment (tools/tools.mk sets them).
+proc setting {name {default ""}} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
+    return $default
+}
+
+set top [setting DESIGN]
+set out [setting SYNTH_DIR]
+file mkdir $out
+set_thread_count [setting THREADS 1]
+
+# LIBRARIES
+# Standard cells first, since the first file sets the time unit. SLVT is not read: only timing repair takes it.
+foreach file [setting SYNTH_LIBS] { read_liberty $file }
+foreach file [setting MACRO_LIBS] { read_liberty $file }
+set_dont_use [setting DONT_USE]
+
+# SOURCES
+set sources {}
+foreach file [setting RTL_FILES] { lappend sources $file }
+read_rtl -top $top {*}$sources
+foreach box [setting BLACKBOXES] { read_rtl -blackbox $box }
+
+# REGISTERS
+# Registers stay as written, so that the sign-off RTL check and the scan swap find them by name.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# CONSTRAINTS
+read_sdc -read_dir /opt/signoff [setting SYNTH_SDC]
+
+# Instantiated clock gates stay, also those that the reset forces on.
+set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+if {[llength $gates]} { set_dont_touch $gates }
+
+synthesize -effort [setting SYNTH_EFFORT medium] -stages $out/stages
+
+# RESULTS
+write_netlist $out/synth.v
+report_results > $out/results.rpt
+report_cell_usage > $out/cells.rpt
+report_checks -path_count 20 > $out/paths.rpt
+report_estimate -path_count 20 > $out/estimate.rpt
