@@ -1,0 +1,12 @@
+.DEFAULT_GOAL := help
+
+-include tb/tb.mk
+-include model/model.mk
+include tools/tools.mk
+include flow/flow.mk
+
+.PHONY: help
+help:
+	@echo "bank-synth bank-floorplan bank-global bank-place bank-cts bank-route bank-abstract"
+	@echo "top-synth top-floorplan top-global top-place top-cts top-route"
+	@echo "ci-flow ci-floorplan-check"

@@ -1,0 +1,136 @@
+# KIT
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+
+# $(call cell_libs,corner,vts)
+cell_libs = $(foreach vt,$(2),\
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+
+# Synthesis maps to RVT and LVT. SLVT is left to timing repair in the layout.
+SYNTH_LIBS := $(call cell_libs,SS,RVT LVT)
+SLOW_LIBS := $(call cell_libs,SS,RVT LVT SLVT)
+FAST_LIBS := $(call cell_libs,FF,RVT LVT SLVT)
+TYPICAL_LIBS := $(call cell_libs,TT,RVT LVT SLVT)
+
+# Cells kept out: the platform's small drives (congestion), flops without a scan twin or with the other
+# edge, latches, and the clock gates with a duty-cycle fix. Scan flops come in by swap only.
+DONT_USE_COMMON := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL* ICGx*DC* SDFL*
+SYNTH_DONT_USE := $(DONT_USE_COMMON) SDFH*
+PNR_DONT_USE := $(DONT_USE_COMMON)
+
+macro_lib = $(LIB_DIR)/$(1).lib
+
+export PLATFORM_DIR SLOW_LIBS FAST_LIBS
+export DONT_USE := $(PNR_DONT_USE)
+
+# STAMPS
+# A stamp holds a hash of its inputs' content and settings. It is rewritten only when the hash changes,
+# so a stage runs again only when something it reads has changed.
+# $(call stamp,stamp file,input files,settings)
+define stamp
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2); echo '$(strip $(3))'; } | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "inputs changed: $(notdir $(1))"; fi
+endef
+
+FLOW_LIB := $(wildcard flow/lib/*.tcl)
+HOOK_FILES := $(wildcard tools/hooks/*.tcl)
+
+.PHONY: FORCE
+FORCE:
+
+# LAYOUT STAGES
+# $(call pnr_stage,level,stage,script,inputs,settings[,target])
+define pnr_stage
+$$($(1)_DIR)/stamps/$(2): $(4) FORCE
+	$$(call stamp,$$@,$(3) $(4) $$($(1)_FLOW) $$(FLOW_LIB) $$(HOOK_FILES) $$($(1)_SDC),$(5) $$(DONT_USE) $$(SLOW_LIBS) $$(FAST_LIBS))
+$(if $(6),$(6),$$($(1)_DIR)/$(2).odb): $$($(1)_DIR)/stamps/$(2)
+	@echo "== $(1) $(2)"
+	$$(call run_pnr,$(3),$$($(1)_DIR)/logs/$(2).log,BUILD_DIR=$$(abspath $$($(1)_DIR)) NETLIST=$$(abspath $$($(1)_NETLIST)) SDC_FILE=$$(abspath $$($(1)_SDC)) $(5))
+endef
+
+# BANK
+BANK_DIR := build/bank
+BANK_RTL ?= rtl/rcb_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/bank/*.sv))
+BANK_SDC := constraints/rcb_bank.func.sdc
+BANK_MACROS := fakeram_256x128 fakeram7_128x64
+BANK_NETLIST := $(BANK_DIR)/synth/synth.v
+BANK_FLOW := flow/rcb_bank/setup.tcl
+
+$(BANK_DIR)/stamps/synth: FORCE
+	$(call stamp,$@,$(BANK_RTL) $(BANK_SDC) tools/synth.tcl,$(SYNTH_LIBS) $(SYNTH_DONT_USE))
+$(BANK_NETLIST): $(BANK_DIR)/stamps/synth
+	$(call run_synth,rcb_bank,$(BANK_RTL),$(BANK_SDC),$(BANK_DIR)/synth,$(foreach m,$(BANK_MACROS),$(call macro_lib,$(m))),)
+
+$(eval $(call pnr_stage,BANK,2_floorplan,flow/rcb_bank/floorplan.tcl,$(BANK_NETLIST)))
+$(eval $(call pnr_stage,BANK,3_pdn,flow/rcb_bank/pdn.tcl,$(BANK_DIR)/2_floorplan.odb))
+$(eval $(call pnr_stage,BANK,4_1_global,flow/rcb_bank/place.tcl,$(BANK_DIR)/3_pdn.odb,PLACE_STEP=global))
+$(eval $(call pnr_stage,BANK,4_place,flow/rcb_bank/place.tcl,$(BANK_DIR)/4_1_global.odb,PLACE_STEP=detail))
+$(eval $(call pnr_stage,BANK,5_cts,flow/rcb_bank/cts.tcl,$(BANK_DIR)/4_place.odb))
+$(eval $(call pnr_stage,BANK,6_route,flow/rcb_bank/route.tcl,$(BANK_DIR)/5_cts.odb))
+$(eval $(call pnr_stage,BANK,7_eco,flow/rcb_bank/eco.tcl,$(BANK_DIR)/6_route.odb))
+
+# The top is placed with the bank's abstract, written from the placed bank, one corner a session.
+BANK_ABSTRACT_FROM ?= 5_cts
+BANK_VIEWS := $(BANK_DIR)/views
+$(eval $(call pnr_stage,BANK,abstract_slow,flow/rcb_bank/abstract.tcl,$(BANK_DIR)/$(BANK_ABSTRACT_FROM).odb,ABSTRACT_FROM=$(BANK_ABSTRACT_FROM) VIEW_CORNER=slow,$(BANK_VIEWS)/rcb_bank_slow.lib))
+$(eval $(call pnr_stage,BANK,abstract_fast,flow/rcb_bank/abstract.tcl,$(BANK_DIR)/$(BANK_ABSTRACT_FROM).odb,ABSTRACT_FROM=$(BANK_ABSTRACT_FROM) VIEW_CORNER=fast,$(BANK_VIEWS)/rcb_bank_fast.lib))
+
+.PHONY: bank-synth bank-floorplan bank-place bank-cts bank-route bank-eco bank-abstract
+bank-synth: $(BANK_NETLIST)
+bank-floorplan: $(BANK_DIR)/3_pdn.odb
+bank-global: $(BANK_DIR)/4_1_global.odb
+bank-place: $(BANK_DIR)/4_place.odb
+bank-cts: $(BANK_DIR)/5_cts.odb
+bank-route: $(BANK_DIR)/6_route.odb
+bank-eco: $(BANK_DIR)/7_eco.odb
+bank-abstract: $(BANK_VIEWS)/rcb_bank_slow.lib $(BANK_VIEWS)/rcb_bank_fast.lib
+
+# TOP
+TOP_DIR := build/top
+TOP_RTL ?= rtl/rcb_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv)) rtl/bank/rcb_bank.sv
+TOP_SDC := constraints/rcb_top.func.sdc
+TOP_MACROS := fakeram7_2048x39 fakeram_256x64
+TOP_NETLIST := $(TOP_DIR)/synth/synth.v
+TOP_FLOW := flow/rcb_top/setup.tcl
+BANK_LEF := $(BANK_VIEWS)/rcb_bank.lef
+BANK_SLOW_LIB := $(BANK_VIEWS)/rcb_bank_slow.lib
+BANK_FAST_LIB := $(BANK_VIEWS)/rcb_bank_fast.lib
+
+$(TOP_DIR)/stamps/synth: FORCE
+	$(call stamp,$@,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl,$(SYNTH_LIBS) $(SYNTH_DONT_USE))
+$(TOP_NETLIST): $(TOP_DIR)/stamps/synth
+	$(call run_synth,rcb_top,$(TOP_RTL),$(TOP_SDC),$(TOP_DIR)/synth,$(foreach m,$(TOP_MACROS),$(call macro_lib,$(m))),rcb_bank)
+
+TOP_BANK_VIEWS := EXTRA_LEFS=$(abspath $(BANK_LEF)) EXTRA_SLOW_LIBS=$(abspath $(BANK_SLOW_LIB)) EXTRA_FAST_LIBS=$(abspath $(BANK_FAST_LIB))
+$(eval $(call pnr_stage,TOP,2_floorplan,flow/rcb_top/floorplan.tcl,$(TOP_NETLIST) $(BANK_LEF) $(BANK_SLOW_LIB) $(BANK_FAST_LIB),$(TOP_BANK_VIEWS)))
+$(eval $(call pnr_stage,TOP,3_pdn,flow/rcb_top/pdn.tcl,$(TOP_DIR)/2_floorplan.odb,$(TOP_BANK_VIEWS)))
+$(eval $(call pnr_stage,TOP,4_1_global,flow/rcb_top/place.tcl,$(TOP_DIR)/3_pdn.odb,$(TOP_BANK_VIEWS) PLACE_STEP=global))
+$(eval $(call pnr_stage,TOP,4_place,flow/rcb_top/place.tcl,$(TOP_DIR)/4_1_global.odb,$(TOP_BANK_VIEWS) PLACE_STEP=detail))
+$(eval $(call pnr_stage,TOP,5_cts,flow/rcb_top/cts.tcl,$(TOP_DIR)/4_place.odb,$(TOP_BANK_VIEWS)))
+$(eval $(call pnr_stage,TOP,6_route,flow/rcb_top/route.tcl,$(TOP_DIR)/5_cts.odb,$(TOP_BANK_VIEWS)))
+$(eval $(call pnr_stage,TOP,7_eco,flow/rcb_top/eco.tcl,$(TOP_DIR)/6_route.odb,$(TOP_BANK_VIEWS)))
+
+# The slow session writes the LEF too.
+$(BANK_LEF): $(BANK_SLOW_LIB)
+
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-eco
+top-synth: $(TOP_NETLIST)
+top-floorplan: $(TOP_DIR)/3_pdn.odb
+top-global: $(TOP_DIR)/4_1_global.odb
+top-place: $(TOP_DIR)/4_place.odb
+top-cts: $(TOP_DIR)/5_cts.odb
+top-route: $(TOP_DIR)/6_route.odb
+top-eco: $(TOP_DIR)/7_eco.odb
+
+# EQUIVALENCE
+# The placed netlist, with its scan chains, against the RTL, with scan_en held low.
+BANK_EQUIV_DIR := $(BANK_DIR)/equiv
+EQUIV_CLOCKS := clk
+.PHONY: bank-equiv
+bank-equiv: $(BANK_DIR)/4_1_global.odb
+	$(call run_equiv,rcb_bank,$(BANK_RTL),$(BANK_DIR)/4_1_global.v,$(BANK_EQUIV_DIR),$(SLOW_LIBS),$(foreach m,$(BANK_MACROS),$(call macro_lib,$(m))))

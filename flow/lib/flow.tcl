@@ -1,0 +1,114 @@
+proc setting {name {default ""}} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
+    return $default
+}
+
+proc stage_path {name suffix} {
+    return [file join [setting BUILD_DIR] $name.$suffix]
+}
+
+# LIBRARIES
+# Setup is timed at SS and hold at SS and FF. The macros have a typical view only, which serves both corners.
+proc read_platform {macros} {
+    set platform [setting PLATFORM_DIR]
+    read_lef $platform/lef/asap7_tech_1x_201209.lef
+    foreach vt {R L SL} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
+    foreach macro $macros { read_lef [macro_lef $macro] }
+    foreach lef [setting EXTRA_LEFS] { read_lef $lef }
+
+    # A view is written with its own corner alone, or it would take the slow corner's clock to output.
+    set corners [setting VIEW_CORNER {slow fast}]
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach file [setting [string toupper $corner]_LIBS] { read_liberty -corner $corner $file }
+        foreach macro $macros { read_liberty -corner $corner [macro_lib $macro] }
+    }
+    foreach corner $corners {
+        foreach file [setting EXTRA_[string toupper $corner]_LIBS] { read_liberty -corner $corner $file }
+    }
+}
+
+proc macro_lef {macro} { return [setting PLATFORM_DIR]/lef/$macro.lef }
+proc macro_lib {macro} { return [setting PLATFORM_DIR]/lib/NLDM/$macro.lib }
+
+proc set_wire_values {} {
+    source [setting PLATFORM_DIR]/setRC.tcl
+    # The platform's clock wire value is an average over M2 to M7. Clock trunks run on M5, which has a third of it.
+    set_wire_rc -clock -layer M5
+}
+
+proc apply_dont_use {} {
+    set_dont_use [setting DONT_USE]
+}
+
+# STAGES
+proc load_stage {name} {
+    read_db [stage_path $name odb]
+    read_stage_sdc
+}
+
+proc read_stage_sdc {} {
+    read_sdc [setting SDC_FILE]
+    set_wire_values
+    apply_dont_use
+}
+
+proc save_stage {name} {
+    file mkdir [setting BUILD_DIR]
+    write_db [stage_path $name odb]
+    write_def [stage_path $name def]
+    write_verilog [stage_path $name v]
+}
+
+proc run_hook {name} {
+    set hooks [setting PNR_HOOKS]
+    if {$hooks ne "" && [file exists $hooks/$name.tcl]} { source $hooks/$name.tcl }
+}
+
+# REPORTS
+proc report_stage {name} {
+    set reports [file join [setting BUILD_DIR] reports]
+    file mkdir $reports
+    set file [file join $reports $name.rpt]
+    set out [open $file w]
+    puts $out "stage $name"
+    puts $out "setup_wns [format %.1f [sta::worst_slack -max]]"
+    puts $out "setup_tns [format %.1f [sta::total_negative_slack -max]]"
+    puts $out "hold_wns [format %.1f [sta::worst_slack -min]]"
+    puts $out "[design_figures]"
+    close $out
+    report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > [file join $reports $name.setup.rpt]
+    report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > [file join $reports $name.hold.rpt]
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $reports $name.electrical.rpt]
+    set in [open $file]
+    puts [read $in]
+    close $in
+}
+
+# Cells without fill, taps and macros; the SLVT share counts logic cells only.
+proc design_figures {} {
+    set block [ord::get_db_block]
+    set unit2 [expr {double([$block getDbUnitsPerMicron]) ** 2}]
+    set cells 0
+    set slvt 0
+    set cell_area 0.0
+    set macro_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [expr {[$master getWidth] * [$master getHeight] / $unit2}]
+        if {[$master isBlock]} {
+            set macro_area [expr {$macro_area + $area}]
+            continue
+        }
+        if {[$master getType] ne "CORE"} continue
+        if {[string match TAPCELL* [$master getName]]} continue
+        incr cells
+        set cell_area [expr {$cell_area + $area}]
+        if {[string match *_SL [$master getName]]} { incr slvt }
+    }
+    set core [$block getCoreArea]
+    set core_area [expr {[$core dx] * [$core dy] / $unit2}]
+    set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+    return [format "cells %d\nslvt_pct %.1f\ncell_area_um2 %.1f\nmacro_area_um2 %.1f\ncore_area_um2 %.1f\nutilization_pct %.1f" \
+        $cells [expr {$cells ? 100.0 * $slvt / $cells : 0}] $cell_area $macro_area $core_area $utilization]
+}

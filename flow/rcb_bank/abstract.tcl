@@ -1,0 +1,31 @@
+source [file join [file dirname [info script]] setup.tcl]
+set corner [setting VIEW_CORNER]
+set views [file join [setting BUILD_DIR] views]
+file mkdir $views
+
+# CONSTRAINTS
+# The views come from the constraints without set_driving_cell: the driver of the clock port would be
+# counted into every arc, and the top drives the pins itself.
+set source [open [setting SDC_FILE]]
+set lines [split [read $source] "\n"]
+close $source
+set sdc [file join $views rcb_bank.abstract.sdc]
+set out [open $sdc w]
+foreach line $lines { if {![string match "set_driving_cell*" [string trim $line]]} { puts $out $line } }
+close $out
+
+read_db [stage_path [setting ABSTRACT_FROM] odb]
+read_sdc $sdc
+set_wire_values
+if {[llength [get_cells -hierarchical clkbuf_*]]} {
+    set_propagated_clock [all_clocks]
+    set ::clock_tree_built 1
+    read_sdc $sdc
+}
+estimate_parasitics -placement
+
+# VIEWS
+write_timing_model -corner $corner -library_name rcb_bank_$corner -cell_name rcb_bank [file join $views rcb_bank_$corner.lib]
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers [file join $views rcb_bank.lef]
+}

@@ -1,0 +1,95 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+read_verilog [setting NETLIST]
+link_design $design
+read_stage_sdc
+
+# OUTLINE
+# The outline was set from the first synthesis: cells and macros over the core at 52%, with the aspect
+# that puts the four sum macros side by side along the die-boundary edge.
+set die_width 128.0
+set die_height 160.0
+set core_margin 1.08
+initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+source [setting PLATFORM_DIR]/openRoad/make_tracks.tcl
+
+set block [ord::get_db_block]
+set unit [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($unit)}]
+set core_bottom [expr {[$core yMin] / double($unit)}]
+set core_right [expr {[$core xMax] / double($unit)}]
+set core_top [expr {[$core yMax] / double($unit)}]
+
+# SUM MACROS
+# Four macros side by side along the north edge, in two pairs whose pin edges face each other across the
+# sum logic. The pairs stand back to back, and the east end keeps a strip for the feed from the pins.
+proc macros_of {master} {
+    return [lsort -dictionary [lmap cell [get_cells -hierarchical -filter "ref_name == $master"] { get_full_name $cell }]]
+}
+set sums [macros_of $sum_macro]
+if {[llength $sums] != 4} { error "floorplan: expected four $sum_macro, found [llength $sums]" }
+set sum_width 16.72
+set sum_height 84.0
+set east_strip 10.0
+set sum_gap [expr {($core_right - $core_left - 4 * $sum_width - $east_strip) / 2.0}]
+set sum_y [expr {$core_top - $sum_height - 0.05}]
+set x $core_left
+foreach name $sums orient {MY R0 MY R0} {
+    place_macro -macro_name $name -location [list $x $sum_y] -orientation $orient
+    set x [expr {$x + $sum_width + ($orient eq "MY" ? $sum_gap : 0)}]
+}
+
+# SEGMENT BUFFERS
+# The pair stands on the south edge next to the pin band, pins facing each other across the fill and
+# read logic, so the write bus from the pins and the read bus towards the datapath stay short.
+set segments [macros_of $segment_macro]
+if {[llength $segments] != 2} { error "floorplan: expected two $segment_macro, found [llength $segments]" }
+set segment_width 16.72
+set pin_band 12.0
+set segment_gap 14.0
+set x [expr {$core_right - $pin_band - 2 * $segment_width - $segment_gap}]
+foreach name $segments orient {MY R0} {
+    place_macro -macro_name $name -location [list $x $core_bottom] -orientation $orient
+    set x [expr {$x + $segment_width + $segment_gap}]
+}
+
+# HALOS
+# Rows stop 1 um short of every macro. Along the pin edges a strip of 4 um is kept at half density,
+# so that hold buffers at the macro inputs find room. The strip starts past the endcaps at the row ends.
+set halo 1.08
+set pin_strip 4.0
+set endcap 0.5
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set left [expr {[$box xMin] / double($unit)}]
+    set right [expr {[$box xMax] / double($unit)}]
+    set bottom [expr {[$box yMin] / double($unit)}]
+    set top [expr {[$box yMax] / double($unit)}]
+    if {[$inst getOrient] eq "MY"} {
+        set strip [list [expr {$right + $halo + $endcap}] $bottom [expr {min($right + $halo + $endcap + $pin_strip, $core_right)}] $top]
+    } else {
+        set strip [list [expr {max($left - $halo - $endcap - $pin_strip, $core_left)}] $bottom [expr {$left - $halo - $endcap}] $top]
+    }
+    create_blockage -region $strip -max_density 50
+}
+
+# PINS
+# Every pin is on the east edge, in its southern half, which lies at the die's centre line once the
+# copies are placed. Pins alternate on M4 and M6 to halve the pitch.
+set pin_top [expr {$die_height / 2.0}]
+place_pins -hor_layers {M4 M6} -ver_layers {M5} -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks \
+    -exclude left:* -exclude top:* -exclude bottom:* -exclude right:$pin_top-$die_height
+
+# TAPS
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+    -halo_width_x $halo -halo_width_y $halo
+
+# SCAN FLOPS
+swap_scan_flops scan_en
+
+save_stage 2_floorplan
+report_stage 2_floorplan
