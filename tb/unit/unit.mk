@@ -36,3 +36,42 @@ $(ESTIMATE_DIR)/lanes%/tb_estimate: $(ESTIMATE_DIR)/lanes%/rcb_pkg.sv $(ESTIMATE
 $(ESTIMATE_DIR)/lanes2/tb_invert: $(ESTIMATE_DIR)/lanes2/rcb_pkg.sv $(ESTIMATE_RTL) $(ESTIMATE_TB)/tb_invert.sv rtl/bank/rcb_est_lint.vlt
 	$(ESTIMATE_VERILATOR) --Mdir $(@D)/invert -o ../tb_invert --top-module tb_invert \
 	  $< $(ESTIMATE_RTL) $(ESTIMATE_TB)/tb_invert.sv > $(@D)/invert.log 2>&1 || (tail -30 $(@D)/invert.log; exit 1)
+
+# BANK
+# Smoke test of one bank against simple models of the top's decision and record memories, bit exact
+# against the reference model, at two and four lanes, at line rate and with segments back to back.
+UNIT_BANK_DIR := build/unit_bank
+UNIT_BANK_RTL := rtl/common/rcb_clock_gate.sv rtl/common/rcb_ram_seg.sv rtl/common/rcb_ram_sum.sv \
+	$(sort $(wildcard rtl/bank/*.sv))
+UNIT_BANK_MODELS := sim/models/ICGx1_ASAP7_75t_R.sv sim/models/fakeram7_128x64.sv sim/models/fakeram_256x128.sv
+UNIT_BANK_LINT := $(sort $(wildcard rtl/bank/*.vlt))
+UNIT_BANK_TB := tb/unit/bank
+UNIT_BANK_RUNS := gap=512,dec_latency=8,rec_latency=8 gap=512,dec_latency=24,rec_latency=24 \
+	gap=128,dec_latency=24,rec_latency=24
+
+.PHONY: unit-bank
+unit-bank: $(UNIT_BANK_DIR)/lanes2/tb_bank $(UNIT_BANK_DIR)/lanes4/tb_bank
+	for lanes in 2 4; do \
+	  python3 $(UNIT_BANK_TB)/bank_cases.py --lanes $$lanes --out $(UNIT_BANK_DIR)/lanes$$lanes/cases \
+	    > $(UNIT_BANK_DIR)/lanes$$lanes/cases.log || exit 1; \
+	  for run in $(UNIT_BANK_RUNS); do \
+	    echo "lanes $$lanes, $$run"; \
+	    $(UNIT_BANK_DIR)/lanes$$lanes/tb_bank +cases=$(UNIT_BANK_DIR)/lanes$$lanes/cases $$(echo +$$run | sed 's/,/ +/g') \
+	      > $(UNIT_BANK_DIR)/lanes$$lanes/run.log 2>&1; \
+	    status=$$?; grep -v '^-' $(UNIT_BANK_DIR)/lanes$$lanes/run.log; [ $$status -eq 0 ] || exit 1; \
+	  done; \
+	done
+
+.PRECIOUS: $(UNIT_BANK_DIR)/lanes%/rcb_pkg.sv
+$(UNIT_BANK_DIR)/lanes%/rcb_pkg.sv: rtl/rcb_pkg.sv
+	mkdir -p $(@D)
+	sed 's/localparam int LANES = [0-9]*;/localparam int LANES = $*;/' $< > $@
+	grep -q 'localparam int LANES = $*;' $@
+
+$(UNIT_BANK_DIR)/lanes%/tb_bank: $(UNIT_BANK_DIR)/lanes%/rcb_pkg.sv $(UNIT_BANK_RTL) $(UNIT_BANK_MODELS) \
+	  $(UNIT_BANK_LINT) $(UNIT_BANK_TB)/tb_bank.sv
+	verilator --lint-only -Wall --top-module rcb_bank $(UNIT_BANK_LINT) $< $(UNIT_BANK_RTL) $(UNIT_BANK_MODELS)
+	verilator --binary --timing -j 2 --timescale 1ns/1ps --x-assign unique --x-initial unique \
+	  -Wno-fatal -Wno-lint -Wno-style -CFLAGS -O1 --Mdir $(@D)/obj -o ../tb_bank --top-module tb_bank \
+	  $(UNIT_BANK_LINT) $< $(UNIT_BANK_RTL) $(UNIT_BANK_MODELS) $(UNIT_BANK_TB)/tb_bank.sv \
+	  > $(@D)/build.log 2>&1 || (tail -30 $(@D)/build.log; exit 1)
