@@ -1,0 +1,29 @@
+include = "signoff/rcb_bank.limits.toml"
+design = "designs/rcb_bank.json"
+
+[files]
+synth = "build/bank/synth/rcb_bank.v"
+def = "build/bank/final/rcb_bank.def"
+gds = "build/bank/final/rcb_bank.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rcb_bank.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rcb_bank.shift.sdc"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sim/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/models/fakeram_256x128.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan; the RTL declares the ports only"

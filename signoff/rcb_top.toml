@@ -1,0 +1,49 @@
+include = "signoff/rcb_top.limits.toml"
+design = "designs/rcb_top.json"
+
+[files]
+synth = "build/top/synth/rcb_top.v"
+def = "build/top/final/rcb_top.def"
+gds = "build/top/final/rcb_top.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rcb_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rcb_top.shift.sdc"]
+
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["sim/models/fakeram7_2048x39.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sim/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "rcb_bank"
+lef = "build/bank/abstract/rcb_bank.lef"
+gds = "build/bank/final/rcb_bank.gds"
+lib = { slow = "build/bank/abstract/rcb_bank_ss.lib", typical = "build/bank/abstract/rcb_bank_tt.lib", fast = "build/bank/abstract/rcb_bank_ff.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan; the RTL declares the ports only"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "hresetn"]
+modes = ["func"]
+reason = "outside reset pins, asserted asynchronously and released through two-stage synchronizers"
