@@ -80,20 +80,23 @@ module rcb_estimate
   end
 
   // NOISE AND VALID POSITIONS
+  // A position that is not valid gets zero noise, so its products drop out of the drive terms.
   always_ff @(posedge gated_clk) begin
     if (group_valid) begin
       for (int lane = 0; lane < LANES; lane++) begin
         logic signed [NOISE_W-1:0] target;
         logic signed [NOISE_W-1:0] raw1;
         logic signed [NOISE_W-1:0] raw2;
+        logic valid;
         target = (dec[lane + 2] ? NOISE_W'($signed(tap0)) : -NOISE_W'($signed(tap0)))
                + (dec[lane + 1] ? NOISE_W'($signed(tap1)) : -NOISE_W'($signed(tap1)))
                + (dec[lane] ? NOISE_W'($signed(tap2)) : -NOISE_W'($signed(tap2)));
         raw1 = NOISE_W'($signed(y1[8 * lane +: 8])) - target;
         raw2 = NOISE_W'($signed(y2[8 * lane +: 8])) - target;
-        noise1[lane] <= (raw1 == -10'sd512) ? -10'sd511 : raw1;
-        noise2[lane] <= (raw2 == -10'sd512) ? -10'sd511 : raw2;
-        lane_valid[0][lane] <= ~|era[lane +: 3];
+        valid = ~|era[lane +: 3];
+        noise1[lane] <= !valid ? '0 : (raw1 == -10'sd512) ? -10'sd511 : raw1;
+        noise2[lane] <= !valid ? '0 : (raw2 == -10'sd512) ? -10'sd511 : raw2;
+        lane_valid[0][lane] <= valid;
       end
     end
   end

@@ -16,15 +16,14 @@ module rcb_invert
   output logic                       floor_hit
 );
 
-  // Cycle 0 is the start cycle. The multiplier takes a product each cycle from 0 to 4 and returns
-  // it two cycles later. Division 1 runs in cycles 6 to 17 and division 2 in 18 to 29, and done
-  // follows in cycle 31, or in cycle 6 on the floor path.
+  // Cycle 0 is the start cycle. Division 1 runs in cycles 7 to 18 and division 2 in 19 to 30, and
+  // done follows in cycle 32, or in cycle 7 on the floor path.
 
   logic gated_clk;
   logic busy;
   logic finish;
 
-  logic [4:0] prepare;                      // one-hot, cycles 1 to 5
+  logic [5:0] prepare;                      // one-hot, cycles 1 to 6
   logic signed [21:0] cross_term;           // b
   logic [21:0] magnitude1;                  // abs(c - b)
   logic [21:0] magnitude2;                  // abs(a - b)
@@ -42,7 +41,8 @@ module rcb_invert
   logic dividing;
   logic second;
   logic [3:0] step;
-  logic rounding;                           // last cycle: apply the signs
+  logic last_step;                          // twelfth step of a division
+  logic closing;                            // apply the signs
   logic [41:0] remainder;
   logic [11:0] quotient;
   logic [11:0] first_quotient;
@@ -62,7 +62,8 @@ module rcb_invert
     .gated_clk   (gated_clk)
   );
 
-  assign finish = (prepare[4] & floor_taken) | rounding;
+  assign finish = (prepare[5] & floor_taken) | closing;
+  assign last_step = dividing & (step == 4'd11);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -79,15 +80,15 @@ module rcb_invert
     if (!rst_n) begin
       prepare <= '0;
       dividing <= 1'b0;
-      rounding <= 1'b0;
+      closing <= 1'b0;
     end else begin
-      prepare <= {prepare[3:0], start};
-      if (prepare[4]) begin
+      prepare <= {prepare[4:0], start};
+      if (prepare[5]) begin
         dividing <= ~floor_taken;
-      end else if (dividing & second & (step == 4'd11)) begin
+      end else if (last_step & second) begin
         dividing <= 1'b0;
       end
-      rounding <= dividing & second & (step == 4'd11);
+      closing <= last_step & second;
     end
   end
 
@@ -113,24 +114,23 @@ module rcb_invert
   end
 
   // MULTIPLIER
-  // ac, b^2, VREF s, VREF abs(u1), VREF abs(u2). The last pair stays selected, so the product
-  // register keeps VREF abs(u2) for the second division.
-  always_comb begin
+  // Operands ac, b^2, VREF s, VREF abs(u1), VREF abs(u2) are registered in cycles 0 to 4 and their
+  // products come three cycles later. The last pair stays, so the product register keeps VREF abs(u2)
+  // for the second division.
+  always_ff @(posedge gated_clk) begin
     if (start) begin
-      left = 24'(a);
-      right = 22'(c);
+      left <= 24'(a);
+      right <= 22'(c);
     end else if (prepare[0]) begin
-      left = 24'(cross_term);
-      right = cross_term;
-    end else begin
-      right = 22'(vref);
-      if (prepare[1]) begin
-        left = 24'(magnitude_sum);
-      end else if (prepare[2]) begin
-        left = 24'(magnitude1);
-      end else begin
-        left = 24'(magnitude2);
-      end
+      left <= 24'(cross_term);
+      right <= cross_term;
+    end else if (prepare[1]) begin
+      left <= 24'(magnitude_sum);
+      right <= 22'(vref);
+    end else if (prepare[2]) begin
+      left <= 24'(magnitude1);
+    end else if (prepare[3]) begin
+      left <= 24'(magnitude2);
     end
   end
 
@@ -143,15 +143,15 @@ module rcb_invert
 
   // DETERMINANT AND BRANCHES
   always_ff @(posedge gated_clk) begin
-    if (prepare[1]) begin
+    if (prepare[2]) begin
       determinant <= product;
-    end else if (prepare[2]) begin
+    end else if (prepare[3]) begin
       determinant <= determinant - product;
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    if (prepare[3]) begin
+    if (prepare[4]) begin
       floor_taken <= (determinant <= $signed({6'b0, det_floor, 6'b0}));
       bounded <= ((product <<< 2) > determinant);
     end
@@ -165,10 +165,10 @@ module rcb_invert
   assign shifted = {remainder, quotient[11]};
   assign difference = shifted - {1'b0, divisor};
   assign take = ~difference[42];
-  assign load_magnitude = prepare[4] ? magnitude1 : magnitude2;
+  assign load_magnitude = prepare[5] ? magnitude1 : magnitude2;
 
   always_ff @(posedge gated_clk) begin
-    if (prepare[4] | (dividing & ~second & (step == 4'd11))) begin
+    if (prepare[5] | (last_step & ~second)) begin
       remainder <= bounded ? 42'(load_magnitude[21:1]) : {product[40:0], 1'b0};
       quotient <= {bounded & load_magnitude[0], 11'b0};
     end else if (dividing) begin
@@ -178,12 +178,12 @@ module rcb_invert
   end
 
   always_ff @(posedge gated_clk) begin
-    if (prepare[4]) begin
+    if (prepare[5]) begin
       step <= '0;
       second <= 1'b0;
     end else if (dividing) begin
-      step <= (step == 4'd11) ? 4'd0 : step + 4'd1;
-      if ((step == 4'd11) & ~second) begin
+      step <= last_step ? 4'd0 : step + 4'd1;
+      if (last_step & ~second) begin
         second <= 1'b1;
         first_quotient <= {quotient[10:0], take};
       end
@@ -193,7 +193,7 @@ module rcb_invert
   // WEIGHTS
   always_ff @(posedge gated_clk) begin
     if (finish) begin
-      if (rounding) begin
+      if (closing) begin
         w1 <= negative1 ? -$signed({1'b0, first_quotient}) : $signed({1'b0, first_quotient});
         w2 <= negative2 ? -$signed({1'b0, quotient}) : $signed({1'b0, quotient});
         floor_hit <= 1'b0;
