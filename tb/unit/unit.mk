@@ -37,6 +37,34 @@ $(ESTIMATE_DIR)/lanes2/tb_invert: $(ESTIMATE_DIR)/lanes2/rcb_pkg.sv $(ESTIMATE_R
 	$(ESTIMATE_VERILATOR) --Mdir $(@D)/invert -o ../tb_invert --top-module tb_invert \
 	  $< $(ESTIMATE_RTL) $(ESTIMATE_TB)/tb_invert.sv > $(@D)/invert.log 2>&1 || (tail -30 $(@D)/invert.log; exit 1)
 
+# REGISTER HOST
+HOST_DIR := build/unit_host
+HOST_RTL := rtl/rcb_pkg.sv rtl/common/rcb_sync.sv rtl/common/rcb_reset_sync.sv rtl/common/rcb_clock_gate.sv \
+	rtl/common/rcb_ram_seg.sv rtl/common/rcb_ram_sum.sv rtl/common/rcb_ram_dec.sv rtl/common/rcb_ram_rec.sv \
+	rtl/top/rcb_host.sv rtl/top/rcb_ahb_front.sv rtl/top/rcb_ahb_core.sv rtl/top/rcb_regs.sv rtl/top/rcb_ldpc_station.sv
+HOST_MODELS := sim/models/ICGx1_ASAP7_75t_R.sv sim/models/fakeram7_128x64.sv sim/models/fakeram_256x128.sv \
+	sim/models/fakeram7_2048x39.sv sim/models/fakeram_256x64.sv
+HOST_TB := tb/unit/host/tb_common.sv tb/unit/host/tb_host.sv
+HOST_SEEDS := 1 2 3
+
+.PHONY: unit-host
+unit-host: $(HOST_DIR)/tb_host
+	for seed in $(HOST_SEEDS); do \
+	  $(HOST_DIR)/tb_host +verilator+seed+$$seed +verilator+rand+reset+2 > $(HOST_DIR)/seed$$seed.log 2>&1; \
+	  status=$$?; grep -v '^-' $(HOST_DIR)/seed$$seed.log; [ $$status -eq 0 ] || exit 1; \
+	done
+
+$(HOST_DIR)/tb_host: $(HOST_RTL) $(HOST_MODELS) $(HOST_TB) rtl/top/rcb_host.vlt
+	mkdir -p $(HOST_DIR)
+	for top in rcb_host rcb_ldpc_station rcb_clock_gate rcb_reset_sync rcb_sync \
+	  rcb_ram_seg rcb_ram_sum rcb_ram_dec rcb_ram_rec; do \
+	  verilator --lint-only -Wall --top-module $$top rtl/top/rcb_host.vlt $(HOST_RTL) $(HOST_MODELS) || exit 1; \
+	done
+	verilator --binary --timing -j 2 --timescale 1ps/1ps --x-assign unique --x-initial unique \
+	  -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -CFLAGS -O1 --Mdir $(HOST_DIR)/obj -o ../tb_host \
+	  --top-module tb_host rtl/top/rcb_host.vlt $(HOST_RTL) $(HOST_MODELS) $(HOST_TB) \
+	  > $(HOST_DIR)/build.log 2>&1 || (tail -30 $(HOST_DIR)/build.log; exit 1)
+
 # BANK
 # Smoke test of one bank against simple models of the top's decision and record memories, bit exact
 # against the reference model, at two and four lanes, at line rate and with segments back to back.
