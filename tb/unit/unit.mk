@@ -103,3 +103,32 @@ $(UNIT_BANK_DIR)/lanes%/tb_bank: $(UNIT_BANK_DIR)/lanes%/rcb_pkg.sv $(UNIT_BANK_
 	  -Wno-fatal -Wno-lint -Wno-style -CFLAGS -O1 --Mdir $(@D)/obj -o ../tb_bank --top-module tb_bank \
 	  $(UNIT_BANK_LINT) $< $(UNIT_BANK_RTL) $(UNIT_BANK_MODELS) $(UNIT_BANK_TB)/tb_bank.sv \
 	  > $(@D)/build.log 2>&1 || (tail -30 $(@D)/build.log; exit 1)
+
+# TOP LEVEL
+# Smoke test of rcb_top with the real banks, built and run at two and four lanes.
+UNIT_TOP_DIR := build/unit_top
+UNIT_TOP_RTL := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv)) $(sort $(wildcard rtl/bank/*.sv))
+UNIT_TOP_MODELS := $(sort $(wildcard sim/models/*.sv))
+UNIT_TOP_LINT := $(sort $(wildcard rtl/top/*.vlt rtl/bank/*.vlt))
+UNIT_TOP_TB := tb/unit/top/tb_top.sv
+
+.PHONY: unit-top
+unit-top: $(UNIT_TOP_DIR)/lanes2/tb_top $(UNIT_TOP_DIR)/lanes4/tb_top
+	for lanes in 2 4; do \
+	  $(UNIT_TOP_DIR)/lanes$$lanes/tb_top +verilator+seed+$$lanes +verilator+rand+reset+2 \
+	    > $(UNIT_TOP_DIR)/lanes$$lanes/run.log 2>&1; \
+	  status=$$?; grep -v '^-' $(UNIT_TOP_DIR)/lanes$$lanes/run.log; [ $$status -eq 0 ] || exit 1; \
+	done
+
+.PRECIOUS: $(UNIT_TOP_DIR)/lanes%/rcb_pkg.sv
+$(UNIT_TOP_DIR)/lanes%/rcb_pkg.sv: rtl/rcb_pkg.sv
+	mkdir -p $(@D)
+	sed 's/localparam int LANES = [0-9]*;/localparam int LANES = $*;/' $< > $@
+	grep -q 'localparam int LANES = $*;' $@
+
+$(UNIT_TOP_DIR)/lanes%/tb_top: $(UNIT_TOP_DIR)/lanes%/rcb_pkg.sv $(UNIT_TOP_RTL) $(UNIT_TOP_MODELS) $(UNIT_TOP_LINT) $(UNIT_TOP_TB)
+	verilator --lint-only -Wall --top-module rcb_top $(UNIT_TOP_LINT) $< $(UNIT_TOP_RTL) $(UNIT_TOP_MODELS)
+	verilator --binary --timing -j 2 --timescale 1ps/1ps --x-assign unique --x-initial unique \
+	  -Wno-fatal -Wno-lint -Wno-style -CFLAGS -O1 --Mdir $(@D)/obj -o ../tb_top --top-module tb_top \
+	  $(UNIT_TOP_LINT) $< $(UNIT_TOP_RTL) $(UNIT_TOP_MODELS) $(UNIT_TOP_TB) \
+	  > $(@D)/build.log 2>&1 || (tail -30 $(@D)/build.log; exit 1)
