@@ -188,7 +188,7 @@ within 16 core cycles of the ``REC_ADDR`` write.
 
 ``STATUS.state`` codes: 0 idle, 1 start, 2 open (load-and-drain window), 3 read, 4 close, 5 abort.
 
-``ERROR`` bits (write 1 to clear):
+``ERROR`` bits (write 1 to clear; an event in the same cycle as a clearing write leaves its bit set):
 
 ===  ===========  =========================================================================
 Bit  Name         Set when
@@ -211,8 +211,8 @@ A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are 
 transfers get a zero-wait OKAY. A taken transfer with ``ahb_hsize`` other than word, an address not
 aligned to a word, or an offset above 0x038 gets a two-cycle ERROR response and has no effect. Any other
 transfer crosses to the core: the data phase holds ``ahb_hreadyout`` low until the core has done the
-access, then completes with OKAY (and ``ahb_hrdata`` for a read). Typical length is four to six ``hclk``
-cycles.
+access, then completes with OKAY (and ``ahb_hrdata`` for a read). At the nominal 2:1 clock ratio a
+lone transfer takes five or six ``hclk`` cycles and back-to-back transfers eight each.
 
 The crossing is a four-phase request and acknowledge. The fabric side holds address, direction and
 write data in registers without reset, raises the request, and waits for the synchronized acknowledge;
