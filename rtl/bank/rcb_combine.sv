@@ -85,8 +85,10 @@ module rcb_combine
   logic [3:0] stage4_field;
 
   logic [63:0] beat_hold;
-  logic signed [20:0] product1 [LANES];
-  logic signed [20:0] product2 [LANES];
+  logic signed [17:0] low1 [LANES];               // weight times the low sample nibble
+  logic signed [17:0] low2 [LANES];
+  logic signed [16:0] high1 [LANES];              // weight times the high nibble, weighs 16
+  logic signed [16:0] high2 [LANES];
   logic signed [9:0] value [LANES];
 
   logic [3:0] update;
@@ -158,11 +160,12 @@ module rcb_combine
     if (setup) begin
       record_segment <= segment;
       weight_zero <= (weight_old == '0);
+      weight_total <= weight_old;
     end
     if (go) begin
       weight1 <= w1;
       weight2 <= w2;
-      weight_total <= weight_old + WSUM_W'(w1) + WSUM_W'(w2);
+      weight_total <= weight_total + WSUM_W'(w1) + WSUM_W'(w2);
     end
   end
 
@@ -257,27 +260,31 @@ module rcb_combine
   end
 
   // WEIGHTED VALUES
+  // The held beat moves down a part's width after its first part, so that the multipliers always
+  // take the low positions and no select sits in front of them.
   always_ff @(posedge clk) begin
     if (stage_valid[1] && stage_part[1] == 1'b0) begin
       beat_hold <= beat_data;
+    end else if (PARTS > 1 && stage_valid[2] && stage_part[2] == 1'b0) begin
+      beat_hold <= beat_hold >> (16 * LANES);
     end
   end
 
+  // A 13 by 8 product does not fit a cycle, so each is split at the sample's nibbles and the
+  // four partial products are added in the next stage.
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      logic signed [7:0] sample1;
-      logic signed [7:0] sample2;
-      sample1 = beat_hold[16 * (int'(stage_part[2]) * LANES + lane) +: 8];
-      sample2 = beat_hold[16 * (int'(stage_part[2]) * LANES + lane) + 8 +: 8];
-      product1[lane] <= weight1 * sample1;
-      product2[lane] <= weight2 * sample2;
+      low1[lane] <= weight1 * $signed({1'b0, beat_hold[16 * lane +: 4]});
+      high1[lane] <= weight1 * $signed(beat_hold[16 * lane + 4 +: 4]);
+      low2[lane] <= weight2 * $signed({1'b0, beat_hold[16 * lane + 8 +: 4]});
+      high2[lane] <= weight2 * $signed(beat_hold[16 * lane + 12 +: 4]);
     end
   end
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
       logic signed [21:0] total;
-      total = 22'(product1[lane]) + 22'(product2[lane]) + 22'sd512;
+      total = 22'(low1[lane]) + 22'(low2[lane]) + (22'(high1[lane]) <<< 4) + (22'(high2[lane]) <<< 4) + 22'sd512;
       value[lane] <= 10'(total >>> 10);
     end
   end
