@@ -15,10 +15,6 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram*}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram*}]
 
-# TEST MODE
-# The reset bypass of scan_mode is a test path, so functional timing holds it off.
-set_case_analysis 0 [get_ports scan_mode]
-
 # PORT DRIVE AND LOAD
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]

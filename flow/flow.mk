@@ -134,3 +134,22 @@ EQUIV_CLOCKS := clk
 .PHONY: bank-equiv
 bank-equiv: $(BANK_DIR)/4_1_global.odb
 	$(call run_equiv,rcb_bank,$(BANK_RTL),$(BANK_DIR)/4_1_global.v,$(BANK_EQUIV_DIR),$(SLOW_LIBS),$(foreach m,$(BANK_MACROS),$(call macro_lib,$(m))))
+
+# LANES
+# The first synthesis of each level at both lane counts, from a copy of the package under build/.
+LANES_DIR := build/lanes
+$(LANES_DIR)/%/rcb_pkg.sv: rtl/rcb_pkg.sv
+	mkdir -p $(dir $@)
+	sed -E 's/(localparam int LANES = )[0-9]+;/\1$*;/' $< > $@
+	grep -q "LANES = $*;" $@
+
+.PHONY: lanes-count
+lanes-count: $(LANES_DIR)/2/rcb_pkg.sv $(LANES_DIR)/4/rcb_pkg.sv
+	for lanes in 2 4; do \
+	  $(MAKE) --no-print-directory bank-synth top-synth BANK_DIR=$(LANES_DIR)/$$lanes/bank TOP_DIR=$(LANES_DIR)/$$lanes/top \
+	    BANK_RTL="$(LANES_DIR)/$$lanes/rcb_pkg.sv $(filter-out rtl/rcb_pkg.sv,$(BANK_RTL))" \
+	    TOP_RTL="$(LANES_DIR)/$$lanes/rcb_pkg.sv $(filter-out rtl/rcb_pkg.sv,$(TOP_RTL))" > /dev/null || exit 1; \
+	done
+	@for lanes in 2 4; do for level in bank top; do \
+	  printf "LANES=%s %-4s " $$lanes $$level; grep -ho "FLOW-040\] [0-9]* cells" $(LANES_DIR)/$$lanes/$$level/synth/synth.log; \
+	done; done

@@ -7,7 +7,7 @@ proc detach_macro_clocks {} {
     set block [ord::get_db_block]
     set detached {}
     foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock]} continue
+        if {![string match fakeram* [[$inst getMaster] getName]]} continue
         set iterm [$inst findITerm clk]
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
         lappend detached [list [$inst getName] [[$iterm getNet] getName]]

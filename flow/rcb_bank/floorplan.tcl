@@ -5,11 +5,23 @@ link_design $design
 read_stage_sdc
 
 # OUTLINE
-# The outline was set from the first synthesis: cells and macros over the core at 52%, with the aspect
-# that puts the four sum macros side by side along the die-boundary edge.
-set die_width 128.0
-set die_height 160.0
+# Cells and macros of the synthesized netlist fill 52% of the core, at the plan's aspect of 0.8 (width
+# over height), which puts the four sum macros side by side along the die-boundary edge. Sides are
+# whole multiples of 1.08 um, which fits rows and sites.
+set utilization 0.52
+set aspect 0.8
+set step 1.08
 set core_margin 1.08
+set unit [[ord::get_db_block] getDbUnitsPerMicron]
+set area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / double($unit) / $unit}]
+}
+set core_width [expr {sqrt($area / $utilization * $aspect)}]
+set die_width [format %.2f [expr {$step * ceil(($core_width + 2 * $core_margin) / $step)}]]
+set die_height [format %.2f [expr {$step * ceil(($core_width / $aspect + 2 * $core_margin) / $step)}]]
+puts "floorplan: netlist area [format %.1f $area] um2, die $die_width x $die_height um"
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
@@ -79,9 +91,10 @@ foreach inst [$block getInsts] {
 
 # PINS
 # Every pin is on the east edge, in its southern half, which lies at the die's centre line once the
-# copies are placed. Pins alternate on M4 and M6 to halve the pitch.
+# copies are placed. All pins are on M4: the copies mirrored about the x axis can put the pins of one
+# layer on the top's tracks, but never those of two layers with unlike pitches.
 set pin_top [expr {$die_height / 2.0}]
-place_pins -hor_layers {M4 M6} -ver_layers {M5} -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks \
+place_pins -hor_layers {M4} -ver_layers {M5} -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks \
     -exclude left:* -exclude top:* -exclude bottom:* -exclude right:$pin_top-$die_height
 
 # TAPS

@@ -7,11 +7,11 @@ if {[setting PLACE_STEP] eq "global"} {
     # FIRST PLACEMENT
     # Wire length only, for the pin order and the scan chain order.
     global_placement -skip_io -density 0.62
-    place_pins -hor_layers {M4 M6} -ver_layers {M5} -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+    place_pins -hor_layers {M4} -ver_layers {M5} -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
 
     # SCAN CHAINS
     set chains [dict create clk {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]} {scan_in[2] scan_out[2]} {scan_in[3] scan_out[3]}}]
-    stitch_scan_chains scan_en $chains [setting SYNC_FIRST_PATTERN]
+    stitch_scan_chains scan_en $chains ""
 
     # TIMING-DRIVEN PLACEMENT
     global_placement -timing_driven -density 0.62 -incremental

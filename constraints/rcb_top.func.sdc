@@ -1,0 +1,85 @@
+# UNITS ps fF
+
+# CLOCK clk
+create_clock -name clk -period 1250 [get_ports clk]
+set_clock_uncertainty -setup 40 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# CLOCK hclk
+create_clock -name hclk -period 2500 [get_ports hclk]
+set_clock_uncertainty -setup 75 [get_clocks hclk]
+set_clock_uncertainty -hold 10 [get_clocks hclk]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM macros have a typical view only, so their own delays carry 10%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram*}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram*}]
+
+# TEST MODE
+# In functional mode every reset synchronizer drives its own output; the scan_mode bypass is a
+# test path only.
+set_case_analysis 0 [get_ports scan_mode]
+
+# PORT DRIVE AND LOAD
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# PORT BUDGETS clk
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+
+# read channel, west
+set_input_delay {*}$core -max 500 [get_ports {rc_*}]
+set_input_delay {*}$core -min 0 [get_ports {rc_*}]
+
+# detector, east
+set_input_delay {*}$core -max 560 [get_ports {det_dec_* det_drain_req}]
+set_input_delay {*}$core -min 0 [get_ports {det_dec_* det_drain_req}]
+set_output_delay {*}$core -max 560 [get_ports {det_soft_*}]
+set_output_delay {*}$core -min 0 [get_ports {det_soft_*}]
+
+# LDPC pass-through, north in and south out
+set_input_delay {*}$core -max 625 [get_ports {ldpc_n_*}]
+set_input_delay {*}$core -min 0 [get_ports {ldpc_n_*}]
+set_output_delay {*}$core -max 625 [get_ports {ldpc_s_*}]
+set_output_delay {*}$core -min 0 [get_ports {ldpc_s_*}]
+
+# scan
+# Shift runs at 10 ns in its own mode. Here the scan ports take the LDPC budget, so that the shift
+# paths between flops get their hold repair in the functional flow.
+set_input_delay {*}$core -max 625 [get_ports {scan_en scan_in*}]
+set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in*}]
+set_output_delay {*}$core -max 625 [get_ports {scan_out*}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out*}]
+
+# PORT BUDGETS hclk
+set fabric [at_mean_arrival hclk]
+
+# register bus, north
+set ahb_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
+set_input_delay {*}$fabric -max 1375 $ahb_inputs
+set_input_delay {*}$fabric -min 0 $ahb_inputs
+set_output_delay {*}$fabric -max 1375 [get_ports {ahb_hreadyout ahb_hrdata* ahb_hresp}]
+set_output_delay {*}$fabric -min 0 [get_ports {ahb_hreadyout ahb_hrdata* ahb_hresp}]
+
+# RESETS
+# rst_n and hresetn are asserted asynchronously and reach only the clear pins of their synchronizers'
+# first stages. The bound of one core period keeps the release inside the synchronizer's first cycle.
+set_max_delay -ignore_clock_latency 1250 -from [get_ports {rst_n hresetn}]
+set_false_path -hold -from [get_ports {rst_n hresetn}]
+
+# CLOCK CROSSINGS
+# The AHB crossing is a four-phase handshake through two-flop synchronizers. Address and write data
+# stay in registers while the request travels, and read data while the acknowledge does, so each
+# path between the clocks needs only to arrive within the shorter period. Hold has no meaning there.
+set_max_delay -ignore_clock_latency 1250 -from [get_clocks hclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+
+# Core to fabric: the acknowledge, the read data and the core reset state, on the same handshake.
+set_max_delay -ignore_clock_latency 1250 -from [get_clocks clk] -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]

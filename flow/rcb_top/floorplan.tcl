@@ -1,0 +1,97 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+read_verilog [setting NETLIST]
+link_design $design
+read_stage_sdc
+
+# OUTLINE
+# Two banks side by side with the spine between them, and two banks high with a channel between them.
+# The banks stand 6.5 um in from the north and south edges. The bank's size comes from its abstract.
+set bank_master [[ord::get_db] findMaster rcb_bank]
+set unit [[ord::get_db_block] getDbUnitsPerMicron]
+set bank_width [expr {[$bank_master getWidth] / double($unit)}]
+set bank_height [expr {[$bank_master getHeight] / double($unit)}]
+set spine_width 52.0
+set channel 12.0
+set bank_inset 6.5
+set side_margin 2.0
+set die_width [expr {2 * $side_margin + 2 * $bank_width + $spine_width}]
+set die_height [expr {2 * $bank_inset + 2 * $bank_height + $channel}]
+set core_margin 1.08
+initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+source [setting PLATFORM_DIR]/openRoad/make_tracks.tcl
+
+set block [ord::get_db_block]
+set spine_left [expr {$side_margin + $bank_width}]
+set spine_right [expr {$spine_left + $spine_width}]
+set centre_y [expr {$die_height / 2.0}]
+
+proc cells_of {master} {
+    return [lsort -dictionary [lmap cell [get_cells -filter "ref_name == $master"] { get_full_name $cell }]]
+}
+
+# BANKS
+# Each copy is mirrored so that its pin band faces the spine at the die's centre line.
+set banks [cells_of rcb_bank]
+if {$banks ne {u_bank0 u_bank1 u_bank2 u_bank3}} { error "floorplan: banks found: $banks" }
+# The bank's pins are on M4 (pitch 0.048 um, first track at 0.012 um). A copy mirrored about the x axis
+# needs its top edge on 0.024 um modulo the pitch to put them on the top's tracks, one that is not
+# its bottom edge on a multiple of the pitch.
+proc on_pitch {value offset} {
+    set pitch 0.048
+    return [format %.3f [expr {$pitch * round(($value - $offset) / $pitch) + $offset}]]
+}
+set north_y [on_pitch [expr {$die_height - $bank_inset - $bank_height}] 0]
+set south_y [expr {[on_pitch [expr {$bank_inset + $bank_height}] 0.024] - $bank_height}]
+place_macro -macro_name u_bank0 -location [list $side_margin $north_y] -orientation R0
+place_macro -macro_name u_bank1 -location [list $spine_right $north_y] -orientation MY
+place_macro -macro_name u_bank2 -location [list $side_margin $south_y] -orientation MX
+place_macro -macro_name u_bank3 -location [list $spine_right $south_y] -orientation R180
+
+# DECISION MEMORY
+# In the middle of the spine's north half, flush with the north edge. The strips on both sides carry
+# the north LDPC station and the logic at the north banks' pins; their buses cross the memory above M4.
+set decision [cells_of $decision_macro]
+set decision_width 20.33
+set decision_height 166.6
+set decision_x [expr {($spine_left + $spine_right - $decision_width) / 2.0}]
+set decision_y [expr {$die_height - $core_margin - $decision_height - 0.3}]
+place_macro -macro_name [lindex $decision 0] -location [list $decision_x $decision_y] -orientation R0
+
+# RECORD MEMORY
+# In the spine's south half, just below the channel, where the hub's arbiter and normalizer sit.
+set record [cells_of $record_macro]
+set record_width 16.72
+set record_height 42.0
+set record_x [expr {($spine_left + $spine_right - $record_width) / 2.0}]
+set record_y [expr {$south_y + $bank_height - $record_height - 4.0}]
+place_macro -macro_name [lindex $record 0] -location [list $record_x $record_y] -orientation R0
+
+# HALOS
+# Rows stop 1 um short of the memories and half a micron short of the banks, whose edges hold only
+# pins and no cells.
+set halo 1.08
+
+# PINS
+# Read channel west and detector east, both inside the channel; register bus, LDPC in, test, clocks
+# and resets north within the spine; LDPC out south within the spine.
+set channel_bottom [expr {$south_y + $bank_height}]
+set channel_top $north_y
+proc port_names {patterns} { return [lmap port [get_ports $patterns] { get_full_name $port }] }
+set_io_pin_constraint -pin_names [port_names {rc_*}] -region left:$channel_bottom-$channel_top
+set_io_pin_constraint -pin_names [port_names {det_*}] -region right:$channel_bottom-$channel_top
+set_io_pin_constraint -pin_names [port_names {ahb_* ldpc_n_* scan_* clk hclk rst_n hresetn}] -region top:$spine_left-$spine_right
+set_io_pin_constraint -pin_names [port_names {ldpc_s_*}] -region bottom:$spine_left-$spine_right
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks
+
+# TAPS
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+    -halo_width_x $halo -halo_width_y $halo
+
+# SCAN FLOPS
+swap_scan_flops scan_en
+
+save_stage 2_floorplan
+report_stage 2_floorplan

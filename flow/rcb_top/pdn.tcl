@@ -1,0 +1,44 @@
+source [file join [file dirname [info script]] setup.tcl]
+load_stage 2_floorplan
+
+# SUPPLIES
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# Rails on M1 and M2 and M5 and M6 straps feed the spine and the channel as in the bank. M7 straps run
+# over everything and land on the banks' M6 supply pins; M8 and M9 form the mesh that the package feeds,
+# with M9 straps 25 um apart, so that each supply has a feed point every 50 um. The M9 straps are the
+# supply pins.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# Vias from M6 to M7 and from M8 to M9 are spread, or the cut spacing rules fail.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# BANKS
+# The M7 straps over each bank take its M6 supply pins.
+define_pdn_grid -name banks -voltage_domains CORE -macro -cells rcb_bank -grid_over_boundary
+add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+# MEMORIES
+define_pdn_grid -name memories -voltage_domains CORE -macro -cells [list $decision_macro $record_macro] -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid memories -layers {M4 M5}
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+save_stage 3_pdn

@@ -1,0 +1,45 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+if {[setting PLACE_STEP] eq "global"} {
+    load_stage 3_pdn
+    run_hook place
+
+    # FIRST PLACEMENT
+    # Wire length only, for the scan chain order. The pins keep their floorplan places, since each
+    # group has its edge.
+    global_placement -skip_io -density 0.62
+
+    # SCAN CHAINS
+    # The banks' chains run straight from port to port. The top's own flops take the four ports that
+    # the RTL leaves free: three chains on clk and one on hclk.
+    set chains [dict create \
+        clk {{scan_in[16] scan_out[16]} {scan_in[17] scan_out[17]} {scan_in[18] scan_out[18]}} \
+        hclk {{scan_in[19] scan_out[19]}}]
+    stitch_scan_chains scan_en $chains {*sync.stage1*}
+
+    # TIMING-DRIVEN PLACEMENT
+    global_placement -timing_driven -density 0.62 -incremental
+    estimate_parasitics -placement
+
+    save_stage 4_1_global
+    report_stage 4_1_global
+    exit
+}
+
+load_stage 4_1_global
+run_hook place
+estimate_parasitics -placement
+
+# REPAIR
+# Electrical repair first, which also buffers scan_en into a tree, then setup against ideal clocks.
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0
+detailed_placement
+improve_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+save_stage 4_place
+report_stage 4_place
