@@ -15,6 +15,7 @@ define run_synth
 	DESIGN=$(1) RTL_FILES="$(2)" SYNTH_SDC=$(3) SYNTH_DIR=$(4) MACRO_LIBS="$(5)" BLACKBOXES="$(6)" \
 	SYNTH_LIBS="$(SYNTH_LIBS)" DONT_USE="$(SYNTH_DONT_USE)" THREADS=$(THREADS) \
 	$(SYNTH_TOOL) tools/synth.tcl > $(4)/synth.log 2>&1 || (tail -20 $(4)/synth.log; exit 1)
+	touch $(4)/synth.v
 	grep -h "FLOW-040" $(4)/synth.log
 endef
 
@@ -24,6 +25,7 @@ define run_pnr
 	mkdir -p $(dir $(2))
 	$(3) PNR_HOOKS=$(PNR_HOOKS) $(PNR_TOOL) -threads $(THREADS) -no_splash -exit -log $(2) $(1) > /dev/null 2>&1 \
 	  || (tail -30 $(2); exit 1)
+	touch $@
 endef
 
 # EQUIVALENCE
