@@ -21,7 +21,9 @@ NORMAL = (12.0, 18.0, 0.3)
 QUIET = (0.6, 0.6, 0.0)
 JOBS = [
     (0, 0, 128, 0, NORMAL),       # first segment of the sector: history erased
-    (0, 5, 40, 0, NORMAL),        # dropped
+    (0, 5, 40, 0, NORMAL),        # dropped, and the next segment follows at once
+    (0, 13, 1, 0, NORMAL),
+    (0, 17, 3, 0, NORMAL),
     (0, 9, 128, 0, NORMAL),       # shares its first sum word with segment 5's place
     (0, 71, 128, 0, NORMAL),      # last segment, combined before: adds and saturates
     (0, 38, 128, 0, QUIET),       # determinant floor
@@ -29,8 +31,11 @@ JOBS = [
     (0, 9, 128, 0, NORMAL),
     (0, 71, 128, 0, NORMAL),
     (0, 38, 128, 0, QUIET),
-    (1, 13, 128, 200, NORMAL),    # aborted during its estimate pass
-    (0, 4, 128, 0, NORMAL),       # after the abort, on a neighbour of the aborted place
+    (1, 13, 128, 60, NORMAL),     # aborted during its fill, while its seed is read
+    (1, 17, 128, 200, NORMAL),    # aborted during its estimate pass
+    (1, 21, 128, None, NORMAL),   # aborted during its combine pass, after some sum writes
+    (0, 21, 128, 0, NORMAL),      # W is still zero, so this pass overwrites them
+    (0, 4, 128, 0, NORMAL),       # on a neighbour of an aborted place
 ]
 
 
@@ -106,6 +111,8 @@ def main():
     heads = []
     beats = []
     for kind, segment, count, delay, (sigma1, sigma2, rho) in JOBS:
+        if delay is None:
+            delay = 128 + model.SEGMENT_POSITIONS // args.lanes + 80
         heads.append(kind << 48 | segment << 32 | count << 16 | delay)
         samples = []
         for position in range(model.SEGMENT_POSITIONS):

@@ -305,7 +305,8 @@ module tb_bank;
         end
         step();
       end
-      if (waited > 0 && abort_cycle < 0 && kind == 0) begin
+      // A few cycles are the seg_done of a drop on its way.
+      if (waited > 4 && abort_cycle < 0 && kind == 0) begin
         line_rate_misses++;
       end
 
@@ -327,6 +328,7 @@ module tb_bank;
         drop_due = cycle + 4;
         step();
         wr_drop = 1'b0;
+        last_start = cycle - gap;
       end else if (kind == 0) begin
         last_beat.push_back(cycle - 1);
       end else begin
