@@ -284,7 +284,9 @@ module rcb_combine
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
       logic signed [21:0] total;
-      total = 22'(low1[lane]) + 22'(low2[lane]) + (22'(high1[lane]) <<< 4) + (22'(high2[lane]) <<< 4) + 22'sd512;
+      total = 22'(low1[lane]) + (22'(high1[lane]) <<< 4)
+            + 22'(low2[lane]) + (22'(high2[lane]) <<< 4)
+            + 22'sd512;
       value[lane] <= 10'(total >>> 10);
     end
   end

@@ -299,7 +299,8 @@ module tb_bank;
       // The bank may hold two segments. An abort waits for an idle bank, so that it only drops its
       // own segment, and the job after it waits as well.
       waited = 0;
-      while (cycle - last_start < gap || owed >= 2 || ((kind == 1 || abort_cycle >= 0) && (owed > 0 || !idle))) begin
+      while (cycle - last_start < gap || owed >= 2
+             || ((kind == 1 || abort_cycle >= 0) && (owed > 0 || !idle))) begin
         if (cycle - last_start >= gap) begin
           waited++;
         end
@@ -386,7 +387,8 @@ module tb_bank;
       check(rec_mem[word] == rec_expected[word],
             $sformatf("record %0d: %016x, expected %016x", word, rec_mem[word], rec_expected[word]));
     end
-    check(floors == int'(expect_words[1]), $sformatf("%0d floor events, expected %0d", floors, expect_words[1]));
+    check(floors == int'(expect_words[1]),
+          $sformatf("%0d floor events, expected %0d", floors, expect_words[1]));
     check((saturations > 0) == (expect_words[2] > 0),
           $sformatf("%0d saturation events, expected some: %0d", saturations, expect_words[2] > 0));
     if (gap >= 512) begin
