@@ -6,8 +6,8 @@ module rcb_est_product (
   output logic signed [18:0] product
 );
 
-  logic signed [14:0] upper;                // left x right[9:5]
-  logic signed [15:0] lower;                // left x right[4:0]
+  logic signed [13:0] upper;                // left x right[9:5]
+  logic signed [14:0] lower;                // left x right[4:0]
 
   // PARTIAL PRODUCTS
   always_ff @(posedge clk) begin

@@ -43,12 +43,12 @@ module rcb_estimate
   logic signed [18:0] product11 [LANES];
   logic signed [18:0] product22 [LANES];
   logic signed [18:0] product12 [LANES];
-  logic signed [COV_W-1:0] drive11;
-  logic signed [COV_W-1:0] drive22;
-  logic signed [COV_W-1:0] drive12;
-  logic signed [COV_W-1:0] cov11;
-  logic signed [COV_W-1:0] cov22;
-  logic signed [COV_W-1:0] cov12;
+  logic [25:0] drive11;
+  logic [25:0] drive22;
+  logic [26:0] drive12;
+  logic [25:0] cov11;                            // loop values, 8 fraction bits
+  logic [25:0] cov22;
+  logic [26:0] cov12;
 
   // CLOCK GATE
   // No scan_en reaches this unit, so shift through the gated registers needs rst_n held low.
@@ -103,19 +103,23 @@ module rcb_estimate
 
   // PRODUCTS
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    rcb_est_product u_product11 (
-      .clk     (gated_clk),
-      .left    (noise1[lane]),
-      .right   (noise1[lane]),
-      .product (product11[lane])
+    logic [17:0] square1;
+    logic [17:0] square2;
+
+    rcb_est_square u_square1 (
+      .clk    (gated_clk),
+      .noise  (noise1[lane]),
+      .square (square1)
     );
 
-    rcb_est_product u_product22 (
-      .clk     (gated_clk),
-      .left    (noise2[lane]),
-      .right   (noise2[lane]),
-      .product (product22[lane])
+    rcb_est_square u_square2 (
+      .clk    (gated_clk),
+      .noise  (noise2[lane]),
+      .square (square2)
     );
+
+    assign product11[lane] = $signed({1'b0, square1});
+    assign product22[lane] = $signed({1'b0, square2});
 
     rcb_est_product u_product12 (
       .clk     (gated_clk),
@@ -147,7 +151,7 @@ module rcb_estimate
     .drive       (drive22)
   );
 
-  rcb_est_drive u_drive12 (
+  rcb_est_drive #(.CROSS(1'b1)) u_drive12 (
     .clk         (gated_clk),
     .product     (product12),
     .lane_valid  (lane_valid[2]),
@@ -188,7 +192,7 @@ module rcb_estimate
   rcb_est_loop u_loop11 (
     .clk         (gated_clk),
     .load        (start),
-    .seed        ({2'b00, seed11, 5'b0}),
+    .seed        ({seed11, 5'b0}),
     .update      (stage_valid[STAGES-1]),
     .count       (count[DRIVE_STAGES-1]),
     .leak_select (leak_select),
@@ -199,7 +203,7 @@ module rcb_estimate
   rcb_est_loop u_loop22 (
     .clk         (gated_clk),
     .load        (start),
-    .seed        ({2'b00, seed22, 5'b0}),
+    .seed        ({seed22, 5'b0}),
     .update      (stage_valid[STAGES-1]),
     .count       (count[DRIVE_STAGES-1]),
     .leak_select (leak_select),
@@ -207,10 +211,10 @@ module rcb_estimate
     .value       (cov22)
   );
 
-  rcb_est_loop u_loop12 (
+  rcb_est_loop #(.CROSS(1'b1)) u_loop12 (
     .clk         (gated_clk),
     .load        (start),
-    .seed        ({seed12[21], seed12, 5'b0}),
+    .seed        ({seed12, 5'b0}),
     .update      (stage_valid[STAGES-1]),
     .count       (count[DRIVE_STAGES-1]),
     .leak_select (leak_select),

@@ -3,11 +3,11 @@ module rcb_inv_multiplier (
   input  logic               clk,
   input  logic signed [23:0] left,
   input  logic signed [21:0] right,
-  output logic signed [43:0] product
+  output logic [42:0]        product
 );
 
-  logic signed [32:0] low;                  // left x right[7:0]
-  logic signed [32:0] middle;               // left x right[15:8]
+  logic signed [31:0] low;                  // left x right[7:0]
+  logic signed [31:0] middle;               // left x right[15:8]
   logic signed [29:0] high;                 // left x right[21:16]
 
   // SLICES
@@ -18,9 +18,9 @@ module rcb_inv_multiplier (
   end
 
   // SUM
-  // Every operand pair used keeps the product within 44 bits.
+  // Every operand pair used gives a product from 0 to 2^42.
   always_ff @(posedge clk) begin
-    product <= (44'(high) <<< 16) + (44'(middle) <<< 8) + 44'(low);
+    product <= (43'(high) << 16) + (43'(middle) << 8) + 43'(low);
   end
 
 endmodule

@@ -30,13 +30,13 @@ module rcb_invert
   logic negative1;
   logic negative2;
   logic [22:0] magnitude_sum;               // s
-  logic signed [43:0] determinant;
+  logic signed [42:0] determinant;
   logic floor_taken;
   logic bounded;                            // 4 VREF s > det: divide by s
 
   logic signed [23:0] left;
   logic signed [21:0] right;
-  logic signed [43:0] product;
+  logic [42:0] product;
 
   logic dividing;
   logic second;
@@ -144,16 +144,16 @@ module rcb_invert
   // DETERMINANT AND BRANCHES
   always_ff @(posedge gated_clk) begin
     if (prepare[2]) begin
-      determinant <= product;
+      determinant <= $signed(product);
     end else if (prepare[3]) begin
-      determinant <= determinant - product;
+      determinant <= determinant - $signed(product);
     end
   end
 
   always_ff @(posedge gated_clk) begin
     if (prepare[4]) begin
-      floor_taken <= (determinant <= $signed({6'b0, det_floor, 6'b0}));
-      bounded <= ((product <<< 2) > determinant);
+      floor_taken <= (determinant <= $signed({5'b0, det_floor, 6'b0}));
+      bounded <= ($signed(product << 2) > determinant);
     end
   end
 
