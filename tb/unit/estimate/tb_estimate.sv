@@ -64,6 +64,18 @@ module tb_estimate;
     end
   end
 
+  // CLOCK GATE
+  // The gated clock may only tick when the enable seen before the edge was set.
+  int gated_edges = 0;
+
+  always @(posedge dut.gated_clk) begin
+    gated_edges++;
+    if (rst_n && !start && !dut.busy) begin
+      errors++;
+      $display("ERROR gated clock ticked while the unit was idle");
+    end
+  end
+
   // STIMULUS
   int file;
   string path;
@@ -140,7 +152,8 @@ module tb_estimate;
       errors++;
       $display("ERROR %0d snapshots missing", expected.size());
     end
-    $display("estimate, %0d lanes: %0d segments checked, %0d errors", LANES, checked, errors);
+    $display("estimate, %0d lanes: %0d segments checked, gated clock in %0d of %0d cycles, %0d errors", LANES,
+             checked, gated_edges, cycle, errors);
     if (errors != 0 || checked == 0) begin
       $fatal(1, "estimate unit test failed");
     end

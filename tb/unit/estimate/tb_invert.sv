@@ -37,6 +37,18 @@ module tb_invert;
     end
   end
 
+  // CLOCK GATE
+  // The gated clock may only tick when the enable seen before the edge was set.
+  int gated_edges = 0;
+
+  always @(posedge dut.gated_clk) begin
+    gated_edges++;
+    if (rst_n && !start && !dut.busy) begin
+      errors++;
+      $display("ERROR gated clock ticked while the unit was idle");
+    end
+  end
+
   // STIMULUS
   int file;
   string path;
@@ -97,8 +109,8 @@ module tb_invert;
       checked++;
     end
 
-    $display("invert: %0d cases checked (%0d on the floor path), done after %0d to %0d cycles, %0d errors",
-             checked, floors, shortest, longest, errors);
+    $display("invert: %0d cases checked (%0d on the floor path), done after %0d to %0d cycles, %0d gated edges, %0d errors",
+             checked, floors, shortest, longest, gated_edges, errors);
     if (errors != 0 || checked == 0) begin
       $fatal(1, "invert unit test failed");
     end

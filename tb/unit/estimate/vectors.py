@@ -5,13 +5,8 @@ import random
 import sys
 from pathlib import Path
 
-sys.path.insert(0, str(Path(__file__).resolve().parent))
-import formulas  # noqa: E402
-
-
-def signed(value, bits):
-    value &= (1 << bits) - 1
-    return value - (1 << bits) if value >> (bits - 1) else value
+sys.path.insert(0, str(Path(__file__).resolve().parents[3] / "model"))
+import rcb_model  # noqa: E402
 
 
 def as_sign(bit):
@@ -29,23 +24,18 @@ class Segment:
 
 
 def expected_snapshot(segment, lanes):
-    c11, c22, c12 = segment.seeds
-    cov = [c11 << 5, c22 << 5, c12 << 5]
+    cov = rcb_model.seed(segment.seeds)
     for y1, y2, dec, era, _ in segment.groups:
         products = []
         valid = []
         for lane in range(lanes):
             decisions = [as_sign(dec >> (lane + 2) & 1), as_sign(dec >> (lane + 1) & 1), as_sign(dec >> lane & 1)]
-            n1 = formulas.noise(y1[lane], decisions, segment.taps)
-            n2 = formulas.noise(y2[lane], decisions, segment.taps)
+            n1 = rcb_model.noise(y1[lane], decisions, segment.taps)
+            n2 = rcb_model.noise(y2[lane], decisions, segment.taps)
             products.append((n1 * n1, n2 * n2, n1 * n2))
             valid.append((era >> lane) & 7 == 0)
-        cov = formulas.group_update(cov, products, valid, segment.leak)
-        assert -(1 << 27) <= min(cov) and max(cov) < (1 << 27), cov
-    record = [value >> 5 for value in cov]
-    assert 0 <= record[0] < (1 << 21) and 0 <= record[1] < (1 << 21), record
-    assert -(1 << 21) <= record[2] < (1 << 21), record
-    return record
+        cov = rcb_model.cov_group_update(cov, products, valid, segment.leak)
+    return rcb_model.snapshot(cov)
 
 
 def stream_segment(rng, lanes, seeds, taps, leak, groups, first, sigma, erasure_rate, stall_rate):
@@ -213,7 +203,7 @@ def write_invert(path, rng):
     cases = inversion_cases(rng)
     with open(path, "w") as out:
         for a, b, c, vref, det_floor in cases:
-            w1, w2, hit = formulas.invert(a, b, c, vref, det_floor)
+            w1, w2, hit = rcb_model.invert(a, c, b, vref, det_floor)
             assert -2048 <= w1 <= 2048 and -2048 <= w2 <= 2048 and abs(w1) + abs(w2) <= 2048 + 2
             gap = rng.choice([0, 0, 1, 4])
             out.write(f"I {a:x} {b & 0x3FFFFF:x} {c:x} {vref:x} {det_floor:x} "
