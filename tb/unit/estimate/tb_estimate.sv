@@ -79,7 +79,9 @@ module tb_estimate;
   // STIMULUS
   int file;
   string path;
+  string kind;
   string tag;
+  int cut = 0;
   int groups;
   int gap;
   int stall;
@@ -107,8 +109,8 @@ module tb_estimate;
     repeat (2) @(negedge clk);
 
     forever begin
-      code = $fscanf(file, "%s", tag);
-      if (code != 1 || tag == "X") begin
+      code = $fscanf(file, "%s", kind);
+      if (code != 1 || kind == "X") begin
         break;
       end
       code = $fscanf(file, "%h %h %h %h %d %d %d", seed11, seed22, seed12, taps, leak, groups, gap);
@@ -132,10 +134,26 @@ module tb_estimate;
         dec = next_dec;
         era = next_era;
         group_valid = 1'b1;
-        group_last = (group == groups - 1);
+        group_last = (group == groups - 1) && (kind == "S");
         @(negedge clk);
         group_valid = 1'b0;
         group_last = 1'b0;
+      end
+
+      // a cut segment is dropped by a reset with its groups still in flight
+      if (kind == "A") begin
+        rst_n = 1'b0;
+        repeat (2) @(negedge clk);
+        rst_n = 1'b1;
+        repeat (SNAP_LATENCY + 1) begin
+          @(negedge clk);
+          if (snap_valid) begin
+            errors++;
+            $display("ERROR snapshot after a reset");
+          end
+        end
+        cut++;
+        continue;
       end
 
       // the taps may change once the last group is taken
@@ -152,8 +170,8 @@ module tb_estimate;
       errors++;
       $display("ERROR %0d snapshots missing", expected.size());
     end
-    $display("estimate, %0d lanes: %0d segments checked, gated clock in %0d of %0d cycles, %0d errors", LANES,
-             checked, gated_edges, cycle, errors);
+    $display("estimate, %0d lanes: %0d segments checked, %0d cut by a reset, gated clock in %0d of %0d cycles, %0d errors",
+             LANES, checked, cut, gated_edges, cycle, errors);
     if (errors != 0 || checked == 0) begin
       $fatal(1, "estimate unit test failed");
     end

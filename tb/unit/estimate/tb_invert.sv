@@ -60,6 +60,7 @@ module tb_invert;
   int shortest = 1000;
   int checked = 0;
   int floors = 0;
+  int cut = 0;
   logic [12:0] e1;
   logic [12:0] e2;
   logic hit;
@@ -90,6 +91,24 @@ module tb_invert;
       a = 21'($urandom());
       b = 22'($urandom());
       c = 21'($urandom());
+
+      // a computation cut by a reset gives no done
+      if (tag == "A") begin
+        repeat (gap - 1) @(negedge clk);
+        rst_n = 1'b0;
+        repeat (2) @(negedge clk);
+        rst_n = 1'b1;
+        repeat (MAX_LATENCY) begin
+          @(negedge clk);
+          if (done) begin
+            errors++;
+            $display("ERROR done after a reset");
+          end
+        end
+        cut++;
+        continue;
+      end
+
       latency = 1;
       while (!done && latency <= MAX_LATENCY) begin
         @(negedge clk);
@@ -109,8 +128,8 @@ module tb_invert;
       checked++;
     end
 
-    $display("invert: %0d cases checked (%0d on the floor path), done after %0d to %0d cycles, %0d gated edges, %0d errors",
-             checked, floors, shortest, longest, gated_edges, errors);
+    $display("invert: %0d cases checked (%0d on the floor path, %0d cut by a reset), done after %0d to %0d cycles, %0d errors",
+             checked, floors, cut, shortest, longest, errors);
     if (errors != 0 || checked == 0) begin
       $fatal(1, "invert unit test failed");
     end

@@ -21,6 +21,7 @@ class Segment:
         self.taps = taps
         self.leak = leak
         self.groups = []            # (y1 list, y2 list, dec bits, era bits, stall cycles)
+        self.cut = False            # reset while its groups are in flight, no snapshot
 
 
 def expected_snapshot(segment, lanes):
@@ -109,6 +110,12 @@ def estimate_segments(rng, lanes):
             segment.groups.append((y1, y2, rng.getrandbits(lanes + 2), era, rng.choice([0, 0, 1])))
         segments.append(segment)
 
+    # segments cut by a reset while their groups are in flight
+    for groups in (full // 2, 3):
+        segment = stream_segment(rng, lanes, random_seeds(rng), random_taps(rng), 6, groups, False, 40, 0.1, 0.2)
+        segment.cut = True
+        segments.insert(rng.randrange(1, len(segments)), segment)
+
     # short segments, a single group among them, with starts right after the snapshot
     for groups in (1, 1, 2, 3, 7):
         segments.append(stream_segment(rng, lanes, random_seeds(rng), random_taps(rng), rng.randrange(2, 11),
@@ -123,15 +130,18 @@ def write_estimate(path, rng, lanes):
             c11, c22, c12 = segment.seeds
             taps = sum((tap & 0xFF) << (8 * index) for index, tap in enumerate(segment.taps))
             gap = rng.choice([0, 0, 1, 3])
-            out.write(f"S {c11:x} {c22:x} {c12 & 0x3FFFFF:x} {taps:x} {segment.leak} {len(segment.groups)} {gap}\n")
+            tag = "A" if segment.cut else "S"
+            out.write(f"{tag} {c11:x} {c22:x} {c12 & 0x3FFFFF:x} {taps:x} {segment.leak} {len(segment.groups)} {gap}\n")
             for y1, y2, dec, era, stall in segment.groups:
                 word1 = sum((value & 0xFF) << (8 * lane) for lane, value in enumerate(y1))
                 word2 = sum((value & 0xFF) << (8 * lane) for lane, value in enumerate(y2))
                 out.write(f"G {word1:x} {word2:x} {dec:x} {era:x} {stall}\n")
+            if segment.cut:
+                continue
             snap11, snap22, snap12 = expected_snapshot(segment, lanes)
             out.write(f"E {snap11:x} {snap22:x} {snap12 & 0x3FFFFF:x}\n")
         out.write("X\n")
-    return len(segments)
+    return sum(1 for segment in segments if not segment.cut)
 
 
 # INVERSION
@@ -202,7 +212,10 @@ def inversion_cases(rng):
 def write_invert(path, rng):
     cases = inversion_cases(rng)
     with open(path, "w") as out:
-        for a, b, c, vref, det_floor in cases:
+        for index, (a, b, c, vref, det_floor) in enumerate(cases):
+            if index % 100 == 50:
+                # a reset in a random cycle of the computation
+                out.write(f"A {a:x} {b & 0x3FFFFF:x} {c:x} {vref:x} {det_floor:x} 0 0 0 {rng.randrange(1, 33)}\n")
             w1, w2, hit = rcb_model.invert(a, c, b, vref, det_floor)
             assert -2048 <= w1 <= 2048 and -2048 <= w2 <= 2048 and abs(w1) + abs(w2) <= 2048 + 2
             gap = rng.choice([0, 0, 1, 4])
