@@ -132,3 +132,27 @@ $(UNIT_TOP_DIR)/lanes%/tb_top: $(UNIT_TOP_DIR)/lanes%/rcb_pkg.sv $(UNIT_TOP_RTL)
 	  -Wno-fatal -Wno-lint -Wno-style -CFLAGS -O1 --Mdir $(@D)/obj -o ../tb_top --top-module tb_top \
 	  $(UNIT_TOP_LINT) $< $(UNIT_TOP_RTL) $(UNIT_TOP_MODELS) $(UNIT_TOP_TB) \
 	  > $(@D)/build.log 2>&1 || (tail -30 $(@D)/build.log; exit 1)
+
+# Depth estimate of the estimate and inversion units at the slow corner: yosys, no wires.
+# make -f tb/unit/unit.mk unit-estimate-depth DEPTH_VT=SLVT for the fastest cells.
+DEPTH_VT ?= LVT
+DEPTH_KIT := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+DEPTH_LIB_DIR := $(ESTIMATE_DIR)/lib_$(DEPTH_VT)
+DEPTH_LIBS := $(DEPTH_LIB_DIR)/SIMPLE.lib $(DEPTH_LIB_DIR)/AO.lib $(DEPTH_LIB_DIR)/OA.lib $(DEPTH_LIB_DIR)/INVBUF.lib
+
+.PHONY: unit-estimate-depth
+unit-estimate-depth: $(ESTIMATE_DIR)/lanes2/rcb_pkg.sv $(ESTIMATE_DIR)/lanes4/rcb_pkg.sv
+	mkdir -p $(DEPTH_LIB_DIR)
+	for kind in SIMPLE AO OA; do \
+	  zcat $(DEPTH_KIT)/asap7sc7p5t_$${kind}_$(DEPTH_VT)_SS_nldm_211120.lib.gz > $(DEPTH_LIB_DIR)/$$kind.lib || exit 1; \
+	done
+	zcat $(DEPTH_KIT)/asap7sc7p5t_INVBUF_$(DEPTH_VT)_SS_nldm_220122.lib.gz > $(DEPTH_LIB_DIR)/INVBUF.lib
+	for lanes in 2 4; do for top in rcb_est_loop rcb_est_drive rcb_estimate rcb_invert; do \
+	  log=$(ESTIMATE_DIR)/depth_$${top}_$${lanes}_$(DEPTH_VT).log; \
+	  DEPTH_TOP=$$top DEPTH_PACKAGE=$(ESTIMATE_DIR)/lanes$$lanes/rcb_pkg.sv DEPTH_LIBS="$(DEPTH_LIBS)" \
+	  DEPTH_FLOPS=$(DEPTH_KIT)/asap7sc7p5t_SEQ_$(DEPTH_VT)_SS_nldm_220123.lib \
+	    yosys -q -l $$log -c $(ESTIMATE_TB)/depth.tcl > /dev/null || exit 1; \
+	  printf '%-13s LANES=%s %s: %4d cells deep, %s, %s cells\n' $$top $$lanes $(DEPTH_VT) \
+	    $$(( $$(grep -c 'ABC: Path' $$log) - 1 )) "$$(grep -o 'Delay = *[0-9.]* ps' $$log | tail -1)" \
+	    "$$(grep -E '^ +[0-9]+ +cells$$' $$log | tail -1 | awk '{print $$1}')"; \
+	done; done
