@@ -4,7 +4,7 @@ ESTIMATE_RTL := rtl/common/rcb_clock_gate.sv sim/models/ICGx1_ASAP7_75t_R.sv \
 	$(wildcard rtl/bank/rcb_est_*.sv) rtl/bank/rcb_estimate.sv \
 	$(wildcard rtl/bank/rcb_inv_*.sv) rtl/bank/rcb_invert.sv
 ESTIMATE_TB := tb/unit/estimate
-ESTIMATE_VERILATOR := verilator --binary --timing -j 2 --x-assign unique --x-initial unique \
+ESTIMATE_VERILATOR := verilator --binary --timing --assert -j 2 --x-assign unique --x-initial unique \
 	-Wno-fatal -Wno-lint -Wno-style rtl/bank/rcb_est_lint.vlt
 
 .PHONY: unit-estimate
