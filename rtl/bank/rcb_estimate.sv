@@ -4,6 +4,7 @@ module rcb_estimate
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
   input  logic                    start,
   input  logic [20:0]             seed11,
   input  logic [20:0]             seed22,
@@ -51,12 +52,11 @@ module rcb_estimate
   logic [26:0] cov12;
 
   // CLOCK GATE
-  // No scan_en reaches this unit, so shift through the gated registers needs rst_n held low.
   rcb_clock_gate u_clock_gate (
     .clk         (clk),
     .enable      (start | busy),
     .rst_n       (rst_n),
-    .test_enable (1'b0),
+    .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
 

@@ -4,6 +4,7 @@ module rcb_invert
 (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       scan_en,
   input  logic                       start,
   input  logic [COV_DIAG_REC_W-1:0]  a,
   input  logic [COV_DIAG_REC_W-1:0]  c,
@@ -53,12 +54,11 @@ module rcb_invert
   logic [21:0] load_magnitude;
 
   // CLOCK GATE
-  // No scan_en reaches this unit, so shift through the gated registers needs rst_n held low.
   rcb_clock_gate u_clock_gate (
     .clk         (clk),
     .enable      (start | busy),
     .rst_n       (rst_n),
-    .test_enable (1'b0),
+    .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
 

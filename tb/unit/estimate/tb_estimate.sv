@@ -6,6 +6,7 @@ module tb_estimate;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
+  logic scan_en = 1'b0;
   logic start = 1'b0;
   logic [20:0] seed11;
   logic [20:0] seed22;
