@@ -40,7 +40,7 @@ sample ``y1``, ``y2``     8      0         -128..127  one per reader and positio
 decision ``d``        1      --        +1 / -1    bit 1 is +1
 target tap ``t0..t2`` 8      0         -128..127  ``TARGET`` register
 noise ``n1``, ``n2``  10     0         -511..511  clipped below at -511
-covariance ``c``      28     8         see below  loop register, ``c11``, ``c22`` >= 0
+covariance ``c``      26/27  8         see below  loop register: ``c11``, ``c22`` in [0, 2^26), ``c12`` in [-2^26, 2^26)
 record covariance     21/22  3         unsigned   ``c11``, ``c22`` 21 bits unsigned, ``c12`` 22 bits
 weight ``W1``, ``W2`` 13     10        -2048..2048  ``abs(W1) + abs(W2) <= 2048``
 combined value ``v``  10     0         -256..256
@@ -164,7 +164,7 @@ Covariance loop
    where ``m`` is the number of valid positions in the group and ``r_k`` the number of valid positions
    after ``k`` in the group. This is the product of the per-position leak ``C <- C + (256 P - C) 2^-L``
    over the group, with terms below ``2^-2L`` dropped. ``Q`` does not depend on ``C`` and is computed a
-   stage ahead, so the loop is one 28-bit carry-save sum and one carry-propagate adder each cycle. The
+   stage ahead, so the loop is one 27-bit carry-save sum and one carry-propagate adder each cycle. The
    result depends on ``LANES``; the reference model takes it as a parameter.
 
 Snapshot
