@@ -33,22 +33,22 @@ Data formats
 
 All values are two's complement unless marked unsigned. "Fraction bits" gives the binary point.
 
-====================  =====  ========  =========  =========================================
-Quantity              Bits   Fraction  Range      Note
-====================  =====  ========  =========  =========================================
-sample ``y1``, ``y2``     8      0         -128..127  one per reader and position
-decision ``d``        1      --        +1 / -1    bit 1 is +1
-target tap ``t0..t2`` 8      0         -128..127  ``TARGET`` register
-noise ``n1``, ``n2``  10     0         -511..511  clipped below at -511
-covariance ``c``      26/27  8         see below  loop register: ``c11``, ``c22`` in [0, 2^26), ``c12`` in [-2^26, 2^26)
-record covariance     21/22  3         unsigned   ``c11``, ``c22`` 21 bits unsigned, ``c12`` 22 bits
-weight ``W1``, ``W2`` 13     10        -2048..2048  ``abs(W1) + abs(W2) <= 2048``
-combined value ``v``  10     0         -256..256
-sum ``S``             12     0         -2048..2047  saturating
-weight sum ``W``      16     10        0..16384   unsigned
-reciprocal ``R``      16     --        0..65535   unsigned, ``min(65535, floor(2^24 / W))``
-soft sample           8      0         -128..127
-====================  =====  ========  =========  =========================================
+=====================  =====  ========  ===========  ======================================================================
+Quantity               Bits   Fraction  Range        Note
+=====================  =====  ========  ===========  ======================================================================
+sample ``y1``, ``y2``  8      0         -128..127    one per reader and position
+decision ``d``         1      --        +1 / -1      bit 1 is +1
+target tap ``t0..t2``  8      0         -128..127    ``TARGET`` register
+noise ``n1``, ``n2``   10     0         -511..511    clipped below at -511
+covariance ``c``       26/27  8         see note     loop register: ``c11``, ``c22`` in [0, 2^26), ``c12`` in [-2^26, 2^26)
+record covariance      21/22  3         see note     ``c11``, ``c22`` 21 bits unsigned, ``c12`` 22 bits
+weight ``W1``, ``W2``  13     10        -2048..2048  ``abs(W1) + abs(W2) <= 2048``
+combined value ``v``   10     0         -256..256
+sum ``S``              12     0         -2048..2047  saturating
+weight sum ``W``       16     10        0..16384     unsigned
+reciprocal ``R``       16     --        0..65535     unsigned, ``min(65535, floor(2^24 / W))``
+soft sample            8      0         -128..127
+=====================  =====  ========  ===========  ======================================================================
 
 Below, ``floor`` is rounding toward minus infinity, ``x >> k`` is ``floor(x / 2^k)`` (an arithmetic shift),
 ``trunc`` rounds toward zero and ``sat(x, lo, hi)`` clamps.
