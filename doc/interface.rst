@@ -257,7 +257,7 @@ sum macros             The combine pass writes them only in the read and close s
 read window opening    A beat with ``rc_seg_start`` in the open window opens a read if eight
                        reads are not yet combined and ``rc_valid`` was low for the 256 cycles
                        before it. Otherwise the beat is refused.
-START in read or close The read is aborted (state abort); the new configuration and the open
+START in read, close   The read is aborted (state abort); the new configuration and the open
                        window take effect once every bank is idle and the clear is done.
 START in start/abort   No further effect; the configuration applied is the one in the
                        registers when the clear starts.
