@@ -1,0 +1,201 @@
+  // FLOOR-WEIGHT SECTORS
+  // With DET_FLOOR at its maximum, TARGET zero and three equal covariance seeds, every segment's
+  // determinant is far below 64 x DET_FLOOR, so W1 = W2 = 1024 and v = y1 + y2 exactly, whatever the
+  // decisions, erasures, leak or lanes. The bench then predicts every sum, W and soft sample on its own.
+  localparam int MAX_POSITIONS = 36_864;
+
+  int          predicted_sum [MAX_POSITIONS];
+  int          predicted_weight [72];             // W of each segment, 10 fraction bits
+  logic [7:0]  read_sample1 [MAX_POSITIONS];
+  logic [7:0]  read_sample2 [MAX_POSITIONS];
+  int          sector_segments = 0;
+  int          sector_reads = 0;
+  int          drain_index = 0;
+
+  function automatic logic [31:0] random_word();
+    return $urandom();
+  endfunction
+
+  function automatic int saturate(input int value, input int low, input int high);
+    if (value < low) return low;
+    if (value > high) return high;
+    return value;
+  endfunction
+
+  function automatic logic [31:0] predicted_drain(input int index);
+    logic [31:0] word = '0;
+    int segment = index / 128;
+    int weight = predicted_weight[segment];
+    int reciprocal;
+    int sample;
+    if (weight == 0) return '0;
+    reciprocal = (1 << 24) / weight;
+    if (reciprocal > 65535) reciprocal = 65535;
+    for (int i = 0; i < 4; i++) begin
+      sample = saturate((predicted_sum[4 * index + i] * reciprocal + 8192) >>> 14, -128, 127);
+      word[8 * i +: 8] = sample[7:0];
+    end
+    return word;
+  endfunction
+
+  // Configure, start and wait for the open window. The registers take random legal values where the
+  // floor makes them irrelevant.
+  task automatic sector_start(input int segments);
+    int leak = 2 + $urandom_range(0, 8);
+    reg_write(REG_SEGMENTS, segments);
+    reg_write(REG_TARGET, 32'h0);
+    reg_write(REG_LEAK, leak);
+    reg_write(REG_VREF, $urandom_range(1, 65535));
+    reg_write(REG_DET_FLOOR, 32'hffff_ffff);
+    reg_write(REG_COV_INIT11, 32'd2048);
+    reg_write(REG_COV_INIT22, 32'd2048);
+    reg_write(REG_COV_INIT12, 32'd2048);
+    reg_write(REG_CTRL, 32'h1);
+    for (int s = 0; s < segments; s++) predicted_weight[s] = 0;
+    sector_segments = segments;
+    sector_reads = 0;
+    drain_index = 0;
+    wait_state(3'd2, 0);
+  endtask
+
+  task automatic wait_state(input logic [2:0] state, input int reads);
+    logic [31:0] status;
+    longint started = cycle;
+    forever begin
+      reg_read(REG_STATUS, status);
+      if (status[2:0] == state && status[7:4] == reads[3:0]) break;
+      if (cycle - started > 20_000) begin
+        fail($sformatf("STATUS %08h, waiting for state %0d with %0d reads", status, state, reads));
+        break;
+      end
+    end
+  endtask
+
+  function automatic int decision_words(input int segments);
+    return (segments * 512 + 17) / 18;
+  endfunction
+
+  // Call at a clk falling edge. Loads every decision word of the sector, with drains between them when
+  // `with_drains` is set.
+  task automatic load_decisions(input bit with_drains);
+    int words = decision_words(sector_segments);
+    int loaded = 0;
+    while (loaded < words) begin
+      drive_core_idle();
+      if ($urandom_range(0, 3) != 0) begin
+        det_dec_valid <= 1'b1;
+        det_dec_data <= {random_word(), random_word()};
+        loaded++;
+      end
+      if (with_drains && $urandom_range(0, 3) == 0) drain_next();
+      @(negedge clk);
+    end
+    drive_core_idle();
+  endtask
+
+  // One drain request in the open window, answered from the prediction.
+  task automatic drain_next();
+    drive_drain(predicted_drain(drain_index), 1'b1);
+    drain_index++;
+    if (drain_index == sector_segments * 128) drain_index = 0;
+  endtask
+
+  // Call at a clk falling edge. Drains the whole sector plus a few requests past the wrap.
+  task automatic drain_sector(input bit with_gaps);
+    int requests = sector_segments * 128 + 3;
+    for (int r = 0; r < requests; r++) begin
+      drive_core_idle();
+      drain_next();
+      if (with_gaps && $urandom_range(0, 7) == 0) begin
+        det_dec_valid <= 1'b1;
+        det_dec_data <= {random_word(), random_word()};
+      end
+      @(negedge clk);
+      if (with_gaps && $urandom_range(0, 5) == 0) begin
+        drive_core_idle();
+        repeat ($urandom_range(1, 4)) @(negedge clk);
+      end
+    end
+    drive_core_idle();
+    wait_drains_done();
+  endtask
+
+  task automatic quiet_gap();
+    drive_core_idle();
+    repeat (260) @(negedge clk);
+  endtask
+
+  // Call at a clk falling edge. Sends one read of random samples. Drain requests and loads in the read
+  // window are refused, so they expect zeros. At beat `event_beat` the task starts `event_kind`
+  // (1 core reset, 2 fabric reset, 3 both) and goes on sending, as the read channel would.
+  task automatic send_read(input bit with_gaps, input bit with_refusals, input int event_beat,
+                           input int event_kind);
+    int beats = sector_segments * 128;
+    for (int p = 0; p < beats * 4; p++) begin
+      read_sample1[p] = 8'($urandom_range(0, 255));
+      read_sample2[p] = 8'($urandom_range(0, 255));
+    end
+    for (int b = 0; b < beats; b++) begin
+      drive_core_idle();
+      if (b == event_beat) begin
+        fork
+          automatic int kind = event_kind;
+          begin
+            if (kind == 1 || kind == 3) core_reset(CORE_RESET_CYCLES);
+          end
+          begin
+            if (kind == 2 || kind == 3) fabric_reset(FABRIC_RESET_CYCLES);
+          end
+        join_none
+      end
+      rc_valid <= 1'b1;
+      rc_seg_start <= (b % 128 == 0);
+      for (int i = 0; i < 4; i++) begin
+        rc_data[16 * i +: 8] <= read_sample1[4 * b + i];
+        rc_data[16 * i + 8 +: 8] <= read_sample2[4 * b + i];
+      end
+      if (with_refusals && $urandom_range(0, 15) == 0) drive_drain('0, 1'b1);
+      if (with_refusals && $urandom_range(0, 31) == 0) begin
+        det_dec_valid <= 1'b1;
+        det_dec_data <= {random_word(), random_word()};
+      end
+      @(negedge clk);
+      if (with_gaps && b % 128 != 127 && $urandom_range(0, 31) == 0) begin
+        drive_core_idle();
+        repeat ($urandom_range(1, 40)) @(negedge clk);
+      end
+    end
+    drive_core_idle();
+  endtask
+
+  // The prediction of a read that every bank combined.
+  function automatic void combine_read();
+    for (int s = 0; s < sector_segments; s++) begin
+      for (int k = 0; k < 512; k++) begin
+        int p = 512 * s + k;
+        int v = int'($signed(read_sample1[p])) + int'($signed(read_sample2[p]));
+        predicted_sum[p] = predicted_weight[s] == 0 ? v : saturate(predicted_sum[p] + v, -2048, 2047);
+      end
+      predicted_weight[s] += 2048;
+    end
+    sector_reads++;
+    drain_index = 0;
+  endfunction
+
+  // Record word 2s+1 of every segment: W1, W2 and W.
+  task automatic check_weight_records();
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [63:0] expected;
+    for (int s = 0; s < sector_segments; s++) begin
+      if (predicted_weight[s] == 0) expected = '0;
+      else expected = {22'd0, 16'(predicted_weight[s]), 13'd1024, 13'd1024};
+      reg_write(REG_REC_ADDR, 2 * s + 1);
+      repeat (16) @(negedge clk);
+      reg_read(REG_REC_DATA0, low);
+      reg_read(REG_REC_DATA1, high);
+      if ({high, low} !== expected) begin
+        fail($sformatf("record word %0d reads %016h, expected %016h", 2 * s + 1, {high, low}, expected));
+      end
+    end
+  endtask
