@@ -30,6 +30,7 @@ def main():
     parser.add_argument('--libs', required=True)
     parser.add_argument('--clocks', required=True)
     parser.add_argument('--job', required=True)
+    parser.add_argument('--hints', default='')
     parser.add_argument('--wall', type=int, default=600)
     parser.add_argument('--threads', type=int, default=8)
     args = parser.parse_args()
@@ -61,6 +62,8 @@ def main():
         'report_json: report.json',
         'log_file: eqcheck.log',
     ]
+    if args.hints:
+        lines.append(f"hints: ['{local(args.hints)}']")
     if len(clocks) > 1:
         lines.append('control_rule: off')
     with open(args.job, 'w') as handle:

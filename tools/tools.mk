@@ -25,20 +25,21 @@ define run_pnr
 	mkdir -p $(dir $(2))
 	$(3) PNR_HOOKS=$(PNR_HOOKS) $(PNR_TOOL) -threads $(THREADS) -no_splash -exit -log $(2) $(1) > /dev/null 2>&1 \
 	  || (tail -30 $(2); exit 1)
-	touch $@
 endef
 
 # EQUIVALENCE
-# $(call run_equiv,design,rtl files,netlist,work dir,libs,macro libs)
+# $(call run_equiv,design,rtl files,netlist,work dir,libs,macro libs,synthesis stages)
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real folder
 # with its inputs one level below.
 define run_equiv
 	rm -rf $(4) && mkdir -p $(4)/in
 	cp $(3) $(4)/in/netlist.v
+	cp -r $(7) $(4)/in/stages
 	$(SYNTH_TOOL) ref --top $(1) $(foreach lib,$(5) $(6),--lib $(lib)) --remove-port scan_out \
 	  -o $(4)/in/ref.v --findings $(4)/in/findings.txt $(2) > $(4)/ref.log 2>&1 || (tail -20 $(4)/ref.log; exit 1)
 	python3 tools/eqcheck_job.py --top $(1) --netlist $(4)/in/netlist.v --ref $(4)/in/ref.v \
-	  --findings $(4)/in/findings.txt --libs "$(5) $(6)" --clocks "$(EQUIV_CLOCKS)" --job $(4)/job.yaml
+	  --findings $(4)/in/findings.txt --libs "$(5) $(6)" --clocks "$(EQUIV_CLOCKS)" --hints $(4)/in/stages \
+	  --threads $(THREADS) --job $(4)/job.yaml
 	cd $$(realpath $(4)) && $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1; status=$$?; \
 	  tail -5 equiv.log; exit $$status
 endef
