@@ -62,8 +62,9 @@ set_output_delay {*}$outside -min 0 [get_ports {drn_data*}]
 
 # scan
 # Shift runs at 10 ns in its own mode. Here the scan ports keep the core budget, so that the
-# shift paths between flops get their hold repair in the functional flow.
-set_input_delay {*}$outside -max $outside_ps [get_ports {scan_en scan_in*}]
-set_input_delay {*}$outside -min $outside_early_ps [get_ports {scan_en scan_in*}]
+# shift paths between flops get their hold repair in the functional flow. scan_mode has no load in
+# the bank but keeps its port, so it gets the same budget.
+set_input_delay {*}$outside -max $outside_ps [get_ports {scan_en scan_mode scan_in*}]
+set_input_delay {*}$outside -min $outside_early_ps [get_ports {scan_en scan_mode scan_in*}]
 set_output_delay {*}$outside -max $outside_ps [get_ports {scan_out*}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out*}]

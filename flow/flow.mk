@@ -51,6 +51,7 @@ $$($(1)_DIR)/stamps/$(2): $(4) FORCE
 $(if $(6),$(6),$$($(1)_DIR)/$(2).odb): $$($(1)_DIR)/stamps/$(2)
 	@echo "== $(1) $(2)"
 	$$(call run_pnr,$(3),$$($(1)_DIR)/logs/$(2).log,BUILD_DIR=$$(abspath $$($(1)_DIR)) NETLIST=$$(abspath $$($(1)_NETLIST)) SDC_FILE=$$(abspath $$($(1)_SDC)) $(5))
+	touch $$@
 endef
 
 # BANK
@@ -133,7 +134,7 @@ BANK_EQUIV_DIR := $(BANK_DIR)/equiv
 EQUIV_CLOCKS := clk
 .PHONY: bank-equiv
 bank-equiv: $(BANK_DIR)/4_1_global.odb
-	$(call run_equiv,rcb_bank,$(BANK_RTL),$(BANK_DIR)/4_1_global.v,$(BANK_EQUIV_DIR),$(SLOW_LIBS),$(foreach m,$(BANK_MACROS),$(call macro_lib,$(m))))
+	$(call run_equiv,rcb_bank,$(BANK_RTL),$(BANK_DIR)/4_1_global.v,$(BANK_EQUIV_DIR),$(SLOW_LIBS),$(foreach m,$(BANK_MACROS),$(call macro_lib,$(m))),$(BANK_DIR)/synth/stages)
 
 # LANES
 # The first synthesis of each level at both lane counts, from a copy of the package under build/.
@@ -153,3 +154,27 @@ lanes-count: $(LANES_DIR)/2/rcb_pkg.sv $(LANES_DIR)/4/rcb_pkg.sv
 	@for lanes in 2 4; do for level in bank top; do \
 	  printf "LANES=%s %-4s " $$lanes $$level; grep -ho "FLOW-040\] [0-9]* cells" $(LANES_DIR)/$$lanes/$$level/synth/synth.log; \
 	done; done
+
+# A script of one's own in a layout session with a level's settings: make pnr-script LEVEL=BANK SCRIPT=file
+.PHONY: pnr-script
+pnr-script:
+	$(call run_pnr,$(SCRIPT),$($(LEVEL)_DIR)/logs/script.log,BUILD_DIR=$(abspath $($(LEVEL)_DIR)) NETLIST=$(abspath $($(LEVEL)_NETLIST)) SDC_FILE=$(abspath $($(LEVEL)_SDC)))
+
+# CI
+# The bank through global placement, held to its constraints, macro rules and supplies, then the
+# placed netlist against the RTL.
+.PHONY: ci-flow bank-flow-check
+bank-flow-check: $(BANK_DIR)/4_1_global.odb
+	$(call run_pnr,flow/rcb_bank/check.tcl,$(BANK_DIR)/logs/flow_check.log,BUILD_DIR=$(abspath $(BANK_DIR)) SDC_FILE=$(abspath $(BANK_SDC)) CHECK_STAGE=4_1_global)
+	cat $(BANK_DIR)/reports/flow_check.rpt
+
+ci-flow: bank-flow-check bank-equiv
+
+# The placed designs against the floorplan and scan targets.
+FLOORPLAN_CHECK := python3 checks/floorplan_check.py --platform $(PLATFORM_DIR)
+.PHONY: ci-floorplan-check floorplan-check-top
+ci-floorplan-check: $(BANK_DIR)/4_1_global.odb
+	$(FLOORPLAN_CHECK) --level bank --def $(BANK_DIR)/4_1_global.def --flow flow/rcb_bank
+
+floorplan-check-top: $(TOP_DIR)/4_1_global.odb
+	$(FLOORPLAN_CHECK) --level top --def $(TOP_DIR)/4_1_global.def --flow flow/rcb_top --lef $(BANK_LEF)
