@@ -170,11 +170,11 @@ bank-flow-check: $(BANK_DIR)/4_1_global.odb
 
 ci-flow: bank-flow-check bank-equiv
 
-# The placed designs against the floorplan and scan targets.
+# The legal placements against the floorplan and scan targets.
 FLOORPLAN_CHECK := python3 checks/floorplan_check.py --platform $(PLATFORM_DIR)
 .PHONY: ci-floorplan-check floorplan-check-top
-ci-floorplan-check: $(BANK_DIR)/4_1_global.odb
-	$(FLOORPLAN_CHECK) --level bank --def $(BANK_DIR)/4_1_global.def --flow flow/rcb_bank
+ci-floorplan-check: $(BANK_DIR)/4_place.odb
+	$(FLOORPLAN_CHECK) --level bank --def $(BANK_DIR)/4_place.def --flow flow/rcb_bank
 
-floorplan-check-top: $(TOP_DIR)/4_1_global.odb
-	$(FLOORPLAN_CHECK) --level top --def $(TOP_DIR)/4_1_global.def --flow flow/rcb_top --lef $(BANK_LEF)
+floorplan-check-top: $(TOP_DIR)/4_place.odb
+	$(FLOORPLAN_CHECK) --level top --def $(TOP_DIR)/4_place.def --flow flow/rcb_top --lef $(BANK_LEF)

@@ -6,18 +6,25 @@ read_stage_sdc
 
 # OUTLINE
 # Two banks side by side with the spine between them, and two banks high with a channel between them.
-# The banks stand 6.5 um in from the north and south edges. The bank's size comes from its abstract.
+# The bank's size comes from its abstract. The banks stand at least 6.5 um in from the north and south
+# edges, and further where the spine's north half would otherwise be shorter than the decision memory
+# with its halo and the core margin above it.
 set bank_master [[ord::get_db] findMaster rcb_bank]
 set unit [[ord::get_db_block] getDbUnitsPerMicron]
 set bank_width [expr {[$bank_master getWidth] / double($unit)}]
 set bank_height [expr {[$bank_master getHeight] / double($unit)}]
 set spine_width 52.0
 set channel 12.0
-set bank_inset 6.5
 set side_margin 2.0
+set core_margin 1.08
+set halo 1.08
+set decision_width 20.33
+set decision_height 166.6
+set north_half [expr {$decision_height + $core_margin + 0.3 + $halo}]
+set bank_inset [expr {max(6.5, 0.01 * ceil(100 * ($north_half - $bank_height - $channel / 2.0)))}]
 set die_width [expr {2 * $side_margin + 2 * $bank_width + $spine_width}]
 set die_height [expr {2 * $bank_inset + 2 * $bank_height + $channel}]
-set core_margin 1.08
+puts "floorplan: banks inset $bank_inset um, die $die_width x $die_height um"
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
@@ -54,8 +61,6 @@ place_macro -macro_name u_bank3 -location [list $spine_right $south_y] -orientat
 # In the middle of the spine's north half, flush with the north edge. The strips on both sides carry
 # the north LDPC station and the logic at the north banks' pins; their buses cross the memory above M4.
 set decision [cells_of $decision_macro]
-set decision_width 20.33
-set decision_height 166.6
 set decision_x [expr {($spine_left + $spine_right - $decision_width) / 2.0}]
 set decision_y [expr {$die_height - $core_margin - $decision_height - 0.3}]
 place_macro -macro_name [lindex $decision 0] -location [list $decision_x $decision_y] -orientation R0
@@ -70,9 +75,7 @@ set record_y [expr {$south_y + $bank_height - $record_height - 4.0}]
 place_macro -macro_name [lindex $record 0] -location [list $record_x $record_y] -orientation R0
 
 # HALOS
-# Rows stop 1 um short of the memories and half a micron short of the banks, whose edges hold only
-# pins and no cells.
-set halo 1.08
+# Rows stop 1 um short of the memories and the banks, set by $halo above.
 
 # PINS
 # Read channel west and detector east, both inside the channel; register bus, LDPC in, test, clocks
