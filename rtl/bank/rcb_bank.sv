@@ -305,6 +305,7 @@ module rcb_bank
   rcb_estimate u_estimate (
     .clk         (clk),
     .rst_n       (reset_n),
+    .scan_en     (scan_en),
     .start       (estimate_start),
     .seed11      (seed11),
     .seed22      (seed22),
@@ -328,6 +329,7 @@ module rcb_bank
   rcb_invert u_invert (
     .clk       (clk),
     .rst_n     (reset_n),
+    .scan_en   (scan_en),
     .start     (invert_start),
     .a         (snap11),
     .c         (snap22),
