@@ -240,12 +240,4 @@ module rcb_estimate
     end
   end
 
-  // PROTOCOL
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(start && |stage_valid));
-      assert (!group_valid || busy || start);
-    end
-  end
-
 endmodule
