@@ -624,7 +624,7 @@ class RcbTop:
         held.last = stamp
         held.computed = True
         held.events = events
-        held.latency_low = SEGMENT_POSITIONS // self.lanes
+        held.latency_low = 2 * SEGMENT_POSITIONS // self.lanes
         held.latency_high = latency
         self.segment_log.append({
             "sector": self.sector, "read": self.read_count + 1, "segment": segment, "record": record,

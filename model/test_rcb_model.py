@@ -193,7 +193,7 @@ def test_drain_in_close_is_refused_and_uncertain_drain_is_caught():
     model.idle(20)
     model.cycle(drain=1)
     assert model.drains[-1] == (0, 0) and model.err_certain & rm.ERR_DRAIN
-    model.idle(400)
+    model.idle(560)
     try:
         model.cycle(drain=1)
     except rm.GeneratorError:
