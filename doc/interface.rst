@@ -182,8 +182,8 @@ Offset  Name            Access  Reset        Fields
 0x038   ``REC_DATA1``   RO      0            bits 63:32 of the record word last read
 ======  ==============  ======  ===========  ==================================================
 
-A write of ``SEGMENTS`` outside 4, 8, ... 72 or of ``LEAK`` outside 2 to 10 is ignored and sets
-``ERROR.CONFIG``. Unused bits read 0 and ignore writes. ``REC_DATA0`` and ``REC_DATA1`` hold the word
+A write whose ``SEGMENTS`` field (bits 6:0) is not 4, 8, ... 72, or whose ``LEAK`` field (bits 3:0) is
+outside 2 to 10, is ignored and sets ``ERROR.CONFIG``; the other bits of the word are not judged. Unused bits read 0 and ignore writes. ``REC_DATA0`` and ``REC_DATA1`` hold the word
 within 16 core cycles of the ``REC_ADDR`` write.
 
 ``STATUS.state`` codes: 0 idle, 1 start, 2 open (load-and-drain window), 3 read, 4 close, 5 abort.

@@ -94,6 +94,8 @@ Read window
      beats, it is dropped (``wr_drop``, ``ERROR.SEGMENT``).
    * A segment whose bank already holds two segments is refused whole (``ERROR.SEGMENT``).
    * A beat without ``rc_seg_start`` after 128 beats of the current segment is refused (``ERROR.BEAT``).
+   * A segment refused whole or dropped still takes its segment index, and its beats count towards the
+     end of the read.
    * When segment ``SEGMENTS - 1`` has its 128th beat, or is dropped, the read's input is complete
      (close state) and later beats are refused. A beat with ``rc_seg_start`` after segment ``SEGMENTS - 1``
      has started drops it if it is incomplete and is itself refused.
@@ -110,8 +112,13 @@ Abort
    bank is idle (at most 40 cycles). The abort with its start takes at most 168 cycles.
 
 Refusals
-   A refused beat or load is dropped. A refused drain request is answered, nine cycles later, with zero
+   Every refused beat sets ``ERROR.BEAT``, except a beat that meets the quiet rule in the open window
+   with eight reads combined, which sets ``ERROR.NINTH``. A refused beat or load is dropped. A refused drain request is answered, nine cycles later, with zero
    samples and does not move the drain pointer. Each refusal sets its ``ERROR`` bit.
+
+The quiet count starts from zero after a core reset, so a read can open at the earliest 256 cycles
+after the reset ends. A drain in the open window before the first read of a sector is taken, moves
+the pointer and returns zeros, since every ``W`` is zero.
 
 The quiet rule is there because the read channel has no back-pressure: after an abort or a core reset
 the rest of the old read keeps arriving, and without the rule its next segment start would open a read
@@ -191,7 +198,9 @@ Combine
    ``v = (W1 y1 + W2 y2 + 512) >> 10``. If the segment's ``W`` was zero at the seed, the sum is written as
    ``S = v``; otherwise ``S = sat(S + v, -2048, 2047)``, and a clipped sum gives ``sat_event``. A sum word is
    always read before it is written, because a segment starts inside a word and the macro has no
-   write mask. At the end the bank writes record word ``2s+1`` with ``W1``, ``W2`` and ``W + W1 + W2``.
+   write mask. With the weight bound, ``v`` lies in -256 to 255, so eight reads stay within -2048 to
+   2040 and the saturation cannot be reached by legal traffic. We keep it, and its sticky bit, as the
+   guard that the review asked for; coverage excludes it with that reason. At the end the bank writes record word ``2s+1`` with ``W1``, ``W2`` and ``W + W1 + W2``.
 
 A dropped or refused segment writes no sum and no record. An aborted bank writes nothing after the
 abort, except a record write that it had already requested.
@@ -206,6 +215,10 @@ comes from sum macro ``i``. With ``W`` from record word ``2s+1``:
 * ``W = 0``: all four samples are 0.
 * otherwise ``R = min(65535, floor(2^24 / W))`` and each sample is
   ``sat((S R + 8192) >> 14, -128, 127)``.
+
+Accuracy. If every read combined into a segment has ``W1, W2 >= 0`` and ``W1 + W2 >= 1024``, and each of its
+samples lies within ``B`` of the noiseless value, every drained sample lies within ``B + 1`` of it. The
+testbench holds the quiet-segment runs to this bound.
 
 The reciprocal is computed by a sequential divider, one segment ahead of the drain pointer, so that a
 drain request every cycle never waits.
