@@ -158,7 +158,7 @@ lanes-count: $(LANES_DIR)/2/rcb_pkg.sv $(LANES_DIR)/4/rcb_pkg.sv
 # A script of one's own in a layout session with a level's settings: make pnr-script LEVEL=BANK SCRIPT=file
 .PHONY: pnr-script
 pnr-script:
-	$(call run_pnr,$(SCRIPT),$($(LEVEL)_DIR)/logs/script.log,BUILD_DIR=$(abspath $($(LEVEL)_DIR)) NETLIST=$(abspath $($(LEVEL)_NETLIST)) SDC_FILE=$(abspath $($(LEVEL)_SDC)))
+	$(call run_pnr,$(SCRIPT),$($(LEVEL)_DIR)/logs/script.log,BUILD_DIR=$(abspath $($(LEVEL)_DIR)) NETLIST=$(abspath $($(LEVEL)_NETLIST)) SDC_FILE=$(abspath $($(LEVEL)_SDC)) $(if $(filter TOP,$(LEVEL)),$(TOP_BANK_VIEWS)))
 
 # CI
 # The bank through global placement, held to its constraints, macro rules and supplies, then the
@@ -178,3 +178,9 @@ ci-floorplan-check: $(BANK_DIR)/4_place.odb
 
 floorplan-check-top: $(TOP_DIR)/4_place.odb
 	$(FLOORPLAN_CHECK) --level top --def $(TOP_DIR)/4_place.def --flow flow/rcb_top --lef $(BANK_LEF)
+
+# RUN RECORDS
+# make record LEVEL=bank STAGE=6_route adds the stage's figures to runs/runs.csv.
+.PHONY: record
+record:
+	python3 runs/record.py --level $(LEVEL) --build build/$(LEVEL) --stage $(STAGE)

@@ -74,3 +74,59 @@ proc attach_macro_clocks {detached} {
         puts "clock: $name on its own leaf from [$parent getName]"
     }
 }
+
+# PORT REGISTERS
+# Registers that a port other than a scan port reaches, or that reach such a port, through at most
+# three gates besides buffers: the pin-edge registers with their enables and muxes. Port budgets count from their mean clock arrival, so their
+# spread is what the tree must hold tight.
+proc port_registers {} {
+    set block [ord::get_db_block]
+    set found {}
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        if {[string match scan_* [$bterm getName]]} continue
+        set forward [expr {[$bterm getIoType] eq "INPUT"}]
+        set todo [list [list $net 0]]
+        for {set steps 0} {$steps < 2000 && [llength $todo]} {incr steps} {
+            lassign [lindex $todo 0] net gates
+            set todo [lrange $todo 1 end]
+            foreach iterm [$net getITerms] {
+                if {$forward != [$iterm isInputSignal] || [[$iterm getMTerm] getName] in {SE SI}} continue
+                set inst [$iterm getInst]
+                set name [[$inst getMaster] getName]
+                if {[regexp {^(DFF|SDF)} $name]} {
+                    dict set found [string map {\\ {}} [$inst getName]] 1
+                    continue
+                }
+                if {[[$inst getMaster] isBlock] || [regexp {^(ICG|TAP|FILL|DECAP)} $name]} continue
+                set through [expr {$gates + ![regexp {^(BUF|INV|HB|CKINV)} $name]}]
+                if {$through > 3} continue
+                foreach other [$inst getITerms] {
+                    if {[$other getNet] eq "NULL" || [[$other getMTerm] getSigType] ne "SIGNAL"} continue
+                    if {$forward ? [$other isOutputSignal] : [$other isInputSignal]} { lappend todo [list [$other getNet] $through] }
+                }
+            }
+        }
+    }
+    return [dict keys $found]
+}
+
+proc report_port_skew {clock file} {
+    set registers [port_registers]
+    set out [open $file w]
+    dict for {corner pins} [::clock_arrival::sinks $clock] {
+        set times {}
+        dict for {pin time} $pins {
+            set cell [string map {\\ {}} [get_full_name [get_cells -of_objects $pin]]]
+            if {$cell in $registers} { lappend times [list $time [get_full_name $pin]] }
+        }
+        if {![llength $times]} continue
+        set times [lsort -real -index 0 $times]
+        set values [lmap item $times { lindex $item 0 }]
+        set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        puts $out [format "%s %s: %d port registers, mean %.1f, earliest %.1f (%s), latest %.1f (%s)" $clock $corner \
+            [llength $values] $mean [lindex $values 0] [lindex $times 0 1] [lindex $values end] [lindex $times end 1]]
+    }
+    close $out
+}

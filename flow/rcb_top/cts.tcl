@@ -25,3 +25,5 @@ estimate_parasitics -placement
 
 save_stage 5_cts
 report_stage 5_cts
+report_port_skew clk [file join [setting BUILD_DIR] reports 5_cts.port_skew_clk.rpt]
+report_port_skew hclk [file join [setting BUILD_DIR] reports 5_cts.port_skew_hclk.rpt]

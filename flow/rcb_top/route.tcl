@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
+source $flow_lib/clock.tcl
 load_stage 5_cts
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
@@ -37,3 +38,5 @@ save_stage 6_route
 set_extraction_rules_file [setting PLATFORM_DIR]/rcx_patterns.rules
 extract_parasitics -for_timing -ext_model_file [setting PLATFORM_DIR]/rcx_patterns.rules
 report_stage 6_route
+report_port_skew clk [file join [setting BUILD_DIR] reports 6_route.port_skew_clk.rpt]
+report_port_skew hclk [file join [setting BUILD_DIR] reports 6_route.port_skew_hclk.rpt]
