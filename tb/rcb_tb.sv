@@ -94,10 +94,6 @@ module rcb_tb;
   function automatic void fail(input string message);
     error_count++;
     $display("ERROR %0s cycle %0d hclk %0d (%0.3f ns): %0s", test_name, cycle, hcycle, $realtime, message);
-    if (error_count >= 20) begin
-      $display("stopping after %0d errors", error_count);
-      finish_run();
-    end
   endfunction
 
   `include "rcb_tb_core.svh"
@@ -167,11 +163,12 @@ module rcb_tb;
       ahb_engine();
     join_none
 
-    // watchdog
+    // watchdog, and a stop after enough errors
     fork
       begin
-        wait (cycle >= watchdog_cycles);
-        fail($sformatf("watchdog: run still going after %0d cycles", watchdog_cycles));
+        wait (cycle >= watchdog_cycles || error_count >= 20);
+        if (error_count < 20) fail($sformatf("watchdog: run still going after %0d cycles", watchdog_cycles));
+        else $display("stopping after %0d errors", error_count);
         finish_run();
       end
     join_none

@@ -39,6 +39,10 @@
     bit [31:0]   addr;
     bit [31:0]   wdata;
     longint      not_before;                     // earliest hclk cycle of the address phase
+    int          expect_resp;                    // checked when the transfer ends
+    bit          check_data;
+    logic [31:0] expect_data;
+    logic [31:0] expect_mask;
   } ahb_item_t;
 
   ahb_item_t   ahb_queue[$];
@@ -93,6 +97,14 @@
     ahb_end_hcycle[slot] = hcycle;
     if (item.foreign || !item.sel || !item.trans[1]) return;
     ahb_transfers_done++;
+    if (resp != AHB_LOST && item.expect_resp != AHB_ANY && resp != item.expect_resp) begin
+      fail($sformatf("%0s %08h: %0s, expected %0s", item.write ? "write" : "read", item.addr,
+                     resp_name(resp), resp_name(item.expect_resp)));
+    end
+    if (resp == AHB_OKAY && item.check_data && (rdata & item.expect_mask) !== (item.expect_data & item.expect_mask)) begin
+      fail($sformatf("register %08h reads %08h, expected %08h under mask %08h", item.addr, rdata,
+                     item.expect_data, item.expect_mask));
+    end
     if (resp == AHB_OKAY && item.write && item.size == 3'b010) begin
       case (item.addr[11:0])
         REG_SEGMENTS[11:0]: begin
@@ -225,6 +237,7 @@
   endtask
 
   // TRANSFER TASKS
+  // The engine checks each answer against the item, which keeps these tasks small where they are inlined.
   function automatic ahb_item_t ahb_transfer_item(input bit write, input logic [31:0] addr,
                                                   input logic [31:0] wdata, input logic [2:0] size);
     ahb_item_t item;
@@ -238,6 +251,10 @@
     item.addr = addr;
     item.wdata = wdata;
     item.not_before = 0;
+    item.expect_resp = size == 3'b010 ? AHB_OKAY : AHB_ERROR;
+    item.check_data = 1'b0;
+    item.expect_data = '0;
+    item.expect_mask = '0;
     return item;
   endfunction
 
@@ -253,6 +270,19 @@
     while (!ahb_done[id % AHB_SLOTS]) @(negedge hclk);
   endtask
 
+  // One transfer with its expected answer, and a data check under `mask` for a read; returns its id.
+  function automatic int ahb_request(input bit write, input logic [31:0] addr, input logic [31:0] data,
+                                     input int expect_resp = AHB_OKAY, input logic [31:0] mask = '0,
+                                     input longint not_before = 0, input logic [2:0] size = 3'b010);
+    ahb_item_t item = ahb_transfer_item(write, addr, write ? data : '0, size);
+    item.expect_resp = expect_resp;
+    item.check_data = !write && mask != '0;
+    item.expect_data = data;
+    item.expect_mask = mask;
+    item.not_before = not_before;
+    return ahb_submit(item);
+  endfunction
+
   function automatic string resp_name(input int resp);
     case (resp)
       AHB_OKAY:  return "OKAY";
@@ -262,38 +292,35 @@
     endcase
   endfunction
 
-  task automatic ahb_access(input bit write, input logic [31:0] addr, input logic [31:0] wdata,
-                            input logic [2:0] size, input int expected,
-                            output int resp, output logic [31:0] rdata);
-    int id;
-    id = ahb_submit(ahb_transfer_item(write, addr, wdata, size));
-    ahb_wait(id);
-    resp = ahb_resp[id % AHB_SLOTS];
-    rdata = ahb_rdata[id % AHB_SLOTS];
-    if (expected != AHB_ANY && resp != expected) begin
-      fail($sformatf("%0s %08h: %0s, expected %0s", write ? "write" : "read", addr, resp_name(resp),
-                     resp_name(expected)));
-    end
-  endtask
-
   task automatic reg_write(input logic [31:0] addr, input logic [31:0] data);
-    int resp;
-    logic [31:0] rdata;
-    ahb_access(1'b1, addr, data, 3'b010, AHB_OKAY, resp, rdata);
+    ahb_wait(ahb_request(1'b1, addr, data));
   endtask
 
   task automatic reg_read(input logic [31:0] addr, output logic [31:0] data);
-    int resp;
-    ahb_access(1'b0, addr, '0, 3'b010, AHB_OKAY, resp, data);
+    int id = ahb_request(1'b0, addr, '0);
+    ahb_wait(id);
+    data = ahb_rdata[id % AHB_SLOTS];
   endtask
 
   task automatic reg_check(input logic [31:0] addr, input logic [31:0] expected,
                            input logic [31:0] mask = 32'hffff_ffff);
+    ahb_wait(ahb_request(1'b0, addr, expected, AHB_OKAY, mask));
+  endtask
+
+  // Runs a list of register steps: a write, or a read checked under a mask.
+  localparam bit SET = 1'b1;
+  localparam bit CHECK = 1'b0;
+  localparam logic [31:0] ALL = 32'hffff_ffff;
+
+  typedef struct packed {
+    bit          write;
+    logic [31:0] addr;
     logic [31:0] data;
-    reg_read(addr, data);
-    if ((data & mask) !== (expected & mask)) begin
-      fail($sformatf("register %03h reads %08h, expected %08h under mask %08h", addr, data, expected, mask));
-    end
+    logic [31:0] mask;
+  } reg_step_t;
+
+  task automatic reg_script(input reg_step_t steps[$]);
+    foreach (steps[i]) ahb_wait(ahb_request(steps[i].write, steps[i].addr, steps[i].data, AHB_OKAY, steps[i].mask));
   endtask
 
   // hresetn falls at the falling edge of hclk cycle `start` or the first one after. Returns at or soon

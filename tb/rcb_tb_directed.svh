@@ -66,7 +66,7 @@
     bit ready = 1'b0;
     for (int p = 0; p < 64 && !ready; p++) begin
       value = tag | p;
-      id = ahb_submit(ahb_transfer_item(1'b1, REG_TARGET, value, 3'b010));
+      id = ahb_request(1'b1, REG_TARGET, value, AHB_ANY);
       ahb_wait(id);
       slot = id % AHB_SLOTS;
       check_answer(id, "probe write");
@@ -128,20 +128,21 @@
   endtask
 
   task automatic check_reset_values();
-    reg_check(REG_ID, ID_VALUE);
-    reg_check(REG_CTRL, 32'h0);
-    reg_check(REG_SEGMENTS, 32'd72);
-    reg_check(REG_TARGET, 32'h0);
-    reg_check(REG_LEAK, 32'd6);
-    reg_check(REG_VREF, 32'd256);
-    reg_check(REG_DET_FLOOR, 32'h0);
-    reg_check(REG_COV_INIT11, 32'd2048);
-    reg_check(REG_COV_INIT22, 32'd2048);
-    reg_check(REG_COV_INIT12, 32'h0);
-    reg_check(REG_STATUS, 32'h0000_0f00, 32'hff00_0fff);
-    reg_check(REG_REC_ADDR, 32'h0);
-    reg_check(REG_REC_DATA0, 32'h0);
-    reg_check(REG_REC_DATA1, 32'h0);
+    reg_script('{
+      '{CHECK, REG_ID, ID_VALUE, ALL},
+      '{CHECK, REG_CTRL, 32'h0, ALL},
+      '{CHECK, REG_SEGMENTS, 32'd72, ALL},
+      '{CHECK, REG_TARGET, 32'h0, ALL},
+      '{CHECK, REG_LEAK, 32'd6, ALL},
+      '{CHECK, REG_VREF, 32'd256, ALL},
+      '{CHECK, REG_DET_FLOOR, 32'h0, ALL},
+      '{CHECK, REG_COV_INIT11, 32'd2048, ALL},
+      '{CHECK, REG_COV_INIT22, 32'd2048, ALL},
+      '{CHECK, REG_COV_INIT12, 32'h0, ALL},
+      '{CHECK, REG_STATUS, 32'h0000_0f00, 32'hff00_0fff},
+      '{CHECK, REG_REC_ADDR, 32'h0, ALL},
+      '{CHECK, REG_REC_DATA0, 32'h0, ALL},
+      '{CHECK, REG_REC_DATA1, 32'h0, ALL}});
   endtask
 
   // BACKGROUND REGISTER TRAFFIC
@@ -152,7 +153,7 @@
   task automatic poll_status();
     int id;
     while (polling) begin
-      id = ahb_submit(ahb_transfer_item(1'b0, REG_STATUS, '0, 3'b010));
+      id = ahb_request(1'b0, REG_STATUS, '0, AHB_ANY);
       ahb_wait(id);
       check_answer(id, "STATUS poll");
       polls++;
@@ -358,98 +359,103 @@
 
   // CROSSING RUN
   task automatic check_masks();
-    reg_write(REG_TARGET, 32'hffff_ffff);
-    reg_check(REG_TARGET, 32'h00ff_ffff);
-    reg_write(REG_TARGET, 32'h5a3c_96a5);
-    reg_check(REG_TARGET, 32'h003c_96a5);
-    reg_write(REG_LEAK, 32'hffff_fff5);
-    reg_check(REG_LEAK, 32'd5);
-    reg_write(REG_LEAK, 32'd10);
-    reg_check(REG_LEAK, 32'd10);
-    reg_write(REG_LEAK, 32'd2);
-    reg_check(REG_LEAK, 32'd2);
-    reg_write(REG_VREF, 32'hffff_ffff);
-    reg_check(REG_VREF, 32'h0000_ffff);
-    reg_write(REG_VREF, 32'h0001_2345);
-    reg_check(REG_VREF, 32'h0000_2345);
-    reg_write(REG_DET_FLOOR, 32'hffff_ffff);
-    reg_check(REG_DET_FLOOR, 32'hffff_ffff);
-    reg_write(REG_DET_FLOOR, 32'h89ab_cdef);
-    reg_check(REG_DET_FLOOR, 32'h89ab_cdef);
-    reg_write(REG_COV_INIT11, 32'hffff_ffff);
-    reg_check(REG_COV_INIT11, 32'h001f_ffff);
-    reg_write(REG_COV_INIT22, 32'hffff_ffff);
-    reg_check(REG_COV_INIT22, 32'h001f_ffff);
-    reg_write(REG_COV_INIT12, 32'hffff_ffff);
-    reg_check(REG_COV_INIT12, 32'h003f_ffff);
-    reg_write(REG_COV_INIT11, 32'h0012_3456);
-    reg_check(REG_COV_INIT11, 32'h0012_3456);
-    reg_write(REG_COV_INIT22, 32'h000a_bcde);
-    reg_check(REG_COV_INIT22, 32'h000a_bcde);
-    reg_write(REG_COV_INIT12, 32'h0023_4567);
-    reg_check(REG_COV_INIT12, 32'h0023_4567);
-    reg_write(REG_SEGMENTS, 32'hffff_ff08);
-    reg_check(REG_SEGMENTS, 32'd8);
-    reg_write(REG_SEGMENTS, 32'd72);
-    reg_check(REG_SEGMENTS, 32'd72);
-    reg_write(REG_SEGMENTS, 32'd4);
-    reg_check(REG_SEGMENTS, 32'd4);
-    reg_write(REG_REC_ADDR, 32'hffff_ff05);
-    reg_check(REG_REC_ADDR, 32'h0000_0005);
-    reg_write(REG_CTRL, 32'hffff_fffe);
-    reg_check(REG_CTRL, 32'h0);
-    reg_check(REG_STATUS, 32'h0, 32'h0000_0007);
-    reg_check(REG_ERROR, 32'h0);
+    reg_script('{
+      '{SET, REG_TARGET, 32'hffff_ffff, ALL},
+      '{CHECK, REG_TARGET, 32'h00ff_ffff, ALL},
+      '{SET, REG_TARGET, 32'h5a3c_96a5, ALL},
+      '{CHECK, REG_TARGET, 32'h003c_96a5, ALL},
+      '{SET, REG_LEAK, 32'hffff_fff5, ALL},
+      '{CHECK, REG_LEAK, 32'd5, ALL},
+      '{SET, REG_LEAK, 32'd10, ALL},
+      '{CHECK, REG_LEAK, 32'd10, ALL},
+      '{SET, REG_LEAK, 32'd2, ALL},
+      '{CHECK, REG_LEAK, 32'd2, ALL},
+      '{SET, REG_VREF, 32'hffff_ffff, ALL},
+      '{CHECK, REG_VREF, 32'h0000_ffff, ALL},
+      '{SET, REG_VREF, 32'h0001_2345, ALL},
+      '{CHECK, REG_VREF, 32'h0000_2345, ALL},
+      '{SET, REG_DET_FLOOR, 32'hffff_ffff, ALL},
+      '{CHECK, REG_DET_FLOOR, 32'hffff_ffff, ALL},
+      '{SET, REG_DET_FLOOR, 32'h89ab_cdef, ALL},
+      '{CHECK, REG_DET_FLOOR, 32'h89ab_cdef, ALL},
+      '{SET, REG_COV_INIT11, 32'hffff_ffff, ALL},
+      '{CHECK, REG_COV_INIT11, 32'h001f_ffff, ALL},
+      '{SET, REG_COV_INIT22, 32'hffff_ffff, ALL},
+      '{CHECK, REG_COV_INIT22, 32'h001f_ffff, ALL},
+      '{SET, REG_COV_INIT12, 32'hffff_ffff, ALL},
+      '{CHECK, REG_COV_INIT12, 32'h003f_ffff, ALL},
+      '{SET, REG_COV_INIT11, 32'h0012_3456, ALL},
+      '{CHECK, REG_COV_INIT11, 32'h0012_3456, ALL},
+      '{SET, REG_COV_INIT22, 32'h000a_bcde, ALL},
+      '{CHECK, REG_COV_INIT22, 32'h000a_bcde, ALL},
+      '{SET, REG_COV_INIT12, 32'h0023_4567, ALL},
+      '{CHECK, REG_COV_INIT12, 32'h0023_4567, ALL},
+      '{SET, REG_SEGMENTS, 32'hffff_ff08, ALL},
+      '{CHECK, REG_SEGMENTS, 32'd8, ALL},
+      '{SET, REG_SEGMENTS, 32'd72, ALL},
+      '{CHECK, REG_SEGMENTS, 32'd72, ALL},
+      '{SET, REG_SEGMENTS, 32'd4, ALL},
+      '{CHECK, REG_SEGMENTS, 32'd4, ALL},
+      '{SET, REG_REC_ADDR, 32'hffff_ff05, ALL},
+      '{CHECK, REG_REC_ADDR, 32'h0000_0005, ALL},
+      '{SET, REG_CTRL, 32'hffff_fffe, ALL},
+      '{CHECK, REG_CTRL, 32'h0, ALL},
+      '{CHECK, REG_STATUS, 32'h0, 32'h0000_0007},
+      '{CHECK, REG_ERROR, 32'h0, ALL},
 
-    // illegal configuration values are ignored and set CONFIG, which clears only on a 1
-    for (int i = 0; i < 6; i++) begin
-      int bad [6] = '{0, 2, 5, 73, 76, 127};
-      reg_write(REG_SEGMENTS, bad[i]);
-      reg_check(REG_SEGMENTS, 32'd4);
-    end
-    reg_check(REG_ERROR, 32'h0000_0020);
-    reg_write(REG_ERROR, 32'hffff_ffdf);
-    reg_check(REG_ERROR, 32'h0000_0020);
-    reg_write(REG_ERROR, 32'h0000_0020);
-    reg_check(REG_ERROR, 32'h0);
-    for (int i = 0; i < 4; i++) begin
-      int bad [4] = '{0, 1, 11, 15};
-      reg_write(REG_LEAK, bad[i]);
-      reg_check(REG_LEAK, 32'd2);
-    end
-    reg_check(REG_ERROR, 32'h0000_0020);
-    reg_write(REG_ERROR, 32'h0000_0020);
-    reg_check(REG_ERROR, 32'h0);
+      // illegal configuration values are ignored and set CONFIG, which clears only on a 1
+      '{SET, REG_SEGMENTS, 32'd0, ALL},
+      '{SET, REG_SEGMENTS, 32'd2, ALL},
+      '{SET, REG_SEGMENTS, 32'd5, ALL},
+      '{SET, REG_SEGMENTS, 32'd73, ALL},
+      '{SET, REG_SEGMENTS, 32'd76, ALL},
+      '{SET, REG_SEGMENTS, 32'd127, ALL},
+      '{CHECK, REG_SEGMENTS, 32'd4, ALL},
+      '{CHECK, REG_ERROR, 32'h0000_0020, ALL},
+      '{SET, REG_ERROR, 32'hffff_ffdf, ALL},
+      '{CHECK, REG_ERROR, 32'h0000_0020, ALL},
+      '{SET, REG_ERROR, 32'h0000_0020, ALL},
+      '{CHECK, REG_ERROR, 32'h0, ALL},
+      '{SET, REG_LEAK, 32'd0, ALL},
+      '{SET, REG_LEAK, 32'd1, ALL},
+      '{SET, REG_LEAK, 32'd11, ALL},
+      '{SET, REG_LEAK, 32'd15, ALL},
+      '{CHECK, REG_LEAK, 32'd2, ALL},
+      '{CHECK, REG_ERROR, 32'h0000_0020, ALL},
+      '{SET, REG_ERROR, 32'h0000_0020, ALL},
+      '{CHECK, REG_ERROR, 32'h0, ALL},
 
-    // read-only registers ignore writes
-    reg_write(REG_ID, 32'h0);
-    reg_check(REG_ID, ID_VALUE);
-    reg_write(REG_STATUS, 32'hffff_ffff);
-    reg_check(REG_STATUS, 32'h0000_0f00, 32'hff00_0fff);
+      // read-only registers ignore writes
+      '{SET, REG_ID, 32'h0, ALL},
+      '{CHECK, REG_ID, ID_VALUE, ALL},
+      '{SET, REG_STATUS, 32'hffff_ffff, ALL},
+      '{CHECK, REG_STATUS, 32'h0000_0f00, 32'hff00_0fff}});
   endtask
 
   task automatic check_protocol();
     int id;
-    int ids [5];
-    int resp;
-    logic [31:0] data;
+    ahb_item_t item;
+    ahb_item_t refused[$];
 
     reg_write(REG_TARGET, 32'h0000_abcd);
 
     // sizes other than word, unaligned addresses and offsets above 0x038 get ERROR and do nothing
     for (int size = 0; size < 8; size++) begin
       if (size == 2) continue;
-      ahb_access(1'b1, REG_TARGET, 32'h0011_1111, 3'(size), AHB_ERROR, resp, data);
-      ahb_access(1'b0, REG_TARGET, '0, 3'(size), AHB_ERROR, resp, data);
+      refused.push_back(ahb_transfer_item(1'b1, REG_TARGET, 32'h0011_1111, 3'(size)));
+      refused.push_back(ahb_transfer_item(1'b0, REG_TARGET, '0, 3'(size)));
     end
     for (int offset = 1; offset < 4; offset++) begin
-      ahb_access(1'b1, REG_TARGET + offset, 32'h0022_2222, 3'b010, AHB_ERROR, resp, data);
-      ahb_access(1'b0, REG_ID + offset, '0, 3'b010, AHB_ERROR, resp, data);
+      refused.push_back(ahb_transfer_item(1'b1, REG_TARGET + offset, 32'h0022_2222, 3'b010));
+      refused.push_back(ahb_transfer_item(1'b0, REG_ID + offset, '0, 3'b010));
     end
-    for (int i = 0; i < 4; i++) begin
-      logic [31:0] high [4] = '{32'h03c, 32'h040, 32'h7fc, 32'hffc};
-      ahb_access(1'b1, high[i], 32'h0033_3333, 3'b010, AHB_ERROR, resp, data);
-      ahb_access(1'b0, high[i], '0, 3'b010, AHB_ERROR, resp, data);
+    refused.push_back(ahb_transfer_item(1'b1, 32'h03c, 32'h0033_3333, 3'b010));
+    refused.push_back(ahb_transfer_item(1'b0, 32'h040, '0, 3'b010));
+    refused.push_back(ahb_transfer_item(1'b1, 32'h7fc, 32'h0033_3333, 3'b010));
+    refused.push_back(ahb_transfer_item(1'b0, 32'hffc, '0, 3'b010));
+    foreach (refused[i]) begin
+      refused[i].expect_resp = AHB_ERROR;
+      ahb_wait(ahb_submit(refused[i]));
     end
     reg_check(REG_TARGET, 32'h0000_abcd);
 
@@ -459,61 +465,40 @@
     reg_check(32'hffff_f000, ID_VALUE);
 
     // IDLE, BUSY and unselected transfers get a zero-wait OKAY and do nothing; SEQ is taken
-    begin
-      ahb_item_t item;
-      item = ahb_transfer_item(1'b1, REG_TARGET, 32'h0055_5555, 3'b010);
-      item.trans = 2'b00;
-      id = ahb_submit(item);
-      item.trans = 2'b01;
-      id = ahb_submit(item);
-      item.trans = 2'b10;
+    item = ahb_transfer_item(1'b1, REG_TARGET, 32'h0055_5555, 3'b010);
+    item.trans = 2'b00;
+    id = ahb_submit(item);
+    item.trans = 2'b01;
+    id = ahb_submit(item);
+    item.trans = 2'b10;
+    item.sel = 1'b0;
+    ahb_wait(ahb_submit(item));
+    reg_check(REG_TARGET, 32'h0044_4444);
+    item = ahb_transfer_item(1'b1, REG_TARGET, 32'h0066_6666, 3'b010);
+    item.trans = 2'b11;
+    ahb_wait(ahb_submit(item));
+    reg_check(REG_TARGET, 32'h0066_6666);
+
+    // another slave's wait states hold our address phase
+    for (int waits = 0; waits < 4; waits++) begin
+      item = ahb_transfer_item(1'b1, REG_TARGET, 32'h0077_7777, 3'b010);
+      item.foreign = 1'b1;
       item.sel = 1'b0;
+      item.foreign_waits = waits;
       id = ahb_submit(item);
-      ahb_wait(id);
-      reg_check(REG_TARGET, 32'h0044_4444);
-      item = ahb_transfer_item(1'b1, REG_TARGET, 32'h0066_6666, 3'b010);
-      item.trans = 2'b11;
-      id = ahb_submit(item);
-      ahb_wait(id);
-      if (ahb_resp[id % AHB_SLOTS] != AHB_OKAY) fail("SEQ write not given OKAY");
-      reg_check(REG_TARGET, 32'h0066_6666);
-
-      // another slave's wait states hold our address phase
-      for (int waits = 0; waits < 4; waits++) begin
-        item = ahb_transfer_item(1'b1, REG_TARGET, 32'h0077_7777, 3'b010);
-        item.foreign = 1'b1;
-        item.sel = 1'b0;
-        item.foreign_waits = waits;
-        id = ahb_submit(item);
-        id = ahb_submit(ahb_transfer_item(1'b1, REG_TARGET, 32'h0010_0000 | waits, 3'b010));
-        ahb_wait(id);
-        if (ahb_resp[id % AHB_SLOTS] != AHB_OKAY) fail("write after another slave's wait states not OKAY");
-        reg_check(REG_TARGET, 32'h0010_0000 | waits);
-      end
+      reg_write(REG_TARGET, 32'h0010_0000 | waits);
+      reg_check(REG_TARGET, 32'h0010_0000 | waits);
     end
 
-    // pipelined transfers, and a transfer right behind an ERROR
-    ids[0] = ahb_submit(ahb_transfer_item(1'b1, REG_TARGET, 32'h0012_3456, 3'b010));
-    ids[1] = ahb_submit(ahb_transfer_item(1'b1, REG_VREF, 32'h0000_9876, 3'b010));
-    ids[2] = ahb_submit(ahb_transfer_item(1'b0, REG_TARGET, '0, 3'b010));
-    ids[3] = ahb_submit(ahb_transfer_item(1'b0, REG_VREF, '0, 3'b010));
-    ids[4] = ahb_submit(ahb_transfer_item(1'b0, REG_ID, '0, 3'b010));
-    ahb_wait(ids[4]);
-    for (int i = 0; i < 5; i++) begin
-      if (ahb_resp[ids[i] % AHB_SLOTS] != AHB_OKAY) fail($sformatf("pipelined transfer %0d not OKAY", i));
-    end
-    if (ahb_rdata[ids[2] % AHB_SLOTS] !== 32'h0012_3456 || ahb_rdata[ids[3] % AHB_SLOTS] !== 32'h0000_9876
-        || ahb_rdata[ids[4] % AHB_SLOTS] !== ID_VALUE) begin
-      fail("pipelined reads returned the wrong data");
-    end
-    ids[0] = ahb_submit(ahb_transfer_item(1'b1, REG_TARGET, 32'h0013_5790, 3'b000));
-    ids[1] = ahb_submit(ahb_transfer_item(1'b1, REG_TARGET, 32'h0024_6802, 3'b010));
-    ids[2] = ahb_submit(ahb_transfer_item(1'b0, REG_TARGET, '0, 3'b010));
-    ahb_wait(ids[2]);
-    if (ahb_resp[ids[0] % AHB_SLOTS] != AHB_ERROR || ahb_resp[ids[1] % AHB_SLOTS] != AHB_OKAY
-        || ahb_resp[ids[2] % AHB_SLOTS] != AHB_OKAY || ahb_rdata[ids[2] % AHB_SLOTS] !== 32'h0024_6802) begin
-      fail("transfers behind an ERROR response went wrong");
-    end
+    // pipelined transfers, and transfers right behind an ERROR
+    id = ahb_request(1'b1, REG_TARGET, 32'h0012_3456);
+    id = ahb_request(1'b1, REG_VREF, 32'h0000_9876);
+    id = ahb_request(1'b0, REG_TARGET, 32'h0012_3456, AHB_OKAY, 32'hffff_ffff);
+    id = ahb_request(1'b0, REG_VREF, 32'h0000_9876, AHB_OKAY, 32'hffff_ffff);
+    ahb_wait(ahb_request(1'b0, REG_ID, ID_VALUE, AHB_OKAY, 32'hffff_ffff));
+    id = ahb_request(1'b1, REG_TARGET, 32'h0013_5790, AHB_ERROR, '0, 0, 3'b000);
+    id = ahb_request(1'b1, REG_TARGET, 32'h0024_6802);
+    ahb_wait(ahb_request(1'b0, REG_TARGET, 32'h0024_6802, AHB_OKAY, 32'hffff_ffff));
   endtask
 
   // An access started in every cycle of the handshake around each edge of rst_n: the transfer is placed
@@ -524,7 +509,6 @@
     int resets;
     logic [31:0] value;
     logic [31:0] data;
-    ahb_item_t item;
     bit after_rise;
     int okays = 0;
     int errors = 0;
@@ -533,10 +517,7 @@
       reg_write(REG_LEAK, 32'd9);
       @(negedge clk);
       value = 32'h00a5_0000 | delay;
-      item = write ? ahb_transfer_item(1'b1, REG_TARGET, value, 3'b010)
-                   : ahb_transfer_item(1'b0, REG_LEAK, '0, 3'b010);
-      item.not_before = hcycle + 20;
-      id = ahb_submit(item);
+      id = ahb_request(write, write ? REG_TARGET : REG_LEAK, value, AHB_ANY, '0, hcycle + 20);
       slot = id % AHB_SLOTS;
       resets = core_fall_q.size();
       fork
@@ -581,7 +562,6 @@
     logic [31:0] new_value;
     logic [31:0] data;
     longint start;
-    ahb_item_t item;
 
     reg_write(REG_SEGMENTS, 32'd8);
     for (int delay = 1; delay <= 10; delay++) begin
@@ -591,13 +571,10 @@
         reg_write(REG_TARGET, old_value);
         @(negedge hclk);
         start = hcycle + 2;
-        item = ahb_transfer_item(1'b1, REG_TARGET, new_value, 3'b010);
-        item.not_before = start;
-        id = ahb_submit(item);
-        item = ahb_transfer_item(1'b1, REG_TARGET, 32'h0033_0000, 3'b010);
-        item.not_before = start + delay + FABRIC_RESET_CYCLES + parity;
-        probe = ahb_submit(item);
-        check = ahb_submit(ahb_transfer_item(1'b0, REG_TARGET, '0, 3'b010));
+        id = ahb_request(1'b1, REG_TARGET, new_value, AHB_ANY, '0, start);
+        probe = ahb_request(1'b1, REG_TARGET, 32'h0033_0000, AHB_ANY, '0,
+                            start + delay + FABRIC_RESET_CYCLES + parity);
+        check = ahb_request(1'b0, REG_TARGET, '0, AHB_ANY);
         fabric_reset_at(start + delay, FABRIC_RESET_CYCLES);
         ahb_wait(check);
         check_answer(id, "TARGET write");

@@ -61,49 +61,33 @@
     while (async_writes.size() > 0) begin
       id = async_writes.pop_front();
       ahb_wait(id);
-      if (ahb_resp[id % AHB_SLOTS] != AHB_OKAY) begin
-        fail($sformatf("background write %0d: %0s, expected OKAY", id, resp_name(ahb_resp[id % AHB_SLOTS])));
-      end
     end
   endtask
 
   // Blocking register commands leave the clk-side inputs idle and come back at a clk falling edge.
   task automatic stream_register_command(input logic [127:0] line, input int line_number);
-    int resp;
-    logic [31:0] rdata;
-    logic [31:0] address = line[63:32];
-    longint started;
+    int id;
+    int errors = error_count;
+    longint started = cycle;
 
     drive_core_idle();
     finish_async_writes();
-    case (line[127:120])
-      OP_WRITE: begin
-        ahb_access(1'b1, address, line[31:0], 3'b010, AHB_OKAY, resp, rdata);
+    forever begin
+      case (line[127:120])
+        OP_WRITE: id = ahb_request(1'b1, line[63:32], line[31:0]);
+        OP_READ: id = ahb_request(1'b0, line[63:32], line[31:0], AHB_OKAY, line[95:64]);
+        OP_ERR_ACCESS: id = ahb_request(line[64], line[63:32], line[31:0], AHB_ERROR, '0, 0, line[69:67]);
+        default: id = ahb_request(1'b0, REG_STATUS, '0);
+      endcase
+      ahb_wait(id);
+      if (line[127:120] != OP_WAIT_STATE || ahb_rdata[id % AHB_SLOTS][2:0] == line[2:0]) break;
+      if (cycle - started > WAIT_STATE_CYCLES) begin
+        fail($sformatf("line %0d: STATUS.state stayed %0d, waiting for %0d", line_number + 1,
+                       ahb_rdata[id % AHB_SLOTS][2:0], line[2:0]));
+        break;
       end
-      OP_READ: begin
-        ahb_access(1'b0, address, '0, 3'b010, AHB_OKAY, resp, rdata);
-        if (resp == AHB_OKAY && (rdata & line[95:64]) !== (line[31:0] & line[95:64])) begin
-          fail($sformatf("line %0d: register %08h reads %08h, expected %08h under mask %08h",
-                         line_number + 1, address, rdata, line[31:0], line[95:64]));
-        end
-      end
-      OP_WAIT_STATE: begin
-        started = cycle;
-        forever begin
-          ahb_access(1'b0, REG_STATUS, '0, 3'b010, AHB_OKAY, resp, rdata);
-          if (rdata[2:0] == line[2:0]) break;
-          if (cycle - started > WAIT_STATE_CYCLES) begin
-            fail($sformatf("line %0d: STATUS.state stayed %0d, waiting for %0d", line_number + 1,
-                           rdata[2:0], line[2:0]));
-            break;
-          end
-        end
-      end
-      OP_ERR_ACCESS: begin
-        ahb_access(line[64], address, line[31:0], line[69:67], AHB_ERROR, resp, rdata);
-      end
-      default: ;
-    endcase
+    end
+    if (error_count > errors) $display("  at line %0d of the stream", line_number + 1);
     @(negedge clk);
   endtask
 

@@ -41,16 +41,16 @@
   // Configure, start and wait for the open window. The registers take random legal values where the
   // floor makes them irrelevant.
   task automatic sector_start(input int segments);
-    int leak = 2 + $urandom_range(0, 8);
-    reg_write(REG_SEGMENTS, segments);
-    reg_write(REG_TARGET, 32'h0);
-    reg_write(REG_LEAK, leak);
-    reg_write(REG_VREF, $urandom_range(1, 65535));
-    reg_write(REG_DET_FLOOR, 32'hffff_ffff);
-    reg_write(REG_COV_INIT11, 32'd2048);
-    reg_write(REG_COV_INIT22, 32'd2048);
-    reg_write(REG_COV_INIT12, 32'd2048);
-    reg_write(REG_CTRL, 32'h1);
+    reg_script('{
+      '{SET, REG_SEGMENTS, 32'(segments), ALL},
+      '{SET, REG_TARGET, 32'h0, ALL},
+      '{SET, REG_LEAK, 32'($urandom_range(2, 10)), ALL},
+      '{SET, REG_VREF, 32'($urandom_range(1, 65535)), ALL},
+      '{SET, REG_DET_FLOOR, 32'hffff_ffff, ALL},
+      '{SET, REG_COV_INIT11, 32'd2048, ALL},
+      '{SET, REG_COV_INIT22, 32'd2048, ALL},
+      '{SET, REG_COV_INIT12, 32'd2048, ALL},
+      '{SET, REG_CTRL, 32'h1, ALL}});
     for (int s = 0; s < segments; s++) predicted_weight[s] = 0;
     sector_segments = segments;
     sector_reads = 0;
