@@ -51,11 +51,14 @@ set_output_delay {*}$core -min 0 [get_ports {ldpc_s_*}]
 
 # scan
 # Shift runs at 10 ns in its own mode. Here the scan ports take the LDPC budget, so that the shift
-# paths between flops get their hold repair in the functional flow.
-set_input_delay {*}$core -max 625 [get_ports {scan_en scan_in*}]
-set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in*}]
-set_output_delay {*}$core -max 625 [get_ports {scan_out*}]
-set_output_delay {*}$core -min 0 [get_ports {scan_out*}]
+# paths between flops get their hold repair in the functional flow. Chain 19 is the top's hclk chain.
+set core_scan_in [get_ports {scan_in[*]}]
+set core_scan_in [lsearch -all -inline -not -exact [lmap port $core_scan_in { get_full_name $port }] {scan_in[19]}]
+set core_scan_out [lsearch -all -inline -not -exact [lmap port [get_ports {scan_out[*]}] { get_full_name $port }] {scan_out[19]}]
+set_input_delay {*}$core -max 625 [get_ports [concat scan_en $core_scan_in]]
+set_input_delay {*}$core -min 0 [get_ports [concat scan_en $core_scan_in]]
+set_output_delay {*}$core -max 625 [get_ports $core_scan_out]
+set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
 
 # PORT BUDGETS hclk
 set fabric [at_mean_arrival hclk]
@@ -66,6 +69,15 @@ set_input_delay {*}$fabric -max 1375 $ahb_inputs
 set_input_delay {*}$fabric -min 0 $ahb_inputs
 set_output_delay {*}$fabric -max 1375 [get_ports {ahb_hreadyout ahb_hrdata* ahb_hresp}]
 set_output_delay {*}$fabric -min 0 [get_ports {ahb_hreadyout ahb_hrdata* ahb_hresp}]
+
+# scan, hclk chain
+# scan_en also reaches the fabric flops, so it gets a second budget on hclk.
+set_input_delay {*}$fabric -max 1375 [get_ports {scan_in[19]}]
+set_input_delay {*}$fabric -min 0 [get_ports {scan_in[19]}]
+set_output_delay {*}$fabric -max 1375 [get_ports {scan_out[19]}]
+set_output_delay {*}$fabric -min 0 [get_ports {scan_out[19]}]
+set_input_delay {*}$fabric -max 1375 -add_delay [get_ports scan_en]
+set_input_delay {*}$fabric -min 0 -add_delay [get_ports scan_en]
 
 # RESETS
 # rst_n and hresetn are asserted asynchronously and reach only the clear pins of their synchronizers'

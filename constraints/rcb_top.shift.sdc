@@ -34,20 +34,23 @@ set_load 10 [all_outputs]
 # The tester's side takes 4 ns of the 10 ns shift cycle at every port.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
-set core_inputs [get_ports {rc_* det_dec_* det_drain_req ldpc_n_* scan_in*}]
+# Chain 19 is the top's hclk chain; every other chain is on clk.
+set core_scan_in [lsearch -all -inline -not -exact [lmap port [get_ports {scan_in[*]}] { get_full_name $port }] {scan_in[19]}]
+set core_scan_out [lsearch -all -inline -not -exact [lmap port [get_ports {scan_out[*]}] { get_full_name $port }] {scan_out[19]}]
+set core_inputs [get_ports [concat [lmap port [get_ports {rc_* det_dec_* det_drain_req ldpc_n_* scan_en}] { get_full_name $port }] $core_scan_in]]
 set_input_delay {*}$core -max 4000 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
-set core_outputs [get_ports {det_soft_* ldpc_s_* scan_out*}]
+set core_outputs [get_ports [concat [lmap port [get_ports {det_soft_* ldpc_s_*}] { get_full_name $port }] $core_scan_out]]
 set_output_delay {*}$core -max 4000 $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
 
 # PORT BUDGETS hclk
 set fabric [at_mean_arrival hclk]
-set ahb_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
+set ahb_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready scan_in[19]}]
 set_input_delay {*}$fabric -max 4000 $ahb_inputs
 set_input_delay {*}$fabric -min 0 $ahb_inputs
-set_output_delay {*}$fabric -max 4000 [get_ports {ahb_hreadyout ahb_hrdata* ahb_hresp}]
-set_output_delay {*}$fabric -min 0 [get_ports {ahb_hreadyout ahb_hrdata* ahb_hresp}]
+set_output_delay {*}$fabric -max 4000 [get_ports {ahb_hreadyout ahb_hrdata* ahb_hresp scan_out[19]}]
+set_output_delay {*}$fabric -min 0 [get_ports {ahb_hreadyout ahb_hrdata* ahb_hresp scan_out[19]}]
 
 # RESETS
 # With scan_mode high each synchronized reset is its port, so rst_n and hresetn reach the registers'

@@ -161,12 +161,22 @@ pnr-script:
 	$(call run_pnr,$(SCRIPT),$($(LEVEL)_DIR)/logs/script.log,BUILD_DIR=$(abspath $($(LEVEL)_DIR)) NETLIST=$(abspath $($(LEVEL)_NETLIST)) SDC_FILE=$(abspath $($(LEVEL)_SDC)) $(if $(filter TOP,$(LEVEL)),$(TOP_BANK_VIEWS)))
 
 # CI
-# The bank through global placement, held to its constraints, macro rules and supplies, then the
-# placed netlist against the RTL.
-.PHONY: ci-flow bank-flow-check
+# The bank through global placement, held to its constraints in both modes, macro rules and supplies,
+# then the placed netlist against the RTL.
+# $(call flow_check,level,mode,sdc)
+define flow_check
+	$(call run_pnr,flow/rcb_$(1)/check.tcl,build/$(1)/logs/flow_check_$(2).log,BUILD_DIR=$(abspath build/$(1)) SDC_FILE=$(abspath $(3)) CHECK_MODE=$(2) $(if $(filter top,$(1)),$(TOP_BANK_VIEWS)))
+	cat build/$(1)/reports/flow_check_$(2).rpt
+endef
+
+.PHONY: ci-flow bank-flow-check top-flow-check
 bank-flow-check: $(BANK_DIR)/4_1_global.odb
-	$(call run_pnr,flow/rcb_bank/check.tcl,$(BANK_DIR)/logs/flow_check.log,BUILD_DIR=$(abspath $(BANK_DIR)) SDC_FILE=$(abspath $(BANK_SDC)) CHECK_STAGE=4_1_global)
-	cat $(BANK_DIR)/reports/flow_check.rpt
+	$(call flow_check,bank,func,$(BANK_SDC))
+	$(call flow_check,bank,shift,constraints/rcb_bank.shift.sdc)
+
+top-flow-check: $(TOP_DIR)/4_1_global.odb
+	$(call flow_check,top,func,$(TOP_SDC))
+	$(call flow_check,top,shift,constraints/rcb_top.shift.sdc)
 
 ci-flow: bank-flow-check bank-equiv
 

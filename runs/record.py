@@ -56,7 +56,7 @@ def main():
         'wns_ps': values.get('setup_wns', ''),
         'tns_ps': values.get('setup_tns', ''),
         'hold_wns_ps': values.get('hold_wns', ''),
-        'overflow': last(r'GRT-9038\] Overflow: (\d+) tracks', routed[-1]) if routed else '',
+        'overflow': last(r'GRT-9038\] Overflow: (\d+) tracks', routed[0]) if routed else '',
         'drc': last(r'Number of violations = (\d+)', routed[-1]) if routed else '',
         'cell_area_um2': values.get('cell_area_um2', ''),
         'cells': values.get('cells', ''),

@@ -11,18 +11,29 @@ proc check_sdc_matches {file} {
     return $problems
 }
 
-proc check_constrained {} {
+# Asynchronous inputs have a set_max_delay in place of an input delay, which check_setup still lists.
+proc check_constrained {{asynchronous {}}} {
     with_output_to_variable text { check_setup -verbose }
-    set problems {}
-    set open 0
+    set groups {}
+    set heading ""
     foreach line [split $text "\n"] {
-        if {[string match {\[WARNING STA-1122\]*} $line]} { set open 0; continue }
+        set line [string trim $line]
+        if {[string match {\[WARNING STA-1122\]*} $line]} { set heading ""; continue }
         if {[string match Warning:* $line]} {
-            lappend problems "constrained: [string trim $line]"
-            set open 1
-        } elseif {$open && [string trim $line] ne ""} {
-            lappend problems "constrained:   [string trim $line]"
+            set heading $line
+            dict set groups $heading {}
+        } elseif {$heading ne "" && $line ne ""} {
+            dict lappend groups $heading $line
         }
+    }
+    set problems {}
+    dict for {heading lines} $groups {
+        if {[string match *set_input_delay* $heading]} {
+            set lines [lmap line $lines { expr {$line in $asynchronous ? [continue] : $line} }]
+            if {![llength $lines]} continue
+        }
+        lappend problems "constrained: $heading"
+        foreach line $lines { lappend problems "constrained:   $line" }
     }
     return $problems
 }
