@@ -36,7 +36,8 @@ module rcb_drain_seq
   logic [7:0] word;
   logic [3:0] field;
   logic [7:0] base_word;               // word and field of beat 0 of the pointer's segment
-  logic [3:0] base_field;
+  logic [3:1] base_field;              // even, as segments start 128 sums apart
+  logic [3:0] base_even;
   logic [7:0] step_word;
   logic [3:0] step_field;
   logic       accept;
@@ -58,12 +59,14 @@ module rcb_drain_seq
   assign last_segment = segment == segments - 7'd1;
 
   // Each group of four segments starts 128 sums further into the bank's macros.
+  assign base_even = {base_field, 1'b0};
+
   always_comb begin
-    if (base_field >= 4'(FIELDS - STEP_FIELDS)) begin
-      step_field = base_field - 4'(FIELDS - STEP_FIELDS);
+    if (base_even >= 4'(FIELDS - STEP_FIELDS)) begin
+      step_field = base_even - 4'(FIELDS - STEP_FIELDS);
       step_word = base_word + 8'(STEP_WORDS + 1);
     end else begin
-      step_field = base_field + 4'(STEP_FIELDS);
+      step_field = base_even + 4'(STEP_FIELDS);
       step_word = base_word + 8'(STEP_WORDS);
     end
   end
@@ -89,7 +92,7 @@ module rcb_drain_seq
       word <= 8'd0;
       field <= 4'd0;
       base_word <= 8'd0;
-      base_field <= 4'd0;
+      base_field <= 3'd0;
     end else if (accept) begin
       if (!last_beat) begin
         beat <= beat + 7'd1;
@@ -105,7 +108,7 @@ module rcb_drain_seq
         word <= 8'd0;
         field <= 4'd0;
         base_word <= 8'd0;
-        base_field <= 4'd0;
+        base_field <= 3'd0;
       end else begin
         segment <= segment + 7'd1;
         beat <= 7'd0;
@@ -113,10 +116,10 @@ module rcb_drain_seq
           word <= step_word;
           field <= step_field;
           base_word <= step_word;
-          base_field <= step_field;
+          base_field <= step_field[3:1];
         end else begin
           word <= base_word;
-          field <= base_field;
+          field <= base_even;
         end
       end
     end

@@ -14,7 +14,7 @@ module rcb_norm
 
   // record reads
   output logic              rec_req,
-  output logic [7:0]        rec_addr,
+  output logic [6:0]        rec_segment,     // reads record word 2s+1
   input  logic              rec_rvalid,
   input  logic [63:0]       rec_rdata,
 
@@ -72,6 +72,7 @@ module rcb_norm
 
   // RECIPROCAL CONTROL
   assign following = target == segments - 7'd1 ? 7'd0 : target + 7'd1;
+  assign rec_segment = target;
   assign doubled = {remainder, 1'b0};
   assign result = weight_zero ? '0 : weight_small ? '1 : quotient;
 
@@ -126,7 +127,6 @@ module rcb_norm
       target <= issue_target;
       dest <= issue_dest;
       first <= issue_first;
-      rec_addr <= {issue_target, 1'b1};
     end
   end
 

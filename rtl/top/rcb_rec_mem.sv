@@ -20,7 +20,7 @@ module rcb_rec_mem
 
   // normalizer
   input  logic                    norm_req,
-  input  logic [7:0]              norm_addr,
+  input  logic [6:0]              norm_segment,   // word 2s+1
   output logic                    norm_rvalid,
 
   // register read-back
@@ -39,7 +39,7 @@ module rcb_rec_mem
   logic [7:0]             bank_addr [BANKS];
   logic [63:0]            bank_wdata [BANKS];
   logic                   norm_pending;
-  logic [7:0]             norm_addr_q;
+  logic [6:0]             norm_segment_q;
   logic                   host_pending;
   logic [7:0]             host_addr_q;
 
@@ -78,7 +78,7 @@ module rcb_rec_mem
       end
     end
     if (norm_req)
-      norm_addr_q <= norm_addr;
+      norm_segment_q <= norm_segment;
     if (host_req)
       host_addr_q <= host_addr;
   end
@@ -106,7 +106,7 @@ module rcb_rec_mem
       addr = clear_addr;
     end else if (norm_pending) begin
       grant[NORM] = 1'b1;
-      addr = norm_addr_q;
+      addr = {norm_segment_q, 1'b1};
     end else if (host_pending) begin
       grant[HOST] = 1'b1;
     end

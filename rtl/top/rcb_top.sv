@@ -137,7 +137,7 @@ module rcb_top
   logic        select;
   logic        recip_ready;
   logic        norm_req;
-  logic [7:0]  norm_addr;
+  logic [6:0]  norm_segment;
   logic        norm_rvalid;
   logic        respond_5;
   logic [BANKS-1:0] bank_5;
@@ -321,7 +321,7 @@ module rcb_top
     .clear_addr  (clear_addr),
     .clear_grant (clear_grant),
     .norm_req    (norm_req),
-    .norm_addr   (norm_addr),
+    .norm_segment(norm_segment),
     .norm_rvalid (norm_rvalid),
     .host_req    (host_req),
     .host_addr   (host_addr),
@@ -366,7 +366,7 @@ module rcb_top
     .segments   (active_segments),
     .ready      (recip_ready),
     .rec_req    (norm_req),
-    .rec_addr   (norm_addr),
+    .rec_segment(norm_segment),
     .rec_rvalid (norm_rvalid),
     .rec_rdata  (rec_rdata),
     .select_5   (select_5),

@@ -8,3 +8,6 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/top/rcb_dec_mem.sv" -match "*'ram_rdata'
 
 // The normalizer reads only W from record word 2s+1.
 lint_off -rule UNUSEDSIGNAL -file "*rtl/top/rcb_norm.sv" -match "*'rec_rdata'*"
+
+// SEGMENTS takes only multiples of four, so the window stores bits 6:2.
+lint_off -rule UNUSEDSIGNAL -file "*rtl/top/rcb_window.sv" -match "*'cfg_segments'[1:0]*"

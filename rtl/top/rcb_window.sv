@@ -95,6 +95,7 @@ module rcb_window
   logic       segment_taken;           // sent to its bank, not refused
   logic       segment_final;           // the last segment of the sector
   logic [6:0] clear_index;
+  logic [4:0] segment_groups;
 
   // per bank
   logic [1:0] held [BANKS];            // wr_first sent minus seg_done
@@ -353,9 +354,12 @@ module rcb_window
   end
 
   // ACTIVE CONFIGURATION
+  // SEGMENTS only takes multiples of four, so its two low bits are not stored.
+  assign segments = {segment_groups, 2'b00};
+
   always_ff @(posedge clk) begin
     if (entering_start) begin
-      segments <= cfg_segments;
+      segment_groups <= cfg_segments[6:2];
       tap0 <= cfg_tap0;
       tap1 <= cfg_tap1;
       tap2 <= cfg_tap2;
