@@ -71,13 +71,10 @@ set_output_delay {*}$fabric -max 1375 [get_ports {ahb_hreadyout ahb_hrdata* ahb_
 set_output_delay {*}$fabric -min 0 [get_ports {ahb_hreadyout ahb_hrdata* ahb_hresp}]
 
 # scan, hclk chain
-# scan_en also reaches the fabric flops, so it gets a second budget on hclk.
 set_input_delay {*}$fabric -max 1375 [get_ports {scan_in[19]}]
 set_input_delay {*}$fabric -min 0 [get_ports {scan_in[19]}]
 set_output_delay {*}$fabric -max 1375 [get_ports {scan_out[19]}]
 set_output_delay {*}$fabric -min 0 [get_ports {scan_out[19]}]
-set_input_delay {*}$fabric -max 1375 -add_delay [get_ports scan_en]
-set_input_delay {*}$fabric -min 0 -add_delay [get_ports scan_en]
 
 # RESETS
 # rst_n and hresetn are asserted asynchronously and reach only the clear pins of their synchronizers'
@@ -93,5 +90,7 @@ set_max_delay -ignore_clock_latency 1250 -from [get_clocks hclk] -to [get_clocks
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
 # Core to fabric: the acknowledge, the read data and the core reset state, on the same handshake.
+# scan_en has its budget on clk and also reaches the fabric flops' scan enables through this bound;
+# it is static outside shift.
 set_max_delay -ignore_clock_latency 1250 -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]

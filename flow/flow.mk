@@ -24,7 +24,7 @@ PNR_DONT_USE := $(DONT_USE_COMMON)
 
 macro_lib = $(LIB_DIR)/$(1).lib
 
-export PLATFORM_DIR SLOW_LIBS FAST_LIBS
+export PLATFORM_DIR SLOW_LIBS FAST_LIBS TYPICAL_LIBS
 export DONT_USE := $(PNR_DONT_USE)
 
 # STAMPS
@@ -43,6 +43,22 @@ HOOK_FILES := $(wildcard tools/hooks/*.tcl)
 .PHONY: FORCE
 FORCE:
 
+# LANES
+# make LANES=4 ... builds both levels from a copy of the package with that lane count, under build/lanes/.
+LANES_DIR := build/lanes
+ifneq ($(LANES),)
+PACKAGE := $(LANES_DIR)/$(LANES)/rcb_pkg.sv
+BUILD_ROOT := $(LANES_DIR)/$(LANES)
+else
+PACKAGE := rtl/rcb_pkg.sv
+BUILD_ROOT := build
+endif
+
+$(LANES_DIR)/%/rcb_pkg.sv: rtl/rcb_pkg.sv
+	mkdir -p $(dir $@)
+	sed -E 's/(localparam int LANES = )[0-9]+;/\1$*;/' $< > $@
+	grep -q "LANES = $*;" $@
+
 # LAYOUT STAGES
 # $(call pnr_stage,level,stage,script,inputs,settings[,target])
 define pnr_stage
@@ -55,14 +71,14 @@ $(if $(6),$(6),$$($(1)_DIR)/$(2).odb): $$($(1)_DIR)/stamps/$(2)
 endef
 
 # BANK
-BANK_DIR := build/bank
-BANK_RTL ?= rtl/rcb_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/bank/*.sv))
+BANK_DIR := $(BUILD_ROOT)/bank
+BANK_RTL ?= $(PACKAGE) $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/bank/*.sv))
 BANK_SDC := constraints/rcb_bank.func.sdc
 BANK_MACROS := fakeram_256x128 fakeram7_128x64
-BANK_NETLIST := $(BANK_DIR)/synth/synth.v
+BANK_NETLIST := $(BANK_DIR)/synth/rcb_bank.v
 BANK_FLOW := flow/rcb_bank/setup.tcl
 
-$(BANK_DIR)/stamps/synth: FORCE
+$(BANK_DIR)/stamps/synth: $(BANK_RTL) FORCE
 	$(call stamp,$@,$(BANK_RTL) $(BANK_SDC) tools/synth.tcl,$(SYNTH_LIBS) $(SYNTH_DONT_USE))
 $(BANK_NETLIST): $(BANK_DIR)/stamps/synth
 	$(call run_synth,rcb_bank,$(BANK_RTL),$(BANK_SDC),$(BANK_DIR)/synth,$(foreach m,$(BANK_MACROS),$(call macro_lib,$(m))),)
@@ -75,13 +91,20 @@ $(eval $(call pnr_stage,BANK,5_cts,flow/rcb_bank/cts.tcl,$(BANK_DIR)/4_place.odb
 $(eval $(call pnr_stage,BANK,6_route,flow/rcb_bank/route.tcl,$(BANK_DIR)/5_cts.odb))
 $(eval $(call pnr_stage,BANK,7_eco,flow/rcb_bank/eco.tcl,$(BANK_DIR)/6_route.odb))
 
-# The top is placed with the bank's abstract, written from the placed bank, one corner a session.
+# The top is placed with the bank's abstract, written from the bank after its tree, one corner a session.
 BANK_ABSTRACT_FROM ?= 5_cts
-BANK_VIEWS := $(BANK_DIR)/views
-$(eval $(call pnr_stage,BANK,abstract_slow,flow/rcb_bank/abstract.tcl,$(BANK_DIR)/$(BANK_ABSTRACT_FROM).odb,ABSTRACT_FROM=$(BANK_ABSTRACT_FROM) VIEW_CORNER=slow,$(BANK_VIEWS)/rcb_bank_slow.lib))
-$(eval $(call pnr_stage,BANK,abstract_fast,flow/rcb_bank/abstract.tcl,$(BANK_DIR)/$(BANK_ABSTRACT_FROM).odb,ABSTRACT_FROM=$(BANK_ABSTRACT_FROM) VIEW_CORNER=fast,$(BANK_VIEWS)/rcb_bank_fast.lib))
+BANK_VIEWS := $(BANK_DIR)/abstract
+BANK_VIEW_FILES := $(foreach corner,ss tt ff,$(BANK_VIEWS)/rcb_bank_$(corner).lib)
+$(eval $(call pnr_stage,BANK,abstract_ss,flow/rcb_bank/abstract.tcl,$(BANK_DIR)/$(BANK_ABSTRACT_FROM).odb,ABSTRACT_FROM=$(BANK_ABSTRACT_FROM) VIEW_CORNER=slow,$(BANK_VIEWS)/rcb_bank_ss.lib))
+$(eval $(call pnr_stage,BANK,abstract_tt,flow/rcb_bank/abstract.tcl,$(BANK_DIR)/$(BANK_ABSTRACT_FROM).odb,ABSTRACT_FROM=$(BANK_ABSTRACT_FROM) VIEW_CORNER=typical,$(BANK_VIEWS)/rcb_bank_tt.lib))
+$(eval $(call pnr_stage,BANK,abstract_ff,flow/rcb_bank/abstract.tcl,$(BANK_DIR)/$(BANK_ABSTRACT_FROM).odb,ABSTRACT_FROM=$(BANK_ABSTRACT_FROM) VIEW_CORNER=fast,$(BANK_VIEWS)/rcb_bank_ff.lib))
 
-.PHONY: bank-synth bank-floorplan bank-place bank-cts bank-route bank-eco bank-abstract
+# The last stage is the level's final layout, under the names that sign-off reads.
+$(BANK_DIR)/final/rcb_bank.def: $(BANK_DIR)/7_eco.odb
+	mkdir -p $(dir $@)
+	for suffix in def odb v; do cp $(BANK_DIR)/7_eco.$$suffix $(BANK_DIR)/final/rcb_bank.$$suffix; done
+
+.PHONY: bank-synth bank-floorplan bank-place bank-cts bank-route bank-eco bank-abstract bank-final
 bank-synth: $(BANK_NETLIST)
 bank-floorplan: $(BANK_DIR)/3_pdn.odb
 bank-global: $(BANK_DIR)/4_1_global.odb
@@ -89,20 +112,21 @@ bank-place: $(BANK_DIR)/4_place.odb
 bank-cts: $(BANK_DIR)/5_cts.odb
 bank-route: $(BANK_DIR)/6_route.odb
 bank-eco: $(BANK_DIR)/7_eco.odb
-bank-abstract: $(BANK_VIEWS)/rcb_bank_slow.lib $(BANK_VIEWS)/rcb_bank_fast.lib
+bank-final: $(BANK_DIR)/final/rcb_bank.def
+bank-abstract: $(BANK_VIEW_FILES)
 
 # TOP
-TOP_DIR := build/top
-TOP_RTL ?= rtl/rcb_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv)) rtl/bank/rcb_bank.sv
+TOP_DIR := $(BUILD_ROOT)/top
+TOP_RTL ?= $(PACKAGE) $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv)) rtl/bank/rcb_bank.sv
 TOP_SDC := constraints/rcb_top.func.sdc
 TOP_MACROS := fakeram7_2048x39 fakeram_256x64
-TOP_NETLIST := $(TOP_DIR)/synth/synth.v
+TOP_NETLIST := $(TOP_DIR)/synth/rcb_top.v
 TOP_FLOW := flow/rcb_top/setup.tcl
 BANK_LEF := $(BANK_VIEWS)/rcb_bank.lef
-BANK_SLOW_LIB := $(BANK_VIEWS)/rcb_bank_slow.lib
-BANK_FAST_LIB := $(BANK_VIEWS)/rcb_bank_fast.lib
+BANK_SLOW_LIB := $(BANK_VIEWS)/rcb_bank_ss.lib
+BANK_FAST_LIB := $(BANK_VIEWS)/rcb_bank_ff.lib
 
-$(TOP_DIR)/stamps/synth: FORCE
+$(TOP_DIR)/stamps/synth: $(TOP_RTL) FORCE
 	$(call stamp,$@,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl,$(SYNTH_LIBS) $(SYNTH_DONT_USE))
 $(TOP_NETLIST): $(TOP_DIR)/stamps/synth
 	$(call run_synth,rcb_top,$(TOP_RTL),$(TOP_SDC),$(TOP_DIR)/synth,$(foreach m,$(TOP_MACROS),$(call macro_lib,$(m))),rcb_bank)
@@ -119,7 +143,11 @@ $(eval $(call pnr_stage,TOP,7_eco,flow/rcb_top/eco.tcl,$(TOP_DIR)/6_route.odb,$(
 # The slow session writes the LEF too.
 $(BANK_LEF): $(BANK_SLOW_LIB)
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-eco
+$(TOP_DIR)/final/rcb_top.def: $(TOP_DIR)/7_eco.odb
+	mkdir -p $(dir $@)
+	for suffix in def odb v; do cp $(TOP_DIR)/7_eco.$$suffix $(TOP_DIR)/final/rcb_top.$$suffix; done
+
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-final
 top-synth: $(TOP_NETLIST)
 top-floorplan: $(TOP_DIR)/3_pdn.odb
 top-global: $(TOP_DIR)/4_1_global.odb
@@ -127,6 +155,7 @@ top-place: $(TOP_DIR)/4_place.odb
 top-cts: $(TOP_DIR)/5_cts.odb
 top-route: $(TOP_DIR)/6_route.odb
 top-eco: $(TOP_DIR)/7_eco.odb
+top-final: $(TOP_DIR)/final/rcb_top.def
 
 # EQUIVALENCE
 # The placed netlist, with its scan chains, against the RTL, with scan_en held low.
@@ -136,21 +165,11 @@ EQUIV_CLOCKS := clk
 bank-equiv: $(BANK_DIR)/4_1_global.odb
 	$(call run_equiv,rcb_bank,$(BANK_RTL),$(BANK_DIR)/4_1_global.v,$(BANK_EQUIV_DIR),$(SLOW_LIBS),$(foreach m,$(BANK_MACROS),$(call macro_lib,$(m))),$(BANK_DIR)/synth/stages)
 
-# LANES
-# The first synthesis of each level at both lane counts, from a copy of the package under build/.
-LANES_DIR := build/lanes
-$(LANES_DIR)/%/rcb_pkg.sv: rtl/rcb_pkg.sv
-	mkdir -p $(dir $@)
-	sed -E 's/(localparam int LANES = )[0-9]+;/\1$*;/' $< > $@
-	grep -q "LANES = $*;" $@
-
+# LANE COUNT
+# The first synthesis of each level at both lane counts.
 .PHONY: lanes-count
-lanes-count: $(LANES_DIR)/2/rcb_pkg.sv $(LANES_DIR)/4/rcb_pkg.sv
-	for lanes in 2 4; do \
-	  $(MAKE) --no-print-directory bank-synth top-synth BANK_DIR=$(LANES_DIR)/$$lanes/bank TOP_DIR=$(LANES_DIR)/$$lanes/top \
-	    BANK_RTL="$(LANES_DIR)/$$lanes/rcb_pkg.sv $(filter-out rtl/rcb_pkg.sv,$(BANK_RTL))" \
-	    TOP_RTL="$(LANES_DIR)/$$lanes/rcb_pkg.sv $(filter-out rtl/rcb_pkg.sv,$(TOP_RTL))" > /dev/null || exit 1; \
-	done
+lanes-count:
+	for lanes in 2 4; do $(MAKE) --no-print-directory LANES=$$lanes bank-synth top-synth > /dev/null || exit 1; done
 	@for lanes in 2 4; do for level in bank top; do \
 	  printf "LANES=%s %-4s " $$lanes $$level; grep -ho "FLOW-040\] [0-9]* cells" $(LANES_DIR)/$$lanes/$$level/synth/synth.log; \
 	done; done
@@ -193,4 +212,4 @@ floorplan-check-top: $(TOP_DIR)/4_place.odb
 # make record LEVEL=bank STAGE=6_route adds the stage's figures to runs/runs.csv.
 .PHONY: record
 record:
-	python3 runs/record.py --level $(LEVEL) --build build/$(LEVEL) --stage $(STAGE)
+	python3 runs/record.py --level $(LEVEL) --build $(BUILD_ROOT)/$(LEVEL) --stage $(STAGE)

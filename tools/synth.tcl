@@ -37,7 +37,7 @@ if {[llength $gates]} { set_dont_touch $gates }
 synthesize -effort [setting SYNTH_EFFORT medium] -stages $out/stages
 
 # RESULTS
-write_netlist $out/synth.v
+write_netlist $out/$top.v
 report_results > $out/results.rpt
 report_cell_usage > $out/cells.rpt
 report_checks -path_count 20 > $out/paths.rpt

@@ -15,7 +15,7 @@ define run_synth
 	DESIGN=$(1) RTL_FILES="$(2)" SYNTH_SDC=$(3) SYNTH_DIR=$(4) MACRO_LIBS="$(5)" BLACKBOXES="$(6)" \
 	SYNTH_LIBS="$(SYNTH_LIBS)" DONT_USE="$(SYNTH_DONT_USE)" THREADS=$(THREADS) \
 	$(SYNTH_TOOL) tools/synth.tcl > $(4)/synth.log 2>&1 || (tail -20 $(4)/synth.log; exit 1)
-	touch $(4)/synth.v
+	touch $(4)/$(1).v
 	grep -h "FLOW-040" $(4)/synth.log
 endef
 

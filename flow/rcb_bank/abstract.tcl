@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 set corner [setting VIEW_CORNER]
-set views [file join [setting BUILD_DIR] views]
+set suffix [dict get {slow ss typical tt fast ff} $corner]
+set views [file join [setting BUILD_DIR] abstract]
 file mkdir $views
 
 # CONSTRAINTS
@@ -25,7 +26,7 @@ if {[llength [get_cells -hierarchical clkbuf_*]]} {
 estimate_parasitics -placement
 
 # VIEWS
-write_timing_model -corner $corner -library_name rcb_bank_$corner -cell_name rcb_bank [file join $views rcb_bank_$corner.lib]
+write_timing_model -corner $corner -library_name rcb_bank_$suffix -cell_name rcb_bank [file join $views rcb_bank_$suffix.lib]
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers [file join $views rcb_bank.lef]
 }
