@@ -1,8 +1,9 @@
 # MACRO CLOCK PINS
 # The tree builder would give the SRAMs a tree of their own, clocked far from the registers around them.
-# Their clock pins are taken off before the tree is built. Each then gets a leaf buffer of its own,
-# beside its pin and driven from the same net as the leaf buffer of the nearest register on its clock,
-# so that it is clocked with the registers around it. The pin's load is too large to share a leaf.
+# Their clock pins are taken off before the tree is built. Each then gets a buffer of its own beside its
+# pin, since the pin's load is too large to share a leaf. The buffer hangs on the branch of the nearest
+# register on the same clock, levels_up buffers above that register's leaf: the macro is clocked a
+# little early, which its inputs' 50 ps hold time needs and its read paths welcome.
 proc detach_macro_clocks {} {
     set block [ord::get_db_block]
     set detached {}
@@ -33,7 +34,7 @@ proc clock_trunk {net trunks} {
     return ""
 }
 
-proc attach_macro_clocks {detached} {
+proc attach_macro_clocks {detached {levels_up 0}} {
     set block [ord::get_db_block]
     set trunks [lsort -unique [lmap item $detached { lindex $item 1 }]]
     set leaves {}
@@ -62,6 +63,12 @@ proc attach_macro_clocks {detached} {
         set leaf_driver ""
         foreach term [$best getITerms] { if {[$term isOutputSignal]} { set leaf_driver [$term getInst] } }
         set parent [[$leaf_driver findITerm A] getNet]
+        for {set level 0} {$level < $levels_up} {incr level} {
+            set driver ""
+            foreach term [$parent getITerms] { if {[$term isOutputSignal]} { set driver [$term getInst] } }
+            if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+            set parent [[$driver findITerm A] getNet]
+        }
         regsub -all {[^A-Za-z0-9_]+} $name _ plain
         set buffer [odb::dbInst_create $block [$leaf_driver getMaster] clkbuf_macro_$plain]
         set net [odb::dbNet_create $block clknet_macro_$plain]

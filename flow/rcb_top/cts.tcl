@@ -7,7 +7,7 @@ estimate_parasitics -placement
 set detached [detach_macro_clocks]
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -root_buf BUFx12_ASAP7_75t_L \
     -sink_clustering_enable -balance_levels
-attach_macro_clocks $detached
+attach_macro_clocks $detached 3
 run_hook cts
 set_propagated_clock [all_clocks]
 
@@ -18,7 +18,7 @@ estimate_parasitics -placement
 
 # REPAIR
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 15 -max_buffer_percent 40
+repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
