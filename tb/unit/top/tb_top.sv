@@ -155,15 +155,19 @@ module tb_top;
   endtask
 
   // DRAIN MONITOR
-  // Every request is answered exactly nine cycles later, in order.
+  // Every request is answered exactly nine cycles later, in order. The driver notes the cycle of
+  // each request, so that the monitor does not race it at the falling edge.
   longint drain_cycles [$];
   logic [31:0] drain_results [$];
 
   bit monitoring = 1'b0;
 
+  task automatic request_drain();
+    det_drain_req <= 1'b1;
+    drain_cycles.push_back(cycle);
+  endtask
+
   always @(negedge clk) begin
-    if (monitoring && det_drain_req)
-      drain_cycles.push_back(cycle);
     if (monitoring && det_soft_valid) begin
       if (drain_cycles.size() == 0) begin
         check(1'b0, "soft samples without a request");
@@ -181,7 +185,7 @@ module tb_top;
     drain_results.delete();
     for (int n = 0; n < count; n++) begin
       @(negedge clk);
-      det_drain_req <= 1'b1;
+      request_drain();
     end
     @(negedge clk);
     det_drain_req <= 1'b0;
@@ -195,7 +199,7 @@ module tb_top;
       int index;
       index = (first_index + n) % DRAIN_INDICES;
       for (int i = 0; i < 4; i++) begin
-        if (drain_results[n][8 * i +: 8] != sample(4 * index + i)) begin
+        if (drain_results[n][8 * i +: 8] !== sample(4 * index + i)) begin
           $display("drain index %0d sample %0d: %0d, expected %0d", index, i,
                    $signed(drain_results[n][8 * i +: 8]), sample(4 * index + i));
           return 1'b0;
@@ -207,7 +211,7 @@ module tb_top;
 
   function automatic bit drained_zero(int count);
     foreach (drain_results[n])
-      if (drain_results[n] != '0)
+      if (drain_results[n] !== '0)
         return 1'b0;
     return drain_results.size() == count;
   endfunction
@@ -270,7 +274,7 @@ module tb_top;
     @(negedge clk);
     rc_valid <= 1'b1;
     det_dec_valid <= 1'b1;
-    det_drain_req <= 1'b1;
+    request_drain();
     @(negedge clk);
     rc_valid <= 1'b0;
     det_dec_valid <= 1'b0;
