@@ -38,6 +38,7 @@ def main():
     parser.add_argument('--build', required=True)
     parser.add_argument('--stage', required=True)
     parser.add_argument('--table', default='runs/runs.csv')
+    parser.add_argument('--prefix', default='')
     args = parser.parse_args()
 
     values = figures(os.path.join(args.build, 'reports', f'{args.stage}.rpt'))
@@ -47,9 +48,10 @@ def main():
     if os.path.exists(args.table):
         with open(args.table) as handle:
             rows = list(csv.DictReader(handle))
-    number = 1 + sum(1 for row in rows if row['level'] == args.level)
+    prefix = args.prefix or args.level
+    number = 1 + sum(1 for row in rows if row['run'].startswith(prefix + '-'))
     row = {
-        'run': f'{args.level}-{number:02d}',
+        'run': f'{prefix}-{number:02d}',
         'date': datetime.date.today().isoformat(),
         'level': args.level,
         'stage': args.stage,
