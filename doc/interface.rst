@@ -184,7 +184,8 @@ Offset  Name            Access  Reset        Fields
 
 A write whose ``SEGMENTS`` field (bits 6:0) is not 4, 8, ... 72, or whose ``LEAK`` field (bits 3:0) is
 outside 2 to 10, is ignored and sets ``ERROR.CONFIG``; the other bits of the word are not judged. Unused bits read 0 and ignore writes. ``REC_DATA0`` and ``REC_DATA1`` hold the word
-within 16 core cycles of the ``REC_ADDR`` write.
+within 16 core cycles of the ``REC_ADDR`` write, or, when the write falls in the start state, within 16
+cycles of the end of the clear.
 
 ``STATUS.state`` codes: 0 idle, 1 start, 2 open (load-and-drain window), 3 read, 4 close, 5 abort.
 
@@ -226,8 +227,8 @@ Each reset is asserted asynchronously and released through a two-stage synchroni
 Minimum lengths: ``rst_n`` low for 16 ``clk`` cycles, ``hresetn`` low for 4 ``hclk`` cycles, with both
 clocks running.
 
-* While the core is in reset (``rst_n`` low and the two ``clk`` cycles after it rises), beats, loads and drain
-  requests are ignored, no drain response is produced, ``det_soft_valid`` and ``ldpc_s_ctrl[0]`` are low, and
+* While the core is in reset (from the second ``clk`` edge after ``rst_n`` falls until two cycles after it
+  rises), beats, loads and drain requests are ignored, no drain response is produced, ``det_soft_valid`` and ``ldpc_s_ctrl[0]`` are low, and
   an LDPC beat is dropped. A core reset ends any read or window and returns the top to idle. The
   configuration registers return to their reset values; the SRAM contents are kept.
 * The fabric side learns of a core reset through a synchronizer of its own. While it sees the core in
@@ -262,5 +263,7 @@ START in read, close   The read is aborted (state abort); the new configuration 
 START in start/abort   No further effect; the configuration applied is the one in the
                        registers when the clear starts.
 load and drain         Both may come in the same cycle; each is taken or refused on its own.
+START and a beat       A beat in the cycle in which ``START`` reaches the window logic is refused;
+                       ``START`` wins over opening a read.
 core and fabric reset  See *Resets at the ports*; the order of the two releases is free.
 =====================  ======================================================================

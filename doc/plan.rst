@@ -112,7 +112,8 @@ Abort
    bank is idle (at most 40 cycles). The abort with its start takes at most 168 cycles.
 
 Refusals
-   Every refused beat sets ``ERROR.BEAT``, except a beat that meets the quiet rule in the open window
+   Every refused beat sets ``ERROR.BEAT`` (the beats of a segment refused whole set it too, beside
+   ``ERROR.SEGMENT``), except a beat that meets the quiet rule in the open window
    with eight reads combined, which sets ``ERROR.NINTH``. A refused beat or load is dropped. A refused drain request is answered, nine cycles later, with zero
    samples and does not move the drain pointer. Each refusal sets its ``ERROR`` bit.
 
