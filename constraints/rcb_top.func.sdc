@@ -80,17 +80,20 @@ set_output_delay {*}$fabric -min 0 [get_ports {scan_out[19]}]
 # rst_n and hresetn are asserted asynchronously and reach only the clear pins of their synchronizers'
 # first stages. The bound of one core period keeps the release inside the synchronizer's first cycle.
 set_max_delay -ignore_clock_latency 1250 -from [get_ports {rst_n hresetn}]
+# The release is resynchronized, so a hold check on the clear pins means nothing.
 set_false_path -hold -from [get_ports {rst_n hresetn}]
 
 # CLOCK CROSSINGS
-# The AHB crossing is a four-phase handshake through two-flop synchronizers. Address and write data
-# stay in registers while the request travels, and read data while the acknowledge does, so each
-# path between the clocks needs only to arrive within the shorter period. Hold has no meaning there.
+# Fabric to core: the AHB request, address, direction and write data of a four-phase handshake through
+# two-flop synchronizers. The data stay in registers while the request travels, so every path needs
+# only to arrive within the shorter period.
 set_max_delay -ignore_clock_latency 1250 -from [get_clocks hclk] -to [get_clocks clk]
+# The receiving flops sample only after the synchronized request, so hold between the clocks has no meaning.
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
 # Core to fabric: the acknowledge, the read data and the core reset state, on the same handshake.
 # scan_en has its budget on clk and also reaches the fabric flops' scan enables through this bound;
 # it is static outside shift.
 set_max_delay -ignore_clock_latency 1250 -from [get_clocks clk] -to [get_clocks hclk]
+# As above, the fabric side samples only after the synchronized acknowledge.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]

@@ -57,12 +57,16 @@ set_output_delay {*}$fabric -min 0 [get_ports {ahb_hreadyout ahb_hrdata* ahb_hre
 # reset logic and the first stages' clear pins directly. They are held inactive during shift and only
 # bounded to one shift cycle here.
 set_max_delay -ignore_clock_latency 10000 -from [get_ports {rst_n hresetn}]
+# Held inactive for the whole shift, the resets have no hold to keep.
 set_false_path -hold -from [get_ports {rst_n hresetn}]
 
 # CLOCK CROSSINGS
 # The AHB handshake crosses through two-flop synchronizers, as in functional mode; each path between
-# the clocks needs only to arrive within a shift cycle, and hold has no meaning there.
+# the clocks needs only to arrive within a shift cycle.
 set_max_delay -ignore_clock_latency 10000 -from [get_clocks hclk] -to [get_clocks clk]
+# The receiving flops sample only after the synchronized request, so hold between the clocks has no meaning.
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+# Core to fabric, on the same handshake.
 set_max_delay -ignore_clock_latency 10000 -from [get_clocks clk] -to [get_clocks hclk]
+# The fabric side samples only after the synchronized acknowledge.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
