@@ -153,7 +153,7 @@ module rcb_tb;
     if (!$value$plusargs("hclk_ns=%f", hclk_period_ns)) hclk_period_ns = 2.5;
     if (!$value$plusargs("hclk_phase_ns=%f", hclk_phase_ns)) hclk_phase_ns = 0.4;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    if (!$value$plusargs("watchdog_cycles=%d", watchdog_cycles)) watchdog_cycles = 2_000_000;
+    if (!$value$plusargs("watchdog_cycles=%d", watchdog_cycles)) watchdog_cycles = 200_000;
     void'($urandom(seed));
     $display("%0s: clk %0.3f ns, hclk %0.3f ns at phase %0.3f ns, seed %0d",
              test_name, clk_period_ns, hclk_period_ns, hclk_phase_ns, seed);

@@ -17,25 +17,19 @@ TB_RUNS := \
   test=ldpc
 TB_PERIOD_NS := 1.25
 
-# TB_DUT=standin builds against build/tb/standin/rcb_top.sv instead of the RTL.
-TB_DUT ?= rtl
-ifeq ($(TB_DUT),standin)
-TB_DUT_FILES := $(TB_BUILD)/standin/rcb_top.sv
-else
-TB_DUT_FILES := rtl/rcb_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/bank/*.sv)) \
+TB_RTL := rtl/rcb_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/bank/*.sv)) \
   $(sort $(wildcard rtl/top/*.sv)) $(sort $(wildcard sim/models/*.sv))
 TB_LINT := $(sort $(wildcard rtl/top/*.vlt rtl/bank/*.vlt))
-endif
 TB_FILES := tb/rcb_tb.sv
 TB_HEADERS := $(wildcard tb/*.svh)
-TB_BINARY := $(TB_BUILD)/obj_$(TB_DUT)/Vrcb_tb
+TB_BINARY := $(TB_BUILD)/obj/Vrcb_tb
 
-$(TB_BINARY): $(TB_LINT) $(TB_DUT_FILES) $(TB_FILES) $(TB_HEADERS) tb/tb.mk
-	mkdir -p $(TB_BUILD)/obj_$(TB_DUT)
+$(TB_BINARY): $(TB_LINT) $(TB_RTL) $(TB_FILES) $(TB_HEADERS) tb/tb.mk
+	mkdir -p $(TB_BUILD)/obj
 	verilator --binary --timing --threads 1 -j 3 -Wno-fatal -Wno-lint -Wno-style --quiet-stats \
-	  --top-module rcb_tb -Itb -Mdir $(TB_BUILD)/obj_$(TB_DUT) -o Vrcb_tb \
-	  $(TB_LINT) $(TB_DUT_FILES) $(TB_FILES) > $(TB_BUILD)/obj_$(TB_DUT)/build.log 2>&1 \
-	  || (grep -m 20 "%Error" $(TB_BUILD)/obj_$(TB_DUT)/build.log; exit 1)
+	  --top-module rcb_tb -Itb -Mdir $(TB_BUILD)/obj -o Vrcb_tb \
+	  $(TB_LINT) $(TB_RTL) $(TB_FILES) > $(TB_BUILD)/obj/build.log 2>&1 \
+	  || (grep -m 20 "%Error" $(TB_BUILD)/obj/build.log; exit 1)
 
 .PHONY: bench bench-one
 bench: $(TB_BINARY)
