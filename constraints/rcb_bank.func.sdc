@@ -23,12 +23,12 @@ set_load 10 [all_outputs]
 # Every bank pin faces a pin-edge register inside and a hub register of the top outside.
 # The top's side (clock to output, spine wire and repeaters) takes 750 ps of every
 # crossing, which leaves the bank 460 ps between its pin and its own pin-edge register.
-# At the fast corner the top's side is never quicker than 40 ps, a hub register's clock to
-# output alone, which is the early input budget. The placed top gave 55 ps at the closest bank.
+# The early input budget is 0, as in shift mode, where the scan inputs come straight from the
+# tester: the layout repairs hold in this mode only, so this one has to cover both.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set outside_ps 750
-set outside_early_ps 40
+set outside_early_ps 0
 
 # configuration and control
 set control_inputs [get_ports {rst_n abort cfg_*}]

@@ -209,7 +209,8 @@ floorplan-check-top: $(TOP_DIR)/4_place.odb
 	$(FLOORPLAN_CHECK) --level top --def $(TOP_DIR)/4_place.def --flow flow/rcb_top --lef $(BANK_LEF)
 
 # RUN RECORDS
-# make record LEVEL=bank STAGE=6_route adds the stage's figures to runs/runs.csv.
+# make record LEVEL=bank STAGE=6_route adds the stage's figures to runs/runs.csv (with LANES=4, those
+# of the four-lane build).
 .PHONY: record
 record:
-	python3 runs/record.py --level $(LEVEL) --build $(BUILD_ROOT)/$(LEVEL) --stage $(STAGE)
+	python3 runs/record.py --level $(LEVEL) --build $(BUILD_ROOT)/$(LEVEL) --stage $(STAGE) $(if $(LANES),--prefix $(LEVEL)-lanes$(LANES))

@@ -112,3 +112,29 @@ proc design_figures {} {
     return [format "cells %d\nslvt_pct %.1f\ncell_area_um2 %.1f\nmacro_area_um2 %.1f\ncore_area_um2 %.1f\nutilization_pct %.1f" \
         $cells [expr {$cells ? 100.0 * $slvt / $cells : 0}] $cell_area $macro_area $core_area $utilization]
 }
+
+# PORT BUFFERS
+# Every switching port gets a buffer of its own. buffer_ports leaves out inputs under case analysis,
+# so those that still meet logic get one by insert_buffer. Clock ports get theirs from the tree.
+proc buffer_all_ports {cell} {
+    buffer_ports -inputs -outputs -buffer_cell $cell
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+    }
+    set block [ord::get_db_block]
+    set added 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        set bare 0
+        foreach iterm [$net getITerms] {
+            if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
+        }
+        if {!$bare} continue
+        insert_buffer -buffer_cell $cell -net [$net getName] -buffer_name port_buffer -net_name port_net
+        incr added
+    }
+    puts "ports: $added inputs buffered by hand"
+}

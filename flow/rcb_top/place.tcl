@@ -30,6 +30,9 @@ load_stage 4_1_global
 run_hook place
 estimate_parasitics -placement
 
+# PORT BUFFERS
+buffer_all_ports BUFx2_ASAP7_75t_R
+
 # REPAIR
 # Electrical repair first, which also buffers scan_en into a tree, then setup against ideal clocks.
 repair_design
