@@ -17,6 +17,7 @@
     "rtl/bank/rcb_est_drive.sv",
     "rtl/bank/rcb_est_loop.sv",
     "rtl/bank/rcb_est_product.sv",
+    "rtl/bank/rcb_est_square.sv",
     "rtl/bank/rcb_estimate.sv",
     "rtl/bank/rcb_inv_multiplier.sv",
     "rtl/bank/rcb_invert.sv",
