@@ -1,0 +1,54 @@
+include tools/fourstate.mk
+
+# INPUTS
+CHECKS_DIR := $(BUILD_ROOT)/checks
+CHECK_THREADS := 4
+BANK_FINAL := $(BANK_DIR)/final/rcb_bank
+TOP_FINAL := $(TOP_DIR)/final/rcb_top
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_LEFS := $(foreach m,$(BANK_MACROS) $(TOP_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+MACRO_LIBS := $(foreach m,$(BANK_MACROS) $(TOP_MACROS),$(call macro_lib,$(m)))
+
+check-flat-timing check-ir-split: THREADS := $(CHECK_THREADS)
+
+# The final files are not prerequisites, since make would then start the layout flow to refresh them.
+# A missing one fails the check and names the target that writes it.
+# $(call need_files,files,target that writes them)
+define need_files
+	@for file in $(1); do \
+	  if [ ! -s $$file ]; then echo "FAIL  $$file is missing (make $(2))"; exit 1; fi; \
+	done
+endef
+
+# Each check works on copies taken at its start, so that a layout written meanwhile cannot mix into a run.
+# $(call take_copies,folder,files)
+define take_copies
+	rm -rf $(1) && mkdir -p $(1)
+	cp $(2) $(1)/
+endef
+
+# The flow writes no SPEF yet, so the checks extract their own from the copies of the routed databases.
+# $(call extract_spef,folder,level)
+define extract_spef
+	$(call run_pnr,checks/flat_timing.tcl,$(1)/extract_$(2).log,FLAT_EXTRACT=$(abspath $(1)/$(2).odb) FLAT_SPEF=$(abspath $(1)/$(2).spef))
+endef
+
+# SCAN SHIFT
+SCAN_DIR := $(CHECKS_DIR)/scan
+SCAN_CHECK := python3 checks/scan_check.py
+
+.PHONY: check-scan
+check-scan:
+	$(call need_files,$(BANK_FINAL).v,bank-final)
+	$(call need_files,$(TOP_FINAL).v,top-final)
+	$(call take_copies,$(SCAN_DIR)/inputs,$(BANK_FINAL).v $(TOP_FINAL).v)
+	$(SCAN_CHECK) prepare --top rcb_bank --netlist $(SCAN_DIR)/inputs/rcb_bank.v --platform $(PLATFORM_DIR) \
+	  --out $(SCAN_DIR)/bank --clock clk --high rst_n
+	$(call run_fourstate,$(SCAN_DIR)/bank/files.f,$(SCAN_DIR)/bank,scan_shift_tb,$(SCAN_DIR)/bank/sim.log,$(FOURSTATE_NETLIST_OPTIONS))
+	$(SCAN_CHECK) judge --top rcb_bank --out $(SCAN_DIR)/bank
+	$(SCAN_CHECK) prepare --top rcb_top --netlist $(SCAN_DIR)/inputs/rcb_top.v \
+	  --block rcb_bank=$(SCAN_DIR)/inputs/rcb_bank.v --platform $(PLATFORM_DIR) \
+	  --out $(SCAN_DIR)/top --clock clk --clock hclk --high rst_n --high hresetn
+	$(call run_fourstate,$(SCAN_DIR)/top/files.f,$(SCAN_DIR)/top,scan_shift_tb,$(SCAN_DIR)/top/sim.log,$(FOURSTATE_NETLIST_OPTIONS))
+	$(SCAN_CHECK) judge --top rcb_top --out $(SCAN_DIR)/top
