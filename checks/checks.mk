@@ -52,3 +52,16 @@ check-scan:
 	  --out $(SCAN_DIR)/top --clock clk --clock hclk --high rst_n --high hresetn
 	$(call run_fourstate,$(SCAN_DIR)/top/files.f,$(SCAN_DIR)/top,scan_shift_tb,$(SCAN_DIR)/top/sim.log,$(FOURSTATE_NETLIST_OPTIONS))
 	$(SCAN_CHECK) judge --top rcb_top --out $(SCAN_DIR)/top
+
+# FOUR-STATE RUN
+FOURSTATE_DIR := $(CHECKS_DIR)/fourstate
+FOURSTATE_FILES := $(PACKAGE) $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/bank/*.sv)) \
+  $(sort $(wildcard rtl/top/*.sv)) $(sort $(wildcard sim/models/*.sv)) checks/fourstate_tb.sv
+
+.PHONY: check-fourstate
+check-fourstate:
+	rm -rf $(FOURSTATE_DIR) && mkdir -p $(FOURSTATE_DIR)
+	@printf '%s\n' $(abspath $(FOURSTATE_FILES)) > $(FOURSTATE_DIR)/files.f
+	$(call run_fourstate,$(FOURSTATE_DIR)/files.f,checks,fourstate_tb,$(FOURSTATE_DIR)/sim.log,)
+	@grep -q '^fourstate pass$$' $(FOURSTATE_DIR)/sim.log || { tail -20 $(FOURSTATE_DIR)/sim.log; exit 1; }
+	@sed -n 's/^fourstate: /RESULT four-state: /p' $(FOURSTATE_DIR)/sim.log
