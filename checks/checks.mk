@@ -65,3 +65,34 @@ check-fourstate:
 	$(call run_fourstate,$(FOURSTATE_DIR)/files.f,checks,fourstate_tb,$(FOURSTATE_DIR)/sim.log,)
 	@grep -q '^fourstate pass$$' $(FOURSTATE_DIR)/sim.log || { tail -20 $(FOURSTATE_DIR)/sim.log; exit 1; }
 	@sed -n 's/^fourstate: /RESULT four-state: /p' $(FOURSTATE_DIR)/sim.log
+
+# FLAT TIMING
+# The top's routed netlist with the four banks' routed netlists linked in, each level's SPEF, and the
+# top's committed constraints. Setup at SS, hold at SS and FF, one corner a session.
+FLAT_DIR := $(CHECKS_DIR)/flat
+FLAT_INPUTS := $(FLAT_DIR)/inputs
+FLAT_CONSTRAINTS := constraints
+
+# $(call flat_session,mode,corner,libs)
+define flat_session
+	@printf '%s\n' $(3) $(MACRO_LIBS) > $(FLAT_DIR)/$(2).libs
+	$(call run_pnr,checks/flat_timing.tcl,$(FLAT_DIR)/$(1)_$(2).log,FLAT_MODE=$(1) FLAT_CORNER=$(2) \
+	  FLAT_LIB_LIST=$(abspath $(FLAT_DIR)/$(2).libs) FLAT_SDC=$(abspath $(FLAT_CONSTRAINTS)/rcb_top.$(1).sdc) \
+	  FLAT_BANK_NETLIST=$(abspath $(FLAT_INPUTS)/rcb_bank.v) FLAT_TOP_NETLIST=$(abspath $(FLAT_INPUTS)/rcb_top.v) \
+	  FLAT_BANK_SPEF=$(abspath $(FLAT_INPUTS)/rcb_bank.spef) FLAT_TOP_SPEF=$(abspath $(FLAT_INPUTS)/rcb_top.spef) \
+	  FLAT_RESULT=$(abspath $(FLAT_DIR)/$(1)_$(2).txt))
+endef
+
+.PHONY: check-flat-timing
+check-flat-timing:
+	$(call need_files,$(BANK_FINAL).v $(BANK_FINAL).odb,bank-final)
+	$(call need_files,$(TOP_FINAL).v $(TOP_FINAL).odb,top-final)
+	rm -rf $(FLAT_DIR)
+	$(call take_copies,$(FLAT_INPUTS),$(BANK_FINAL).v $(BANK_FINAL).odb $(TOP_FINAL).v $(TOP_FINAL).odb)
+	$(call extract_spef,$(FLAT_INPUTS),rcb_bank)
+	$(call extract_spef,$(FLAT_INPUTS),rcb_top)
+	$(call flat_session,func,ss,$(SLOW_LIBS))
+	$(call flat_session,func,ff,$(FAST_LIBS))
+	$(call flat_session,shift,ss,$(SLOW_LIBS))
+	$(call flat_session,shift,ff,$(FAST_LIBS))
+	python3 checks/flat_timing.py --results $(FLAT_DIR)
