@@ -96,3 +96,13 @@ check-flat-timing:
 	$(call flat_session,shift,ss,$(SLOW_LIBS))
 	$(call flat_session,shift,ff,$(FAST_LIBS))
 	python3 checks/flat_timing.py --results $(FLAT_DIR)
+
+# SLVT SHARE
+SLVT_DIR := $(CHECKS_DIR)/slvt
+
+.PHONY: check-slvt
+check-slvt:
+	$(call need_files,$(BANK_FINAL).v,bank-final)
+	$(call need_files,$(TOP_FINAL).v,top-final)
+	$(call take_copies,$(SLVT_DIR),$(BANK_FINAL).v $(TOP_FINAL).v)
+	python3 checks/slvt_share.py --level rcb_bank=$(SLVT_DIR)/rcb_bank.v --level rcb_top=$(SLVT_DIR)/rcb_top.v
