@@ -106,3 +106,16 @@ check-slvt:
 	$(call need_files,$(TOP_FINAL).v,top-final)
 	$(call take_copies,$(SLVT_DIR),$(BANK_FINAL).v $(TOP_FINAL).v)
 	python3 checks/slvt_share.py --level rcb_bank=$(SLVT_DIR)/rcb_bank.v --level rcb_top=$(SLVT_DIR)/rcb_top.v
+
+# OUTLINE AND LAYERS
+OUTLINE_DIR := $(CHECKS_DIR)/outline
+
+.PHONY: check-outline
+check-outline:
+	$(call need_files,$(BANK_FINAL).def $(BANK_LEF),bank-final bank-abstract)
+	$(call need_files,$(BANK_NETLIST),bank-synth)
+	$(call need_files,$(TOP_FINAL).def,top-final)
+	$(call take_copies,$(OUTLINE_DIR),$(BANK_FINAL).def $(TOP_FINAL).def $(BANK_LEF) $(BANK_NETLIST))
+	python3 checks/outline_check.py --bank-def $(OUTLINE_DIR)/rcb_bank.def --top-def $(OUTLINE_DIR)/rcb_top.def \
+	  --bank-synth $(OUTLINE_DIR)/$(notdir $(BANK_NETLIST)) \
+	  $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS) $(OUTLINE_DIR)/$(notdir $(BANK_LEF)),--lef $(lef))
