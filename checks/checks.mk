@@ -119,3 +119,33 @@ check-outline:
 	python3 checks/outline_check.py --bank-def $(OUTLINE_DIR)/rcb_bank.def --top-def $(OUTLINE_DIR)/rcb_top.def \
 	  --bank-synth $(OUTLINE_DIR)/$(notdir $(BANK_NETLIST)) \
 	  $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS) $(OUTLINE_DIR)/$(notdir $(BANK_LEF)),--lef $(lef))
+
+# IR SPLIT
+# Sign-off's ir figures where its run read the layout that exists now, else an own vectorless estimate
+# at the typical corner with each level fed at its own supply pins.
+IR_DIR := $(CHECKS_DIR)/ir
+IR_INPUTS := $(IR_DIR)/inputs
+SIGNOFF_OUT := build/signoff
+IR_BANKS_AS_BLOCKS = IR_BLOCK_MASTER=rcb_bank IR_BLOCK_RESULT=$(abspath $(IR_DIR)/rcb_bank.txt)
+
+# $(call ir_session,level,sdc,fixed powers,settings)
+define ir_session
+	@printf '%s\n' $(TYPICAL_LIBS) $(MACRO_LIBS) > $(IR_DIR)/typical.libs
+	$(call run_pnr,checks/ir_drop.tcl,$(IR_DIR)/$(1).log,IR_LIB_LIST=$(abspath $(IR_DIR)/typical.libs) \
+	  IR_DB=$(abspath $(IR_INPUTS)/$(1).odb) IR_SPEF=$(abspath $(IR_INPUTS)/$(1).spef) IR_SDC=$(abspath $(2)) \
+	  IR_FIXED_MW="$(3)" IR_RESULT=$(abspath $(IR_DIR)/$(1).txt) $(4))
+endef
+
+.PHONY: check-ir-split
+check-ir-split:
+	$(call need_files,$(BANK_FINAL).odb $(BANK_FINAL).def,bank-final)
+	$(call need_files,$(TOP_FINAL).odb $(TOP_FINAL).def,top-final)
+	rm -rf $(IR_DIR)
+	$(call take_copies,$(IR_INPUTS),$(BANK_FINAL).odb $(TOP_FINAL).odb)
+	$(call extract_spef,$(IR_INPUTS),rcb_bank)
+	$(call extract_spef,$(IR_INPUTS),rcb_top)
+	$(call ir_session,rcb_bank,$(BANK_SDC),fakeram_256x128 3.0 fakeram7_128x64 1.5,)
+	$(call ir_session,rcb_top,$(TOP_SDC),fakeram7_2048x39 4.0 fakeram_256x64 2.0,$(IR_BANKS_AS_BLOCKS))
+	python3 checks/ir_split.py \
+	  --rcb_bank-own $(IR_DIR)/rcb_bank.txt --rcb_bank-signoff $(SIGNOFF_OUT)/rcb_bank/report.json --rcb_bank-def $(BANK_FINAL).def \
+	  --rcb_top-own $(IR_DIR)/rcb_top.txt --rcb_top-signoff $(SIGNOFF_OUT)/rcb_top/report.json --rcb_top-def $(TOP_FINAL).def
