@@ -149,3 +149,24 @@ check-ir-split:
 	python3 checks/ir_split.py \
 	  --rcb_bank-own $(IR_DIR)/rcb_bank.txt --rcb_bank-signoff $(SIGNOFF_OUT)/rcb_bank/report.json --rcb_bank-def $(BANK_FINAL).def \
 	  --rcb_top-own $(IR_DIR)/rcb_top.txt --rcb_top-signoff $(SIGNOFF_OUT)/rcb_top/report.json --rcb_top-def $(TOP_FINAL).def
+
+# SIGN-OFF
+# Both levels' sign-off runs, then every check above, each item to its own log and one line each.
+SIGNOFF_ITEMS := signoff-bank signoff-top check-scan check-fourstate check-flat-timing check-slvt check-outline check-ir-split
+
+.PHONY: signoff-bank signoff-top signoff-all
+signoff-bank:
+	signoff run signoff/rcb_bank.toml
+
+signoff-top:
+	signoff run signoff/rcb_top.toml
+
+signoff-all:
+	@mkdir -p $(CHECKS_DIR)/logs
+	@status=0; for item in $(SIGNOFF_ITEMS); do \
+	  log=$(CHECKS_DIR)/logs/$$item.log; \
+	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$item > $$log 2>&1; then result=pass; else result=FAIL; status=1; fi; \
+	  summary=$$(grep -E '^(RESULT|SIGNOFF) ' $$log | sed 's/^RESULT //' | paste -sd ';' - | sed 's/;/; /g'); \
+	  case "$$summary" in "SIGNOFF OPEN"*|"SIGNOFF PARTIAL"*) result=open; status=1 ;; esac; \
+	  printf '%-18s %-5s %s\n' $$item $$result "$${summary:-see $$log}"; \
+	done; exit $$status
