@@ -35,6 +35,10 @@ buffer_all_ports BUFx2_ASAP7_75t_R
 
 # REPAIR
 # Electrical repair first, which also buffers scan_en into a tree, then setup against ideal clocks.
+# scan_mode is constant in functional timing, and repair passes over a constant net, so for this
+# session it is a false path instead: its net to the reset bypasses and the four banks gets buffers.
+unset_case_analysis [get_ports scan_mode]
+set_false_path -from [get_ports scan_mode]
 repair_design
 detailed_placement
 estimate_parasitics -placement
