@@ -49,7 +49,7 @@ def main():
         with open(args.table) as handle:
             rows = list(csv.DictReader(handle))
     prefix = args.prefix or args.level
-    number = 1 + sum(1 for row in rows if row['run'].startswith(prefix + '-'))
+    number = 1 + sum(1 for row in rows if re.fullmatch(re.escape(prefix) + r'-\d+', row['run']))
     row = {
         'run': f'{prefix}-{number:02d}',
         'date': datetime.date.today().isoformat(),
