@@ -329,7 +329,8 @@
     reg_write(REG_ERROR, 32'hffff_ffff);
     check_reset_values();
 
-    // both resets in mid-read, then three reads of eight segments with gaps
+    // both resets in mid-read, then three reads of eight segments with gaps; segment 3 is short on
+    // the first read and segment 5 on the third, and record reads meet the drains
     @(negedge clk);
     sector_start(8);
     load_decisions(1'b1);
@@ -342,15 +343,27 @@
     sector_start(8);
     load_decisions(1'b0);
     for (int read = 1; read <= 3; read++) begin
+      short_segment = read == 1 ? 3 : read == 3 ? 5 : -1;
       quiet_gap();
       send_read(1'b1, 1'b1, -1, 0);
       wait_state(3'd2, read);
       combine_read();
+      if (read != 2) begin
+        fork
+          begin
+            record_reads = 1'b1;
+            read_records_meanwhile();
+          end
+        join_none
+        @(negedge clk);
+        drain_sector(1'b1);
+        record_reads = 1'b0;
+        while (record_reader_busy) @(negedge clk);
+      end
     end
-    @(negedge clk);
-    drain_sector(1'b1);
+    short_segment = -1;
     check_weight_records();
-    reg_check(REG_ERROR, 32'h0000_0200, 32'h0000_0330);
+    reg_check(REG_ERROR, 32'h0000_0210, 32'h0000_0330);
 
     polling = 1'b0;
     repeat (20) @(negedge hclk);

@@ -127,7 +127,10 @@
 
   // Call at a clk falling edge. Sends one read of random samples. Drain requests and loads in the read
   // window are refused, so they expect zeros. At beat `event_beat` the task starts `event_kind`
-  // (1 core reset, 2 fabric reset, 3 both) and goes on sending, as the read channel would.
+  // (1 core reset, 2 fabric reset, 3 both) and goes on sending, as the read channel would. Segment
+  // `short_segment` gets 100 beats only, so the bank drops it.
+  int short_segment = -1;
+
   task automatic send_read(input bit with_gaps, input bit with_refusals, input int event_beat,
                            input int event_kind);
     int beats = sector_segments * 128;
@@ -136,6 +139,7 @@
       read_sample2[p] = 8'($urandom_range(0, 255));
     end
     for (int b = 0; b < beats; b++) begin
+      if (b / 128 == short_segment && b % 128 >= 100) continue;
       drive_core_idle();
       if (b == event_beat) begin
         fork
@@ -168,9 +172,10 @@
     drive_core_idle();
   endtask
 
-  // The prediction of a read that every bank combined.
+  // The prediction of a read that every bank combined, but for a short segment.
   function automatic void combine_read();
     for (int s = 0; s < sector_segments; s++) begin
+      if (s == short_segment) continue;
       for (int k = 0; k < 512; k++) begin
         int p = 512 * s + k;
         int v = int'($signed(read_sample1[p])) + int'($signed(read_sample2[p]));
@@ -182,20 +187,41 @@
     drain_index = 0;
   endfunction
 
-  // Record word 2s+1 of every segment: W1, W2 and W.
-  task automatic check_weight_records();
+  // Record word 2s+1: W1, W2 and W.
+  task automatic check_weight_record(input int s);
     logic [31:0] low;
     logic [31:0] high;
     logic [63:0] expected;
-    for (int s = 0; s < sector_segments; s++) begin
-      if (predicted_weight[s] == 0) expected = '0;
-      else expected = {22'd0, 16'(predicted_weight[s]), 13'd1024, 13'd1024};
-      reg_write(REG_REC_ADDR, 2 * s + 1);
-      repeat (16) @(negedge clk);
-      reg_read(REG_REC_DATA0, low);
-      reg_read(REG_REC_DATA1, high);
-      if ({high, low} !== expected) begin
-        fail($sformatf("record word %0d reads %016h, expected %016h", 2 * s + 1, {high, low}, expected));
-      end
+    if (predicted_weight[s] == 0) expected = '0;
+    else expected = {22'd0, 16'(predicted_weight[s]), 13'd1024, 13'd1024};
+    reg_write(REG_REC_ADDR, 2 * s + 1);
+    repeat (16) @(negedge clk);
+    reg_read(REG_REC_DATA0, low);
+    reg_read(REG_REC_DATA1, high);
+    if ({high, low} !== expected) begin
+      fail($sformatf("record word %0d reads %016h, expected %016h", 2 * s + 1, {high, low}, expected));
     end
+  endtask
+
+  task automatic check_weight_records();
+    for (int s = 0; s < sector_segments; s++) check_weight_record(s);
+  endtask
+
+  // Record reads through REC_ADDR while the normalizer reads records for the drain.
+  bit record_reads = 1'b0;
+  bit record_reader_busy = 1'b0;
+
+  // Bare REC_ADDR writes, which start record reads about every twelve cycles, alternate with checked
+  // reads; every other address is a segment whose W is zero where there is one.
+  task automatic read_records_meanwhile();
+    int zero_segment = -1;
+    int segment;
+    for (int s = 0; s < sector_segments; s++) if (predicted_weight[s] == 0) zero_segment = s;
+    record_reader_busy = 1'b1;
+    for (int i = 0; record_reads; i++) begin
+      segment = (i % 2 == 0 && zero_segment >= 0) ? zero_segment : $urandom_range(0, sector_segments - 1);
+      if (i % 8 == 7) check_weight_record(segment);
+      else reg_write(REG_REC_ADDR, 2 * segment + 1);
+    end
+    record_reader_busy = 1'b0;
   endtask
