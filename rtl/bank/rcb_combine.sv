@@ -325,10 +325,19 @@ module rcb_combine
       end
     end
 
+    // Each field is a two-way select of the old word and the result, which every tool reads alike;
+    // a variable part-select written after the whole word was read differently by one of them.
+    logic [119:0] merged;
+
+    always_comb begin
+      for (int slot = 0; slot < 10; slot++) begin
+        merged[12 * slot +: 12] = (int'(stage4_field) == slot) ? result : base[12 * slot +: 12];
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (update[memory]) begin
-        word_hold[memory] <= base;
-        word_hold[memory][12 * stage4_field +: 12] <= result;
+        word_hold[memory] <= merged;
         word_address[memory] <= stage4_word;
       end
     end
