@@ -18,7 +18,7 @@ set_dont_use [setting DONT_USE]
 # SOURCES
 set sources {}
 foreach file [setting RTL_FILES] { lappend sources $file }
-read_rtl -top $top {*}$sources
+read_rtl -top $top -arrays bits {*}$sources
 foreach box [setting BLACKBOXES] { read_rtl -blackbox $box }
 
 # REGISTERS
