@@ -28,7 +28,6 @@ initialize_floorplan -site asap7sc7p5t \
 source [setting PLATFORM_DIR]/openRoad/make_tracks.tcl
 
 set block [ord::get_db_block]
-set unit [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set core_left [expr {[$core xMin] / double($unit)}]
 set core_bottom [expr {[$core yMin] / double($unit)}]
@@ -41,10 +40,14 @@ set core_top [expr {[$core yMax] / double($unit)}]
 proc macros_of {master} {
     return [lsort -dictionary [lmap cell [get_cells -hierarchical -filter "ref_name == $master"] { get_full_name $cell }]]
 }
+proc master_size {master} {
+    set cell [[ord::get_db] findMaster $master]
+    set unit [[ord::get_db_block] getDbUnitsPerMicron]
+    return [list [expr {[$cell getWidth] / double($unit)}] [expr {[$cell getHeight] / double($unit)}]]
+}
 set sums [macros_of $sum_macro]
 if {[llength $sums] != 4} { error "floorplan: expected four $sum_macro, found [llength $sums]" }
-set sum_width 16.72
-set sum_height 84.0
+lassign [master_size $sum_macro] sum_width sum_height
 set east_strip 10.0
 set sum_gap [expr {($core_right - $core_left - 4 * $sum_width - $east_strip) / 2.0}]
 set sum_y [expr {$core_top - $sum_height - 0.05}]
@@ -59,7 +62,7 @@ foreach name $sums orient {MY R0 MY R0} {
 # read logic, so the write bus from the pins and the read bus towards the datapath stay short.
 set segments [macros_of $segment_macro]
 if {[llength $segments] != 2} { error "floorplan: expected two $segment_macro, found [llength $segments]" }
-set segment_width 16.72
+lassign [master_size $segment_macro] segment_width
 set pin_band 12.0
 set segment_gap 14.0
 set x [expr {$core_right - $pin_band - 2 * $segment_width - $segment_gap}]

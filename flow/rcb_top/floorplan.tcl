@@ -9,17 +9,18 @@ read_stage_sdc
 # The bank's size comes from its abstract. The banks stand at least 6.5 um in from the north and south
 # edges, and further where the spine's north half would otherwise be shorter than the decision memory
 # with its halo and the core margin above it.
-set bank_master [[ord::get_db] findMaster rcb_bank]
-set unit [[ord::get_db_block] getDbUnitsPerMicron]
-set bank_width [expr {[$bank_master getWidth] / double($unit)}]
-set bank_height [expr {[$bank_master getHeight] / double($unit)}]
+proc master_size {master} {
+    set cell [[ord::get_db] findMaster $master]
+    set unit [[ord::get_db_block] getDbUnitsPerMicron]
+    return [list [expr {[$cell getWidth] / double($unit)}] [expr {[$cell getHeight] / double($unit)}]]
+}
+lassign [master_size rcb_bank] bank_width bank_height
 set spine_width 52.0
 set channel 12.0
 set side_margin 2.0
 set core_margin 1.08
 set halo 1.08
-set decision_width 20.33
-set decision_height 166.6
+lassign [master_size $decision_macro] decision_width decision_height
 set north_half [expr {$decision_height + $core_margin + 0.3 + $halo}]
 set bank_inset [expr {max(6.5, 0.01 * ceil(100 * ($north_half - $bank_height - $channel / 2.0)))}]
 set die_width [expr {2 * $side_margin + 2 * $bank_width + $spine_width}]
@@ -68,8 +69,7 @@ place_macro -macro_name [lindex $decision 0] -location [list $decision_x $decisi
 # RECORD MEMORY
 # In the spine's south half, just below the channel, where the hub's arbiter and normalizer sit.
 set record [cells_of $record_macro]
-set record_width 16.72
-set record_height 42.0
+lassign [master_size $record_macro] record_width record_height
 set record_x [expr {($spine_left + $spine_right - $record_width) / 2.0}]
 set record_y [expr {$south_y + $bank_height - $record_height - 4.0}]
 place_macro -macro_name [lindex $record 0] -location [list $record_x $record_y] -orientation R0
