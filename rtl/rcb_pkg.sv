@@ -2,7 +2,7 @@
 package rcb_pkg;
 
   // SIZING
-  localparam int LANES = 2;                 // positions a bank processes per cycle: 2 or 4
+  localparam int LANES = 4;                 // positions a bank processes per cycle: 2 or 4
 
   // SECTOR GEOMETRY
   localparam int SEGMENT_POSITIONS = 512;
