@@ -387,7 +387,16 @@ def check_top(design, sizes, report, flow):
                  and record[0][1][3] <= centre, 'record memory in the spine, south half')
     report.check(all(orient in ('R0', 'MY') for _, _, orient in decision + record), 'memories R0 or MY only')
     check_halos(design, sizes, report, 1.0)
-    check_utilization(design, sizes, report, 0.0, 100.0)
+    blocks = sum(area(design.box(name, sizes)) for name, part in design.components.items()
+                 if part['master'] == 'rcb_bank' or part['master'].startswith('fakeram'))
+    cells = sum(sizes[part['master']][0] * sizes[part['master']][1] for part in design.components.values()
+                if part['master'] in sizes and not part['master'].startswith(('rcb_bank', 'fakeram', 'FILLER', 'DECAP')))
+    free = area(core_box(design)) - blocks
+    report.check(cells / free <= 0.6, f'cells fill {100 * cells / free:.1f}% of the spine and channels, at most 60%')
+    for prefix, low, high, end in (('u_ldpc_north.', die[3] - 30.0, die[3], 'north'), ('u_ldpc_south.', die[1], die[1] + 30.0, 'south')):
+        cells = [part for name, part in design.components.items() if name.startswith(prefix)]
+        away = [part for part in cells if not (low <= part['y'] <= high and spine[0] - 5 <= part['x'] <= spine[1] + 5)]
+        report.check(cells and not away, f'{prefix[2:-1]}: {len(cells)} cells within 30 um of the spine\'s {end} end ({len(away)} not)')
 
     channel = (b2[3], b0[1])
 

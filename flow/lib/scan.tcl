@@ -1,7 +1,7 @@
 # SWAP
 # Each DFFHQN becomes the SDFH of the same drive and Vt. Both give QN = !D with SE low, so the logic is
-# unchanged. The new cell keeps the name and place of the old one; SE goes to the scan enable net and SI
-# stays open until the chains are stitched.
+# unchanged. The new cell keeps the name, place and group of the old one; SE goes to the scan enable net
+# and SI stays open until the chains are stitched.
 proc swap_scan_flops {enable_port} {
     set block [ord::get_db_block]
     set db [ord::get_db]
@@ -20,10 +20,12 @@ proc swap_scan_flops {enable_port} {
         set status [$inst getPlacementStatus]
         lassign [$inst getLocation] x y
         set orient [$inst getOrient]
+        set group [$inst getGroup]
         odb::dbInst_destroy $inst
         set new [odb::dbInst_create $block $scan_master $inst_name]
         dict for {pin net} $pins { [$new findITerm $pin] connect $net }
         [$new findITerm SE] connect $enable
+        if {$group ne "NULL"} { $group addInst $new }
         if {$status ne "NONE" && $status ne "UNPLACED"} {
             $new setLocation $x $y
             $new setOrient $orient

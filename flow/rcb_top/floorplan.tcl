@@ -74,6 +74,33 @@ set record_x [expr {($spine_left + $spine_right - $record_width) / 2.0}]
 set record_y [expr {$south_y + $bank_height - $record_height - 4.0}]
 place_macro -macro_name [lindex $record 0] -location [list $record_x $record_y] -orientation R0
 
+# LDPC STATIONS
+# Each station is held to its end of the spine, so that the whole spine lies between the two in the
+# cycle that the pass-through gives it. By wire length alone both would sit in the middle. The north
+# station takes the strips beside the decision memory.
+proc hold_to_region {name prefix boxes} {
+    set block [ord::get_db_block]
+    set unit [$block getDbUnitsPerMicron]
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    foreach box $boxes {
+        lassign [lmap value $box { expr {round($value * $unit)} }] x0 y0 x1 y1
+        odb::dbBox_create $region $x0 $y0 $x1 $y1
+    }
+    set group [odb::dbGroup_create $region $name]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[string match $prefix* [$inst getName]]} { $group addInst $inst; incr count }
+    }
+    puts "floorplan: $count cells of $prefix held to $name"
+}
+set station_depth 24.0
+set north_edge [expr {$die_height - $core_margin}]
+hold_to_region ldpc_north u_ldpc_north. [list \
+    [list $spine_left [expr {$north_edge - $station_depth}] [expr {$decision_x - $halo}] $north_edge] \
+    [list [expr {$decision_x + $decision_width + $halo}] [expr {$north_edge - $station_depth}] $spine_right $north_edge]]
+hold_to_region ldpc_south u_ldpc_south. [list [list $spine_left $core_margin $spine_right [expr {$core_margin + $station_depth}]]]
+
 # HALOS
 # Rows stop 1 um short of the memories and the banks, set by $halo above.
 
