@@ -3,6 +3,8 @@ module rcb_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
+  import rcb_pkg::LANES;
+
   // CLOCKS AND RESETS
   real  clk_period_ns;
   real  hclk_period_ns;
@@ -111,8 +113,8 @@ module rcb_tb;
       $display("FIGURE positions_per_cycle %0.4f", positions_per_cycle_min);
     end
     $display("FIGURE cycles %0d", cycle);
-    $display("%0s: %0d drain responses, %0d LDPC beats, %0d AHB transfers, %0d reads measured",
-             test_name, drain_responses, ldpc_beats_checked, ahb_transfers_done, reads_measured);
+    $display("%0s: %0d drain responses, %0d drain requests ignored in reset, %0d LDPC beats, %0d AHB transfers, %0d reads measured",
+             test_name, drain_responses, drains_ignored, ldpc_beats_checked, ahb_transfers_done, reads_measured);
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin

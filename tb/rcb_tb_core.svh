@@ -92,7 +92,6 @@
   logic [31:0] drain_expect_data = '0;
   logic [31:0] drain_expect_reference = '0;
   int          drain_expect_tolerance = 0;
-  bit          drain_expect_known = 1'b0;
   bit          drain_expect_from_stream = 1'b0;
 
   task automatic drive_core_idle();
@@ -102,12 +101,11 @@
     det_drain_req <= 1'b0;
   endtask
 
-  task automatic drive_drain(input logic [31:0] expected, input bit known);
+  task automatic drive_drain(input logic [31:0] expected);
     det_drain_req <= 1'b1;
     drain_expect_data <= expected;
     drain_expect_reference <= '0;
     drain_expect_tolerance <= 0;
-    drain_expect_known <= known;
     drain_expect_from_stream <= 1'b0;
   endtask
 
@@ -117,7 +115,6 @@
     logic [31:0] data;
     logic [31:0] reference;
     int          tolerance;
-    bit          known;
     bit          from_stream;
   } drain_entry_t;
 
@@ -150,7 +147,6 @@
         entry.data = drain_expect_data;
         entry.reference = drain_expect_reference;
         entry.tolerance = drain_expect_tolerance;
-        entry.known = drain_expect_known;
         entry.from_stream = drain_expect_from_stream;
         drain_q.push_back(entry);
       end
@@ -182,7 +178,7 @@
         if (latency != DRAIN_LATENCY) begin
           fail($sformatf("drain request of cycle %0d answered after %0d cycles", entry.t, latency));
         end
-        if (entry.known && det_soft_data !== entry.data) begin
+        if (det_soft_data !== entry.data) begin
           fail($sformatf("drain request of cycle %0d: det_soft_data %08h, expected %08h",
                          entry.t, det_soft_data, entry.data));
         end

@@ -117,7 +117,7 @@
   task automatic first_cycle_inputs(input int offset);
     repeat (offset) @(negedge clk);
     drive_core_idle();
-    drive_drain('0, 1'b1);
+    drive_drain('0);
     rc_valid <= 1'b1;
     rc_seg_start <= 1'b1;
     rc_data <= {random_word(), random_word()};
@@ -240,7 +240,7 @@
     wait_ready_after_reset();
     repeat (16) begin
       drive_core_idle();
-      drive_drain('0, 1'b1);
+      drive_drain('0);
       @(negedge clk);
     end
     drive_core_idle();
@@ -270,7 +270,6 @@
     join_none
 
     // a sector of four segments, with refused drains and loads in the read window
-    @(negedge clk);
     sector_start(4);
     load_decisions(1'b1);
     quiet_gap();
@@ -281,12 +280,11 @@
     reg_write(REG_ERROR, 32'hffff_ffff);
     reg_check(REG_ERROR, 32'h0);
     check_weight_records();
-    @(negedge clk);
     drain_sector(1'b1);
 
     // core reset at its minimum length in mid-read; the read channel goes on sending
     quiet_gap();
-    send_read(1'b0, 1'b1, 328, 1);
+    send_read(1'b0, 1'b1, 200, 1);
     wait_ready_after_reset();
     reg_check(REG_STATUS, 32'h0000_0f00, 32'h0000_0fff);
     reg_check(REG_ERROR, 32'h0000_0001, 32'h0000_0339);
@@ -295,28 +293,23 @@
     check_weight_records();
 
     // a new sector: START cleared W, so the first read is written, not added
-    @(negedge clk);
     sector_start(4);
     check_weight_records();
-    @(negedge clk);
     load_decisions(1'b0);
     quiet_gap();
     send_read(1'b1, 1'b1, -1, 0);
     wait_state(3'd2, 1);
     combine_read();
-    @(negedge clk);
     drain_sector(1'b1);
     check_weight_records();
 
     // fabric reset at its minimum length in mid-read; the core side finishes the read
-    @(negedge clk);
     quiet_gap();
     send_read(1'b0, 1'b0, 200, 2);
     wait_state(3'd2, 2);
     combine_read();
     reg_check(REG_SEGMENTS, 32'd4);
     reg_check(REG_DET_FLOOR, 32'hffff_ffff);
-    @(negedge clk);
     drain_sector(1'b0);
 
     // core reset while every bank is idle; inputs in the first cycle after it are refused
@@ -331,7 +324,6 @@
 
     // both resets in mid-read, then three reads of eight segments with gaps; segment 3 is short on
     // the first read and segment 5 on the third, and record reads meet the drains
-    @(negedge clk);
     sector_start(8);
     load_decisions(1'b1);
     quiet_gap();
@@ -339,7 +331,6 @@
     wait_ready_after_reset();
     reg_check(REG_STATUS, 32'h0000_0f00, 32'h0000_0fff);
     reg_write(REG_ERROR, 32'hffff_ffff);
-    @(negedge clk);
     sector_start(8);
     load_decisions(1'b0);
     for (int read = 1; read <= 3; read++) begin
@@ -355,7 +346,6 @@
             read_records_meanwhile();
           end
         join_none
-        @(negedge clk);
         drain_sector(1'b1);
         record_reads = 1'b0;
         while (record_reader_busy) @(negedge clk);
@@ -630,7 +620,6 @@
     check_reset_values();
 
     // START clears record word 2s+1 of every segment; START again from the open window
-    @(negedge clk);
     sector_start(4);
     check_weight_records();
     reg_write(REG_CTRL, 32'h1);

@@ -123,7 +123,6 @@
             drain_expect_data <= expected[31:0];
             drain_expect_reference <= expected[63:32];
             drain_expect_tolerance <= tolerance;
-            drain_expect_known <= 1'b1;
             drain_expect_from_stream <= 1'b1;
           end
           @(negedge clk);

@@ -1,15 +1,22 @@
   // FLOOR-WEIGHT SECTORS
-  // With DET_FLOOR at its maximum, TARGET zero and three equal covariance seeds, every segment's
-  // determinant is far below 64 x DET_FLOOR, so W1 = W2 = 1024 and v = y1 + y2 exactly, whatever the
-  // decisions, erasures, leak or lanes. The bench then predicts every sum, W and soft sample on its own.
+  // With DET_FLOOR at its maximum and small taps and seeds, every segment's determinant stays below
+  // 2^36, far under 64 x DET_FLOOR, so W1 = W2 = 1024 and v = y1 + y2 exactly. The bench then predicts
+  // every sum, W and soft sample on its own, and the covariance records from the group update.
   localparam int MAX_POSITIONS = 36_864;
 
   int          predicted_sum [MAX_POSITIONS];
   int          predicted_weight [72];             // W of each segment, 10 fraction bits
+  longint      predicted_cov [72][3];             // record word 2s: c11, c22, c12
+  bit          predicted_cov_known [72] = '{default: 1'b0};
   logic [7:0]  read_sample1 [MAX_POSITIONS];
   logic [7:0]  read_sample2 [MAX_POSITIONS];
+  logic [35:0] decision_memory [2048];
+  int          load_pointer = 0;
   int          sector_segments = 0;
   int          sector_reads = 0;
+  int          sector_leak = 6;
+  int          sector_taps [3] = '{0, 0, 0};
+  longint      sector_cov_init [3] = '{2048, 2048, 0};
   int          drain_index = 0;
 
   function automatic logic [31:0] random_word();
@@ -38,24 +45,51 @@
     return word;
   endfunction
 
-  // Configure, start and wait for the open window. The registers take random legal values where the
-  // floor makes them irrelevant.
+  // Configure, start and wait for the open window. Taps within 16 and seeds below 2^16 keep the
+  // determinant small.
   task automatic sector_start(input int segments);
+    logic [7:0] taps [3];
+    int cov12_limit;
+    sector_leak = $urandom_range(2, 10);
+    for (int i = 0; i < 3; i++) begin
+      sector_taps[i] = $urandom_range(0, 32) - 16;
+      taps[i] = 8'(sector_taps[i]);
+    end
+    sector_cov_init[0] = $urandom_range(256, 65535);
+    sector_cov_init[1] = $urandom_range(256, 65535);
+    cov12_limit = int'(sector_cov_init[0] < sector_cov_init[1] ? sector_cov_init[0] : sector_cov_init[1]);
+    sector_cov_init[2] = $urandom_range(0, 2 * cov12_limit) - cov12_limit;
     reg_script('{
       '{SET, REG_SEGMENTS, 32'(segments), ALL},
-      '{SET, REG_TARGET, 32'h0, ALL},
-      '{SET, REG_LEAK, 32'($urandom_range(2, 10)), ALL},
+      '{SET, REG_TARGET, {8'd0, taps[2], taps[1], taps[0]}, ALL},
+      '{SET, REG_LEAK, 32'(sector_leak), ALL},
       '{SET, REG_VREF, 32'($urandom_range(1, 65535)), ALL},
       '{SET, REG_DET_FLOOR, 32'hffff_ffff, ALL},
-      '{SET, REG_COV_INIT11, 32'd2048, ALL},
-      '{SET, REG_COV_INIT22, 32'd2048, ALL},
-      '{SET, REG_COV_INIT12, 32'd2048, ALL},
+      '{SET, REG_COV_INIT11, 32'(sector_cov_init[0]), ALL},
+      '{SET, REG_COV_INIT22, 32'(sector_cov_init[1]), ALL},
+      '{SET, REG_COV_INIT12, 32'(sector_cov_init[2]) & 32'h003f_ffff, ALL},
       '{SET, REG_CTRL, 32'h1, ALL}});
     for (int s = 0; s < segments; s++) predicted_weight[s] = 0;
     sector_segments = segments;
     sector_reads = 0;
     drain_index = 0;
+    load_pointer = 0;
     wait_state(3'd2, 0);
+  endtask
+
+  // A decision word with about one position in eight erased, loaded in the open window.
+  task automatic drive_load();
+    logic [35:0] word;
+    for (int i = 0; i < 18; i++) begin
+      word[2 * i] = 1'($urandom_range(0, 1));
+      word[2 * i + 1] = $urandom_range(0, 7) == 0;
+    end
+    det_dec_valid <= 1'b1;
+    det_dec_data <= word;
+    if (load_pointer < decision_words(sector_segments)) begin
+      decision_memory[load_pointer] = word;
+      load_pointer++;
+    end
   endtask
 
   task automatic wait_state(input logic [2:0] state, input int reads);
@@ -75,16 +109,18 @@
     return (segments * 512 + 17) / 18;
   endfunction
 
-  // Call at a clk falling edge. Loads every decision word of the sector, with drains between them when
-  // `with_drains` is set.
+  // The clk-side tasks below start at a clk falling edge of their own, because register tasks return
+  // at an hclk edge.
+
+  // Loads every decision word of the sector, with drains between them when `with_drains` is set.
   task automatic load_decisions(input bit with_drains);
     int words = decision_words(sector_segments);
     int loaded = 0;
+    @(negedge clk);
     while (loaded < words) begin
       drive_core_idle();
       if ($urandom_range(0, 3) != 0) begin
-        det_dec_valid <= 1'b1;
-        det_dec_data <= {random_word(), random_word()};
+        drive_load();
         loaded++;
       end
       if (with_drains && $urandom_range(0, 3) == 0) drain_next();
@@ -95,21 +131,19 @@
 
   // One drain request in the open window, answered from the prediction.
   task automatic drain_next();
-    drive_drain(predicted_drain(drain_index), 1'b1);
+    drive_drain(predicted_drain(drain_index));
     drain_index++;
     if (drain_index == sector_segments * 128) drain_index = 0;
   endtask
 
-  // Call at a clk falling edge. Drains the whole sector plus a few requests past the wrap.
+  // Drains the whole sector plus a few requests past the wrap.
   task automatic drain_sector(input bit with_gaps);
     int requests = sector_segments * 128 + 3;
+    @(negedge clk);
     for (int r = 0; r < requests; r++) begin
       drive_core_idle();
       drain_next();
-      if (with_gaps && $urandom_range(0, 7) == 0) begin
-        det_dec_valid <= 1'b1;
-        det_dec_data <= {random_word(), random_word()};
-      end
+      if (with_gaps && $urandom_range(0, 7) == 0) drive_load();
       @(negedge clk);
       if (with_gaps && $urandom_range(0, 5) == 0) begin
         drive_core_idle();
@@ -121,11 +155,12 @@
   endtask
 
   task automatic quiet_gap();
+    @(negedge clk);
     drive_core_idle();
     repeat (260) @(negedge clk);
   endtask
 
-  // Call at a clk falling edge. Sends one read of random samples. Drain requests and loads in the read
+  // Sends one read of random samples. Drain requests and loads in the read
   // window are refused, so they expect zeros. At beat `event_beat` the task starts `event_kind`
   // (1 core reset, 2 fabric reset, 3 both) and goes on sending, as the read channel would. Segment
   // `short_segment` gets 100 beats only, so the bank drops it.
@@ -134,6 +169,7 @@
   task automatic send_read(input bit with_gaps, input bit with_refusals, input int event_beat,
                            input int event_kind);
     int beats = sector_segments * 128;
+    @(negedge clk);
     for (int p = 0; p < beats * 4; p++) begin
       read_sample1[p] = 8'($urandom_range(0, 255));
       read_sample2[p] = 8'($urandom_range(0, 255));
@@ -142,6 +178,9 @@
       if (b / 128 == short_segment && b % 128 >= 100) continue;
       drive_core_idle();
       if (b == event_beat) begin
+        if (event_kind != 2) begin
+          for (int s = 0; s < sector_segments; s++) predicted_cov_known[s] = 1'b0;
+        end
         fork
           automatic int kind = event_kind;
           begin
@@ -158,8 +197,9 @@
         rc_data[16 * i +: 8] <= read_sample1[4 * b + i];
         rc_data[16 * i + 8 +: 8] <= read_sample2[4 * b + i];
       end
-      if (with_refusals && $urandom_range(0, 15) == 0) drive_drain('0, 1'b1);
-      if (with_refusals && $urandom_range(0, 31) == 0) begin
+      // Nothing meets the opening beat itself: the interface note gives no outcome for that cycle.
+      if (with_refusals && b > 0 && $urandom_range(0, 15) == 0) drive_drain('0);
+      if (with_refusals && b > 0 && $urandom_range(0, 31) == 0) begin
         det_dec_valid <= 1'b1;
         det_dec_data <= {random_word(), random_word()};
       end
@@ -172,10 +212,69 @@
     drive_core_idle();
   endtask
 
+  // PREDICTION
+  function automatic bit erased(input int position);
+    if (position < 0) return 1'b1;
+    return decision_memory[position / 18][2 * (position % 18) + 1];
+  endfunction
+
+  function automatic int decision(input int position);
+    return decision_memory[position / 18][2 * (position % 18)] ? 1 : -1;
+  endfunction
+
+  function automatic longint noise(input int position, input logic [7:0] sample);
+    int target = sector_taps[0] * decision(position) + sector_taps[1] * decision(position - 1)
+               + sector_taps[2] * decision(position - 2);
+    int value = int'($signed(sample)) - target;
+    return value < -511 ? -511 : value;
+  endfunction
+
+  // The estimate pass of segment s: groups of LANES positions from the segment's first, each adding
+  // C - m (C >> L) + binom(m, 2) (C >> 2L) + Q to the loop register, which starts from the record or
+  // COV_INIT shifted left by 5 and ends in the record shifted right by 5.
+  function automatic void estimate_segment(input int s);
+    longint loop_value [3];
+    longint product [4][3];
+    bit     valid [4];
+    int     group_valid;
+    int     after;
+    longint q;
+    for (int c = 0; c < 3; c++) loop_value[c] = (predicted_weight[s] == 0 ? sector_cov_init[c] : predicted_cov[s][c]) <<< 5;
+    for (int group = 0; group < 512; group += LANES) begin
+      group_valid = 0;
+      for (int i = 0; i < LANES; i++) begin
+        int p = 512 * s + group + i;
+        valid[i] = !erased(p) && !erased(p - 1) && !erased(p - 2);
+        if (valid[i]) begin
+          longint n1 = noise(p, read_sample1[p]);
+          longint n2 = noise(p, read_sample2[p]);
+          product[i][0] = n1 * n1;
+          product[i][1] = n2 * n2;
+          product[i][2] = n1 * n2;
+          group_valid++;
+        end
+      end
+      for (int c = 0; c < 3; c++) begin
+        q = 0;
+        after = group_valid;
+        for (int i = 0; i < LANES; i++) begin
+          if (!valid[i]) continue;
+          after--;
+          q += ((256 * product[i][c]) >>> sector_leak) - after * ((256 * product[i][c]) >>> (2 * sector_leak));
+        end
+        loop_value[c] = loop_value[c] - group_valid * (loop_value[c] >>> sector_leak)
+                      + (group_valid * (group_valid - 1) / 2) * (loop_value[c] >>> (2 * sector_leak)) + q;
+      end
+    end
+    for (int c = 0; c < 3; c++) predicted_cov[s][c] = loop_value[c] >>> 5;
+    predicted_cov_known[s] = 1'b1;
+  endfunction
+
   // The prediction of a read that every bank combined, but for a short segment.
   function automatic void combine_read();
     for (int s = 0; s < sector_segments; s++) begin
       if (s == short_segment) continue;
+      estimate_segment(s);
       for (int k = 0; k < 512; k++) begin
         int p = 512 * s + k;
         int v = int'($signed(read_sample1[p])) + int'($signed(read_sample2[p]));
@@ -185,21 +284,27 @@
     end
     sector_reads++;
     drain_index = 0;
+    load_pointer = 0;
   endfunction
 
-  // Record word 2s+1: W1, W2 and W.
-  task automatic check_weight_record(input int s);
+  task automatic check_record(input int word, input logic [63:0] expected);
     logic [31:0] low;
     logic [31:0] high;
-    logic [63:0] expected;
-    if (predicted_weight[s] == 0) expected = '0;
-    else expected = {22'd0, 16'(predicted_weight[s]), 13'd1024, 13'd1024};
-    reg_write(REG_REC_ADDR, 2 * s + 1);
+    reg_write(REG_REC_ADDR, word);
     repeat (16) @(negedge clk);
     reg_read(REG_REC_DATA0, low);
     reg_read(REG_REC_DATA1, high);
     if ({high, low} !== expected) begin
-      fail($sformatf("record word %0d reads %016h, expected %016h", 2 * s + 1, {high, low}, expected));
+      fail($sformatf("record word %0d reads %016h, expected %016h", word, {high, low}, expected));
+    end
+  endtask
+
+  // Record words 2s+1 (W1, W2 and W) and 2s (c11, c22 and c12) where the bench knows it.
+  task automatic check_weight_record(input int s);
+    if (predicted_weight[s] == 0) check_record(2 * s + 1, '0);
+    else check_record(2 * s + 1, {22'd0, 16'(predicted_weight[s]), 13'd1024, 13'd1024});
+    if (predicted_cov_known[s]) begin
+      check_record(2 * s, {22'(predicted_cov[s][2]), 21'(predicted_cov[s][1]), 21'(predicted_cov[s][0])});
     end
   endtask
 
