@@ -4,9 +4,14 @@
 -include model/model.mk
 include tools/tools.mk
 include flow/flow.mk
+include checks/checks.mk
 
 .PHONY: help
 help:
 	@echo "bank-synth bank-floorplan bank-global bank-place bank-cts bank-route bank-abstract"
 	@echo "top-synth top-floorplan top-global top-place top-cts top-route"
 	@echo "ci-flow ci-floorplan-check"
+
+# Both sign-off runs, then every project check, from a clean checkout.
+.PHONY: signoff
+signoff: signoff-all
