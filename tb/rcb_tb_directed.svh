@@ -355,6 +355,20 @@
     check_weight_records();
     reg_check(REG_ERROR, 32'h0000_0210, 32'h0000_0330);
 
+    // two reads with the noise at its clip of -511
+    heavy_noise = 1'b1;
+    sector_start(4);
+    load_decisions(1'b0);
+    for (int read = 1; read <= 2; read++) begin
+      quiet_gap();
+      send_read(1'b0, 1'b0, -1, 0);
+      wait_state(3'd2, read);
+      combine_read();
+    end
+    drain_sector(1'b0);
+    check_weight_records();
+    heavy_noise = 1'b0;
+
     polling = 1'b0;
     repeat (20) @(negedge hclk);
     if (polls < 100) fail($sformatf("only %0d background STATUS reads", polls));

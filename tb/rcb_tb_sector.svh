@@ -18,6 +18,7 @@
   int          sector_taps [3] = '{0, 0, 0};
   longint      sector_cov_init [3] = '{2048, 2048, 0};
   int          drain_index = 0;
+  bit          heavy_noise = 1'b0;                // taps at -128 and reader 1 at -128: noise at its clip
 
   function automatic logic [31:0] random_word();
     return $urandom();
@@ -50,9 +51,9 @@
   task automatic sector_start(input int segments);
     logic [7:0] taps [3];
     int cov12_limit;
-    sector_leak = $urandom_range(2, 10);
+    sector_leak = heavy_noise ? 10 : $urandom_range(2, 10);
     for (int i = 0; i < 3; i++) begin
-      sector_taps[i] = $urandom_range(0, 32) - 16;
+      sector_taps[i] = heavy_noise ? -128 : $urandom_range(0, 32) - 16;
       taps[i] = 8'(sector_taps[i]);
     end
     sector_cov_init[0] = $urandom_range(256, 65535);
@@ -77,12 +78,15 @@
     wait_state(3'd2, 0);
   endtask
 
-  // A decision word with about one position in eight erased, loaded in the open window.
+  // A decision word with about one position in eight erased, loaded in the open window. With heavy
+  // noise every decision is -1 and only positions 4 to 6 of every 16 are kept, so that one position in
+  // 16 updates the covariance and the determinant stays small.
   task automatic drive_load();
     logic [35:0] word;
     for (int i = 0; i < 18; i++) begin
-      word[2 * i] = 1'($urandom_range(0, 1));
-      word[2 * i + 1] = $urandom_range(0, 7) == 0;
+      int position = 18 * load_pointer + i;
+      word[2 * i] = heavy_noise ? 1'b0 : 1'($urandom_range(0, 1));
+      word[2 * i + 1] = heavy_noise ? !(position % 16 >= 4 && position % 16 <= 6) : $urandom_range(0, 7) == 0;
     end
     det_dec_valid <= 1'b1;
     det_dec_data <= word;
@@ -160,10 +164,10 @@
     repeat (260) @(negedge clk);
   endtask
 
-  // Sends one read of random samples. Drain requests and loads in the read
-  // window are refused, so they expect zeros. At beat `event_beat` the task starts `event_kind`
-  // (1 core reset, 2 fabric reset, 3 both) and goes on sending, as the read channel would. Segment
-  // `short_segment` gets 100 beats only, so the bank drops it.
+  // Sends one read of random samples. Drain requests and loads in the read window are refused, so
+  // they expect zeros. At beat `event_beat` the task starts `event_kind` (1 core reset, 2 fabric reset,
+  // 3 both) and goes on sending, as the read channel would. Segment `short_segment` gets 100 beats
+  // only, so the bank drops it.
   int short_segment = -1;
 
   task automatic send_read(input bit with_gaps, input bit with_refusals, input int event_beat,
@@ -171,7 +175,7 @@
     int beats = sector_segments * 128;
     @(negedge clk);
     for (int p = 0; p < beats * 4; p++) begin
-      read_sample1[p] = 8'($urandom_range(0, 255));
+      read_sample1[p] = heavy_noise && p % 16 == 6 ? 8'h80 : 8'($urandom_range(0, 255));
       read_sample2[p] = 8'($urandom_range(0, 255));
     end
     for (int b = 0; b < beats; b++) begin
