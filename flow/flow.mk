@@ -147,7 +147,7 @@ $(TOP_DIR)/final/rcb_top.def: $(TOP_DIR)/7_eco.odb
 	mkdir -p $(dir $@)
 	for suffix in def odb v; do cp $(TOP_DIR)/7_eco.$$suffix $(TOP_DIR)/final/rcb_top.$$suffix; done
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-final
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-final layouts
 top-synth: $(TOP_NETLIST)
 top-floorplan: $(TOP_DIR)/3_pdn.odb
 top-global: $(TOP_DIR)/4_1_global.odb
@@ -156,6 +156,9 @@ top-cts: $(TOP_DIR)/5_cts.odb
 top-route: $(TOP_DIR)/6_route.odb
 top-eco: $(TOP_DIR)/7_eco.odb
 top-final: $(TOP_DIR)/final/rcb_top.def
+
+# Both levels' final layouts and the bank's views, which sign-off reads.
+layouts: bank-final bank-abstract top-final
 
 # EQUIVALENCE
 # The placed netlist, with its scan chains, against the RTL, with scan_en held low.

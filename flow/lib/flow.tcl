@@ -138,3 +138,13 @@ proc buffer_all_ports {cell} {
     }
     puts "ports: $added inputs buffered by hand"
 }
+
+# HOLD REPAIR
+# The platform bars the delay cells (HB*xp67) with the other small drives, but a hold fix wants them:
+# one takes the place of several buffers. They are free for this repair alone.
+proc repair_hold {margin buffer_percent} {
+    set delay_cells [get_lib_cells {*/HB*_ASAP7_75t_*}]
+    unset_dont_use $delay_cells
+    repair_timing -hold -hold_margin $margin -max_buffer_percent $buffer_percent
+    set_dont_use $delay_cells
+}

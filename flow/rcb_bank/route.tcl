@@ -14,7 +14,7 @@ set_global_routing_layer_adjustment M2-M6 0.25
 global_route -congestion_report_file [stage_path 6_route congestion.rpt] -verbose
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+repair_hold 10 40
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental

@@ -18,7 +18,7 @@ estimate_parasitics -placement
 
 # REPAIR
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+repair_hold 10 40
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
