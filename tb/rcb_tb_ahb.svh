@@ -9,7 +9,6 @@
   localparam int AHB_SLOTS = 1024;
   localparam int AHB_WAIT_LIMIT = 200;             // hclk cycles of one data phase
   localparam int FABRIC_RESET_CYCLES = 4;          // minimum hresetn low time
-  localparam longint FABRIC_CHECKS_FROM = 3;
 
   localparam logic [31:0] REG_ID         = 32'h000;
   localparam logic [31:0] REG_CTRL       = 32'h004;
@@ -135,6 +134,12 @@
     logic [31:0] rdata;
     logic bus_ready;
 
+    // Both outputs must be known from the first edge after hresetn first rises, in resets too. The
+    // response flags have no reset, so they may stay unknown while hresetn is low at power-up.
+    if (n > fabric_rise_q[0] && ($isunknown(ahb_hreadyout) || $isunknown(ahb_hresp))) begin
+      fail($sformatf("ahb_hreadyout %b ahb_hresp %b unknown", ahb_hreadyout, ahb_hresp));
+    end
+
     // fabric reset: the master is reset with the bus and drops what it holds
     if (fabric_reset_request > 0 && fabric_reset_hold == 0 && n >= fabric_reset_not_before) begin
       hresetn <= 1'b0;
@@ -177,9 +182,6 @@
     ready = ahb_hreadyout;
     resp = ahb_hresp;
     rdata = ahb_hrdata;
-    if (n >= FABRIC_CHECKS_FROM && ($isunknown(ready) || $isunknown(resp))) begin
-      fail($sformatf("ahb_hreadyout %b ahb_hresp %b unknown", ready, resp));
-    end
     bus_ready = ready;
     if (data_active && data_item.foreign) begin
       if (!fabric_quiet(n) && !(ready === 1'b1 && resp === 1'b0)) begin
@@ -205,7 +207,7 @@
         data_active = 1'b0;
         bus_ready = 1'b1;
       end
-    end else if (n >= FABRIC_CHECKS_FROM && !fabric_quiet(n) && !(ready === 1'b1 && resp === 1'b0)) begin
+    end else if (n > fabric_rise_q[0] && !fabric_quiet(n) && !(ready === 1'b1 && resp === 1'b0)) begin
       fail($sformatf("idle bus: hreadyout %b hresp %b", ready, resp));
     end
     foreign_phase <= data_active && data_item.foreign;
