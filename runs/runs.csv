@@ -7,3 +7,5 @@ bank-lanes4-01,2026-12-22,bank,6_route,33.1,0.0,13.2,1,0,3732.8,26976,2.8,55.1
 top-lanes4-01,2026-12-22,top,6_route,59.9,0.0,-4.0,6,0,1876.2,12772,1.4,80.9
 bank-03,2026-12-22,bank,7_eco,52.0,0.0,10.9,1,0,2721.9,19160,3.1,54.2
 top-03,2026-12-22,top,7_eco,35.4,0.0,12.3,6,0,1839.2,12421,1.3,77.3
+bank-04,2026-12-23,bank,7_eco,52.8,0.0,10.4,21,0,3518.4,24259,3.6,53.9
+top-04,2026-12-23,top,7_eco,82.1,0.0,12.3,182,0,1935.6,13705,0.6,80.9
