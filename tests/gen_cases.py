@@ -224,6 +224,30 @@ def check_records(stream, segments):
             stream.read(rm.REC_DATA1)
 
 
+def check_covariance(stream, segments):
+    for segment in segments:
+        stream.write(rm.REC_ADDR, 2 * segment)
+        stream.idle(20)
+        stream.read(rm.REC_DATA0)
+        stream.read(rm.REC_DATA1)
+
+
+# Periods of five segments: a full one, three of one beat that their banks drop, and after
+# `gaps[period]` idle cycles a second full one for the first one's bank, which is still busy with the
+# first. The idle stretch after a period lets that bank finish before it gets a short segment again.
+def paired_segments(segments, gaps):
+    lengths = {}
+    hooks = {}
+    for period, first in enumerate(range(0, segments - 4, 5)):
+        for segment in range(first + 1, first + 4):
+            lengths[segment] = 1
+        if gaps[period]:
+            hooks[(first + 4, 0)] = lambda stream, cycles=gaps[period]: stream.idle(cycles)
+        if first + 5 < segments:
+            hooks[(first + 5, 0)] = lambda stream: stream.idle(200)
+    return lengths, hooks
+
+
 def status(stream, state, reads, loaded):
     value = state | reads << 4 | 0xF << 8 | loaded << 12
     stream.read(rm.STATUS, value)
@@ -411,6 +435,29 @@ def case_sectors(lanes):
         raise CaseError("sectors: a segment other than 5 was written fresh on the second read")
     if not all(entry["first"] for entry in first.values()):
         raise CaseError("sectors: the second sector's first read added to old sums")
+
+    # third sector at LEAK 10, so that each read's seed still shows in its record
+    segments = 40
+    taps = (40, -20, 15)
+    sector = Sector(rng, segments, taps)
+    stream.sector(sector)
+    noise_of_segment = spread(rng, 6.0, 14.0, -0.3, 0.6)
+    configure(stream, segments, taps, leak=10, cov_init11=1200, cov_init22=1800, cov_init12=300)
+    start(stream)
+    load(stream, sector.decisions(rng, 0.01, 0.005))
+    for read in range(4):
+        stream.idle(300)
+        gaps = [3 * (4 * read + bank) for bank in range(4)] + [50 + 7 * (4 * read + bank) for bank in range(4)]
+        lengths, hooks = paired_segments(segments, gaps)
+        play(stream, read_plan(sector.samples(rng, noise_of_segment), segments, lengths), hooks)
+        stream.wait_state(rm.OPEN)
+        check_errors(stream, rm.ERR_SEGMENT)
+        check_covariance(stream, [segment for segment in range(segments) if segment not in lengths])
+    drain(stream, segments * rm.SEGMENT_BEATS)
+
+    third = [entry for entry in stream.model.segment_log if entry["sector"] == 3]
+    if len(third) != 4 * 2 * segments // 5 or any(entry["first"] for entry in third if entry["read"] > 1):
+        raise CaseError("sectors: the paired segments were not all combined")
     return stream
 
 
@@ -737,6 +784,7 @@ def case_erasure(lanes):
     if entry["record"] != (600, 800, 100):
         raise CaseError("erasure: a fully erased segment did not keep its seed")
     return stream
+
 
 
 CASES = {
