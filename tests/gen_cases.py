@@ -706,6 +706,27 @@ def case_refusals(lanes):
     combined = sorted(log_of(stream, 2, 1))
     if combined != [0, 4, 9, 10, 11]:
         raise CaseError(f"refusals: combined segments {combined}")
+
+    # Every other segment of a bank is cut short a few beats after its decision prefetch has located
+    # its first word, which takes a cycle per segment index, so the drop finds decision reads still in
+    # flight. The bank's next segment is full and must not take their late answers.
+    segments = 72
+    sector = Sector(rng, segments, taps)
+    stream.sector(sector)
+    configure(stream, segments, taps)
+    start(stream)
+    load(stream, sector.decisions(rng, 0.01, 0.005))
+    full = [segment for segment in range(segments) if segment // 4 % 2]
+    for read in range(2):
+        stream.idle(300)
+        lengths = {segment: segment + segment // 4 + 2 + read for segment in range(segments) if segment not in full}
+        play(stream, read_plan(sector.samples(rng, noise_of_segment), segments, lengths))
+        stream.wait_state(rm.OPEN)
+        check_errors(stream, rm.ERR_SEGMENT)
+    check_records(stream, full[-8:])
+    drain(stream, segments * rm.SEGMENT_BEATS)
+    if sorted(log_of(stream, 3, 2)) != full:
+        raise CaseError("refusals: a full segment after a drop was not combined")
     return stream
 
 
