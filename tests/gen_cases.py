@@ -804,8 +804,35 @@ def case_erasure(lanes):
     entry = log_of(stream, 1, 1)[3]
     if entry["record"] != (600, 800, 100):
         raise CaseError("erasure: a fully erased segment did not keep its seed")
+
+    # The shortest leaks with large noise, where a single position moves the record. Stripes of groups
+    # with one lane erased leave a single valid position in each of them.
+    taps = (30, 25, -20)
+    for leak, segments, reads in ((2, 40, 4), (3, 8, 3)):
+        sector = Sector(rng, segments, taps)
+        stream.sector(sector)
+        noise_of_segment = spread(rng, 30.0, 60.0, -0.5, 0.6)
+        configure(stream, segments, taps, leak=leak, cov_init11=16000, cov_init22=20000, cov_init12=(-3000) & 0x3FFFFF)
+        start(stream)
+        load(stream, sector.decisions(rng, 0.01, 0.01, single_lane_stripes(segments)))
+        for read in range(reads):
+            stream.idle(300)
+            play(stream, read_plan(sector.samples(rng, noise_of_segment), segments))
+            stream.wait_state(rm.OPEN)
+            check_covariance(stream, range(segments))
+        drain(stream, segments * rm.SEGMENT_BEATS)
+        check_errors(stream)
     return stream
 
+
+# One position of every four is erased in the first 16 of every 64, which at four lanes leaves a
+# single valid position in each of those groups. The erased lane moves on from one stripe to the next.
+def single_lane_stripes(segments):
+    erased = set()
+    for quad in range(segments * rm.SEGMENT_POSITIONS // 4):
+        if quad // 4 % 4 == 0:
+            erased.add(4 * quad + quad // 16 % 4)
+    return erased
 
 
 CASES = {
