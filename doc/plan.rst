@@ -295,3 +295,65 @@ Scan is full. Each bank has four chains; the top has four more (one for ``hclk``
 all. Flops are swapped for scan flops after the floorplan and stitched by location after global
 placement. The reset synchronizers' first stages stay off the chains, and no chain ends on a
 synchronizer's first stage or mixes clocks.
+
+Floorplan
+---------
+
+Bank
+   The first synthesis at four lanes gives 9,396 um2 of cells and macros (the six macros are 6,340
+   um2 of it). At 52% utilization the core needs 18,070 um2. We take a width-to-height ratio of
+   0.8, because the four sum macros (16.72 x 84 um each) must stand side by side along the die-boundary
+   edge with room for the sum logic between the two facing pairs, and the rest of the height holds the
+   segment buffers and the datapaths. Rounded to the 1.08 um grid with a 1.08 um core margin, the bank
+   is 123.12 x 153.36 um.
+
+   * Sum macros along the north edge (in the R0 copy), in two pairs: the left macro of each pair is
+     mirrored (MY) so that the pin edges of a pair face each other, and the combine logic of the pair
+     sits in the gap between them. A 10 um strip is left free on the east side for the pin band's
+     wires.
+   * The two segment buffers sit at the south edge next to the pin band, 14 um apart, so that the
+     write bus's last stage is short.
+   * Covariance, inversion and combine logic fill the middle, between the sum macros and the pins.
+   * Every pin is on the east edge in its southern half, which lies next to the die's horizontal centre
+     line in all four copies. Macros are R0 or MY only, with a 1.08 um halo and a 4 um strip in front of
+     the pin edge for hold buffers.
+
+Top
+   * Two banks side by side with a 52 um spine between them: the decision memory is 20.33 um wide,
+     which leaves about 15.8 um on each side for the north LDPC station and the logic at the north
+     banks' pins. Die width is 2 x 123.12 + 52 + 2 x 2.0 um of side margin = 302.24 um.
+   * Two banks high with a 12 um channel between them, the most the requirements allow. The banks are
+     inset from the north and south edges so that the spine's north half (inset + bank height + half
+     the channel) holds the decision memory (166.6 um) with its halo and the core margin: 9.71 um.
+     Die height is 2 x 9.71 + 2 x 153.36 + 12 = 338.14 um, an aspect of 1.12.
+   * Copies: ``u_bank0`` NW R0, ``u_bank1`` NE MY, ``u_bank2`` SW MX, ``u_bank3`` SE R180, so that every pin band
+     faces the spine next to the centre line, where the hub sits. Mirrored copies are placed on the
+     M4 track grid so that their pins stay on tracks.
+   * The decision memory sits in the middle of the spine's north half, flush with the north edge; the
+     record memory in the south half just below the channel, next to the hub.
+   * Pins: ``rc_*`` west and ``det_*`` east, inside the channel; ``ahb_*``, ``ldpc_n_*``, scan, clocks and
+     resets on the north edge within the spine; ``ldpc_s_*`` on the south edge within the spine.
+   * The LDPC stations are held to the two ends of the spine, so that the whole spine lies between them
+     in the one cycle the pass-through gives it.
+
+Spine wires
+   Before routing we estimated the long buses as buffered wires in the manner of *Through-Silicon-Via-Aware
+   Delay and Power Prediction Model for Buffered Interconnects in 3D ICs* (Kim and Lim): the wire's
+   resistance and capacitance per length as in its section *Wire vs. TSV*, and repeaters at a fixed
+   length as in its section *Buffer Insertion Schemes*, with the kit's values. M6 has about 11.9 ohm and
+   0.176 fF per um. A BUFx4 at the slow corner takes about 55 ps into 11.5 fF and adds about 1.7 ps per
+   further fF. A 100 um segment (17.6 fF of wire, 0.5 fF of input) then costs about 66 ps in the buffer
+   and 11 ps in the wire, 77 ps in all; a 160 um segment about 111 ps. The 320 um from the north to the
+   south LDPC station thus needs two or three repeaters a bit and about 220 to 250 ps, so 576 to 864
+   repeaters for the 288 bits and a cycle with about 800 ps to spare after clock-to-output, setup,
+   uncertainty and derates. The write bus from the west pins to the hub runs about 150 um on M4 (20.3
+   ohm and 0.189 fF per um), one repeater a bit and about 145 ps. Neither bus needs a pipeline stage,
+   which the latency plan could not give it. The placed and routed figures are in the run records.
+
+Power grid and IR drop
+   The static drop budget of 3% is split into 1.0% inside a bank and 2.0% at the top, since the drops
+   add. A bank has M1 rails, M5 and M6 straps and its supply pins on M6. The top joins them with M7
+   straps and carries an M8 and M9 mesh; the feed points are on M9 at about 50 um pitch. At a pitch
+   much over 100 um the M9 spreading resistance alone would spend the top's share, so 50 um leaves
+   room for the vias and straps below. SRAM power for IR is as the requirements give it (3.0, 1.5, 2.0
+   and 4.0 mW for the 256x128, 128x64, 256x64 and 2048x39).
