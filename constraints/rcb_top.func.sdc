@@ -59,7 +59,8 @@ set_input_delay {*}$core -max 625 [get_ports $core_scan_in]
 set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
 
 # scan_en is static in functional mode and fans out from the north edge to every flop and all four
-# banks, so the outside takes only 300 ps and the tree through the spine the rest.
+# banks, so the outside takes only 300 ps and the tree through the spine the rest. This also keeps it
+# inside the core-to-fabric bound on its way to the fabric flops.
 set_input_delay {*}$core -max 300 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
 set_output_delay {*}$core -max 625 [get_ports $core_scan_out]
@@ -81,10 +82,6 @@ set_input_delay {*}$fabric -min 0 [get_ports {scan_in[19]}]
 set_output_delay {*}$fabric -max 1375 [get_ports {scan_out[19]}]
 set_output_delay {*}$fabric -min 0 [get_ports {scan_out[19]}]
 
-# scan_en reaches the flops of both clocks, so it has a budget on each.
-set_input_delay {*}$fabric -max 300 -add_delay [get_ports scan_en]
-set_input_delay {*}$fabric -min 0 -add_delay [get_ports scan_en]
-
 # RESETS
 # rst_n and hresetn are asserted asynchronously and reach only the clear pins of their synchronizers'
 # first stages. The bound of one core period keeps the release inside the synchronizer's first cycle.
@@ -101,13 +98,8 @@ set_max_delay -ignore_clock_latency 1250 -from [get_clocks hclk] -to [get_clocks
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
 # Core to fabric: the acknowledge, the read data and the core reset state, on the same handshake.
+# scan_en, timed on clk, reaches the fabric flops' scan enables under this bound too; it is static
+# outside shift.
 set_max_delay -ignore_clock_latency 1250 -from [get_clocks clk] -to [get_clocks hclk]
 # As above, the fabric side samples only after the synchronized acknowledge.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
-
-# SCAN ENABLE
-# Each flop's scan enable is timed against the budget on its own clock. The same pin seen from the
-# other clock is no path, and would otherwise fall under the crossing bounds above.
-set_false_path -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]
-# As above, for the core budget seen from the fabric flops.
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks hclk]
