@@ -10,3 +10,4 @@ top-03,2026-12-22,top,7_eco,35.4,0.0,12.3,6,0,1839.2,12421,1.3,77.3
 bank-04,2026-12-23,bank,7_eco,52.8,0.0,10.4,21,0,3518.4,24259,3.6,53.9
 top-04,2026-12-23,top,7_eco,82.1,0.0,12.3,182,0,1935.6,13705,0.6,80.9
 top-05,2026-12-23,top,7_eco,80.4,0.0,10.8,193,0,1970.1,14276,0.7,80.9
+top-06,2026-12-23,top,7_eco,98.0,0.0,11.7,130,0,1941.2,13926,0.9,80.9

@@ -112,8 +112,12 @@ set channel_top $north_y
 proc port_names {patterns} { return [lmap port [get_ports $patterns] { get_full_name $port }] }
 set_io_pin_constraint -pin_names [port_names {rc_*}] -region left:$channel_bottom-$channel_top
 set_io_pin_constraint -pin_names [port_names {det_*}] -region right:$channel_bottom-$channel_top
-set_io_pin_constraint -pin_names [port_names {ahb_* ldpc_n_* scan_* clk hclk rst_n hresetn}] -region top:$spine_left-$spine_right
-set_io_pin_constraint -pin_names [port_names {ldpc_s_*}] -region bottom:$spine_left-$spine_right
+# The north and south groups keep 3 um from the banks' corners, where the wires to the pins would
+# otherwise crowd against the bank halos.
+set pin_left [expr {$spine_left + 3.0}]
+set pin_right [expr {$spine_right - 3.0}]
+set_io_pin_constraint -pin_names [port_names {ahb_* ldpc_n_* scan_* clk hclk rst_n hresetn}] -region top:$pin_left-$pin_right
+set_io_pin_constraint -pin_names [port_names {ldpc_s_*}] -region bottom:$pin_left-$pin_right
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks
 
 # TAPS
