@@ -282,6 +282,9 @@ def check_chains(design, report, chains, passes):
     for clock, counts in lengths.items():
         report.check(max(counts) - min(counts) <= max(2, 0.02 * max(counts)),
                      f'{clock} chains balanced, lengths {counts}')
+    resets = [name for name, part in design.components.items() if part['master'].startswith('DFFASR')]
+    report.check(not any(name in on_chain for name in resets),
+                 f'the {len(resets)} reset synchronizer first stages stay off the chains')
     unswapped = sorted(name for name, part in design.components.items()
                        if part['master'].startswith(('DFFHQN', 'DFFHQx')))
     report.check(not unswapped, f'every plain flop swapped for a scan flop ({len(unswapped)} left)')

@@ -17,7 +17,7 @@ FAST_LIBS := $(call cell_libs,FF,RVT LVT SLVT)
 TYPICAL_LIBS := $(call cell_libs,TT,RVT LVT SLVT)
 
 # Cells kept out: the platform's small drives (congestion), flops without a scan twin or with the other
-# edge, latches, and the clock gates with a duty-cycle fix. Scan flops come in by swap only.
+# edge, latches, and the DC variants of the clock gate. Scan flops come in by swap only.
 DONT_USE_COMMON := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL* ICGx*DC* SDFL*
 SYNTH_DONT_USE := $(DONT_USE_COMMON) SDFH*
 PNR_DONT_USE := $(DONT_USE_COMMON)
@@ -210,6 +210,17 @@ ci-floorplan-check: $(BANK_DIR)/4_place.odb
 
 floorplan-check-top: $(TOP_DIR)/4_place.odb
 	$(FLOORPLAN_CHECK) --level top --def $(TOP_DIR)/4_place.def --flow flow/rcb_top --lef $(BANK_LEF)
+
+# PICTURES
+# Each level's final layout drawn by OpenROAD from its DEF.
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+.PHONY: pictures
+pictures: $(BANK_DIR)/final/rcb_bank.def $(TOP_DIR)/final/rcb_top.def
+	LEFS="$(KIT_LEFS) $(foreach m,$(BANK_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)" DEF_FILE=$(BANK_DIR)/final/rcb_bank.def \
+	  IMAGE=$(BANK_DIR)/final/rcb_bank.png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/lib/picture.tcl > $(BANK_DIR)/logs/picture.log 2>&1
+	LEFS="$(KIT_LEFS) $(foreach m,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(m).lef) $(BANK_LEF)" DEF_FILE=$(TOP_DIR)/final/rcb_top.def \
+	  IMAGE=$(TOP_DIR)/final/rcb_top.png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/lib/picture.tcl > $(TOP_DIR)/logs/picture.log 2>&1
+	ls -la $(BANK_DIR)/final/rcb_bank.png $(TOP_DIR)/final/rcb_top.png
 
 # RUN RECORDS
 # make record LEVEL=bank STAGE=6_route adds the stage's figures to runs/runs.csv (with LANES=4, those
