@@ -355,6 +355,19 @@
     check_weight_records();
     reg_check(REG_ERROR, 32'h0000_0210, 32'h0000_0330);
 
+    // every leak value once: a read of four segments and its records
+    for (int leak = 2; leak <= 10; leak++) begin
+      forced_leak = leak;
+      sector_start(4);
+      load_decisions(1'b0);
+      quiet_gap();
+      send_read(1'b0, 1'b0, -1, 0);
+      wait_state(3'd2, 1);
+      combine_read();
+      check_weight_records();
+    end
+    forced_leak = 0;
+
     // two reads with the noise at its clip of -511
     heavy_noise = 1'b1;
     sector_start(4);

@@ -19,6 +19,7 @@
   longint      sector_cov_init [3] = '{2048, 2048, 0};
   int          drain_index = 0;
   bit          heavy_noise = 1'b0;                // taps at -128 and reader 1 at -128: noise at its clip
+  int          forced_leak = 0;                   // a LEAK value to use instead of a random one
 
   function automatic logic [31:0] random_word();
     return $urandom();
@@ -51,7 +52,7 @@
   task automatic sector_start(input int segments);
     logic [7:0] taps [3];
     int cov12_limit;
-    sector_leak = heavy_noise ? 10 : $urandom_range(2, 10);
+    sector_leak = heavy_noise ? 10 : forced_leak != 0 ? forced_leak : $urandom_range(2, 10);
     for (int i = 0; i < 3; i++) begin
       sector_taps[i] = heavy_noise ? -128 : $urandom_range(0, 32) - 16;
       taps[i] = 8'(sector_taps[i]);
