@@ -14,6 +14,24 @@ sdc = ["constraints/rcb_bank.func.sdc"]
 name = "shift"
 sdc = ["constraints/rcb_bank.shift.sdc"]
 
+# The bank's port budgets are the project's own, one set for all four placements: every input and
+# output meets a pin-edge register, and the top's hub registers face them across the spine.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.75]
+output_ns = [0.0, 0.75]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 [[macro]]
 name = "fakeram7_128x64"
 model = ["sim/models/fakeram7_128x64.sv"]

@@ -14,6 +14,22 @@ sdc = ["constraints/rcb_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/rcb_top.shift.sdc"]
 
+# Ports that the specification's budgets leave out in the functional mode: the scan ports, static
+# there, and the clock and reset pins, which still get the specified driver and load.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 [[macro]]
 name = "fakeram7_2048x39"
 model = ["sim/models/fakeram7_2048x39.sv"]
