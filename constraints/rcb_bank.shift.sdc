@@ -16,9 +16,10 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram*}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram*}]
 
 # SHIFT MODE
-# Scan enable is held high for the whole shift. scan_mode has no load inside the bank, whose reset
-# comes already synchronized from the top, so it gets no case analysis here.
+# Scan enable is held high for the whole shift, and scan_mode with it, as at the top. scan_mode has no
+# load inside the bank, whose reset comes already synchronized from the top.
 set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports scan_mode]
 
 # PORT DRIVE AND LOAD
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
