@@ -54,11 +54,16 @@ module rcb_bank
 
   // RESET
   // The top's synchronized reset is registered once here and used by every register of the bank.
+  // In scan mode the port drives it directly, as at the top's synchronizers, so that the reset
+  // register's scan contents never reset the bank during capture.
+  logic reset_q;
   logic reset_n;
 
   always_ff @(posedge clk) begin
-    reset_n <= rst_n;
+    reset_q <= rst_n;
   end
+
+  assign reset_n = scan_mode ? rst_n : reset_q;
 
   // INPUT REGISTERS
   logic [7:0] tap0;
