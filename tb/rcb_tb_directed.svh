@@ -355,10 +355,11 @@
     check_weight_records();
     reg_check(REG_ERROR, 32'h0000_0210, 32'h0000_0330);
 
-    // every leak value once: a read of four segments and its records
+    // every leak value once: a read and its records. The short leaks get 24 segments, because a slip in
+    // a low bit of their loop reaches the record only now and then.
     for (int leak = 2; leak <= 10; leak++) begin
       forced_leak = leak;
-      sector_start(4);
+      sector_start(leak <= 4 ? 24 : 4);
       load_decisions(1'b0);
       quiet_gap();
       send_read(1'b0, 1'b0, -1, 0);
