@@ -4,6 +4,7 @@
 -include model/model.mk
 include tools/tools.mk
 include flow/flow.mk
+-include flow/stream.mk
 include checks/checks.mk
 
 .PHONY: help
