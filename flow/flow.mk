@@ -104,9 +104,7 @@ $(BANK_DIR)/final/rcb_bank.def: $(BANK_DIR)/7_eco.odb
 	mkdir -p $(dir $@)
 	for suffix in def odb v; do cp $(BANK_DIR)/7_eco.$$suffix $(BANK_DIR)/final/rcb_bank.$$suffix; done
 
-$(eval $(call pnr_stage,BANK,gds,flow/rcb_bank/gds.tcl,$(BANK_DIR)/7_eco.odb,,$(BANK_DIR)/final/rcb_bank.gds))
-
-.PHONY: bank-synth bank-floorplan bank-place bank-cts bank-route bank-eco bank-abstract bank-final bank-gds
+.PHONY: bank-synth bank-floorplan bank-place bank-cts bank-route bank-eco bank-abstract bank-final
 bank-synth: $(BANK_NETLIST)
 bank-floorplan: $(BANK_DIR)/3_pdn.odb
 bank-global: $(BANK_DIR)/4_1_global.odb
@@ -115,7 +113,6 @@ bank-cts: $(BANK_DIR)/5_cts.odb
 bank-route: $(BANK_DIR)/6_route.odb
 bank-eco: $(BANK_DIR)/7_eco.odb
 bank-final: $(BANK_DIR)/final/rcb_bank.def
-bank-gds: $(BANK_DIR)/final/rcb_bank.gds
 bank-abstract: $(BANK_VIEW_FILES)
 
 # TOP
@@ -150,9 +147,7 @@ $(TOP_DIR)/final/rcb_top.def: $(TOP_DIR)/7_eco.odb
 	mkdir -p $(dir $@)
 	for suffix in def odb v; do cp $(TOP_DIR)/7_eco.$$suffix $(TOP_DIR)/final/rcb_top.$$suffix; done
 
-$(eval $(call pnr_stage,TOP,gds,flow/rcb_top/gds.tcl,$(TOP_DIR)/7_eco.odb $(BANK_DIR)/final/rcb_bank.gds,$(TOP_BANK_VIEWS) BANK_GDS=$(abspath $(BANK_DIR)/final/rcb_bank.gds),$(TOP_DIR)/final/rcb_top.gds))
-
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-final top-gds layouts
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-final layouts
 top-synth: $(TOP_NETLIST)
 top-floorplan: $(TOP_DIR)/3_pdn.odb
 top-global: $(TOP_DIR)/4_1_global.odb
@@ -161,10 +156,9 @@ top-cts: $(TOP_DIR)/5_cts.odb
 top-route: $(TOP_DIR)/6_route.odb
 top-eco: $(TOP_DIR)/7_eco.odb
 top-final: $(TOP_DIR)/final/rcb_top.def
-top-gds: $(TOP_DIR)/final/rcb_top.gds
 
 # Both levels' final layouts and the bank's views, which sign-off reads.
-layouts: bank-final bank-abstract top-final bank-gds top-gds
+layouts: bank-final bank-abstract top-final
 
 # EQUIVALENCE
 # The placed netlist, with its scan chains, against the RTL, with scan_en held low.

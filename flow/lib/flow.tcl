@@ -148,3 +148,17 @@ proc repair_hold {margin buffer_percent} {
     repair_timing -hold -hold_margin $margin -max_buffer_percent $buffer_percent
     set_dont_use $delay_cells
 }
+
+# FILL
+# The half-density strips along the macro pins serve placement only. Fill skips them, and an unfilled
+# stretch of row cuts the n-well, so they go before the rows are filled.
+proc fill_rows {} {
+    set block [ord::get_db_block]
+    foreach blockage [$block getBlockages] { odb::dbBlockage_destroy $blockage }
+    set fillers {}
+    foreach vt {R L SL} {
+        foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} { lappend fillers ${cell}_ASAP7_75t_$vt }
+    }
+    filler_placement $fillers
+    global_connect
+}

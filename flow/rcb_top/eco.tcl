@@ -22,12 +22,7 @@ global_route -end_incremental
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc [stage_path 7_eco drc.rpt] -verbose 0
 
 # FILL
-set fillers {}
-foreach vt {R L SL} {
-    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} { lappend fillers ${cell}_ASAP7_75t_$vt }
-}
-filler_placement $fillers
-global_connect
+fill_rows
 check_placement -verbose
 
 save_stage 7_eco
