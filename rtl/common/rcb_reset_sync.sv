@@ -23,7 +23,22 @@ module rcb_reset_sync (
     stage2 <= stage1;
   end
 
-  // scan bypass
-  assign rst_n = scan_mode ? arst_n : stage2;
+  // SCAN BYPASS
+  // Kit cells, kept through synthesis: a mux rebuilt with a consensus term gave the raw reset a path
+  // around the select, which case analysis on scan_mode cannot cut.
+  logic scan_mode_n;
+
+  INVx1_ASAP7_75t_R u_select_inv (
+    .A (scan_mode),
+    .Y (scan_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (scan_mode),
+    .A2 (arst_n),
+    .B1 (scan_mode_n),
+    .B2 (stage2),
+    .Y  (rst_n)
+  );
 
 endmodule

@@ -42,7 +42,7 @@ HOST_DIR := build/unit_host
 HOST_RTL := rtl/rcb_pkg.sv rtl/common/rcb_sync.sv rtl/common/rcb_reset_sync.sv rtl/common/rcb_clock_gate.sv \
 	rtl/common/rcb_ram_seg.sv rtl/common/rcb_ram_sum.sv rtl/common/rcb_ram_dec.sv rtl/common/rcb_ram_rec.sv \
 	rtl/top/rcb_host.sv rtl/top/rcb_ahb_front.sv rtl/top/rcb_ahb_core.sv rtl/top/rcb_regs.sv rtl/top/rcb_ldpc_station.sv
-HOST_MODELS := sim/models/ICGx1_ASAP7_75t_R.sv sim/models/fakeram7_128x64.sv sim/models/fakeram_256x128.sv \
+HOST_MODELS := sim/models/ICGx1_ASAP7_75t_R.sv sim/models/AO22x1_ASAP7_75t_R.sv sim/models/INVx1_ASAP7_75t_R.sv sim/models/fakeram7_128x64.sv sim/models/fakeram_256x128.sv \
 	sim/models/fakeram7_2048x39.sv sim/models/fakeram_256x64.sv
 HOST_TB := tb/unit/host/tb_common.sv tb/unit/host/tb_host.sv
 HOST_SEEDS := 1 2 3
