@@ -34,6 +34,11 @@ read_sdc -read_dir /opt/signoff [setting SYNTH_SDC]
 set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 if {[llength $gates]} { set_dont_touch $gates }
 
+# The reset synchronizers' scan bypass cells stay as written, so that case analysis on scan_mode cuts
+# the raw reset.
+set bypass [get_cells -hierarchical -filter "ref_name == AO22x1_ASAP7_75t_R || ref_name == INVx1_ASAP7_75t_R"]
+if {[llength $bypass]} { set_dont_touch $bypass }
+
 synthesize -effort [setting SYNTH_EFFORT medium] -stages $out/stages
 
 # RESULTS
