@@ -263,6 +263,8 @@ START in read, close   The read is aborted (state abort); the new configuration 
 START in start/abort   No further effect; the configuration applied is the one in the
                        registers when the clear starts.
 load and drain         Both may come in the same cycle; each is taken or refused on its own.
+opening beat           A load or drain request in the cycle of the beat that opens a read is
+                       still taken: the window closes for requests from the next cycle.
 START and a beat       A beat in the cycle in which ``START`` reaches the window logic is refused;
                        ``START`` wins over opening a read.
 core and fabric reset  See *Resets at the ports*; the order of the two releases is free.

@@ -462,12 +462,14 @@ class RcbTop:
     # CLOCK-SIDE INPUTS
 
     def cycle(self, rc_valid=0, seg_start=0, rc_data=0, dec_valid=0, dec_data=0, drain=0):
-        if rc_valid:
-            self._beat(bool(seg_start), rc_data)
+        # Loads and drains see the window as it stands at the start of the cycle, so a request in the
+        # cycle of the beat that opens a read is still taken.
         if dec_valid:
             self._load(dec_data)
         if drain:
             self._drain()
+        if rc_valid:
+            self._beat(bool(seg_start), rc_data)
         self.clock.advance(1, 1)
         if rc_valid:
             self.last_valid = self.clock.stamp()
