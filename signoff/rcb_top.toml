@@ -63,3 +63,23 @@ scheme = "reset"
 from = ["rst_n", "hresetn"]
 modes = ["func"]
 reason = "outside reset pins, asserted asynchronously and released through two-stage synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_host.u_core.acknowledge", "u_host.u_front.request", "u_core_reset.stage2"]
+reason = "the register crossing's four-phase request and acknowledge, and the core reset state that the fabric side follows, each into a two-flop synchronizer of the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_host.u_core.read_data"]
+reason = "read data loads with the acknowledge and holds until the request falls; the fabric side takes it on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_host.u_front.index", "u_host.u_front.write", "u_host.u_front.write_data"]
+reason = "address, direction and write data hold from before the request rises until the acknowledge falls; the core side uses them on the synchronized request"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[12]", "ahb_haddr[13]", "ahb_haddr[14]", "ahb_haddr[15]", "ahb_haddr[16]", "ahb_haddr[17]", "ahb_haddr[18]", "ahb_haddr[19]", "ahb_haddr[20]", "ahb_haddr[21]", "ahb_haddr[22]", "ahb_haddr[23]", "ahb_haddr[24]", "ahb_haddr[25]", "ahb_haddr[26]", "ahb_haddr[27]", "ahb_haddr[28]", "ahb_haddr[29]", "ahb_haddr[30]", "ahb_haddr[31]", "ahb_htrans[0]"]
+reason = "the block decodes a 4 KiB region selected by ahb_hsel, so the upper address bits are the fabric decoder's; SEQ and NONSEQ transfers are served alike"
