@@ -37,6 +37,11 @@
   "bench": {
     "top": "rcb_tb",
     "files": [
+      "rtl/common/rcb_ram_dec.sv",
+      "rtl/common/rcb_ram_rec.sv",
+      "rtl/common/rcb_reset_sync.sv",
+      "sim/models/fakeram7_2048x39.sv",
+      "sim/models/fakeram_256x64.sv",
       "rtl/top/rcb_ahb_core.sv",
       "rtl/top/rcb_ahb_front.sv",
       "rtl/top/rcb_dec_mem.sv",

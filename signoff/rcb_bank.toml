@@ -40,15 +40,6 @@ model = ["sim/models/fakeram7_128x64.sv"]
 name = "fakeram_256x128"
 model = ["sim/models/fakeram_256x128.sv"]
 
-# The bench of the bank is the top's, so the top's two macros need their models here too.
-[[macro]]
-name = "fakeram7_2048x39"
-model = ["sim/models/fakeram7_2048x39.sv"]
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["sim/models/fakeram_256x64.sv"]
-
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
