@@ -162,3 +162,32 @@ proc fill_rows {} {
     filler_placement $fillers
     global_connect
 }
+
+# STRAPS AT MACRO PINS
+# A strap that lands on a macro's pin edge puts a via's M4 pad within 40 nm of the wires that end on
+# the pins, which breaks M4.S.2. This lists the macros whose pin edge lies within limit of a strap on
+# the layer; a macro in R0 has its pins on its west edge, one in MY on its east edge.
+proc straps_at_macro_pins {layer limit} {
+    set block [ord::get_db_block]
+    set unit [expr {double([$block getDbUnitsPerMicron])}]
+    set straps {}
+    foreach name {VDD VSS} {
+        foreach swire [[$block findNet $name] getSWires] {
+            foreach wire [$swire getWires] {
+                if {[$wire isVia] || [[$wire getTechLayer] getName] ne $layer} continue
+                lappend straps [list [expr {[$wire xMin] / $unit}] [expr {[$wire xMax] / $unit}]]
+            }
+        }
+    }
+    set near {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock] || ![string match fakeram* [[$inst getMaster] getName]]} continue
+        set box [$inst getBBox]
+        set edge [expr {([$inst getOrient] eq "MY" ? [$box xMax] : [$box xMin]) / $unit}]
+        foreach strap $straps {
+            lassign $strap left right
+            if {$edge > $left - $limit && $edge < $right + $limit} { lappend near [$inst getName]; break }
+        }
+    }
+    return $near
+}
