@@ -67,7 +67,10 @@ proc attach_macro_clocks {detached {levels_up 0}} {
             set driver ""
             foreach term [$parent getITerms] { if {[$term isOutputSignal]} { set driver [$term getInst] } }
             if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
-            set parent [[$driver findITerm A] getNet]
+            set next [[$driver findITerm A] getNet]
+            # The clock port's own net keeps its single load, the root buffer.
+            if {[llength [$next getBTerms]]} break
+            set parent $next
         }
         regsub -all {[^A-Za-z0-9_]+} $name _ plain
         set buffer [odb::dbInst_create $block [$leaf_driver getMaster] clkbuf_macro_$plain]
