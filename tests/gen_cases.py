@@ -458,6 +458,24 @@ def case_sectors(lanes):
     third = [entry for entry in stream.model.segment_log if entry["sector"] == 3]
     if len(third) != 4 * 2 * segments // 5 or any(entry["first"] for entry in third if entry["read"] > 1):
         raise CaseError("sectors: the paired segments were not all combined")
+
+    # fourth sector, the same pairs over 72 segments
+    # A second segment of index 44 or more is still locating its first decision word when its estimate
+    # pass starts, so the pass takes groups while the first answers arrive and a queue pop meets a push.
+    segments = 72
+    taps = (-35, 25, 40)
+    sector = Sector(rng, segments, taps)
+    stream.sector(sector)
+    noise_of_segment = spread(rng, 6.0, 14.0, -0.3, 0.6)
+    configure(stream, segments, taps, leak=8)
+    start(stream)
+    load(stream, sector.decisions(rng, 0.01, 0.005))
+    stream.idle(300)
+    lengths, hooks = paired_segments(segments, [3 * period for period in range(14)])
+    play(stream, read_plan(sector.samples(rng, noise_of_segment), segments, lengths), hooks)
+    stream.wait_state(rm.OPEN)
+    check_errors(stream, rm.ERR_SEGMENT)
+    drain(stream, segments * rm.SEGMENT_BEATS)
     return stream
 
 
@@ -568,6 +586,31 @@ def case_abort(lanes):
     drain(stream, 8 * rm.SEGMENT_BEATS)
     check_errors(stream, 0)
     check_records(stream, range(8))
+
+    # START just after a read's last beat, swept over the cycles in which bank 2 has sent its estimate
+    # pass's last group and not yet taken the snapshot; each abort is followed by a read whose
+    # covariance records show whether the estimate units took their next start cleanly
+    segments = 4
+    taps_e = (40, -20, 15)
+    sector = Sector(rng, segments, taps_e)
+    stream.sector(sector)
+    configure(stream, segments, taps_e)
+    start(stream)
+    words = sector.decisions(rng, 0.01, 0.005)
+    load(stream, words)
+    for index, delay in enumerate((0, 0, 2, 2, 4, 4)):
+        stream.idle(300 + index % 2)
+        play(stream, read_plan(sector.samples(rng, noise_of_segment), segments))
+        stream.idle(delay)
+        stream.write_async(rm.CTRL, 1)
+        stream.wait_state(rm.OPEN)
+        load(stream, words)
+        stream.idle(300)
+        play(stream, read_plan(sector.samples(rng, noise_of_segment), segments))
+        stream.wait_state(rm.OPEN)
+        check_covariance(stream, range(segments))
+    check_errors(stream, 0)
+    drain(stream, segments * rm.SEGMENT_BEATS)
     return stream
 
 
