@@ -11,3 +11,6 @@ bank-04,2026-12-23,bank,7_eco,52.8,0.0,10.4,21,0,3518.4,24259,3.6,53.9
 top-04,2026-12-23,top,7_eco,82.1,0.0,12.3,182,0,1935.6,13705,0.6,80.9
 top-05,2026-12-23,top,7_eco,80.4,0.0,10.8,193,0,1970.1,14276,0.7,80.9
 top-06,2026-12-23,top,7_eco,98.0,0.0,11.7,130,0,1941.2,13926,0.9,80.9
+bank-05,2026-12-23,bank,7_eco,38.1,0.0,11.3,7,0,3556.6,24639,4.1,54.1
+bank-06,2026-12-23,bank,7_eco,35.1,0.0,11.1,27,0,3560.8,24796,3.8,54.1
+top-07,2026-12-23,top,7_eco,108.4,0.0,11.1,144,0,1933.4,13865,1.0,80.9
