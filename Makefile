@@ -16,3 +16,9 @@ help:
 # Both sign-off runs, then every project check, from a clean checkout.
 .PHONY: signoff
 signoff: signoff-all
+
+# The README's layout pictures, scaled down from the final layouts' pictures.
+.PHONY: readme-images
+readme-images: pictures
+	convert build/top/final/rcb_top.png -resize 720x720 -strip doc/images/rcb_top.png
+	convert build/bank/final/rcb_bank.png -resize 480x480 -strip doc/images/rcb_bank.png
