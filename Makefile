@@ -13,9 +13,11 @@ help:
 	@echo "top-synth top-floorplan top-global top-place top-cts top-route"
 	@echo "ci-flow ci-floorplan-check"
 
-# Both sign-off runs, then every project check, from a clean checkout.
+# Both sign-off runs, then every project check, from a clean checkout: the layouts, views and GDS of
+# both levels are built first.
 .PHONY: signoff
-signoff: signoff-all
+signoff: layouts bank-gds top-gds
+	$(MAKE) signoff-all
 
 # The README's layout pictures, scaled down from the final layouts' pictures.
 .PHONY: readme-images

@@ -11,10 +11,51 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 [doc/interface.rst](doc/interface.rst), and the review of the plan is in
 [doc/design_review.rst](doc/design_review.rst).
 
+![The routed top level: four banks 2x2 around the spine, decision memory in the north half of the spine](doc/images/rcb_top.png)
+
 ## Status
 
-Not signed off yet. The targets table below gives each figure with the run that produced it; open
-items stand in `signoff/pending` with their figures.
+Not signed off: both levels end SIGNOFF OPEN (`runs/signoff-01.rst`). Both are routed, streamed to
+GDS and taken through every sign-off check, and all pass but the partition's mutant draw (24 of 30
+and 13 of 20 against bars of 26 and 14), which stands in `signoff/pending` with each survivor's
+reason; the top is open only through it. The project's own checks all pass.
+
+## Targets
+
+Each figure names the run that gave it: `signoff` is a whole sign-off run of that level (its
+`report.json`), `bench` the testbench under sign-off, `check-*` the project's own scripts run by
+`make signoff`, `synth` the first synthesis. `runs/runs.csv` holds every layout run.
+
+| target (requirements) | figure | run |
+|---|---|---|
+| 800 MHz at SS, setup with 5% OCV and 40 ps uncertainty | bank +46.1 ps, top +138.3 ps | signoff (both levels) |
+| hold at SS and FF | bank +11.0 ps, top +9.6 ps | signoff |
+| flat timing with extracted parasitics across both levels | setup +35.1 ps (func, SS), hold +11.1 ps (func, FF) | check-flat-timing |
+| drain latency within 10 cycles, identical from every bank | 9 cycles on every response, spread 0 | bench (signoff goals) |
+| line rate, four positions a cycle | 4.0 positions a cycle | bench `workload` |
+| covariance update in one cycle per position group | one cycle a group of four, no multicycle path; met | signoff slack |
+| outline: rectangle, aspect 1.0 to 1.3 | 302.24 x 338.14 um, aspect 1.119 | check-outline |
+| partitions 2x2 around the spine, channels at most 12 um | both channels 11.98 um | check-outline |
+| partition utilization 52% | 54.6% | signoff (bank), check-outline |
+| layers: partitions M1-M6, top M1-M7, M8 and M9 power | held | signoff routing, check-outline |
+| SLVT at most 32% at each level | bank 3.8%, top 1.0% | check-slvt |
+| static IR within 3% (1.0% bank, 2.0% top) | bank 0.42%, top 1.63%, 2.05% together | signoff ir, check-ir-split |
+| port budgets per partition, one set for all four placements | sdc, constrained and slack pass in both modes | signoff (bank) |
+| full scan, 20 top-level chains | 20 chains, 78 to 870 flops, shift clean | check-scan |
+| no unknown control output after reset | 0 unknown over 254 clk cycles | check-fourstate |
+| DRC and LVS | pass at both levels | signoff |
+| partition about 24,000 cells, top about 16,000 | 21,820 and 9,522 synthesized (LANES = 4); 96,776 over all levels | signoff size (see `runs/lanes-count.rst`) |
+| 26 SRAMs | 26 (six a bank, two at the top) | signoff macros |
+| mutants and coverage | top: mutants and coverage pass; bank draw 24/30 and 13/20, open | signoff |
+
+The top's own logic is 41% under the requirements' estimate of 16,000 cells; nothing was added to
+reach it. Timing figures of paths through the fakeram macros rest on their typical-only views and
+are estimates, as sign-off notes.
+
+## RTL freeze
+
+The RTL is frozen at commit `381c068` (reset synchronizer bypass kept as cells). Later RTL changes
+need a reason from a report, a review or a failing test, and are listed in the run records.
 
 ## Running
 
@@ -24,7 +65,7 @@ items stand in `signoff/pending` with their figures.
 | `make bench` | the top-level testbench, twelve runs |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make bank-route top-route` | the layout of each level, stage by stage |
-| `make signoff` | both sign-off runs and every project check, from a clean checkout |
+| `make signoff` | both sign-off runs and every project check (`check-scan`, `check-fourstate`, `check-flat-timing`, `check-slvt`, `check-outline`, `check-ir-split`) |
 
 The sign-off command `signoff` is a tool this project needs; only its SIGNOFF PASS counts as signed
 off. The synthesis, layout, simulation and equivalence tools, their versions and the step each runs
