@@ -5,7 +5,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
 working concrete cases through it. A second round read the plan again for operational hazards. Each
 finding below holds for the plan as it was; the fix is now part of the specification (*Retry combiner
 plan*) and each row names the testbench run or the layout run that covers it. The last column says
-whether that run has been made on the current design; `runs/` holds the results.
+what the run showed on the current design; `runs/` holds the results.
 
 First round
 -----------
@@ -74,7 +74,7 @@ First round
      - The south LDPC station is at the far end of the longest clock branch.
      - minor
      - The top tree balances bank clock pins with their abstract insertion, the hub and both stations.
-     - sign-off clocks and slack at the first full pass; flat timing (not yet run)
+     - sign-off clocks and slack of both levels, and ``check-flat-timing``; all pass (``runs/``)
    * - R10
      - A 125 x 165 um bank has aspect 1.32 and cannot stack the sum macros two high.
      - minor
@@ -84,7 +84,8 @@ First round
      - The decision memory fills the spine's north half beside the north banks' pin band.
      - minor
      - North banks' buses cross the memory on M5 to M7; judged on the global-route congestion map.
-     - top global route (not yet run)
+     - top global route: 144 overflowing tracks remain at the spine's north-west corner, and
+       detailed routing of that corner is clean (router violations 0); listed in the run records
    * - R12
      - A first-read write of a whole sum word erases the neighbouring segment's sums.
      - minor
@@ -99,7 +100,8 @@ First round
      - The top's 2% IR share needs M9 feed points at 100 um or less.
      - note
      - Feed points at about 50 um.
-     - sign-off ir at the top (not yet run)
+     - sign-off ir at the top: 1.63% against its 2.0% share, 2.05% with the bank's 0.42%
+       (``runs/signoff-01.rst``, ``check-ir-split``)
 
 Second round
 ------------
