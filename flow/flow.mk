@@ -91,8 +91,10 @@ $(eval $(call pnr_stage,BANK,5_cts,flow/rcb_bank/cts.tcl,$(BANK_DIR)/4_place.odb
 $(eval $(call pnr_stage,BANK,6_route,flow/rcb_bank/route.tcl,$(BANK_DIR)/5_cts.odb))
 $(eval $(call pnr_stage,BANK,7_eco,flow/rcb_bank/eco.tcl,$(BANK_DIR)/6_route.odb))
 
-# The top is placed with the bank's abstract, written from the bank after its tree, one corner a session.
-BANK_ABSTRACT_FROM ?= 5_cts
+# The top is built on the bank's hand-off views, written from the routed bank with extracted parasitics,
+# one corner a session. BANK_ABSTRACT_FROM=5_cts starts the top before the bank is routed, on placement
+# estimates (runs/views-01.rst: those put the clock latency 23 ps high and the port setup up to 107 ps low).
+BANK_ABSTRACT_FROM ?= 7_eco
 BANK_VIEWS := $(BANK_DIR)/abstract
 BANK_VIEW_FILES := $(foreach corner,ss tt ff,$(BANK_VIEWS)/rcb_bank_$(corner).lib)
 $(eval $(call pnr_stage,BANK,abstract_ss,flow/rcb_bank/abstract.tcl,$(BANK_DIR)/$(BANK_ABSTRACT_FROM).odb,ABSTRACT_FROM=$(BANK_ABSTRACT_FROM) VIEW_CORNER=slow,$(BANK_VIEWS)/rcb_bank_ss.lib))
