@@ -133,14 +133,16 @@ $(TOP_DIR)/stamps/synth: $(TOP_RTL) FORCE
 $(TOP_NETLIST): $(TOP_DIR)/stamps/synth
 	$(call run_synth,rcb_top,$(TOP_RTL),$(TOP_SDC),$(TOP_DIR)/synth,$(foreach m,$(TOP_MACROS),$(call macro_lib,$(m))),rcb_bank)
 
+# Every top stage reads the bank's views, so each is redone when their content changes.
+TOP_VIEW_FILES := $(BANK_LEF) $(BANK_SLOW_LIB) $(BANK_FAST_LIB)
 TOP_BANK_VIEWS := EXTRA_LEFS=$(abspath $(BANK_LEF)) EXTRA_SLOW_LIBS=$(abspath $(BANK_SLOW_LIB)) EXTRA_FAST_LIBS=$(abspath $(BANK_FAST_LIB))
-$(eval $(call pnr_stage,TOP,2_floorplan,flow/rcb_top/floorplan.tcl,$(TOP_NETLIST) $(BANK_LEF) $(BANK_SLOW_LIB) $(BANK_FAST_LIB),$(TOP_BANK_VIEWS)))
-$(eval $(call pnr_stage,TOP,3_pdn,flow/rcb_top/pdn.tcl,$(TOP_DIR)/2_floorplan.odb,$(TOP_BANK_VIEWS)))
-$(eval $(call pnr_stage,TOP,4_1_global,flow/rcb_top/place.tcl,$(TOP_DIR)/3_pdn.odb,$(TOP_BANK_VIEWS) PLACE_STEP=global))
-$(eval $(call pnr_stage,TOP,4_place,flow/rcb_top/place.tcl,$(TOP_DIR)/4_1_global.odb,$(TOP_BANK_VIEWS) PLACE_STEP=detail))
-$(eval $(call pnr_stage,TOP,5_cts,flow/rcb_top/cts.tcl,$(TOP_DIR)/4_place.odb,$(TOP_BANK_VIEWS)))
-$(eval $(call pnr_stage,TOP,6_route,flow/rcb_top/route.tcl,$(TOP_DIR)/5_cts.odb,$(TOP_BANK_VIEWS)))
-$(eval $(call pnr_stage,TOP,7_eco,flow/rcb_top/eco.tcl,$(TOP_DIR)/6_route.odb,$(TOP_BANK_VIEWS)))
+$(eval $(call pnr_stage,TOP,2_floorplan,flow/rcb_top/floorplan.tcl,$(TOP_NETLIST) $(TOP_VIEW_FILES),$(TOP_BANK_VIEWS)))
+$(eval $(call pnr_stage,TOP,3_pdn,flow/rcb_top/pdn.tcl,$(TOP_DIR)/2_floorplan.odb $(TOP_VIEW_FILES),$(TOP_BANK_VIEWS)))
+$(eval $(call pnr_stage,TOP,4_1_global,flow/rcb_top/place.tcl,$(TOP_DIR)/3_pdn.odb $(TOP_VIEW_FILES),$(TOP_BANK_VIEWS) PLACE_STEP=global))
+$(eval $(call pnr_stage,TOP,4_place,flow/rcb_top/place.tcl,$(TOP_DIR)/4_1_global.odb $(TOP_VIEW_FILES),$(TOP_BANK_VIEWS) PLACE_STEP=detail))
+$(eval $(call pnr_stage,TOP,5_cts,flow/rcb_top/cts.tcl,$(TOP_DIR)/4_place.odb $(TOP_VIEW_FILES),$(TOP_BANK_VIEWS)))
+$(eval $(call pnr_stage,TOP,6_route,flow/rcb_top/route.tcl,$(TOP_DIR)/5_cts.odb $(TOP_VIEW_FILES),$(TOP_BANK_VIEWS)))
+$(eval $(call pnr_stage,TOP,7_eco,flow/rcb_top/eco.tcl,$(TOP_DIR)/6_route.odb $(TOP_VIEW_FILES),$(TOP_BANK_VIEWS)))
 
 # The slow session writes the LEF too.
 $(BANK_LEF): $(BANK_SLOW_LIB)
