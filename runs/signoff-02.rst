@@ -25,9 +25,9 @@ rcb_top (sign-off)         signoff-01       signoff-02
 bank views from            bank 5_cts       bank 7_eco
 setup slack (SS)           +138.3 ps        +152.1 ps
 hold slack (FF)            +9.6 ps          +11.1 ps
-hold slack (SS)            --               +30.1 ps
+hold slack (SS)            +31.6 ps         +30.1 ps
 clock skew / port skew     19.3 / 10.5 ps   20.1 / 12.1 ps
-clock latency (SS)         --               347 ps
+clock latency (SS)         355 ps           347 ps
 global-route overflow      144              141
 =========================  ===============  ===============
 

@@ -45,3 +45,18 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan; the RTL declares the ports only"
+
+[[extra_bench]]
+top = "rcb_bank_tb"
+files = ["tb/bank/rcb_bank_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = [
+  "+case=lines",
+  "+case=hostile",
+  "+case=hostile +seed=2",
+  "+case=aborts",
+  "+case=aborts +seed=3",
+  "+case=resets",
+  "+case=resets +seed=4",
+  "+case=saturate",
+]
