@@ -15,8 +15,8 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-Not signed off: both levels end SIGNOFF OPEN (`runs/signoff-01.rst`). Both are routed, streamed to
-GDS and taken through every sign-off check, and all pass but the partition's mutant draw (24 of 30
+Not signed off: both levels end SIGNOFF OPEN (`runs/signoff-02.rst`, `make signoff` from a clean
+checkout in 22 minutes). Both are routed, streamed to GDS and taken through every sign-off check, and all pass but the partition's mutant draw (24 of 30
 and 13 of 20 against bars of 26 and 14), which stands in `signoff/pending` with each survivor's
 reason; the top is open only through it. The project's own checks all pass.
 
@@ -28,8 +28,8 @@ Each figure names the run that gave it: `signoff` is a whole sign-off run of tha
 
 | target (requirements) | figure | run |
 |---|---|---|
-| 800 MHz at SS, setup with 5% OCV and 40 ps uncertainty | bank +46.1 ps, top +138.3 ps | signoff (both levels) |
-| hold at SS and FF | bank +11.0 ps, top +9.6 ps | signoff |
+| 800 MHz at SS, setup with 5% OCV and 40 ps uncertainty | bank +46.1 ps, top +152.1 ps | signoff-02 (both levels) |
+| hold at SS and FF | bank +11.0 ps, top +11.1 ps | signoff-02 |
 | flat timing with extracted parasitics across both levels | setup +35.1 ps (func, SS), hold +11.1 ps (func, FF) | check-flat-timing |
 | drain latency within 10 cycles, identical from every bank | 9 cycles on every response, spread 0 | bench (signoff goals) |
 | line rate, four positions a cycle | 4.0 positions a cycle | bench `workload` |
@@ -38,7 +38,7 @@ Each figure names the run that gave it: `signoff` is a whole sign-off run of tha
 | partitions 2x2 around the spine, channels at most 12 um | both channels 11.98 um | check-outline |
 | partition utilization 52% | 54.6% | signoff (bank), check-outline |
 | layers: partitions M1-M6, top M1-M7, M8 and M9 power | held | signoff routing, check-outline |
-| SLVT at most 32% at each level | bank 3.8%, top 1.0% | check-slvt |
+| SLVT at most 32% at each level | bank 3.8%, top 1.2% | check-slvt |
 | static IR within 3% (1.0% bank, 2.0% top) | bank 0.42%, top 1.63%, 2.05% together | signoff ir, check-ir-split |
 | port budgets per partition, one set for all four placements | sdc, constrained and slack pass in both modes | signoff (bank) |
 | full scan, 20 top-level chains | 20 chains, 78 to 870 flops, shift clean | check-scan |
