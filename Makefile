@@ -19,6 +19,20 @@ help:
 signoff: layouts bank-gds top-gds
 	$(MAKE) signoff-all
 
+# Hand-off views of both levels for the chip's integration: GDS, abstract LEF, Liberty at SS, TT and
+# FF, the routed netlist, extracted SPEF and the constraints of both modes. The top's netlist
+# instantiates the bank, whose netlist and SPEF go with it.
+HANDOFF_DIR := build/handoff
+.PHONY: handoff
+handoff: layouts bank-gds top-gds $(TOP_VIEW_LIBS)
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/rcb_bank $(HANDOFF_DIR)/rcb_top
+	cp $(BANK_GDS) $(BANK_LEF) $(BANK_VIEW_FILES) $(BANK_VIEWS)/rcb_bank.spef $(BANK_DIR)/final/rcb_bank.v \
+	  constraints/rcb_bank.func.sdc constraints/rcb_bank.shift.sdc $(HANDOFF_DIR)/rcb_bank/
+	cp $(TOP_GDS) $(TOP_VIEWS)/rcb_top.lef $(TOP_VIEW_LIBS) $(TOP_VIEWS)/rcb_top.spef $(TOP_DIR)/final/rcb_top.v \
+	  constraints/rcb_top.func.sdc constraints/rcb_top.shift.sdc $(HANDOFF_DIR)/rcb_top/
+	cp $(HANDOFF_DIR)/rcb_bank/rcb_bank.v $(HANDOFF_DIR)/rcb_bank/rcb_bank.spef $(HANDOFF_DIR)/rcb_top/
+	cd $(HANDOFF_DIR) && sha256sum */* > SHA256SUMS && cat SHA256SUMS
+
 # The README's layout pictures, scaled down from the final layouts' pictures.
 .PHONY: readme-images
 readme-images: pictures

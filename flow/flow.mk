@@ -147,6 +147,14 @@ $(eval $(call pnr_stage,TOP,7_eco,flow/rcb_top/eco.tcl,$(TOP_DIR)/6_route.odb $(
 # The slow session writes the LEF too.
 $(BANK_LEF): $(BANK_SLOW_LIB)
 
+# The top's own views, for the chip's integration, from its routed layout.
+TOP_VIEWS := $(TOP_DIR)/abstract
+TOP_VIEW_SETTINGS := $(TOP_BANK_VIEWS) EXTRA_TYPICAL_LIBS=$(abspath $(BANK_VIEWS)/rcb_bank_tt.lib) ABSTRACT_FROM=7_eco
+$(eval $(call pnr_stage,TOP,abstract_ss,flow/rcb_top/abstract.tcl,$(TOP_DIR)/7_eco.odb $(TOP_VIEW_FILES),$(TOP_VIEW_SETTINGS) VIEW_CORNER=slow,$(TOP_VIEWS)/rcb_top_ss.lib))
+$(eval $(call pnr_stage,TOP,abstract_tt,flow/rcb_top/abstract.tcl,$(TOP_DIR)/7_eco.odb $(TOP_VIEW_FILES) $(BANK_VIEWS)/rcb_bank_tt.lib,$(TOP_VIEW_SETTINGS) VIEW_CORNER=typical,$(TOP_VIEWS)/rcb_top_tt.lib))
+$(eval $(call pnr_stage,TOP,abstract_ff,flow/rcb_top/abstract.tcl,$(TOP_DIR)/7_eco.odb $(TOP_VIEW_FILES),$(TOP_VIEW_SETTINGS) VIEW_CORNER=fast,$(TOP_VIEWS)/rcb_top_ff.lib))
+TOP_VIEW_LIBS := $(foreach corner,ss tt ff,$(TOP_VIEWS)/rcb_top_$(corner).lib)
+
 $(TOP_DIR)/final/rcb_top.def: $(TOP_DIR)/7_eco.odb
 	mkdir -p $(dir $@)
 	for suffix in def odb v; do cp $(TOP_DIR)/7_eco.$$suffix $(TOP_DIR)/final/rcb_top.$$suffix; done

@@ -65,6 +65,7 @@ need a reason from a report, a review or a failing test, and are listed in the r
 | `make bench` | the top-level testbench, twelve runs |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make bank-route top-route` | the layout of each level, stage by stage |
+| `make handoff` | the hand-off views of both levels in `build/handoff/`: GDS, abstract LEF, Liberty at SS, TT and FF (one corner a session), routed netlist, extracted SPEF and both modes' constraints |
 | `make signoff` | both sign-off runs and every project check (`check-scan`, `check-fourstate`, `check-flat-timing`, `check-slvt`, `check-outline`, `check-ir-split`) |
 
 The sign-off command `signoff` is a tool this project needs; only its SIGNOFF PASS counts as signed
