@@ -101,6 +101,20 @@ hold_to_region ldpc_north u_ldpc_north. [list \
     [list [expr {$decision_x + $decision_width + $halo}] [expr {$north_edge - $station_depth}] $spine_right $north_edge]]
 hold_to_region ldpc_south u_ldpc_south. [list [list $spine_left $core_margin $spine_right [expr {$core_margin + $station_depth}]]]
 
+# OUTER STRIPS
+# The rows north and south of the banks are kept free of logic. Port buffers placed there ran out of
+# the spine around the banks' corners and crowded the routing at the spine's ends.
+set unit [$block getDbUnitsPerMicron]
+set strips [list \
+    [list $core_margin [expr {$north_y + $bank_height}] $spine_left $north_edge] \
+    [list $spine_right [expr {$north_y + $bank_height}] [expr {$die_width - $core_margin}] $north_edge] \
+    [list $core_margin $core_margin $spine_left $south_y] \
+    [list $spine_right $core_margin [expr {$die_width - $core_margin}] $south_y]]
+foreach strip $strips {
+    lassign [lmap value $strip { expr {round($value * $unit)} }] x0 y0 x1 y1
+    [odb::dbBlockage_create $block $x0 $y0 $x1 $y1] setSoft
+}
+
 # HALOS
 # Rows stop 1 um short of the memories and the banks, set by $halo above.
 
