@@ -128,9 +128,9 @@ module rcb_bank_tb;
   int watchdog_cycles = 200000;
   int error_count = 0;
   int cycle = 0;                                  // current clock period, counted at falling edges
-  int check_from = 1 << 30;
-  int trace_from = 1 << 30;                      // cycles printed with +trace_from and +trace_to
-  int trace_to = 0;                       // outputs are judged from this cycle on
+  int check_from = 1 << 30;                       // outputs are judged from this cycle on
+  int trace_from = 1 << 30;                       // cycles printed with +trace_from and +trace_to
+  int trace_to = 0;
 
   function automatic void fail(input string message);
     error_count++;
@@ -314,6 +314,16 @@ module rcb_bank_tb;
   endfunction
 
   // BREAK BOOKKEEPING
+  int cov_cycle = -1000;                          // last covariance and weight record writes
+  int weight_cycle = -1000;
+  int breaks = 0;
+
+  function automatic void report_break(input string kind);
+    breaks++;
+    $display("%0s at cycle %0d: %0d segments held, %0d cycles after a covariance write, %0d after a weight write",
+             kind, cycle, queue_pass.size(), cycle - cov_cycle, cycle - weight_cycle);
+  endfunction
+
   function automatic void drop_passes();
     while (queue_pass.size() > 0) begin
       int pass;
@@ -330,6 +340,7 @@ module rcb_bank_tb;
   endfunction
 
   function automatic void take_abort();
+    report_break("abort");
     abort_cycle = cycle;
     after_abort = 1'b1;
     owed = 0;
@@ -350,6 +361,7 @@ module rcb_bank_tb;
   endfunction
 
   function automatic void take_reset();
+    report_break("reset");
     reset_start = cycle;
     in_reset = 1'b1;
     after_abort = 1'b0;
@@ -544,9 +556,11 @@ module rcb_bank_tb;
         seed_read_check();
         arm_fire(SEED_READ);
       end else if (!rec_addr[0]) begin
+        cov_cycle = cycle;
         cov_write_check();
         arm_fire(COV_WRITE);
       end else begin
+        weight_cycle = cycle;
         weight_write_check();
         if (collide_armed) begin
           rec_due = cycle + int'($urandom_range(rec_high, 3));

@@ -212,7 +212,7 @@ class Plan:
             last = address
         return "\n".join(lines) + "\n"
 
-    def start(self):
+    def keep_initial_records(self):
         self.records_initial = list(self.records)
 
 
@@ -237,7 +237,7 @@ def run_lines(plan):
     rng = plan.rng
     for segment in (4, 13, 40, 57):
         plan.preset(segment, random_record(rng), rng.randrange(1024, 6000))
-    plan.start()
+    plan.keep_initial_records()
     plan.latency(3, 3, 3, 3)
     plan.use_config(0)
     for segment in (0, 4, 13, 22, 40, 57, 71, 30):
@@ -265,7 +265,7 @@ def run_hostile(plan):
     rng = plan.rng
     for segment in (9, 27):
         plan.preset(segment, random_record(rng), rng.randrange(1024, 6000))
-    plan.start()
+    plan.keep_initial_records()
     plan.latency(3, 24, 3, 24)
     plan.use_config(0)
     plan.send(9, gap=6)
@@ -335,9 +335,8 @@ def drop_meets(plan, kind, number, length):
 def run_breaks(plan, kind, points, lengths=(16,)):
     # One break a scenario, with a second segment filling behind the first where the point allows it
     rng = plan.rng
-    plan.start()
+    plan.keep_initial_records()
     plan.use_config(0)
-    segment = 0
     for number, (trigger, delay, leftover, drop_after) in enumerate(points):
         plan.latency(3, 24 if trigger == DEC_REQUEST and delay < 2 else 12, 3, 24 if number % 3 == 0 else 10)
         if kind == "abort":
@@ -355,7 +354,6 @@ def run_breaks(plan, kind, points, lengths=(16,)):
         if number % 4 == 3:
             plan.wait_idle()
             plan.drain(gap=1)
-        segment += 1
     for number, length in enumerate((1, 2, 16)):
         drop_meets(plan, kind, number, length)
     plan.wait_idle()
@@ -365,7 +363,7 @@ def run_breaks(plan, kind, points, lengths=(16,)):
 def run_saturate(plan):
     # The floor forces W1 = W2 = 1024, so full-scale samples add 254 or -256 a read
     rng = plan.rng
-    plan.start()
+    plan.keep_initial_records()
     plan.latency(3, 6, 3, 6)
     plan.use_config(3)
     samples = []
