@@ -12,8 +12,14 @@ decision memory and the north LDPC station, so the placer pushed the buffers wes
 edge, and every one of their wires turned the bank's corner, where the bank blocks M1 to M6.
 
 Moving the pin groups 6 um from the banks' corners in place of 3 made no difference (145 tracks).
-Soft placement blockages over the four strips north and south of the banks keep the buffers in the
-spine; hard ones fail legalization, since the taps and end caps of those rows lie under them.
+Soft placement blockages over the four strips north and south of the banks cut the overflow to 46
+tracks. Hard ones fail legalization, since the taps and end caps of those rows lie under them.
+
+The soft blockages did not keep the port buffers out: the final layout still has 229 cells above
+bank 0 west of the spine (157 input and 46 output buffers), placed there by port buffering and
+legalization, which a soft blockage does not bind. The gain comes from global placement, which now
+keeps the rest of the north logic in the spine. Moving the port buffers into the spine before
+legalization is the next step if the corner is to be cleared.
 
 =======================  ==========  ==========
                          top-08      top-09
