@@ -2,6 +2,7 @@
 
 -include tb/tb.mk
 -include model/model.mk
+-include tb/bank/bank.mk
 include tools/tools.mk
 include flow/flow.mk
 -include flow/stream.mk

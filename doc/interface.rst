@@ -113,6 +113,13 @@ Bank protocols
 The configuration inputs are static while any bank is not idle. The top changes them only in the start
 state, when every bank is idle.
 
+Reset
+   ``rst_n`` low for one cycle or more resets the bank, whatever it was doing, and no ``seg_done``,
+   request or event is owed afterwards. From the third cycle of the reset on, the pulses and requests
+   are low and ``idle`` is high. The bank's own reset register releases one cycle after ``rst_n`` rises,
+   so the top sends no write beat, ``abort`` or drain read in the first two cycles after it. The top's
+   quiet rule keeps the write bus idle for far longer.
+
 Write bus
    A segment is one beat with ``wr_valid`` and ``wr_first`` high (carrying ``wr_seg``), then 127 beats with
    ``wr_valid`` high and ``wr_first`` low, in any cycles. Beat ``b`` of the segment is stored at address
