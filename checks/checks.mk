@@ -155,11 +155,13 @@ check-ir-split:
 SIGNOFF_ITEMS := signoff-bank signoff-top check-scan check-fourstate check-flat-timing check-slvt check-outline check-ir-split
 
 .PHONY: signoff-bank signoff-top signoff-all
+# SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv.
+SIGNOFF_ARGS ?=
 signoff-bank:
-	signoff run signoff/rcb_bank.toml
+	signoff run signoff/rcb_bank.toml $(SIGNOFF_ARGS)
 
 signoff-top:
-	signoff run signoff/rcb_top.toml
+	signoff run signoff/rcb_top.toml $(SIGNOFF_ARGS)
 
 signoff-all:
 	@mkdir -p $(CHECKS_DIR)/logs

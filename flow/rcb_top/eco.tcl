@@ -16,7 +16,7 @@ extract_parasitics -for_timing -ext_model_file $rules
 remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin 0
-repair_hold 5 10
+repair_hold 12 10
 detailed_placement
 global_route -end_incremental
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc [stage_path 7_eco drc.rpt] -verbose 0

@@ -102,18 +102,29 @@ hold_to_region ldpc_north u_ldpc_north. [list \
 hold_to_region ldpc_south u_ldpc_south. [list [list $spine_left $core_margin $spine_right [expr {$core_margin + $station_depth}]]]
 
 # OUTER STRIPS
-# The rows north and south of the banks are kept free of logic. Port buffers placed there ran out of
-# the spine around the banks' corners and crowded the routing at the spine's ends.
+# The rows north and south of the banks are cut back to the spine. Port buffers placed there ran out
+# of the spine around the banks' corners and crowded the routing at the spine's ends. Blockages do
+# not serve: a soft one does not bind buffering and legalization, and a hard one lies over the taps.
 set unit [$block getDbUnitsPerMicron]
-set strips [list \
-    [list $core_margin [expr {$north_y + $bank_height}] $spine_left $north_edge] \
-    [list $spine_right [expr {$north_y + $bank_height}] [expr {$die_width - $core_margin}] $north_edge] \
-    [list $core_margin $core_margin $spine_left $south_y] \
-    [list $spine_right $core_margin [expr {$die_width - $core_margin}] $south_y]]
-foreach strip $strips {
-    lassign [lmap value $strip { expr {round($value * $unit)} }] x0 y0 x1 y1
-    [odb::dbBlockage_create $block $x0 $y0 $x1 $y1] setSoft
+set strip_north [expr {round(($north_y + $bank_height) * $unit)}]
+set strip_south [expr {round($south_y * $unit)}]
+set core_x [[$block getCoreArea] xMin]
+set cut 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < $strip_north && [$box yMax] > $strip_south} { continue }
+    set site [$row getSite]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set y [$box yMin]
+    set step [$site getWidth]
+    set x0 [expr {$core_x + $step * int(ceil((round($spine_left * $unit) - $core_x) / double($step)))}]
+    set sites [expr {int((round($spine_right * $unit) - $x0) / $step)}]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block $name $site $x0 $y $orient HORIZONTAL $sites $step
+    incr cut
 }
+puts "floorplan: $cut rows north and south of the banks cut back to the spine"
 
 # HALOS
 # Rows stop 1 um short of the memories and the banks, set by $halo above.
