@@ -16,3 +16,4 @@ bank-06,2026-12-23,bank,7_eco,35.1,0.0,11.1,27,0,3560.8,24796,3.8,54.1
 top-07,2026-12-23,top,7_eco,108.4,0.0,11.1,144,0,1933.4,13865,1.0,80.9
 top-08,2026-12-23,top,7_eco,118.5,0.0,11.4,141,0,1932.0,13881,1.2,80.9
 top-09,2026-12-23,top,7_eco,119.3,0.0,12.1,46,0,1939.0,13946,0.7,80.9
+top-10,2026-12-23,top,7_eco,153.4,0.0,14.5,2,0,1935.5,13875,0.8,80.9
