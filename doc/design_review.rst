@@ -84,9 +84,9 @@ First round
      - The decision memory fills the spine's north half beside the north banks' pin band.
      - minor
      - North banks' buses cross the memory on M5 to M7; judged on the global-route congestion map.
-     - top global route (top-09): the memory's corner is not among the congested edges; 46 tracks
-       over capacity remain on 44 edges at the spine's west edge and north-west corner, after port
-       buffers were kept out of the rows beyond the spine; detailed routing is clean (0 violations)
+     - top global route (top-10): the memory's corner is not among the congested edges; 2 tracks
+       over capacity remain at bank 0's pin band, after the rows beyond the spine were cut back;
+       detailed routing is clean (0 violations)
    * - R12
      - A first-read write of a whole sum word erases the neighbouring segment's sums.
      - minor
