@@ -35,49 +35,24 @@
     "sync": true
   },
   "bench": {
-    "top": "rcb_tb",
+    "top": "rcb_bank_tb",
     "files": [
-      "rtl/common/rcb_ram_dec.sv",
-      "rtl/common/rcb_ram_rec.sv",
-      "rtl/common/rcb_reset_sync.sv",
-      "sim/models/fakeram7_2048x39.sv",
-      "sim/models/fakeram_256x64.sv",
-      "rtl/top/rcb_ahb_core.sv",
-      "rtl/top/rcb_ahb_front.sv",
-      "rtl/top/rcb_dec_mem.sv",
-      "rtl/top/rcb_drain_seq.sv",
-      "rtl/top/rcb_host.sv",
-      "rtl/top/rcb_ldpc_station.sv",
-      "rtl/top/rcb_norm.sv",
-      "rtl/top/rcb_rec_mem.sv",
-      "rtl/top/rcb_regs.sv",
-      "rtl/top/rcb_return_mux.sv",
-      "rtl/top/rcb_top.sv",
-      "rtl/top/rcb_window.sv",
-      "rtl/top/rcb_write_bus.sv",
-      "tb/rcb_tb.sv"
+      "tb/bank/rcb_bank_tb.sv"
     ],
-    "inc": [
-      "tb"
-    ],
+    "inc": [],
     "data": [
-      "tests/cases"
+      "tests/bank"
     ],
     "seconds": 40,
-    "instance": "dut.u_bank0",
     "plusargs": [
-      "+test=workload",
-      "+test=quiet",
-      "+test=sectors",
-      "+test=abort",
-      "+test=refusals",
-      "+test=segments4",
-      "+test=erasure",
-      "+test=resets",
-      "+test=resets +hclk_ns=3.3 +hclk_phase_ns=1.7 +seed=2",
-      "+test=crossing +hclk_ns=2.437 +hclk_phase_ns=0.31",
-      "+test=crossing +hclk_ns=2.5 +hclk_phase_ns=1.05 +seed=3",
-      "+test=ldpc"
+      "+case=lines",
+      "+case=hostile",
+      "+case=hostile +seed=2",
+      "+case=aborts",
+      "+case=aborts +seed=3",
+      "+case=resets",
+      "+case=resets +seed=4",
+      "+case=saturate"
     ],
     "timescale": "1ns/1ps"
   },
