@@ -1,8 +1,4 @@
 name,figure,value
-rcb_bank,bench_cycles,68777
-rcb_bank,bench_drain_latency_max_cycles,9
-rcb_bank,bench_drain_latency_min_cycles,9
-rcb_bank,bench_positions_per_cycle,4
 rcb_bank,cell_area_um2,3562.21
 rcb_bank,core_area_um2,18289.2
 rcb_bank,die_area_um2,18881.7
@@ -10,7 +6,7 @@ rcb_bank,excepted_endpoints,0
 rcb_bank,exceptions,2
 rcb_bank,hold_slack_ns,0.011015
 rcb_bank,period_ns,1.25
-rcb_bank,power_mw,31.0774
+rcb_bank,power_mw,32.4276
 rcb_bank,setup_slack_ns,0.046058
 rcb_bank,synth_cells,21820
 rcb_bank,timed_endpoints,19025
@@ -28,7 +24,7 @@ rcb_top,exceptions,15
 rcb_top,hold_slack_ns,0.010027
 rcb_top,max_delays_ns,11.25
 rcb_top,period_ns,1.25
-rcb_top,power_mw,139.939
+rcb_top,power_mw,145.34
 rcb_top,setup_slack_ns,0.170519
 rcb_top,synth_cells,9522
 rcb_top,timed_endpoints,16137
