@@ -8,7 +8,8 @@ ASAP7 at 800 MHz as four copies of a hardened partition (`rcb_bank`) placed 2x2 
 that holds the top level (`rcb_top`), with 26 SRAM macros.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
-[doc/interface.rst](doc/interface.rst), and the review of the plan is in
+[doc/interface.rst](doc/interface.rst), the chip's integration notes and hand-off views in
+[doc/integration.rst](doc/integration.rst), and the review of the plan is in
 [doc/design_review.rst](doc/design_review.rst).
 
 ![The routed top level: four banks 2x2 around the spine, decision memory in the north half of the spine](doc/images/rcb_top.png)
