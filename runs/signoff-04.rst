@@ -32,3 +32,12 @@ The top's power adds each bank's own sign-off figure, so the partition's busier 
 and the top's drop with it. Timing is unchanged (bank +46.1 / +11.0 ps, top +170.5 / +10.0 ps).
 The bank no longer reports the drain-latency and throughput figures, which the top's testbench
 prints and the top's sign-off still judges.
+
+``make signoff THREADS=8`` then ran in a fresh clone of commit ``b44d1c2`` with an empty ``build/`` and
+``HOME``, and exited 0 in 17 min 19 s on 15 cores::
+
+  signoff-bank       pass  SIGNOFF PASS rcb_bank: 28 passed;  not applicable: frozen, antenna, rebuilt, levels, goals, faults
+  signoff-top        pass  SIGNOFF PASS rcb_top: 30 passed;  not applicable: frozen, antenna, rebuilt, faults
+
+Every project check passed with the figures above, and the ``record`` check found both levels'
+figures within 2% of ``runs/signoff.csv``.
