@@ -17,8 +17,9 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 ## Status
 
 Signed off: `make signoff` from a clean checkout gives SIGNOFF PASS at both levels and passes every
-project check (`runs/signoff-04.rst`), and both levels meet the release bars (`runs/release-01.rst`). The partition is verified on its own ports by its testbench
-in `tb/bank`, and the top's testbench counts beside it for coverage and mutants.
+project check (`runs/signoff-04.rst`), and both levels meet the release bars
+(`runs/release-01.rst`). The partition is verified on its own ports by its testbench in `tb/bank`,
+and the top's testbench counts beside it for coverage and mutants.
 
 ## Targets
 
