@@ -92,7 +92,7 @@ scan ports, shift mode              both   0 / 4000 ps          0 / 4000 ps
 ==================================  =====  ===================  ===================
 
 Inputs are driven by a BUFx4 and outputs see 10 fF in the block's own sign-off. The functional SDC
-takes the mean arrival from the sign-off command's SDC helper (``at_mean_arrival``). A chip flow
+takes the mean arrival from the sign-off command's SDC procedure ``at_mean_arrival``. A chip flow
 without it must put the same budgets against a reference pin at that arrival.
 
 Test
