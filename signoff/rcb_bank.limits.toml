@@ -24,3 +24,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.01, 0.04]
+
+# Outline at the partition utilization of 52%, from the frozen RTL's synthesis
+[[goal]]
+figure = "die_area_um2"
+min = 18500
+max = 18900

@@ -88,3 +88,8 @@ max = 10
 figure = "drain_latency_spread_cycles"
 value = "bench_max_drain_latency_max_cycles - bench_min_drain_latency_min_cycles"
 max = 0
+
+# Outline of four partitions at 52% around the spine, aspect 1.0 to 1.3
+[[goal]]
+figure = "die_area_um2"
+max = 103000
