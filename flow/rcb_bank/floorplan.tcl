@@ -95,10 +95,29 @@ foreach inst [$block getInsts] {
 # PINS
 # Every pin is on the east edge, in its southern half, which lies at the die's centre line once the
 # copies are placed. All pins are on M4: the copies mirrored about the x axis can put the pins of one
-# layer on the top's tracks, but never those of two layers with unlike pitches.
-set pin_top [expr {$die_height / 2.0}]
-place_pins -hor_layers {M4} -ver_layers {M5} -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks \
-    -exclude left:* -exclude top:* -exclude bottom:* -exclude right:$pin_top-$die_height
+# layer on the top's tracks, but never those of two layers with unlike pitches. The order is the top's:
+# from the centre line outward, one group an interface in the order of the hub's units, each bus in
+# bit order behind its valid or request pin, three tracks apart with 12 more between groups. The row
+# starts 4 um from the corner, which the top's channel wires turn round. The pins are fixed here, so
+# that a change inside the bank keeps them and the top's wiring to them.
+source $flow_lib/pins.tcl
+suppress_message PPL 70
+set bank_pins {
+    {wr_valid wr_first wr_drop wr_seg wr_data}
+    {dec_req dec_addr dec_rvalid dec_rdata}
+    {rec_req rec_we rec_addr rec_wdata rec_rvalid rec_rdata}
+    {drn_valid drn_addr drn_field drn_data}
+    {abort seg_done idle sat_event floor_event cfg_tap0 cfg_tap1 cfg_tap2 cfg_leak cfg_vref cfg_det_floor cfg_cov11 cfg_cov22 cfg_cov12}
+    {scan_en scan_mode}
+    {clk rst_n}
+}
+set scan_pins {}
+foreach port [bus_ports scan_in] { lappend scan_pins $port [string map {scan_in scan_out} $port] }
+lset bank_pins 5 [concat [lindex $bank_pins 5] $scan_pins]
+set pin_start 4.0
+set pin_end [expr {$pin_start + [pin_row_length M4 east 3 12 $bank_pins]}]
+if {$pin_end > $die_height / 2.0} { error "floorplan: bank pins end at $pin_end, past the centre" }
+place_pin_row east M4 $pin_start 3 12 $bank_pins
 
 # TAPS
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \

@@ -5,9 +5,8 @@ if {[setting PLACE_STEP] eq "global"} {
     run_hook place
 
     # FIRST PLACEMENT
-    # Wire length only, for the pin order and the scan chain order.
-    global_placement -skip_io -density 0.62
-    place_pins -hor_layers {M4} -ver_layers {M5} -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+    # Wire length only, for the scan chain order. The pins stay where the floorplan fixed them.
+    global_placement -density 0.62
 
     # SCAN CHAINS
     set chains [dict create clk {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]} {scan_in[2] scan_out[2]} {scan_in[3] scan_out[3]}}]

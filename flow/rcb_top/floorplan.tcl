@@ -130,20 +130,40 @@ puts "floorplan: $cut rows north and south of the banks cut back to the spine"
 # Rows stop 1 um short of the memories and the banks, set by $halo above.
 
 # PINS
-# Read channel west and detector east, both inside the channel; register bus, LDPC in, test, clocks
-# and resets north within the spine; LDPC out south within the spine.
+# Each interface is one row of fixed pins in bit order, on one layer of its edge. Valid, start and
+# request pins lead their buses. The read channel and the detector sit in the middle of the channel
+# on M4, three tracks apart. The north edge carries, from the west, the scan ports in chain pairs, the
+# register bus above the front end, the clocks and resets with clk where the trunk passes the decision
+# memory's west side, and the LDPC input bus, all on M5 two tracks apart. The LDPC output bus repeats
+# the input bus's places on the south edge, so each bit runs straight down the spine.
+source $flow_lib/pins.tcl
+suppress_message PPL 70
 set channel_bottom [expr {$south_y + $bank_height}]
 set channel_top $north_y
-proc port_names {patterns} { return [lmap port [get_ports $patterns] { get_full_name $port }] }
-set_io_pin_constraint -pin_names [port_names {rc_*}] -region left:$channel_bottom-$channel_top
-set_io_pin_constraint -pin_names [port_names {det_*}] -region right:$channel_bottom-$channel_top
-# The north and south groups keep 3 um from the banks' corners, where the wires to the pins would
+set channel_middle [expr {($channel_bottom + $channel_top) / 2.0}]
+
+set read_channel {{rc_valid rc_seg_start rc_data}}
+set start [expr {$channel_middle - [pin_row_length M4 west 3 0 $read_channel] / 2.0}]
+place_pin_row west M4 $start 3 0 $read_channel
+
+set detector {{det_soft_valid det_soft_data} {det_drain_req det_dec_valid det_dec_data}}
+set start [expr {$channel_middle - [pin_row_length M4 east 3 8 $detector] / 2.0}]
+place_pin_row east M4 $start 3 8 $detector
+
+# The north and south rows keep 3 um from the banks' corners, where the wires to the pins would
 # otherwise crowd against the bank halos.
-set pin_left [expr {$spine_left + 3.0}]
-set pin_right [expr {$spine_right - 3.0}]
-set_io_pin_constraint -pin_names [port_names {ahb_* ldpc_n_* scan_* clk hclk rst_n hresetn}] -region top:$pin_left-$pin_right
-set_io_pin_constraint -pin_names [port_names {ldpc_s_*}] -region bottom:$pin_left-$pin_right
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks
+set register_bus {{ahb_hsel ahb_htrans ahb_hwrite ahb_hsize ahb_hready ahb_haddr ahb_hwdata ahb_hreadyout ahb_hresp ahb_hrdata}}
+set clocks {{hclk hresetn rst_n clk}}
+set ldpc_in {{ldpc_n_ctrl ldpc_n_data}}
+set ldpc_out {{ldpc_s_ctrl ldpc_s_data}}
+set scan_pins {scan_en scan_mode}
+foreach port [bus_ports scan_in] { lappend scan_pins $port [string map {scan_in scan_out} $port] }
+set scan [list $scan_pins]
+set next [place_pin_row north M5 [expr {$spine_left + 3.0}] 2 10 [concat $scan $register_bus $clocks]]
+set ldpc_start $next
+set next [place_pin_row north M5 $ldpc_start 2 10 $ldpc_in]
+if {$next > $spine_right - 3.0} { error "floorplan: north pins end at $next, past the spine" }
+place_pin_row south M5 $ldpc_start 2 10 $ldpc_out
 
 # TAPS
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \

@@ -5,9 +5,8 @@ if {[setting PLACE_STEP] eq "global"} {
     run_hook place
 
     # FIRST PLACEMENT
-    # Wire length only, for the scan chain order. The pins keep their floorplan places, since each
-    # group has its edge.
-    global_placement -skip_io -density 0.62
+    # Wire length only, for the scan chain order. The pins stay where the floorplan fixed them.
+    global_placement -density 0.62
 
     # SCAN CHAINS
     # The banks' chains run straight from port to port. The top's own flops take the four ports that
@@ -31,7 +30,24 @@ run_hook place
 estimate_parasitics -placement
 
 # PORT BUFFERS
+# The LDPC ports' buffers join their stations' regions. Left outside, they were placed just past the
+# region's inner edge, and every bit ran from its pin past the station and back (top-11).
 buffer_all_ports BUFx2_ASAP7_75t_R
+proc join_station {ports name} {
+    set block [ord::get_db_block]
+    set group [$block findGroup $name]
+    set count 0
+    foreach port $ports {
+        set net [[$block findBTerm [get_full_name $port]] getNet]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$inst getGroup] eq "NULL"} { $group addInst $inst; incr count }
+        }
+    }
+    puts "place: $count port buffers join $name"
+}
+join_station [get_ports {ldpc_n_*}] ldpc_north
+join_station [get_ports {ldpc_s_*}] ldpc_south
 
 # REPAIR
 # Electrical repair first, which also buffers scan_en into a tree, then setup against ideal clocks.
