@@ -63,6 +63,7 @@ class Def:
             place = re.search(r'(PLACED|FIXED|FIRM) \( (\S+) (\S+) \)', item)
             use = re.search(r'\+ USE (\S+)', item)
             self.pins[name] = {'layer': layer.group(1) if layer else None,
+                               'status': place.group(1) if place else 'UNPLACED',
                                'x': float(place.group(2)) / self.unit if place else None,
                                'y': float(place.group(3)) / self.unit if place else None,
                                'use': use.group(1) if use else 'SIGNAL'}
@@ -296,6 +297,118 @@ def check_chains(design, report, chains, passes):
         report.check(bool(reaches) and returns, f'{scan_in} reaches {"/".join(inst_pin)} and {"/".join(inst_out)} reaches {scan_out}')
 
 
+# PIN ORDER
+# The stated orders: each row is one edge and layer, its pins in ascending coordinate along the edge,
+# groups in order, each bus lowest bit first, with a fixed pitch inside a group.
+BANK_ROW = [
+    ['wr_valid', 'wr_first', 'wr_drop', 'wr_seg', 'wr_data'],
+    ['dec_req', 'dec_addr', 'dec_rvalid', 'dec_rdata'],
+    ['rec_req', 'rec_we', 'rec_addr', 'rec_wdata', 'rec_rvalid', 'rec_rdata'],
+    ['drn_valid', 'drn_addr', 'drn_field', 'drn_data'],
+    ['abort', 'seg_done', 'idle', 'sat_event', 'floor_event', 'cfg_tap0', 'cfg_tap1', 'cfg_tap2', 'cfg_leak',
+     'cfg_vref', 'cfg_det_floor', 'cfg_cov11', 'cfg_cov22', 'cfg_cov12'],
+    ['scan_en', 'scan_mode'] + [f'{port}[{chain}]' for chain in range(4) for port in ('scan_in', 'scan_out')],
+    ['clk', 'rst_n'],
+]
+REGISTER_BUS = ['ahb_hsel', 'ahb_htrans', 'ahb_hwrite', 'ahb_hsize', 'ahb_hready', 'ahb_haddr', 'ahb_hwdata',
+                'ahb_hreadyout', 'ahb_hresp', 'ahb_hrdata']
+TOP_ROWS = {
+    'west': ('M4', 0.144, [['rc_valid', 'rc_seg_start', 'rc_data']]),
+    'east': ('M4', 0.144, [['det_soft_valid', 'det_soft_data'], ['det_drain_req', 'det_dec_valid', 'det_dec_data']]),
+    'north': ('M5', 0.096, [['scan_en', 'scan_mode'] + [f'{port}[{chain}]' for chain in range(20) for port in ('scan_in', 'scan_out')],
+                            REGISTER_BUS, ['hclk', 'hresetn', 'rst_n', 'clk'], ['ldpc_n_ctrl', 'ldpc_n_data']]),
+    'south': ('M5', 0.096, [['ldpc_s_ctrl', 'ldpc_s_data']]),
+}
+
+
+def bit_index(name):
+    match = re.search(r'\[(\d+)\]$', name)
+    return int(match.group(1)) if match else -1
+
+
+def expand(design, group):
+    """Pin names of a group in the stated order, a bus lowest bit first."""
+    names = []
+    for item in group:
+        if item in design.pins:
+            names.append(item)
+            continue
+        bits = sorted((name for name in design.pins if re.fullmatch(re.escape(item) + r'\[\d+\]', name)), key=bit_index)
+        names += bits if bits else [item]
+    return names
+
+
+def edge_of(design, pin):
+    die = design.die
+    if pin['x'] is None:
+        return None
+    gaps = {'west': abs(pin['x'] - die[0]), 'east': abs(pin['x'] - die[2]),
+            'south': abs(pin['y'] - die[1]), 'north': abs(pin['y'] - die[3])}
+    edge = min(gaps, key=gaps.get)
+    return edge if gaps[edge] < 0.5 else None
+
+
+def along(pin, edge):
+    return pin['x'] if edge in ('north', 'south') else pin['y']
+
+
+def check_row(design, report, edge, layer, pitch, groups, label):
+    """The row's pins on their edge and layer, fixed, in the stated order, at the pitch inside groups."""
+    expected = [expand(design, group) for group in groups]
+    names = [name for group in expected for name in group]
+    missing = [name for name in names if name not in design.pins]
+    report.check(not missing, f'{label}: all {len(names)} pins exist' + (f' ({len(missing)} missing, such as {missing[:3]})' if missing else ''))
+    if missing:
+        return
+    wrong = [name for name in names if edge_of(design, design.pins[name]) != edge or design.pins[name]['layer'] != layer]
+    report.check(not wrong, f'{label}: every pin on the {edge} edge on {layer}' + (f' ({len(wrong)} not, such as {wrong[:3]})' if wrong else ''))
+    loose = [name for name in names if design.pins[name]['status'] != 'FIXED']
+    report.check(not loose, f'{label}: every pin fixed' + (f' ({len(loose)} not, such as {loose[:3]})' if loose else ''))
+    placed = sorted(names, key=lambda name: along(design.pins[name], edge))
+    out_of_order = [(want, got) for want, got in zip(names, placed) if want != got]
+    report.check(not out_of_order, f'{label}: pins in the stated order along the edge'
+                 + (f' ({len(out_of_order)} out of place, first: {out_of_order[0][0]} where {out_of_order[0][1]} is)' if out_of_order else ''))
+    steps = []
+    for group in expected:
+        for first, second in zip(group, group[1:]):
+            step = along(design.pins[second], edge) - along(design.pins[first], edge)
+            if abs(step - pitch) > 0.001:
+                steps.append(f'{first} to {second} {step:.3f}')
+    report.check(not steps, f'{label}: {pitch} um between neighbours inside each group' + (f' ({len(steps)} not, such as {steps[:2]})' if steps else ''))
+    starts = [along(design.pins[group[0]], edge) for group in expected]
+    ends = [along(design.pins[group[-1]], edge) for group in expected]
+    return min(starts), max(ends)
+
+
+def check_bank_pin_order(design, report):
+    check_row(design, report, 'east', 'M4', 0.144, BANK_ROW, 'bank pin order')
+    first = expand(design, BANK_ROW[0])[0]
+    report.check(first in design.pins and design.pins[first]['y'] is not None and design.pins[first]['y'] < 5.0,
+                 f'bank pin order starts at the centre line side with {first}')
+
+
+def check_top_pin_order(design, report, channel):
+    spans = {}
+    for edge, (layer, pitch, groups) in TOP_ROWS.items():
+        spans[edge] = check_row(design, report, edge, layer, pitch, groups, f'{edge} pin order')
+    middle = (channel[0] + channel[1]) / 2
+    for edge in ('west', 'east'):
+        if spans[edge]:
+            low, high = spans[edge]
+            report.check(channel[0] <= low and high <= channel[1] and abs((low + high) / 2 - middle) <= 0.5,
+                         f'{edge} row {low:.3f} to {high:.3f} um, centred in the channel {channel[0]:.3f} to {channel[1]:.3f}')
+    misaligned = []
+    for bus in ('ctrl', 'data'):
+        for name in expand(design, [f'ldpc_n_{bus}']):
+            south = name.replace('ldpc_n_', 'ldpc_s_')
+            north_pin, south_pin = design.pins.get(name), design.pins.get(south)
+            if not north_pin or not south_pin or north_pin['x'] is None or south_pin['x'] is None \
+                    or abs(north_pin['x'] - south_pin['x']) > 0.048 or north_pin['layer'] != south_pin['layer']:
+                misaligned.append(south)
+    report.check(not misaligned, f'ldpc_s bits at the x and on the layer of their ldpc_n bits, within one track'
+                 + (f' ({len(misaligned)} not, such as {misaligned[:3]})' if misaligned else ''))
+
+
 # SETTINGS
 def read(path):
     with open(path) as handle:
@@ -346,6 +459,7 @@ def check_bank(design, sizes, report, flow):
              if pin['x'] is None or abs(pin['x'] - die[2]) > 0.5 or pin['y'] > (die[1] + die[3]) / 2 or pin['layer'] != 'M4']
     report.check(not wrong, f'all {len(signals)} pins on M4 in the south half of the east edge ({len(wrong)} not'
                  + (f', such as {wrong[:3]})' if wrong else ')'))
+    check_bank_pin_order(design, report)
     supplies = {pin['layer'] for pin in design.pins.values() if pin['use'] in ('POWER', 'GROUND')}
     report.check(supplies == {'M6'}, f'supply pins on M6 (found {sorted(map(str, supplies))})')
 
@@ -418,6 +532,7 @@ def check_top(design, sizes, report, flow):
     for patterns, where, test in sides:
         names, wrong = placed(patterns, test)
         report.check(names and not wrong, f'{" ".join(patterns)}: {len(names)} pins on the {where} ({len(wrong)} not)')
+    check_top_pin_order(design, report, channel)
 
     chains = [(f'scan_in[{16 + i}]', f'scan_out[{16 + i}]', 'clk') for i in range(3)] + [('scan_in[19]', 'scan_out[19]', 'hclk')]
     passes = [(f'scan_in[{4 * b + i}]', (f'u_bank{b}', f'scan_in[{i}]'), f'scan_out[{4 * b + i}]', (f'u_bank{b}', f'scan_out[{i}]'))

@@ -214,10 +214,13 @@ top-flow-check: $(TOP_DIR)/4_1_global.odb
 
 ci-flow: bank-flow-check bank-equiv
 
-# The legal placements against the floorplan and scan targets.
+# The legal placements of both levels against the floorplan, pin order and scan targets. The top is
+# placed on the views of the routed bank.
 FLOORPLAN_CHECK := python3 checks/floorplan_check.py --platform $(PLATFORM_DIR)
-.PHONY: ci-floorplan-check floorplan-check-top
-ci-floorplan-check: $(BANK_DIR)/4_place.odb
+.PHONY: ci-floorplan-check floorplan-check-bank floorplan-check-top
+ci-floorplan-check: floorplan-check-bank floorplan-check-top
+
+floorplan-check-bank: $(BANK_DIR)/4_place.odb
 	$(FLOORPLAN_CHECK) --level bank --def $(BANK_DIR)/4_place.def --flow flow/rcb_bank
 
 floorplan-check-top: $(TOP_DIR)/4_place.odb
