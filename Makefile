@@ -32,6 +32,10 @@ handoff: layouts bank-gds top-gds $(TOP_VIEW_LIBS)
 	cp $(TOP_GDS) $(TOP_VIEWS)/rcb_top.lef $(TOP_VIEW_LIBS) $(TOP_VIEWS)/rcb_top.spef $(TOP_DIR)/final/rcb_top.v \
 	  constraints/rcb_top.func.sdc constraints/rcb_top.shift.sdc $(HANDOFF_DIR)/rcb_top/
 	cp $(HANDOFF_DIR)/rcb_bank/rcb_bank.v $(HANDOFF_DIR)/rcb_bank/rcb_bank.spef $(HANDOFF_DIR)/rcb_top/
+	python3 flow/handoff/budgets.py --constraints constraints --top-ports $(TOP_DIR)/final/rcb_top.v \
+	  --bank-ports $(BANK_DIR)/final/rcb_bank.v --out $(HANDOFF_DIR)/budgets
+	python3 flow/handoff/pins.py --top-def $(TOP_DIR)/final/rcb_top.def --top-netlist $(TOP_DIR)/final/rcb_top.v \
+	  --bank-def $(BANK_DIR)/final/rcb_bank.def --bank-netlist $(BANK_DIR)/final/rcb_bank.v --out $(HANDOFF_DIR)/pins
 	cd $(HANDOFF_DIR) && sha256sum */* > SHA256SUMS && cat SHA256SUMS
 
 # The README's layout pictures, scaled down from the final layouts' pictures.
