@@ -50,17 +50,38 @@ closer.
 Pins
 ----
 
-=====================================================  ======  ===============================
-Pins                                                   Edge    Layers
-=====================================================  ======  ===============================
-``rc_*``                                               west    M4, M6, inside the channel band
-``det_*``                                              east    M4, M6, inside the channel band
-``ahb_*``, ``ldpc_n_*``, ``scan_*``, clocks, resets    north   M5, M7, within the spine
-``ldpc_s_*``                                           south   M5, M7, within the spine
-=====================================================  ======  ===============================
+Every pin sits on a routing track and is fixed by the floorplan script, so the order holds from one
+build to the next. Each interface is one row on one edge and layer, with its valid, start or request
+pins first and every bus in ascending bit order. Offsets are pin centres from the die's south-west
+corner, along the edge (x on the north and south edges, y on the east and west edges). ``make
+handoff`` writes the same rows from the routed layout, one file for each neighbour, into
+``build/handoff/pins/`` (pin, direction, edge, layer, offset, width).
 
-The LDPC bus enters at the north edge and leaves at the south edge two ``clk`` cycles later, so the
-chip can chain the block into a north-to-south bus without a station of its own.
+===============================  =====  =====  ==================================================  ==========  =========
+File                             Edge   Layer  Pins, in order                                      First (um)  Last (um)
+===============================  =====  =====  ==================================================  ==========  =========
+``rcb_top_read_channel``         west   M4     ``rc_valid``, ``rc_seg_start``, ``rc_data``         164.412     173.772
+``rcb_top_detector``             east   M4     ``det_soft_valid``, ``det_soft_data``; then         163.836     174.300
+                                               ``det_drain_req``, ``det_dec_valid``,
+                                               ``det_dec_data`` from 168.972
+``rcb_top_test_clocks_resets``   north  M5     ``scan_en``, ``scan_mode``, ``scan_in[i]`` and      128.124     143.580
+                                               ``scan_out[i]`` for i = 0 to 19; then ``hclk``,
+                                               ``hresetn``, ``rst_n``, ``clk`` from 143.292
+``rcb_top_fabric``               north  M5     ``ahb_hsel``, ``ahb_htrans``, ``ahb_hwrite``,       132.636     142.716
+                                               ``ahb_hsize``, ``ahb_hready``, ``ahb_haddr``,
+                                               ``ahb_hwdata``, ``ahb_hreadyout``, ``ahb_hresp``,
+                                               ``ahb_hrdata``
+``rcb_top_ldpc_decoder``         north  M5     ``ldpc_n_ctrl``, ``ldpc_n_data``                    144.156     171.708
+``rcb_top_buffer_manager``       south  M5     ``ldpc_s_ctrl``, ``ldpc_s_data``                    144.156     171.708
+===============================  =====  =====  ==================================================  ==========  =========
+
+Neighbours on the west and east edges are three M4 tracks (0.144 um) apart, and the detector's
+two groups eight tracks further. Neighbours on the north and south edges are two M5 tracks (0.096 um)
+apart, and the north groups ten tracks further. Bit ``i`` of ``ldpc_s_*`` lies at the x and on the layer
+of bit ``i`` of ``ldpc_n_*``, so the chip can run the LDPC bus straight through the block; it leaves at
+the south edge two ``clk`` cycles after it enters at the north edge. Every pin is 0.024 um wide and
+0.084 um deep. The bank's own row is in `Retry combiner interfaces`, section
+*Bank pin order*.
 
 Clocks and resets
 -----------------

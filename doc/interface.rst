@@ -107,6 +107,33 @@ Port                      Dir   Width  Function
 ``floor_event``           out   1      pulse: a segment took the determinant floor
 ========================  ====  =====  =========================================================
 
+Bank pin order
+~~~~~~~~~~~~~~
+
+The pins are assigned by the top and fixed in the bank's floorplan, so a change inside the bank keeps
+them. Every signal pin is on the east edge on M4, in one row that starts 4 um from the south-east
+corner and runs north. In the bank's own frame (``u_bank0``, R0) that corner lies at the die's centre
+line, and in every copy the row runs from the centre line outward. Inside a group each bus follows its
+control pins in ascending bit order, and neighbours are three M4 tracks (0.144 um) apart; groups are
+12 tracks (0.576 um) further apart. Offsets are pin centres from the bank's south edge in its own
+frame.
+
+====================  ========================================================================  ========  ========
+Group                 Pins, in order                                                            First     Last
+====================  ========================================================================  ========  ========
+write bus             ``wr_valid``, ``wr_first``, ``wr_drop``, ``wr_seg``, ``wr_data``          4.044     14.556
+decision              ``dec_req``, ``dec_addr``, ``dec_rvalid``, ``dec_rdata``                  15.276    22.188
+record                ``rec_req``, ``rec_we``, ``rec_addr``, ``rec_wdata``, ``rec_rvalid``,     22.908    42.780
+                      ``rec_rdata``
+drain                 ``drn_valid``, ``drn_addr``, ``drn_field``, ``drn_data``                  43.500    52.140
+control and status    ``abort``, ``seg_done``, ``idle``, ``sat_event``, ``floor_event``,        52.860    73.596
+                      ``cfg_tap0``, ``cfg_tap1``, ``cfg_tap2``, ``cfg_leak``, ``cfg_vref``,
+                      ``cfg_det_floor``, ``cfg_cov11``, ``cfg_cov22``, ``cfg_cov12``
+scan                  ``scan_en``, ``scan_mode``, then ``scan_in[i]``, ``scan_out[i]``          74.316    75.612
+                      for i = 0 to 3
+clock and reset       ``clk``, ``rst_n``                                                        76.332    76.476
+====================  ========================================================================  ========  ========
+
 Bank protocols
 ~~~~~~~~~~~~~~
 

@@ -315,8 +315,8 @@ Bank
      write bus's last stage is short.
    * Covariance, inversion and combine logic fill the middle, between the sum macros and the pins.
    * Every pin is on the east edge in its southern half, which lies next to the die's horizontal centre
-     line in all four copies. Macros are R0 or MY only, with a 1.08 um halo and a 4 um strip in front of
-     the pin edge for hold buffers.
+     line in all four copies, in the order given below under *Pin order*. Macros are R0 or MY only,
+     with a 1.08 um halo and a 4 um strip in front of the pin edge for hold buffers.
 
 Top
    * Two banks side by side with a 52 um spine between them: the decision memory is 20.33 um wide,
@@ -332,9 +332,46 @@ Top
    * The decision memory sits in the middle of the spine's north half, flush with the north edge; the
      record memory in the south half just below the channel, next to the hub.
    * Pins: ``rc_*`` west and ``det_*`` east, inside the channel; ``ahb_*``, ``ldpc_n_*``, scan, clocks and
-     resets on the north edge within the spine; ``ldpc_s_*`` on the south edge within the spine.
+     resets on the north edge within the spine; ``ldpc_s_*`` on the south edge within the spine. The
+     order is under *Pin order*.
    * The LDPC stations are held to the two ends of the spine, so that the whole spine lies between them
      in the one cycle the pass-through gives it.
+
+Pin order
+   Neighbours wire to the top's pins and four copies share the bank's, so both levels place their
+   pins by rule, not by the tool's free assignment. Each interface is one row on one edge and layer,
+   every bus in ascending bit order with its valid, start or request pins ahead of it, and every pin
+   on a track and fixed from the floorplan on. The rows themselves, with their offsets, are stated
+   in `Retry combiner integration notes` (top) and `Retry combiner interfaces` (bank). They are
+   derived as follows.
+
+   * Bank. The 480 signal pins must stay on M4 (see above) and inside the east edge's southern half,
+     76.7 um. At two tracks (0.096 um) they would fill 46 um and leave every other M4 track at the
+     bank's edge to the top's wires from four copies; at three tracks (0.144 um), with 12 more tracks
+     between groups, they fill 72.4 um. The row starts 4 um from the centre-line corner, because the
+     channel's buses turn into the spine round that corner: with the row at 2 um and 16-track gaps,
+     nine of the top's 14 congested global-route edges lay there (top-13), against three of six at
+     4 um (top-15). Groups run outward in the order of the
+     hub's units: the write bus first, since the hub register drives all four copies from the
+     channel's corner and the bus has no spare stage; then the decision port and the record port,
+     whose memories sit in the spine's north and south halves; the drain port; the configuration
+     and status pins, which are static or slow; scan; and the clock and reset last. The clock pin
+     then lies halfway up the bank's east edge, which suits the bank's own tree.
+   * Read channel and detector. Each row is on M4, three tracks apart, centred in the 12 um channel:
+     66 pins take 9.4 um and 71 pins 10.5 um. The detector's soft-sample outputs take the south half,
+     towards the normalizer by the record memory, and its decision load and drain request the north
+     half, towards the decision memory.
+   * North edge. 440 pins share the 46 um of the spine between 3 um keep-outs at the banks' corners.
+     M5 is the vertical layer next above the memories' blockage (M1 to M4), so a pin above the
+     decision memory descends over it without a via stack; at two tracks (0.096 um) and 10-track
+     gaps the row takes 43.6 um. From the west: the scan ports in chain pairs, the register bus
+     above the AHB front end in the west strip, then ``hclk``, ``hresetn``, ``rst_n`` and ``clk`` at
+     the decision memory's west edge, from where the clock trunk runs down the west strip to the hub,
+     and last the LDPC group (``ldpc_n_ctrl`` then ``ldpc_n_data``, 27.6 um), which lies over the
+     memory and the east strip. With the scan group at the east end instead, above the north
+     station's east strip, the top needed 1,371 hold buffers against 1,061 (top-12, top-13).
+   * South edge. ``ldpc_s_*`` repeats the LDPC group's places, layer and order, so every bit runs
+     straight down the spine from station to station.
 
 Spine wires
    Before routing we estimated the long buses as buffered wires in the manner of *Through-Silicon-Via-Aware

@@ -17,3 +17,11 @@ top-07,2026-12-23,top,7_eco,108.4,0.0,11.1,144,0,1933.4,13865,1.0,80.9
 top-08,2026-12-23,top,7_eco,118.5,0.0,11.4,141,0,1932.0,13881,1.2,80.9
 top-09,2026-12-23,top,7_eco,119.3,0.0,12.1,46,0,1939.0,13946,0.7,80.9
 top-10,2026-12-23,top,7_eco,153.4,0.0,14.5,2,0,1935.5,13875,0.8,80.9
+top-11,2026-12-23,top,7_eco,136.8,0.0,15.1,7,,,,,80.9
+top-12,2026-12-23,top,7_eco,133.8,0.0,14.7,13,0,1919.1,13770,0.4,80.9
+top-13,2026-12-23,top,7_eco,141.7,0.0,14.7,13,0,1906.5,13457,0.7,80.9
+top-14,2026-12-23,top,7_eco,140.3,0.0,14.9,11,0,1933.6,13910,1.2,80.9
+bank-07,2026-12-23,bank,7_eco,41.7,0.0,10.6,1,0,3545.5,24684,3.6,54.1
+bank-08,2026-12-23,bank,7_eco,40.9,0.0,11.2,1,0,3536.6,24584,3.7,54.0
+top-15,2026-12-23,top,7_eco,114.0,0.0,16.3,7,0,1905.0,13475,0.5,80.9
+top-16,2026-12-23,top,7_eco,125.8,0.0,12.2,9,0,1920.8,13834,1.0,80.9

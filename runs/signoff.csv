@@ -10,7 +10,7 @@ rcb_bank,power_mw,32.4276
 rcb_bank,setup_slack_ns,0.046058
 rcb_bank,synth_cells,21820
 rcb_bank,timed_endpoints,19025
-rcb_bank,wire_length_um,159746
+rcb_bank,wire_length_um,163590
 rcb_top,bench_cycles,68777
 rcb_top,bench_drain_latency_max_cycles,9
 rcb_top,bench_drain_latency_min_cycles,9
@@ -28,4 +28,4 @@ rcb_top,power_mw,145.34
 rcb_top,setup_slack_ns,0.170519
 rcb_top,synth_cells,9522
 rcb_top,timed_endpoints,16137
-rcb_top,wire_length_um,305627
+rcb_top,wire_length_um,283647
