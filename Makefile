@@ -7,6 +7,7 @@ include tools/tools.mk
 include flow/flow.mk
 -include flow/stream.mk
 include checks/checks.mk
+include runs/spine.mk
 
 .PHONY: help
 help:
