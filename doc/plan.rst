@@ -385,7 +385,8 @@ Spine wires
    repeaters for the 288 bits and a cycle with about 800 ps to spare after clock-to-output, setup,
    uncertainty and derates. The write bus from the west pins to the hub runs about 150 um on M4 (20.3
    ohm and 0.189 fF per um), one repeater a bit and about 145 ps. Neither bus needs a pipeline stage,
-   which the latency plan could not give it. The placed and routed figures are in the run records.
+   which the latency plan could not give it. Run record spine-01 compares this estimate with the
+   routed top.
 
 Power grid and IR drop
    The static drop budget of 3% is split into 1.0% inside a bank and 2.0% at the top, since the drops

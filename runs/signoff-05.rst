@@ -1,5 +1,5 @@
 signoff-05: both levels with scripted pin orders, before the record was renewed
-==============================================================================
+===============================================================================
 
 ``make signoff THREADS=8`` in the working build, on the layouts of bank-08 and top-15 (commit
 ``a17ea17`` with the pin orders), with the bank's views rebuilt from its routed layout. Every check of
