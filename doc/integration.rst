@@ -4,48 +4,51 @@ Retry combiner integration notes
 The retry combiner is delivered as one hardened block, ``rcb_top``, with its four ``rcb_bank``
 partitions and its 26 SRAM macros inside. These notes give what the chip needs to place, connect,
 time and test it. Ports, protocols and registers are in `Retry combiner interfaces`; floorplan and
-clocking are derived in `Retry combiner plan`.
+clocking are derived in `Retry combiner plan`. Figures name the run that produced them; the runs are
+described in ``runs/``.
 
 Views
 -----
 
-``make handoff`` writes the views of both levels to ``build/handoff/``, each folder with its files'
-SHA-256 sums. The chip needs the ``rcb_top`` folder only; the bank's files in it complete the netlist
-and parasitics.
+``make handoff`` builds both levels from the checkout and writes their views to ``build/handoff/``,
+with the SHA-256 sum of every file in ``SHA256SUMS``. Every view comes from the routed and extracted
+layouts of the same build (bank-08 and top-15 for release 1.0). The chip needs the ``rcb_top`` folder,
+the budgets and the pin files; the bank's files complete the netlist and parasitics.
 
-==========================  ======================================================================
-File                        Content
-==========================  ======================================================================
-``rcb_top.gds``             layout, the four banks' layouts merged in; fakeram macros are empty cells
-``rcb_top.lef``             abstract: outline, pins, and obstructions on the layers the block uses
-``rcb_top_{ss,tt,ff}.lib``  timing views at SS, TT and FF, each written in a session of its corner alone
-``rcb_top.v``               routed netlist; ``rcb_bank`` is instantiated four times
-``rcb_bank.v``              routed netlist of the partition
-``rcb_top.spef``            extracted parasitics of the top, banks as blocks
-``rcb_bank.spef``           extracted parasitics of the partition, for each of the four copies
-``rcb_top.func.sdc``        functional constraints (ps, fF)
-``rcb_top.shift.sdc``       scan shift constraints
-==========================  ======================================================================
+====================================  ============================================================================
+File                                  Content
+====================================  ============================================================================
+``rcb_top/rcb_top.gds``               layout, the four banks' layouts merged in; the fakeram macros are empty cells
+``rcb_top/rcb_top.lef``               abstract: outline, pins, and obstructions on every layer the block uses
+``rcb_top/rcb_top_{ss,tt,ff}.lib``    timing views at SS, TT and FF, each written in a session of its corner alone
+``rcb_top/rcb_top.v``                 routed netlist; ``rcb_bank`` is instantiated four times
+``rcb_top/rcb_bank.v``                routed netlist of the partition
+``rcb_top/rcb_top.spef``              extracted parasitics of the top, banks as blocks
+``rcb_top/rcb_bank.spef``             extracted parasitics of the partition, for each of the four copies
+``rcb_top/rcb_top.{func,shift}.sdc``  constraints of both modes (ps, fF)
+``rcb_bank/``                         the partition's own GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDCs
+``budgets/``                          port budgets of the top, and the bank's budgets with each side's share
+``pins/``                             one pin file for each neighbour, and one for the bank
+====================================  ============================================================================
 
 The timing views are written from constraints without ``set_driving_cell``, so their arcs begin at
-the pins and the chip's own drivers are timed by the chip. The fakeram macros have typical views only,
-so every arc through them carries a 10% derate and is an estimate.
+the pins and the chip's own drivers are timed by the chip. The budgets and pin files are written by
+``flow/handoff/budgets.py`` from the committed constraints and by ``flow/handoff/pins.py`` from the
+routed DEFs; both stop on anything they cannot read.
 
 Outline and layers
 ------------------
 
-=================  =========================================================================
+=================  ==========================================================================
 Item               Value
-=================  =========================================================================
-outline            302.24 x 338.14 um, rectangle
-signal routing     M2 to M7 (the banks inside use M2 to M6)
-power pins         ``VDD`` and ``VSS`` on M9, 1.6 um straps, each net every 25 um
+=================  ==========================================================================
+outline            302.24 x 338.14 um (102,200 um2), rectangle, aspect 1.119
+signal routing     M2 to M7 at the top; the banks inside use M2 to M6
+power pins         ``VDD`` and ``VSS`` on M9, 1.6 um straps, one of each net every 50 um
 obstructed         M1 to M9 over the whole outline; M8 and M9 carry the block's mesh
-=================  =========================================================================
+=================  ==========================================================================
 
-The static drop of 1.70% at the top and 0.42% in a bank (signoff-04) assumes feed points on the M9
-straps at about 50 um pitch. The chip's bumps or grid must reach the M9 straps at that pitch or
-closer.
+The chip routes over the block on no layer. Its supply must reach the M9 straps.
 
 Pins
 ----
@@ -87,18 +90,32 @@ Clocks and resets
 -----------------
 
 ``clk`` (800 MHz) and ``hclk`` (400 MHz) are asynchronous to each other, and scan shift runs both at
-100 MHz. The block's mean clock arrival at its port registers is 338 ps for ``clk`` and 110 ps for
-``hclk`` at SS (signoff-04); the timing views carry the insertion as their clock tree paths.
+100 MHz. The port budgets count from the mean clock arrival at the block's port registers, which is
+the block's insertion delay from its clock pin (signoff-06):
+
+=====  ==========  ==========  ==========
+Clock  SS          TT          FF
+=====  ==========  ==========  ==========
+clk    358.4 ps    264.0 ps    211.2 ps
+hclk   109.9 ps    78.9 ps     61.5 ps
+=====  ==========  ==========  ==========
+
+Every port register lies within 19 ps of that mean for ``clk`` and 2 ps for ``hclk``. The timing views
+carry the insertion as their clock tree paths.
 
 ``rst_n`` and ``hresetn`` may be asserted asynchronously and are released through synchronizers
-inside. ``rst_n`` must stay low for 16 ``clk`` cycles and ``hresetn`` for 4 ``hclk`` cycles.
+inside. ``rst_n`` must stay low for 16 ``clk`` cycles (20 ns) and ``hresetn`` for 4 ``hclk`` cycles
+(10 ns). While ``rst_n`` is low the register bus answers every transfer with ERROR; the block accepts
+nothing at its other ports until a sector is started.
 
 Port budgets
 ------------
 
-Every clocked input and output meets a register at the pin. The budgets are the outside's share of
-the period, counted from the mean clock arrival at the block's port registers, so the chip must
-deliver its clock to the ``clk`` pin with that arrival in mind.
+The budgets are the outside's share of the period, counted from the mean clock arrival above, so the
+chip must deliver its clock to the ``clk`` pin with that arrival in mind. Every clocked input's first
+register and every output's last register are port registers with nothing but buffers between them
+and the pin. The read channel's port registers sit in the channel with 74 to 130 um of wire from their
+pins (spine-01), which the block's share of the period covers.
 
 ==================================  =====  ===================  ===================
 Ports                               Clock  Input (min / max)    Output (min / max)
@@ -109,18 +126,52 @@ Ports                               Clock  Input (min / max)    Output (min / ma
 ``ldpc_n_*``, ``ldpc_s_*``          clk    0 / 625 ps           0 / 625 ps
 ``ahb_*``                           hclk   0 / 1375 ps          0 / 1375 ps
 ``scan_en``                         clk    0 / 300 ps           --
-scan ports, shift mode              both   0 / 4000 ps          0 / 4000 ps
+every clocked port, shift mode      both   0 / 4000 ps          0 / 4000 ps
 ==================================  =====  ===================  ===================
 
-Inputs are driven by a BUFx4 and outputs see 10 fF in the block's own sign-off. The functional SDC
-takes the mean arrival from the sign-off command's SDC procedure ``at_mean_arrival``. A chip flow
-without it must put the same budgets against a reference pin at that arrival.
+Inputs are driven by a BUFx4 and outputs see 10 fF in the block's own sign-off. ``budgets/`` holds the
+same table by interface and mode, and the bank's budgets: the top's share of every crossing is
+750 ps of the 1250 ps period, and the bank's is the remaining 460 ps after the 40 ps setup uncertainty.
+The functional SDC takes the mean arrival from the sign-off command's SDC procedure
+``at_mean_arrival``. A chip flow without it must put the same budgets against a reference pin at that
+arrival.
+
+Power
+-----
+
+The static drop budget of 3% of the supply is shared: 1.0% inside a bank and 2.0% at the top, since
+the drops add. Sign-off read 0.42% in a bank and 1.70% at the top (signoff-06), with the top fed at
+its M9 straps and the SRAM powers that the requirements give. Both figures assume feed points on the
+M9 straps every 50 um or closer; the plan shows that a pitch over about 100 um would spend the top's
+share on its own. The block draws about 145 mW at TT in the testbench's workload (signoff-06), with
+the SRAMs at the requirements' powers.
 
 Test
 ----
 
 ``scan_mode`` high bypasses every reset synchronizer, and ``scan_en`` shifts the 20 chains on
-``scan_in[19:0]`` and ``scan_out[19:0]``. Chain 19 is on ``hclk``, the others on ``clk``. The chains hold
-78 to 870 flops. The kit's scan flop has an inverting output only, so a chain may invert what it
-shifts. ``check-scan`` shifts 128 bits through every chain in simulation and logs each chain's length
-and inversion for the test program. In functional mode ``scan_mode`` and ``scan_en`` must be held low.
+``scan_in[19:0]`` and ``scan_out[19:0]``; both must be held low in functional mode. Chains 0 to 15
+run through the banks (``u_bank0`` holds 0 to 3, and so on) with 870 flops each, chains 16 to 18 hold
+the top's ``clk`` flops (804, 804 and 803), and chain 19 the 78 ``hclk`` flops. The kit's scan flop
+has an inverting output only, so a chain may invert: chain 18 gives its input inverted at
+``scan_out[18]``, the others do not. ``make check-scan`` shifts 128 bits through every chain of the
+routed netlists in simulation and logs each chain's length and inversion.
+
+Estimates
+---------
+
+* The fakeram macros have typical views only. Every arc through them carries a 10% derate at SS and
+  FF, so paths through the 26 SRAMs are estimates, and so are the SRAM powers used for IR drop.
+* The fakeram layouts are empty cells; the chip's SRAM compiler supplies the real ones.
+* The budgets count from ``at_mean_arrival``, which the sign-off command computes from the routed
+  clock tree.
+
+What was run on the views
+-------------------------
+
+The top was laid out, timed and signed off on the bank's LEF and its SS and FF Liberty views, and the
+flat timing check times the routed netlists of both levels with both SPEFs, and passes
+(signoff-06). The top's own views (``rcb_top.lef``, ``rcb_top_*.lib``) were written and summed, but no
+flow has read them: nothing here places the top into a chip or times a chip against its Liberty
+views. Sign-off checked the GDS of both levels for DRC and LVS; at the top its DRC runs on the windows
+that it draws.

@@ -1,13 +1,13 @@
 name,figure,value
-rcb_bank,cell_area_um2,3562.21
+rcb_bank,cell_area_um2,3538.06
 rcb_bank,core_area_um2,18289.2
 rcb_bank,die_area_um2,18881.7
 rcb_bank,excepted_endpoints,0
 rcb_bank,exceptions,2
-rcb_bank,hold_slack_ns,0.011015
+rcb_bank,hold_slack_ns,0.010961
 rcb_bank,period_ns,1.25
-rcb_bank,power_mw,32.4276
-rcb_bank,setup_slack_ns,0.046058
+rcb_bank,power_mw,32.4432
+rcb_bank,setup_slack_ns,0.050322
 rcb_bank,synth_cells,21820
 rcb_bank,timed_endpoints,19025
 rcb_bank,wire_length_um,163590
@@ -15,17 +15,17 @@ rcb_top,bench_cycles,68777
 rcb_top,bench_drain_latency_max_cycles,9
 rcb_top,bench_drain_latency_min_cycles,9
 rcb_top,bench_positions_per_cycle,4
-rcb_top,cell_area_um2,1935.83
+rcb_top,cell_area_um2,1905.31
 rcb_top,core_area_um2,100790
 rcb_top,die_area_um2,102199
 rcb_top,drain_latency_spread_cycles,0
 rcb_top,excepted_endpoints,1962
 rcb_top,exceptions,15
-rcb_top,hold_slack_ns,0.010027
+rcb_top,hold_slack_ns,0.012788
 rcb_top,max_delays_ns,11.25
 rcb_top,period_ns,1.25
-rcb_top,power_mw,145.34
-rcb_top,setup_slack_ns,0.170519
+rcb_top,power_mw,145.342
+rcb_top,setup_slack_ns,0.153719
 rcb_top,synth_cells,9522
 rcb_top,timed_endpoints,16137
 rcb_top,wire_length_um,283647
