@@ -16,38 +16,62 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-Signed off: `make signoff` from a clean checkout gives SIGNOFF PASS at both levels and passes every
-project check (`runs/signoff-04.rst`), and both levels meet the release bars
-(`runs/release-01.rst`). The partition is verified on its own ports by its testbench in `tb/bank`,
-and the top's testbench counts beside it for coverage and mutants.
+Signed off and released as 1.0. `make signoff` from a clean checkout gives SIGNOFF PASS at both
+levels and passes every project check (`runs/signoff-06.rst`), both levels meet the release bars
+(`runs/release-02.rst`), and `make handoff` builds every hand-off view. The partition is verified on
+its own ports by its testbench in `tb/bank`, and the top's testbench counts beside it for coverage
+and mutants.
+
+## Release 1.0
+
+Release 1.0 is commit `b84c0ca`. Every figure in the table below comes from that commit's layouts
+(bank-08 and top-15), built from a clean checkout in signoff-06; the pin rows and spine figures come
+from the same layouts (`runs/top-11.rst`, `runs/spine-01.rst`). Later commits change only documents
+and run records.
+
+- Closed: timing at SS and FF in both modes at both levels and flat across them, port budgets for all
+  four bank placements, the drain latency from every bank, throughput, outline and its goal, layers,
+  SLVT, IR split, scan, DRC and LVS, and the hand-off views with fixed pin orders at both levels.
+- Estimated: every path and power figure through the 26 fakeram macros, which have typical views only
+  (10% derate); the fakeram layouts are empty cells.
+- Open: nothing is pending. Noted in the run records: the write bus reaches the east banks about 100
+  ps later than the west ones (all with over 570 ps of slack), and the top's global route keeps seven
+  single-track overflows that detailed routing clears (`runs/top-11.rst`).
 
 ## Targets
 
 Each figure names the run that gave it: `signoff` is a whole sign-off run of that level (its
 `report.json`), `bench` the testbench under sign-off, `check-*` the project's own scripts run by
-`make signoff`, `synth` the first synthesis. `runs/runs.csv` holds every layout run.
+`make signoff`, `synth` the first synthesis. All are from signoff-06 unless named otherwise.
+`runs/runs.csv` holds every layout run.
 
 | target (requirements) | figure | run |
 |---|---|---|
-| 800 MHz at SS, setup with 5% OCV and 40 ps uncertainty | bank +46.1 ps, top +170.5 ps | signoff-04 (both levels) |
-| hold at SS and FF | bank +11.0 ps, top +10.0 ps | signoff-04 |
-| flat timing with extracted parasitics across both levels | setup +35.1 ps (func, SS), hold +11.1 ps (func, FF) | check-flat-timing |
+| 800 MHz at SS, setup with 5% OCV and 40 ps uncertainty | bank +50.3 ps, top +153.7 ps | signoff (both levels) |
+| hold at SS and FF | bank +11.0 ps, top +12.8 ps (both at FF) | signoff |
+| flat timing with extracted parasitics across both levels | setup +40.9 ps (func, SS), hold +11.2 ps (func, FF) | check-flat-timing |
 | drain latency within 10 cycles, identical from every bank | 9 cycles on every response, spread 0 | bench (signoff goals) |
 | line rate, four positions a cycle | 4.0 positions a cycle | bench `workload` |
 | covariance update in one cycle per position group | one cycle a group of four, no multicycle path; met | signoff slack |
 | outline: rectangle, aspect 1.0 to 1.3 | 302.24 x 338.14 um, aspect 1.119 | check-outline |
+| outline at 52% partition utilization (limits' goal) | bank 18,882 um2 (18,500 to 18,900), top 102,199 um2 (at most 103,000) | signoff goals |
 | partitions 2x2 around the spine, channels at most 12 um | both channels 11.98 um | check-outline |
-| partition utilization 52% | 54.6% | signoff (bank), check-outline |
+| partition utilization 52% | 54.5% | signoff (bank), check-outline |
 | layers: partitions M1-M6, top M1-M7, M8 and M9 power | held | signoff routing, check-outline |
-| SLVT at most 32% at each level | bank 3.8%, top 0.8% | check-slvt |
-| static IR within 3% (1.0% bank, 2.0% top) | bank 0.42%, top 1.70%, 2.12% together | signoff-04 ir, check-ir-split |
+| SLVT at most 32% at each level | bank 3.7%, top 0.5% | check-slvt |
+| static IR within 3% (1.0% bank, 2.0% top) | bank 0.42%, top 1.70%, 2.12% together | signoff ir, check-ir-split |
 | port budgets per partition, one set for all four placements | sdc, constrained and slack pass in both modes | signoff (bank) |
 | full scan, 20 top-level chains | 20 chains, 78 to 870 flops, shift clean | check-scan |
 | no unknown control output after reset | 0 unknown over 254 clk cycles | check-fourstate |
 | DRC and LVS | pass at both levels | signoff |
 | partition about 24,000 cells, top about 16,000 | 21,820 and 9,522 synthesized (LANES = 4); 96,776 over all levels | signoff size (see `runs/lanes-count.rst`) |
 | 26 SRAMs | 26 (six a bank, two at the top) | signoff macros |
-| mutants and coverage | bank 26/30 and 15/20 (14/20 with its own testbench alone), top 26/30 and 17/20; lines 100% and 99.3%, branches 99.4% and 98.8% | signoff-04 |
+| mutants and coverage | bank 26/30 and 15/20, top 26/30 and 17/20; lines 100% and 99.3%, branches 99.4% and 98.8% | signoff |
+| hand-over: partition abstract, timing model and GDS | `rcb_bank` LEF, Liberty at SS, TT and FF, GDS, netlist, SPEF | `make handoff` |
+| hand-over: assembled top GDS | `rcb_top.gds` with the four banks merged, with its LEF, Liberty, netlist, SPEF, SDCs | `make handoff` |
+| hand-over: budgets | top port budgets by interface and mode, bank budgets with each side's share | `make handoff` (`budgets/`) |
+| hand-over: pin orders for the read channel, detector and buffer manager | fixed rows, one file each (and for the LDPC decoder, fabric, test and the bank), held by the floorplan check | `make handoff` (`pins/`), `make ci-floorplan-check` |
+| release bars at both levels | SIGNOFF PASS rcb_bank and rcb_top with `--release` | release-02 |
 
 The top's own logic is 41% under the requirements' estimate of 16,000 cells; nothing was added to
 reach it. Timing figures of paths through the fakeram macros rest on their typical-only views and
@@ -62,12 +86,13 @@ need a reason from a report, a review or a failing test, and are listed in the r
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: model self-tests, unit benches, sign-off's lock, design, bench and mutant checks, the partition's flow through global placement with its equivalence proof, early sign-off of both levels and the floorplan check |
+| `bash .ci/run` | the test command: model self-tests, unit benches, sign-off's lock, design, bench, coverage and mutant checks at both levels, the partition's flow through global placement with its equivalence proof, early sign-off of both levels, and the floorplan, pin order and scan check of both levels' placements |
 | `make bench` | the top-level testbench, twelve runs |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make bank-cases` | regenerates `tests/bank/`, the partition testbench's cases |
 | `make bank-route top-route` | the layout of each level, stage by stage |
-| `make handoff` | the hand-off views of both levels in `build/handoff/`: GDS, abstract LEF, Liberty at SS, TT and FF (one corner a session), routed netlist, extracted SPEF and both modes' constraints |
+| `make handoff` | the hand-off views of both levels in `build/handoff/`: GDS, abstract LEF, Liberty at SS, TT and FF (one corner a session), routed netlist, extracted SPEF, both modes' constraints, the budget tables and the pin files |
+| `make spine-report` | wire, repeaters and delay of the spine buses in the routed top, one path a bit |
 | `make signoff` | both sign-off runs and every project check (`check-scan`, `check-fourstate`, `check-flat-timing`, `check-slvt`, `check-outline`, `check-ir-split`) |
 
 The sign-off command `signoff` is a tool this project needs; only its SIGNOFF PASS counts as signed
