@@ -316,7 +316,7 @@ TOP_ROWS = {
     'west': ('M4', 0.144, [['rc_valid', 'rc_seg_start', 'rc_data']]),
     'east': ('M4', 0.144, [['det_soft_valid', 'det_soft_data'], ['det_drain_req', 'det_dec_valid', 'det_dec_data']]),
     'north': ('M5', 0.096, [['scan_en', 'scan_mode'] + [f'{port}[{chain}]' for chain in range(20) for port in ('scan_in', 'scan_out')],
-                            REGISTER_BUS, ['hclk', 'hresetn', 'rst_n', 'clk'], ['ldpc_n_ctrl', 'ldpc_n_data']]),
+                            ['hclk', 'hresetn', 'rst_n', 'clk'], REGISTER_BUS, ['ldpc_n_ctrl', 'ldpc_n_data']]),
     'south': ('M5', 0.096, [['ldpc_s_ctrl', 'ldpc_s_data']]),
 }
 

@@ -133,8 +133,8 @@ puts "floorplan: $cut rows north and south of the banks cut back to the spine"
 # Each interface is one row of fixed pins in bit order, on one layer of its edge. Valid, start and
 # request pins lead their buses. The read channel and the detector sit in the middle of the channel
 # on M4, three tracks apart. The north edge carries, from the west, the scan ports in chain pairs, the
-# register bus above the front end, the clocks and resets with clk where the trunk passes the decision
-# memory's west side, and the LDPC input bus, all on M5 two tracks apart. The LDPC output bus repeats
+# clocks and resets with clk above the west strip, where the trunk starts down to the hub, the register
+# bus above the front end, and the LDPC input bus, all on M5 two tracks apart. The LDPC output bus repeats
 # the input bus's places on the south edge, so each bit runs straight down the spine.
 source $flow_lib/pins.tcl
 suppress_message PPL 70
@@ -159,7 +159,7 @@ set ldpc_out {{ldpc_s_ctrl ldpc_s_data}}
 set scan_pins {scan_en scan_mode}
 foreach port [bus_ports scan_in] { lappend scan_pins $port [string map {scan_in scan_out} $port] }
 set scan [list $scan_pins]
-set next [place_pin_row north M5 [expr {$spine_left + 3.0}] 2 10 [concat $scan $register_bus $clocks]]
+set next [place_pin_row north M5 [expr {$spine_left + 3.0}] 2 10 [concat $scan $clocks $register_bus]]
 set ldpc_start $next
 set next [place_pin_row north M5 $ldpc_start 2 10 $ldpc_in]
 if {$next > $spine_right - 3.0} { error "floorplan: north pins end at $next, past the spine" }
