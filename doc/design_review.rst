@@ -142,6 +142,68 @@ Second round
      - The covariance seed is ``COV_INIT`` whenever the segment's W is zero.
      - bench ``sectors``
 
+Pin orders
+----------
+
+The change from the tool's pin assignment to fixed pin rows at both levels (plan, *Floorplan*, *Pin
+order*) was reviewed in the same way, by a reviewer who had only the requirements and the plan's
+floorplan, interface and integration sections.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - With a 12.000 um channel the mirrored copies' rows stand 20.088 um (418.5 tracks) from the
+       north copies' rows, so the pins of two copies would lie half a track off the top's M4 tracks.
+     - serious
+     - None needed in the layout: the south copies already stand half a track lower and the channel is
+       11.976 um (249.5 tracks). The plan now says so.
+     - every bank pin of all four copies on a top M4 track (top-17 DEF); check-outline (channel)
+   * - P2
+     - ``hclk``, ``hresetn``, ``rst_n`` and ``clk`` at 143.29 to 143.58 um lay 3.4 to 3.7 um inside the
+       decision memory's halo, so the clock trunk's first wire crossed the memory's edge.
+     - minor
+     - The clocks move ahead of the register bus, above the west strip (132.64 to 132.92 um).
+     - top-17: hold buffers 1,060 to 959, same overflow; floorplan check
+   * - P3
+     - 190 LDPC pins lie over the memory and its halo, where no station flop can stand, so the plan's
+       "straight down" and "without a via stack" do not hold for them.
+     - minor
+     - The plan states the split station, the M6 turns into the strips and the station's port buffers
+       in its region.
+     - top-12 record; spine-01 (LDPC wire and delay per bit)
+   * - P4
+     - The spine estimate puts the north-to-south LDPC run on M6, a horizontal layer, and gives it two
+       or three repeaters for about 220 ps, which is one repeater's worth.
+     - note
+     - The plan keeps the estimate as made and states the error; spine-01 gives the routed figures.
+     - spine-01
+   * - P5
+     - The bank row's 4 um start is credited with the corner's congestion drop, but the same run also
+       cut the group gaps from 16 to 12 tracks.
+     - note
+     - The plan credits the two changes together and says they were not tried apart.
+     - top-11 record (top-13, top-15)
+   * - P6
+     - The pin files do not give the track phase, the pin depth or each pin's clock, and the test file's
+       two groups overlap the fabric row in first and last offsets.
+     - note
+     - The integration notes give the track grid, the pin size, the clock of each interface and both
+       groups of the test file separately.
+     - integration notes, *Pins*
+   * - P7
+     - The plan called the control and status group static or slow, but ``abort``, ``seg_done``,
+       ``idle`` and the event pins are single-cycle signals.
+     - note
+     - Corrected; they keep the full one-cycle budget and no exception.
+     - signoff slack and exceptions (no exception on them)
+
 Changes made while writing the specification
 --------------------------------------------
 

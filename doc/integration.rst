@@ -60,31 +60,32 @@ corner, along the edge (x on the north and south edges, y on the east and west e
 handoff`` writes the same rows from the routed layout, one file for each neighbour, into
 ``build/handoff/pins/`` (pin, direction, edge, layer, offset, width).
 
-===============================  =====  =====  ==================================================  ==========  =========
-File                             Edge   Layer  Pins, in order                                      First (um)  Last (um)
-===============================  =====  =====  ==================================================  ==========  =========
-``rcb_top_read_channel``         west   M4     ``rc_valid``, ``rc_seg_start``, ``rc_data``         164.412     173.772
-``rcb_top_detector``             east   M4     ``det_soft_valid``, ``det_soft_data``; then         163.836     174.300
-                                               ``det_drain_req``, ``det_dec_valid``,
-                                               ``det_dec_data`` from 168.972
-``rcb_top_test_clocks_resets``   north  M5     ``scan_en``, ``scan_mode``, ``scan_in[i]`` and      128.124     143.580
-                                               ``scan_out[i]`` for i = 0 to 19; then ``hclk``,
-                                               ``hresetn``, ``rst_n``, ``clk`` from 143.292
-``rcb_top_fabric``               north  M5     ``ahb_hsel``, ``ahb_htrans``, ``ahb_hwrite``,       132.636     142.716
-                                               ``ahb_hsize``, ``ahb_hready``, ``ahb_haddr``,
-                                               ``ahb_hwdata``, ``ahb_hreadyout``, ``ahb_hresp``,
-                                               ``ahb_hrdata``
-``rcb_top_ldpc_decoder``         north  M5     ``ldpc_n_ctrl``, ``ldpc_n_data``                    144.156     171.708
-``rcb_top_buffer_manager``       south  M5     ``ldpc_s_ctrl``, ``ldpc_s_data``                    144.156     171.708
-===============================  =====  =====  ==================================================  ==========  =========
+==============================  =====  =====  =====  ======================================================  ==========  =========
+File                            Edge   Layer  Clock  Pins, in order                                          First (um)  Last (um)
+==============================  =====  =====  =====  ======================================================  ==========  =========
+``rcb_top_read_channel``        west   M4     clk    ``rc_valid``, ``rc_seg_start``, ``rc_data``             164.412     173.772
+``rcb_top_detector``            east   M4     clk    ``det_soft_valid``, ``det_soft_data``                   163.836     168.444
+\                                                    ``det_drain_req``, ``det_dec_valid``, ``det_dec_data``  168.972     174.300
+``rcb_top_test_clocks_resets``  north  M5     --     ``scan_en``, ``scan_mode``, then ``scan_in[i]``,        128.124     132.060
+                                                     ``scan_out[i]`` for i = 0 to 19
+\                                                    ``hclk``, ``hresetn``, ``rst_n``, ``clk``               132.636     132.924
+``rcb_top_fabric``              north  M5     hclk   ``ahb_hsel``, ``ahb_htrans``, ``ahb_hwrite``,           133.500     143.580
+                                                     ``ahb_hsize``, ``ahb_hready``, ``ahb_haddr``,
+                                                     ``ahb_hwdata``, ``ahb_hreadyout``, ``ahb_hresp``,
+                                                     ``ahb_hrdata``
+``rcb_top_ldpc_decoder``        north  M5     clk    ``ldpc_n_ctrl``, ``ldpc_n_data``                        144.156     171.708
+``rcb_top_buffer_manager``      south  M5     clk    ``ldpc_s_ctrl``, ``ldpc_s_data``                        144.156     171.708
+==============================  =====  =====  =====  ======================================================  ==========  =========
 
-Neighbours on the west and east edges are three M4 tracks (0.144 um) apart, and the detector's
-two groups eight tracks further. Neighbours on the north and south edges are two M5 tracks (0.096 um)
-apart, and the north groups ten tracks further. Bit ``i`` of ``ldpc_s_*`` lies at the x and on the layer
-of bit ``i`` of ``ldpc_n_*``, so the chip can run the LDPC bus straight through the block; it leaves at
-the south edge two ``clk`` cycles after it enters at the north edge. Every pin is 0.024 um wide and
-0.084 um deep. The bank's own row is in `Retry combiner interfaces`, section
-*Bank pin order*.
+A file that takes two table rows holds two groups. Neighbours on the west and east edges are three M4
+tracks (0.144 um) apart, and the detector's two groups eight tracks further. Neighbours on the north
+and south edges are two M5 tracks (0.096 um) apart, and the north groups ten tracks further. Bit ``i``
+of ``ldpc_s_*`` lies at the x and on the layer of bit ``i`` of ``ldpc_n_*``, so the chip can run the
+LDPC bus straight through the block; it leaves at the south edge two ``clk`` cycles after it enters at
+the north edge. Every pin is 0.024 um wide and 0.084 um deep, centred on a track of the block's grid:
+M4 at y = 0.012 + 0.048 k um and M5 at x = 0.012 + 0.048 k um from the block's origin. Placed R0 with
+its origin on the chip's 0.048 um grid, the block's pins lie on tracks of the kit's grid. The bank's
+own row is in `Retry combiner interfaces`, section *Bank pin order*.
 
 Clocks and resets
 -----------------

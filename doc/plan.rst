@@ -328,7 +328,10 @@ Top
      Die height is 2 x 9.71 + 2 x 153.36 + 12 = 338.14 um, an aspect of 1.12.
    * Copies: ``u_bank0`` NW R0, ``u_bank1`` NE MY, ``u_bank2`` SW MX, ``u_bank3`` SE R180, so that every pin band
      faces the spine next to the centre line, where the hub sits. Mirrored copies are placed on the
-     M4 track grid so that their pins stay on tracks.
+     M4 track grid so that their pins stay on tracks. The bank's height is a whole number of M4
+     tracks (3,195), so a copy mirrored about the x axis lands on tracks only when the north and
+     south copies stand an odd number of half tracks apart: the south copies are moved down by
+     half a track, and the channel is 11.976 um (249.5 tracks).
    * The decision memory sits in the middle of the spine's north half, flush with the north edge; the
      record memory in the south half just below the channel, next to the hub.
    * Pins: ``rc_*`` west and ``det_*`` east, inside the channel; ``ahb_*``, ``ldpc_n_*``, scan, clocks and
@@ -349,27 +352,34 @@ Pin order
      76.7 um. At two tracks (0.096 um) they would fill 46 um and leave every other M4 track at the
      bank's edge to the top's wires from four copies; at three tracks (0.144 um), with 12 more tracks
      between groups, they fill 72.4 um. The row starts 4 um from the centre-line corner, because the
-     channel's buses turn into the spine round that corner: with the row at 2 um and 16-track gaps,
-     nine of the top's 14 congested global-route edges lay there (top-13), against three of six at
-     4 um (top-15). Groups run outward in the order of the
-     hub's units: the write bus first, since the hub register drives all four copies from the
+     channel's buses turn into the spine round that corner. Starting at 4 um needs the smaller
+     gaps, since 16-track gaps would end the row at 77.6 um; the two changes together took the
+     corner from nine of the top's 14 congested global-route edges to three of six (top-13 against
+     top-15), and were not tried apart. Groups run outward in the order of the hub's units: the write bus first, since the hub register drives all four copies from the
      channel's corner and the bus has no spare stage; then the decision port and the record port,
-     whose memories sit in the spine's north and south halves; the drain port; the configuration
-     and status pins, which are static or slow; scan; and the clock and reset last. The clock pin
+     whose memories sit in the spine's north and south halves; the drain port; control and status,
+     whose configuration is static while a bank works but whose ``abort``, ``seg_done``, ``idle`` and
+     event pins are single-cycle signals with the full one-cycle budget, 80 um from the hub at most;
+     scan; and the clock and reset last. The clock pin
      then lies halfway up the bank's east edge, which suits the bank's own tree.
-   * Read channel and detector. Each row is on M4, three tracks apart, centred in the 12 um channel:
+   * Read channel and detector. Each row is on M4, three tracks apart, centred in the 11.976 um channel:
      66 pins take 9.4 um and 71 pins 10.5 um. The detector's soft-sample outputs take the south half,
      towards the normalizer by the record memory, and its decision load and drain request the north
      half, towards the decision memory.
-   * North edge. 440 pins share the 46 um of the spine between 3 um keep-outs at the banks' corners.
-     M5 is the vertical layer next above the memories' blockage (M1 to M4), so a pin above the
-     decision memory descends over it without a via stack; at two tracks (0.096 um) and 10-track
-     gaps the row takes 43.6 um. From the west: the scan ports in chain pairs, the register bus
-     above the AHB front end in the west strip, then ``hclk``, ``hresetn``, ``rst_n`` and ``clk`` at
-     the decision memory's west edge, from where the clock trunk runs down the west strip to the hub,
-     and last the LDPC group (``ldpc_n_ctrl`` then ``ldpc_n_data``, 27.6 um), which lies over the
-     memory and the east strip. With the scan group at the east end instead, above the north
-     station's east strip, the top needed 1,371 hold buffers against 1,061 (top-12, top-13).
+   * North edge. 440 pins share the 46 um of the spine between 3 um keep-outs at the banks' corners. M5
+     is the vertical layer next above the memories' blockage (M1 to M4), so a wire from a pin above the
+     decision memory can run over it; at two tracks (0.096 um) and 10-track gaps the row takes 43.6 um.
+     From the west: the scan ports in chain pairs; ``hclk``, ``hresetn``, ``rst_n`` and ``clk`` above
+     the west strip, where the clock trunk starts down to the hub; the register bus above the AHB front
+     end, its last 39 pins over the memory's halo, which their 1,375 ps budget covers; and last the LDPC
+     group (``ldpc_n_ctrl`` then ``ldpc_n_data``, 27.6 um), which lies over the memory and the east
+     strip. No cell can stand under the 190 LDPC pins over the memory and its halo, so the north station
+     is split between the two strips beside the memory, and those bits turn on M6 into the strips within
+     the station's 24 um (up to 18 um east or 5 um west). The station's port buffers belong to its
+     region, so that no bit runs past the station and back (top-12). Two other orders were measured:
+     with the scan group at the east end, above the station's east strip, the top needed 1,371 hold
+     buffers against 1,061 (top-12, top-13); with the clocks after the register bus, ``clk`` stood 2.6
+     um inside the memory's west edge and the top needed 1,060 against 959 (top-15, top-17).
    * South edge. ``ldpc_s_*`` repeats the LDPC group's places, layer and order, so every bit runs
      straight down the spine from station to station.
 
@@ -385,8 +395,10 @@ Spine wires
    repeaters for the 288 bits and a cycle with about 800 ps to spare after clock-to-output, setup,
    uncertainty and derates. The write bus from the west pins to the hub runs about 150 um on M4 (20.3
    ohm and 0.189 fF per um), one repeater a bit and about 145 ps. Neither bus needs a pipeline stage,
-   which the latency plan could not give it. Run record spine-01 compares this estimate with the
-   routed top.
+   which the latency plan could not give it. A north-to-south bus cannot run on M6, which is
+   horizontal: on the vertical layers the wire has about twice M6's resistance, and no repeater
+   can stand over the 169 um of the decision memory. Run record spine-01 compares this estimate
+   with the routed top (about four repeaters a bit, 340 to 480 ps from clock to arrival).
 
 Power grid and IR drop
    The static drop budget of 3% is split into 1.0% inside a bank and 2.0% at the top, since the drops

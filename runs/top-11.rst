@@ -1,4 +1,4 @@
-top-11 to top-16: scripted pin orders at both levels
+top-11 to top-17: scripted pin orders at both levels
 ====================================================
 
 Up to top-10 both levels left their pins to the tool's free assignment, and the bank's pins were
@@ -24,6 +24,7 @@ top-13   top-12 with the scan group at the north row's west end          13     
 top-14   top-13 without the station join                                 11        318,168   1,339   +140.3   +14.9
 top-15   top-13 on bank-08 (row 4 um from the corner, 12-track gaps)      7         311,149   1,060   +114.0   +16.3
 top-16   top-15 with stations 36 um deep instead of 24                   9         310,805   1,467   +125.8   +12.2
+top-17   top-15 with the clocks ahead of the register bus                7         310,771   959     +126.5   +15.2
 =======  ==============================================================  ========  ========  ======  =======  =========
 
 Overflow and wire length are the global router's; hold buffers are every ``hold*`` cell in the routed
@@ -46,8 +47,12 @@ Findings
   the worst functional path, with the same overflow.
 * Starting the bank's row 4 um from its corner instead of 2, with 12-track gaps instead of 16 so that
   the row still ends inside the southern half (76.48 of 76.68 um), took the corner from nine
-  congested edges to three (top-13 against top-15). top-15 is the layout kept.
+  congested edges to three (top-13 against top-15). The two changes were not tried apart.
 * Deeper stations (top-16) did not help: 407 more hold buffers and more overflow.
+* In top-15 the clock and reset pins stood at 143.29 to 143.58 um, 3.4 to 3.7 um inside the decision
+  memory's halo, so the clock's first wire crossed the memory's edge (review finding P2). top-17
+  puts them ahead of the register bus, at 132.64 to 132.92 um above the west strip: 101 fewer hold
+  buffers, the same overflow and wire. top-17 is the layout kept.
 
 top-15's setup WNS in the flow, +114.0 ps, is the functional-mode check of ``u_bank1``'s ``scan_out[1]``
 to the top's ``scan_out[5]``, a scan path that crosses the die to the north-west scan pins under the
