@@ -15,17 +15,17 @@ rcb_top,bench_cycles,68777
 rcb_top,bench_drain_latency_max_cycles,9
 rcb_top,bench_drain_latency_min_cycles,9
 rcb_top,bench_positions_per_cycle,4
-rcb_top,cell_area_um2,1905.31
+rcb_top,cell_area_um2,1896.39
 rcb_top,core_area_um2,100790
 rcb_top,die_area_um2,102199
 rcb_top,drain_latency_spread_cycles,0
 rcb_top,excepted_endpoints,1962
 rcb_top,exceptions,15
-rcb_top,hold_slack_ns,0.012788
+rcb_top,hold_slack_ns,0.014782
 rcb_top,max_delays_ns,11.25
 rcb_top,period_ns,1.25
-rcb_top,power_mw,145.342
-rcb_top,setup_slack_ns,0.153719
+rcb_top,power_mw,145.362
+rcb_top,setup_slack_ns,0.152576
 rcb_top,synth_cells,9522
 rcb_top,timed_endpoints,16137
-rcb_top,wire_length_um,283647
+rcb_top,wire_length_um,283145
