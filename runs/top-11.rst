@@ -54,43 +54,44 @@ Findings
   puts them ahead of the register bus, at 132.64 to 132.92 um above the west strip: 101 fewer hold
   buffers, the same overflow and wire. top-17 is the layout kept.
 
-top-15's setup WNS in the flow, +114.0 ps, is the functional-mode check of ``u_bank1``'s ``scan_out[1]``
-to the top's ``scan_out[5]``, a scan path that crosses the die to the north-west scan pins under the
-LDPC budget that the functional SDC gives the scan ports. The worst functional path is ``u_window`` to
-``u_dec_mem``'s request queue at +132.9 ps (top-10: ``u_norm`` at +153.4 ps).
+top-17's setup WNS in the flow, +126.5 ps (top-15: +114.0 ps), is the functional-mode check of
+``u_bank1``'s ``scan_out[1]`` to the top's ``scan_out[5]``, a scan path that crosses the die to the
+north-west scan pins under the LDPC budget that the functional SDC gives the scan ports. The worst
+functional path is inside ``u_norm`` at +150.8 ps (top-15: ``u_window`` to ``u_dec_mem``'s request
+queue at +132.9 ps; top-10: ``u_norm`` at +153.4 ps).
 
-The seven remaining overflow tracks are one track each: three at the decision memory's east edge at
-the north end, three round ``u_bank0``'s corner and one in the east channel. Detailed routing cleared
-them, and sign-off's routing and DRC pass (signoff-05).
+The seven remaining overflow tracks are one track each; the congestion report places them at the
+decision memory's east edge at the north end and round ``u_bank0``'s corner. Detailed routing cleared
+them, and sign-off's routing and DRC pass (signoff-07).
 
 Before and after
 ----------------
 
 ================================  =====================  ======================
-Figure                            top-10 on bank-06      top-15 on bank-08
+Figure                            top-10 on bank-06      top-17 on bank-08
 ================================  =====================  ======================
-sign-off setup, bank / top (SS)   +46.1 / +170.5 ps      +50.3 / +153.7 ps
-sign-off hold, bank / top (FF)    +11.0 / +10.0 ps       +11.0 / +12.8 ps
+sign-off setup, bank / top (SS)   +46.1 / +170.5 ps      +50.3 / +152.6 ps
+sign-off hold, bank / top (FF)    +11.0 / +10.0 ps       +11.0 / +14.8 ps
 flat timing, setup / hold         +35.1 / +11.1 ps       +40.9 / +11.2 ps
 global-route overflow, top        2 tracks               7 tracks
 global-route overflow, bank       27 tracks              1 track
 routed wire (sign-off), bank      159,746 um             163,590 um
-routed wire (sign-off), top       305,627 um             283,647 um
-ECO hold buffers, bank / top      40 / 141               19 / 180
-hold buffers in the top           1,141                  1,060
+routed wire (sign-off), top       305,627 um             283,145 um
+ECO hold buffers, bank / top      40 / 141               19 / 183
+hold buffers in the top           1,141                  959
 ================================  =====================  ======================
 
-The sign-off figures come from signoff-04 (before) and signoff-05 (after). The bank's ECO figure
+The sign-off figures come from signoff-04 (before) and signoff-07 (after). The bank's ECO figure
 before comes from rebuilding bank-06 at ``b9aae08``, which reproduced its slacks exactly. The top's
-setup slack falls by 17 ps, on the scan and decision-queue paths above; the hold margin at the top
-and flat hold both improve.
+setup slack falls by 18 ps, on the ``u_norm`` and scan paths above; the hold margin at the top and
+flat hold both improve, and the top needs 182 fewer hold buffers.
 
 Pin-order check
 ---------------
 
 ``make ci-floorplan-check`` now places both levels and holds each row to its edge, layer, fixed
 status, order and pitch, and the south LDPC bits to the north bits' x and layer within one track.
-Run on a copy of top-15's placed DEF with ``ldpc_n_data[10]`` and ``ldpc_n_data[11]`` swapped, it
+Run on a copy of top-15's placed DEF (the LDPC rows are the same in top-17) with ``ldpc_n_data[10]`` and ``ldpc_n_data[11]`` swapped, it
 fails::
 
   FAIL  north pin order: pins in the stated order along the edge (2 out of place, first: ldpc_n_data[10] where ldpc_n_data[11] is)
