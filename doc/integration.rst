@@ -12,7 +12,7 @@ Views
 
 ``make handoff`` builds both levels from the checkout and writes their views to ``build/handoff/``,
 with the SHA-256 sum of every file in ``SHA256SUMS``. Every view comes from the routed and extracted
-layouts of the same build (bank-08 and top-15 for release 1.0). The chip needs the ``rcb_top`` folder,
+layouts of the same build (bank-08 and top-17 for release 1.0). The chip needs the ``rcb_top`` folder,
 the budgets and the pin files; the bank's files complete the netlist and parasitics.
 
 ====================================  ============================================================================
@@ -92,16 +92,16 @@ Clocks and resets
 
 ``clk`` (800 MHz) and ``hclk`` (400 MHz) are asynchronous to each other, and scan shift runs both at
 100 MHz. The port budgets count from the mean clock arrival at the block's port registers, which is
-the block's insertion delay from its clock pin (signoff-06):
+the block's insertion delay from its clock pin (signoff-07):
 
 =====  ==========  ==========  ==========
 Clock  SS          TT          FF
 =====  ==========  ==========  ==========
-clk    358.4 ps    264.0 ps    211.2 ps
-hclk   109.9 ps    78.9 ps     61.5 ps
+clk    351.1 ps    257.8 ps    204.9 ps
+hclk   101.5 ps    73.1 ps     57.1 ps
 =====  ==========  ==========  ==========
 
-Every port register lies within 19 ps of that mean for ``clk`` and 2 ps for ``hclk``. The timing views
+Every port register lies within 15 ps of that mean for ``clk`` and 2 ps for ``hclk``. The timing views
 carry the insertion as their clock tree paths.
 
 ``rst_n`` and ``hresetn`` may be asserted asynchronously and are released through synchronizers
@@ -115,7 +115,7 @@ Port budgets
 The budgets are the outside's share of the period, counted from the mean clock arrival above, so the
 chip must deliver its clock to the ``clk`` pin with that arrival in mind. Every clocked input's first
 register and every output's last register are port registers with nothing but buffers between them
-and the pin. The read channel's port registers sit in the channel with 74 to 130 um of wire from their
+and the pin. The read channel's port registers sit in the channel with 71 to 136 um of wire from their
 pins (spine-01), which the block's share of the period covers.
 
 ==================================  =====  ===================  ===================
@@ -141,10 +141,10 @@ Power
 -----
 
 The static drop budget of 3% of the supply is shared: 1.0% inside a bank and 2.0% at the top, since
-the drops add. Sign-off read 0.42% in a bank and 1.70% at the top (signoff-06), with the top fed at
+the drops add. Sign-off read 0.42% in a bank and 1.70% at the top (signoff-07), with the top fed at
 its M9 straps and the SRAM powers that the requirements give. Both figures assume feed points on the
 M9 straps every 50 um or closer; the plan shows that a pitch over about 100 um would spend the top's
-share on its own. The block draws about 145 mW at TT in the testbench's workload (signoff-06), with
+share on its own. The block draws about 145 mW at TT in the testbench's workload (signoff-07), with
 the SRAMs at the requirements' powers.
 
 Test
@@ -172,7 +172,7 @@ What was run on the views
 
 The top was laid out, timed and signed off on the bank's LEF and its SS and FF Liberty views, and the
 flat timing check times the routed netlists of both levels with both SPEFs, and passes
-(signoff-06). The top's own views (``rcb_top.lef``, ``rcb_top_*.lib``) were written and summed, but no
+(signoff-07). The top's own views (``rcb_top.lef``, ``rcb_top_*.lib``) were written and summed, but no
 flow has read them: nothing here places the top into a chip or times a chip against its Liberty
 views. Sign-off checked the GDS of both levels for DRC and LVS; at the top its DRC runs on the windows
 that it draws.

@@ -17,15 +17,15 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 ## Status
 
 Signed off and released as 1.0. `make signoff` from a clean checkout gives SIGNOFF PASS at both
-levels and passes every project check (`runs/signoff-06.rst`), both levels meet the release bars
-(`runs/release-02.rst`), and `make handoff` builds every hand-off view. The partition is verified on
+levels and passes every project check (`runs/signoff-07.rst`), both levels meet the release bars
+(`runs/release-03.rst`), and `make handoff` builds every hand-off view. The partition is verified on
 its own ports by its testbench in `tb/bank`, and the top's testbench counts beside it for coverage
 and mutants.
 
 ## Release 1.0
 
-Release 1.0 is commit `b84c0ca`. Every figure in the table below comes from that commit's layouts
-(bank-08 and top-15), built from a clean checkout in signoff-06; the pin rows and spine figures come
+Release 1.0 is commit `f5627d5`. Every figure in the table below comes from that commit's layouts
+(bank-08 and top-17), built from a clean checkout in signoff-07; the pin rows and spine figures come
 from the same layouts (`runs/top-11.rst`, `runs/spine-01.rst`). Later commits change only documents
 and run records.
 
@@ -42,13 +42,13 @@ and run records.
 
 Each figure names the run that gave it: `signoff` is a whole sign-off run of that level (its
 `report.json`), `bench` the testbench under sign-off, `check-*` the project's own scripts run by
-`make signoff`, `synth` the first synthesis. All are from signoff-06 unless named otherwise.
+`make signoff`, `synth` the first synthesis. All are from signoff-07 unless named otherwise.
 `runs/runs.csv` holds every layout run.
 
 | target (requirements) | figure | run |
 |---|---|---|
-| 800 MHz at SS, setup with 5% OCV and 40 ps uncertainty | bank +50.3 ps, top +153.7 ps | signoff (both levels) |
-| hold at SS and FF | bank +11.0 ps, top +12.8 ps (both at FF) | signoff |
+| 800 MHz at SS, setup with 5% OCV and 40 ps uncertainty | bank +50.3 ps, top +152.6 ps | signoff (both levels) |
+| hold at SS and FF | bank +11.0 ps, top +14.8 ps (both at FF) | signoff |
 | flat timing with extracted parasitics across both levels | setup +40.9 ps (func, SS), hold +11.2 ps (func, FF) | check-flat-timing |
 | drain latency within 10 cycles, identical from every bank | 9 cycles on every response, spread 0 | bench (signoff goals) |
 | line rate, four positions a cycle | 4.0 positions a cycle | bench `workload` |
@@ -58,7 +58,7 @@ Each figure names the run that gave it: `signoff` is a whole sign-off run of tha
 | partitions 2x2 around the spine, channels at most 12 um | both channels 11.98 um | check-outline |
 | partition utilization 52% | 54.5% | signoff (bank), check-outline |
 | layers: partitions M1-M6, top M1-M7, M8 and M9 power | held | signoff routing, check-outline |
-| SLVT at most 32% at each level | bank 3.7%, top 0.5% | check-slvt |
+| SLVT at most 32% at each level | bank 3.7%, top 1.2% | check-slvt |
 | static IR within 3% (1.0% bank, 2.0% top) | bank 0.42%, top 1.70%, 2.12% together | signoff ir, check-ir-split |
 | port budgets per partition, one set for all four placements | sdc, constrained and slack pass in both modes | signoff (bank) |
 | full scan, 20 top-level chains | 20 chains, 78 to 870 flops, shift clean | check-scan |
@@ -71,7 +71,7 @@ Each figure names the run that gave it: `signoff` is a whole sign-off run of tha
 | hand-over: assembled top GDS | `rcb_top.gds` with the four banks merged, with its LEF, Liberty, netlist, SPEF, SDCs | `make handoff` |
 | hand-over: budgets | top port budgets by interface and mode, bank budgets with each side's share | `make handoff` (`budgets/`) |
 | hand-over: pin orders for the read channel, detector and buffer manager | fixed rows, one file each (and for the LDPC decoder, fabric, test and the bank), held by the floorplan check | `make handoff` (`pins/`), `make ci-floorplan-check` |
-| release bars at both levels | SIGNOFF PASS rcb_bank and rcb_top with `--release` | release-02 |
+| release bars at both levels | SIGNOFF PASS rcb_bank and rcb_top with `--release` | release-03 |
 
 The top's own logic is 41% under the requirements' estimate of 16,000 cells; nothing was added to
 reach it. Timing figures of paths through the fakeram macros rest on their typical-only views and
