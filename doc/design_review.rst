@@ -146,8 +146,8 @@ Pin orders
 ----------
 
 The change from the tool's pin assignment to fixed pin rows at both levels (plan, *Floorplan*, *Pin
-order*) was reviewed in the same way, by a reviewer who had only the requirements and the plan's
-floorplan, interface and integration sections.
+order*) was reviewed in the same way, from the requirements and the plan's floorplan, interface
+and integration sections only.
 
 .. list-table::
    :header-rows: 1
