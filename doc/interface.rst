@@ -214,6 +214,7 @@ Offset  Name            Access  Reset        Fields
 0x030   ``REC_ADDR``    RW      0            bits 7:0; a write starts a read of that record word
 0x034   ``REC_DATA0``   RO      0            bits 31:0 of the record word last read
 0x038   ``REC_DATA1``   RO      0            bits 63:32 of the record word last read
+0x03C   ``FLOOR_COUNT`` RO      0            bits 6:0 ``LAST``, 25:16 ``TOTAL`` (added in release 1.1)
 ======  ==============  ======  ===========  ==================================================
 
 A write whose ``SEGMENTS`` field (bits 6:0) is not 4, 8, ... 72, or whose ``LEAK`` field (bits 3:0) is
@@ -239,12 +240,55 @@ Bit  Name         Set when
 9    ``FLOOR``    a segment's determinant was at or below the floor
 ===  ===========  =========================================================================
 
+``FLOOR_COUNT`` counts the segments whose determinant was at or below the floor, so that the retry
+firmware can judge after each revolution whether another read is worth taking. ``ERROR.FLOOR`` is
+unchanged beside it.
+
+* ``LAST`` is the count of the last read combined, 0 to 72. It is loaded in the cycle in which
+  ``STATUS`` bits 7:4 count that read, when the read closes.
+* ``TOTAL`` is the sum of ``LAST`` over every read combined since the sector started, 0 to 576. It is
+  loaded in the same cycle as ``LAST``.
+* Both fields clear when a sector starts (the cycle in which ``STATUS`` bits 7:4 return to 0) and while
+  the core is in reset. A write to the register is ignored, as for the other RO registers.
+
+A segment counts when its bank reports that its determinant took the floor. A segment refused or
+dropped in its read never reaches its inversion and does not count. The counts are exact for every
+read that closes; an aborted read is never counted.
+
+Floor counts (added in release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=============================================  =========================================================
+Events in one cycle                            Outcome
+=============================================  =========================================================
+``floor_event`` from several banks             Each counts, so up to four are added in one cycle.
+``floor_event`` and the load of ``LAST``       The event counts to the next read. The top registers
+                                               the banks' events once before it counts them, so an event
+                                               counts from the cycle after it arrives.
+``floor_event`` and a sector start             The event is dropped with the rest of the running count,
+                                               and both fields read 0. Events from the cycle after the
+                                               sector start on count to the sector.
+``floor_event`` and an abort                   A ``START`` during a read or its close aborts it. Events
+                                               from the abort until the sector start that ends it are
+                                               dropped, with those of the aborted read.
+``floor_event`` and a read of ``FLOOR_COUNT``  The read returns the fields as they were before that
+                                               cycle; the load or clear shows from the next access.
+load of ``LAST`` and a read of the register    As above: the read returns the previous read's fields.
+=============================================  =========================================================
+
+An abort leaves both fields as the last closed read left them, through the abort state, until the
+sector start that ends the abort clears them. A bank reports floor events only while it works on a
+segment, during a read, its close and the first cycles of an abort. ``LAST`` loads and a sector starts
+only once every bank is idle, so the second and third rows are defined for completeness and cannot be
+reached from the ports.
+
 AHB-Lite front end
 ------------------
 
 A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high. IDLE and BUSY
 transfers get a zero-wait OKAY. A taken transfer with ``ahb_hsize`` other than word, an address not
-aligned to a word, or an offset above 0x038 gets a two-cycle ERROR response and has no effect. Any other
+aligned to a word, or an offset above 0x03C (0x038 before release 1.1) gets a two-cycle ERROR response
+and has no effect. Any other
 transfer crosses to the core: the data phase holds ``ahb_hreadyout`` low until the core has done the
 access, then completes with OKAY (and ``ahb_hrdata`` for a read). At the nominal 2:1 clock ratio a
 lone transfer takes five or six ``hclk`` cycles and back-to-back transfers eight each.
