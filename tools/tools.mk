@@ -28,14 +28,14 @@ define run_pnr
 endef
 
 # EQUIVALENCE
-# $(call run_equiv,design,rtl files,netlist,work dir,libs,macro libs,synthesis stages)
+# $(call run_equiv,design,rtl files,netlist,work dir,libs,macro libs,synthesis stages[,black boxes])
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real folder
 # with its inputs one level below.
 define run_equiv
 	rm -rf $(4) && mkdir -p $(4)/in
 	cp $(3) $(4)/in/netlist.v
 	cp -r $(7) $(4)/in/stages
-	$(SYNTH_TOOL) ref --top $(1) --names slang $(foreach lib,$(5) $(6),--lib $(lib)) --remove-port scan_out \
+	$(SYNTH_TOOL) ref --top $(1) --names slang $(foreach lib,$(5) $(6),--lib $(lib)) $(foreach box,$(8),--blackbox $(box)) --remove-port scan_out \
 	  -o $(4)/in/ref.v --findings $(4)/in/findings.txt $(2) > $(4)/ref.log 2>&1 || (tail -20 $(4)/ref.log; exit 1)
 	python3 tools/eqcheck_job.py --top $(1) --netlist $(4)/in/netlist.v --ref $(4)/in/ref.v \
 	  --findings $(4)/in/findings.txt --libs "$(5) $(6)" --clocks "$(EQUIV_CLOCKS)" --hints $(4)/in/stages \
