@@ -8,6 +8,7 @@ include flow/flow.mk
 -include flow/stream.mk
 include checks/checks.mk
 include runs/spine.mk
+include eco/eco.mk
 
 .PHONY: help
 help:
@@ -18,7 +19,7 @@ help:
 # Both sign-off runs, then every project check, from a clean checkout: the layouts, views and GDS of
 # both levels are built first.
 .PHONY: signoff
-signoff: layouts bank-gds top-gds
+signoff: layouts bank-gds top-gds eco-gds
 	$(MAKE) signoff-all
 
 # Hand-off views of both levels for the chip's integration: GDS, abstract LEF, Liberty at SS, TT and

@@ -126,6 +126,7 @@ check-outline:
 IR_DIR := $(CHECKS_DIR)/ir
 IR_INPUTS := $(IR_DIR)/inputs
 SIGNOFF_OUT := build/signoff
+TOP_SIGNOFF := $(SIGNOFF_OUT)/rcb_top
 IR_BANKS_AS_BLOCKS = IR_BLOCK_MASTER=rcb_bank IR_BLOCK_RESULT=$(abspath $(IR_DIR)/rcb_bank.txt)
 
 # $(call ir_session,level,sdc,fixed powers,settings)
@@ -148,7 +149,7 @@ check-ir-split:
 	$(call ir_session,rcb_top,$(TOP_SDC),fakeram7_2048x39 4.0 fakeram_256x64 2.0,$(IR_BANKS_AS_BLOCKS))
 	python3 checks/ir_split.py \
 	  --rcb_bank-own $(IR_DIR)/rcb_bank.txt --rcb_bank-signoff $(SIGNOFF_OUT)/rcb_bank/report.json --rcb_bank-def $(BANK_FINAL).def \
-	  --rcb_top-own $(IR_DIR)/rcb_top.txt --rcb_top-signoff $(SIGNOFF_OUT)/rcb_top/report.json --rcb_top-def $(TOP_FINAL).def
+	  --rcb_top-own $(IR_DIR)/rcb_top.txt --rcb_top-signoff $(TOP_SIGNOFF)/report.json --rcb_top-def $(TOP_FINAL).def
 
 # SIGN-OFF
 # Both levels' sign-off runs, then every check above, each item to its own log and one line each.
