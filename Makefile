@@ -24,21 +24,33 @@ signoff: layouts bank-gds top-gds eco-gds
 
 # Hand-off views of both levels for the chip's integration: GDS, abstract LEF, Liberty at SS, TT and
 # FF, the routed netlist, extracted SPEF and the constraints of both modes. The top's netlist
-# instantiates the bank, whose netlist and SPEF go with it.
+# instantiates the bank, whose netlist and SPEF go with it. Release 1.1 hands over the top after ECO 1;
+# RELEASE=1.0 writes the views of release 1.0 from the same checkout.
 HANDOFF_DIR := build/handoff
+RELEASE ?= 1.1
+ifeq ($(RELEASE),1.0)
+HANDOFF_TOP_FINAL := $(TOP_DIR)/final/rcb_top
+HANDOFF_TOP_VIEWS := $(TOP_VIEWS)
+else
+HANDOFF_TOP_FINAL := $(ECO_FINAL)
+HANDOFF_TOP_VIEWS := $(ECO_TOP_VIEWS)
+endif
+HANDOFF_TOP_LIBS := $(foreach corner,ss tt ff,$(HANDOFF_TOP_VIEWS)/rcb_top_$(corner).lib)
+
 .PHONY: handoff
-handoff: layouts bank-gds top-gds $(TOP_VIEW_LIBS)
+handoff: layouts bank-gds $(HANDOFF_TOP_FINAL).gds $(HANDOFF_TOP_LIBS)
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/rcb_bank $(HANDOFF_DIR)/rcb_top
 	cp $(BANK_GDS) $(BANK_LEF) $(BANK_VIEW_FILES) $(BANK_VIEWS)/rcb_bank.spef $(BANK_DIR)/final/rcb_bank.v \
 	  constraints/rcb_bank.func.sdc constraints/rcb_bank.shift.sdc $(HANDOFF_DIR)/rcb_bank/
-	cp $(TOP_GDS) $(TOP_VIEWS)/rcb_top.lef $(TOP_VIEW_LIBS) $(TOP_VIEWS)/rcb_top.spef $(TOP_DIR)/final/rcb_top.v \
-	  constraints/rcb_top.func.sdc constraints/rcb_top.shift.sdc $(HANDOFF_DIR)/rcb_top/
+	cp $(HANDOFF_TOP_FINAL).gds $(HANDOFF_TOP_VIEWS)/rcb_top.lef $(HANDOFF_TOP_LIBS) $(HANDOFF_TOP_VIEWS)/rcb_top.spef \
+	  $(HANDOFF_TOP_FINAL).v constraints/rcb_top.func.sdc constraints/rcb_top.shift.sdc $(HANDOFF_DIR)/rcb_top/
 	cp $(HANDOFF_DIR)/rcb_bank/rcb_bank.v $(HANDOFF_DIR)/rcb_bank/rcb_bank.spef $(HANDOFF_DIR)/rcb_top/
-	python3 flow/handoff/budgets.py --constraints constraints --top-ports $(TOP_DIR)/final/rcb_top.v \
+	python3 flow/handoff/budgets.py --constraints constraints --top-ports $(HANDOFF_TOP_FINAL).v \
 	  --bank-ports $(BANK_DIR)/final/rcb_bank.v --out $(HANDOFF_DIR)/budgets
-	python3 flow/handoff/pins.py --top-def $(TOP_DIR)/final/rcb_top.def --top-netlist $(TOP_DIR)/final/rcb_top.v \
+	python3 flow/handoff/pins.py --top-def $(HANDOFF_TOP_FINAL).def --top-netlist $(HANDOFF_TOP_FINAL).v \
 	  --bank-def $(BANK_DIR)/final/rcb_bank.def --bank-netlist $(BANK_DIR)/final/rcb_bank.v --out $(HANDOFF_DIR)/pins
-	cd $(HANDOFF_DIR) && sha256sum */* > SHA256SUMS && cat SHA256SUMS
+	echo "release $(RELEASE)" > $(HANDOFF_DIR)/RELEASE
+	cd $(HANDOFF_DIR) && sha256sum RELEASE */* > SHA256SUMS && cat SHA256SUMS
 
 # The README's layout pictures, scaled down from the final layouts' pictures.
 .PHONY: readme-images

@@ -104,3 +104,12 @@ $(addprefix eco-,$(ECO_CHECKS)): eco-%: $(ECO_SRC)/applied
 	$(MAKE) --no-print-directory $* $(ECO_CHECK_SETTINGS)
 
 SIGNOFF_ITEMS += signoff-eco $(addprefix eco-,$(ECO_CHECKS))
+
+# VIEWS
+# The ECO'd top's own views for release 1.1's hand-off, one corner a session as for the release.
+ECO_TOP_VIEWS := $(ECO_TOP_DIR)/abstract
+ECO_VIEW_SETTINGS := $(TOP_BANK_VIEWS) EXTRA_TYPICAL_LIBS=$(abspath $(BANK_VIEWS)/rcb_bank_tt.lib) ABSTRACT_FROM=8_floor
+$(eval $(call pnr_stage,ECO_TOP,abstract_ss,flow/rcb_top/abstract.tcl,$(ECO_TOP_DIR)/8_floor.odb $(TOP_VIEW_FILES),$(ECO_VIEW_SETTINGS) VIEW_CORNER=slow,$(ECO_TOP_VIEWS)/rcb_top_ss.lib))
+$(eval $(call pnr_stage,ECO_TOP,abstract_tt,flow/rcb_top/abstract.tcl,$(ECO_TOP_DIR)/8_floor.odb $(TOP_VIEW_FILES) $(BANK_VIEWS)/rcb_bank_tt.lib,$(ECO_VIEW_SETTINGS) VIEW_CORNER=typical,$(ECO_TOP_VIEWS)/rcb_top_tt.lib))
+$(eval $(call pnr_stage,ECO_TOP,abstract_ff,flow/rcb_top/abstract.tcl,$(ECO_TOP_DIR)/8_floor.odb $(TOP_VIEW_FILES),$(ECO_VIEW_SETTINGS) VIEW_CORNER=fast,$(ECO_TOP_VIEWS)/rcb_top_ff.lib))
+$(ECO_TOP_VIEWS)/rcb_top.lef: $(ECO_TOP_VIEWS)/rcb_top_ss.lib
