@@ -81,10 +81,11 @@ eco-gds: $(ECO_FINAL).gds
 # The ECO'd top's netlist, scan stitched, against the patched RTL, with scan_en held low. The banks are
 # compared at their pins.
 ECO_EQUIV_DIR := $(ECO_DIR)/equiv
+ECO_EQUIV_NETLIST := $(ECO_FINAL).v
 .PHONY: eco-equiv
 eco-equiv: EQUIV_CLOCKS := clk hclk
 eco-equiv: $(ECO_FINAL).def
-	$(call run_equiv,rcb_top,$(ECO_TOP_RTL),$(ECO_FINAL).v,$(ECO_EQUIV_DIR),$(SLOW_LIBS),$(foreach m,$(TOP_MACROS),$(call macro_lib,$(m))),$(ECO_DIR)/synth/stages,rcb_bank)
+	$(call run_equiv,rcb_top,$(ECO_TOP_RTL),$(ECO_EQUIV_NETLIST),$(ECO_EQUIV_DIR),$(SLOW_LIBS),$(foreach m,$(TOP_MACROS),$(call macro_lib,$(m))),$(ECO_DIR)/synth/stages,rcb_bank)
 
 # SIGN-OFF
 # The ECO's own configuration, then every project check again on the ECO'd top, with the patched RTL
