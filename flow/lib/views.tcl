@@ -29,7 +29,7 @@ if {[llength [get_cells -hierarchical clkbuf_*]]} {
 # PARASITICS
 # A routed source is extracted. An earlier one (for a level above started ahead of this one's routing)
 # takes placement estimates. The slow session keeps the SPEF as a hand-off view.
-if {[regexp {^[67]_} [setting ABSTRACT_FROM]]} {
+if {[regexp {^[6-9]_} [setting ABSTRACT_FROM]]} {
     extract_parasitics -ext_model_file [setting PLATFORM_DIR]/rcx_patterns.rules
     set spef [file join $views ${design}_$suffix.spef]
     write_spef $spef
