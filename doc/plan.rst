@@ -104,7 +104,7 @@ Close
    Once every segment sent to a bank is done and every bank is idle, the read count increments, the load
    and drain pointers return to zero, the reciprocal of segment 0 is prepared, and the window opens
    again. The close takes at most ``1024 / LANES + 128`` cycles from the read's last beat (640 at two
-   lanes).
+   lanes). From release 1.1 the floor counts load in the cycle in which the read count increments.
 
 Abort
    ``START`` written in the read or close state aborts the read: further beats are refused, the banks get
@@ -407,3 +407,47 @@ Power grid and IR drop
    much over 100 um the M9 spreading resistance alone would spend the top's share, so 50 um leaves
    room for the vias and straps below. SRAM power for IR is as the requirements give it (3.0, 1.5, 2.0
    and 4.0 mW for the 256x128, 128x64, 256x64 and 2048x39).
+
+ECO 1: floor count (release 1.1)
+--------------------------------
+
+Release 1.1 adds ``FLOOR_COUNT`` at 0x03C (interface note, *Registers*), so that the retry firmware can
+see after each revolution how many segments of the read, and of the sector so far, took the
+determinant floor. The banks already report each floor with ``floor_event``, so the change lies in the
+top alone and is made as an ECO on the routed top of release 1.0, which stays as it was.
+
+Logic
+   ``rcb_floor_count`` sits in the hub. A bank's ``floor_event`` comes from its output register through
+   the bank's own clock tree and reaches the hub about 560 ps after the edge at SS, so the four pulses are
+   added and registered first (``hits``, 3 bits). Two running counts take ``hits``, one for the read (7
+   bits) and one for the sector (10 bits), each through an adder of its own, so that no path chains two
+   adders. When the window logic counts the read (``read_done``) the read's count goes to ``LAST`` and
+   the sector's to ``TOTAL``, and the read's count starts again from zero. A sector start clears
+   everything, so the events of an aborted read never reach ``TOTAL``. The unit has 37 flops. The AHB
+   front end accepts offsets up to 0x03C and the read multiplexer returns the register at index 15.
+   Nothing on the drain, write or LDPC paths changes, so every latency stays as in release 1.0.
+
+ECO stage
+   The RTL change is a patch (``eco/floor-count-rtl.patch``) that make applies to a copy. Synthesis of the
+   patched top with the released script gives 9,659 cells against 9,528, so the patch synthesizes to
+   131 cells. The stage (``flow/rcb_top/eco_floor.tcl``) then works on the routed database of release
+   1.0:
+
+   * The layout tool's netlist update brings in the patched netlist. Registers, blocks and ports pair
+     by name, and the gates of every cone whose signal already exists in the layout stay. Beforehand the
+     released scan flops are given their masters and chain neighbours in the target netlist, so that
+     only the patch's own cones differ.
+   * New gates are named ``eco1_*``; new registers keep their RTL names and are swapped to scan flops.
+   * The new cells are placed with every released cell locked. Fill within 3 um of them is taken out
+     first and the rows are filled again at the end.
+   * Each new flop joins the leaf net of the nearest released flop that the core clock reaches through
+     buffers only, so no tree is built and no gate sees the new flops.
+   * The new flops join the top chain of the nearest released flop whose output goes straight to the
+     next scan input, in nearest-neighbour order, with that flop's scan enable net.
+   * Slew, capacitance and hold are repaired on the ECO's nets alone, with the release's hold margin,
+     and only the changed nets are routed again.
+
+   Its sign-off configuration (``signoff/rcb_top_floor.toml``) includes the top's locked limits and
+   freezes ports, pins, pin order, outline, placement and clock tree against release 1.0's routed top,
+   with the new clock sinks and the removed gates listed. Its own goals are no moved cell and at most
+   262 added cells, twice the patch's synthesized count.
