@@ -79,7 +79,8 @@ dict for {name status} $released { [$block findInst $name] setPlacementStatus $s
 
 # CLOCK
 # No new tree: each new flop joins the leaf net of the nearest released flop that the core clock
-# reaches through buffers alone, so that it sees no clock gate.
+# reaches through buffers alone, so that it sees no clock gate. A leaf takes at most six new flops,
+# a fifth of a typical hub leaf, so that its arrival moves by a few picoseconds at most.
 proc clock_kind {net} {
     for {set depth 0} {$depth < 64} {incr depth} {
         foreach bterm [$net getBTerms] {
@@ -128,17 +129,26 @@ foreach inst [$block getInsts] {
     if {[dict get $leaf_kind $name] eq "clk"} { lappend core_flops $inst }
 }
 
+set leaf_limit 6
+set taken [dict create]
 foreach name $flop_names {
     set inst [$block findInst $name]
-    set neighbour [nearest $inst $core_flops]
+    set open_flops [lmap flop $core_flops {
+        set leaf_name [[[$flop findITerm CLK] getNet] getName]
+        if {[dict exists $taken $leaf_name] && [dict get $taken $leaf_name] >= $leaf_limit} continue
+        set flop
+    }]
+    set neighbour [nearest $inst $open_flops]
     set leaf [[$neighbour findITerm CLK] getNet]
+    dict incr taken [$leaf getName]
     [$inst findITerm CLK] connect $leaf
     puts "eco: $name clocked from [$leaf getName] beside [$neighbour getName]"
 }
 
 # SCAN
-# The new flops join the chain of the nearest released flop whose output goes straight to the next
-# flop's scan input, in nearest-neighbour order from it; the scan enable is that flop's own net.
+# The new flops join the chain of the nearest released flop of the core clock whose output goes
+# straight to the next flop's scan input, in nearest-neighbour order from it; the scan enable is that
+# flop's own net. The core clock's flops are on clk chains only, never on the hclk chain.
 set links {}
 foreach inst $core_flops {
     set qn [[$inst findITerm QN] getNet]
