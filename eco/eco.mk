@@ -114,3 +114,26 @@ $(eval $(call pnr_stage,ECO_TOP,abstract_ss,flow/rcb_top/abstract.tcl,$(ECO_TOP_
 $(eval $(call pnr_stage,ECO_TOP,abstract_tt,flow/rcb_top/abstract.tcl,$(ECO_TOP_DIR)/8_floor.odb $(TOP_VIEW_FILES) $(BANK_VIEWS)/rcb_bank_tt.lib,$(ECO_VIEW_SETTINGS) VIEW_CORNER=typical,$(ECO_TOP_VIEWS)/rcb_top_tt.lib))
 $(eval $(call pnr_stage,ECO_TOP,abstract_ff,flow/rcb_top/abstract.tcl,$(ECO_TOP_DIR)/8_floor.odb $(TOP_VIEW_FILES),$(ECO_VIEW_SETTINGS) VIEW_CORNER=fast,$(ECO_TOP_VIEWS)/rcb_top_ff.lib))
 $(ECO_TOP_VIEWS)/rcb_top.lef: $(ECO_TOP_VIEWS)/rcb_top_ss.lib
+
+# CLOCK LEAVES
+# The arrival at the released sinks of every clock leaf that took a new flop, before and after the
+# ECO, at SS and FF, one corner a session.
+LEAVES_DIR := $(ECO_DIR)/leaves
+ECO_LEAVES = $(shell sed -n 's/^eco: .* clocked from \([^ ]*\) .*/\1/p' $(ECO_TOP_DIR)/logs/8_floor.log | sort -u)
+
+# $(call leaves_session,layout,name,corner)
+define leaves_session
+	$(call run_pnr,runs/eco_leaves.tcl,$(LEAVES_DIR)/$(2)_$(3).log,VIEW_CORNER=$(3) $(TOP_BANK_VIEWS) SDC_FILE=$(abspath $(TOP_SDC)) \
+	  LEAVES_DB=$(abspath $(1)) LEAVES_NETS="$(ECO_LEAVES)" LEAVES_RESULT=$(abspath $(LEAVES_DIR)/$(2)_$(3).txt))
+endef
+
+.PHONY: eco-leaf-report
+eco-leaf-report: $(ECO_TOP_DIR)/8_floor.odb
+	rm -rf $(LEAVES_DIR) && mkdir -p $(LEAVES_DIR)
+	$(call leaves_session,$(ECO_START),release,slow)
+	$(call leaves_session,$(ECO_START),release,fast)
+	$(call leaves_session,$(ECO_TOP_DIR)/8_floor.odb,eco,slow)
+	$(call leaves_session,$(ECO_TOP_DIR)/8_floor.odb,eco,fast)
+	@printf '%-22s %5s %5s %7s %7s %7s %7s\n' leaf pins flops ss_1.0 ss_1.1 ff_1.0 ff_1.1
+	@join $(LEAVES_DIR)/release_slow.txt $(LEAVES_DIR)/eco_slow.txt | join - $(LEAVES_DIR)/release_fast.txt | join - $(LEAVES_DIR)/eco_fast.txt \
+	  | awk '{printf "%-22s %5s %5s %7s %7s %7s %7s\n", $$1, $$5, $$6, $$4, $$7, $$10, $$13}'
