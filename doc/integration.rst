@@ -11,8 +11,9 @@ Views
 -----
 
 ``make handoff`` builds both levels from the checkout and writes their views to ``build/handoff/``,
-with the SHA-256 sum of every file in ``SHA256SUMS``. Every view comes from the routed and extracted
-layouts of the same build (bank-08 and top-17 for release 1.0). The chip needs the ``rcb_top`` folder,
+with the SHA-256 sum of every file in ``SHA256SUMS`` and the release in ``RELEASE``. Every view comes
+from the routed and extracted layouts of the same build: bank-08 and, for release 1.1, the top after
+ECO 1 (eco-01); ``make handoff RELEASE=1.0`` writes release 1.0's views (bank-08 and top-17). The chip needs the ``rcb_top`` folder,
 the budgets and the pin files; the bank's files complete the netlist and parasitics.
 
 ====================================  ============================================================================
@@ -147,15 +148,35 @@ M9 straps every 50 um or closer; the plan shows that a pitch over about 100 um w
 share on its own. The block draws about 145 mW at TT in the testbench's workload (signoff-07), with
 the SRAMs at the requirements' powers.
 
+Release 1.1
+-----------
+
+Release 1.1 changes the top's function by ECO 1 and nothing else (`Retry combiner plan`, *ECO 1*).
+
+* Register map: ``FLOOR_COUNT`` at 0x03C (read only, ``LAST`` in bits 6:0 and ``TOTAL`` in bits
+  25:16). An access to 0x03C now completes with OKAY; in release 1.0 it got the two-cycle ERROR. Offsets
+  from 0x040 still get ERROR.
+* Scan: chain 17 grows from 804 to 841 flops and now gives its input inverted at ``scan_out[17]``. The
+  other chains are as in release 1.0.
+* Views: the top's GDS, netlist, SPEF and Liberty at SS, TT and FF change with the 184 added and 14
+  removed cells.
+
+Unchanged, and byte for byte the same files in ``make handoff`` of both releases: the top's LEF
+(outline, pins and obstructions), every pin file, both budget tables, the constraints, and every view
+of the bank. The port budgets and the drain latency of nine cycles stay as in release 1.0. The new
+flops hang on existing clock leaves, so the mean ``clk`` arrival at the port registers moves by under
+1 ps (351.8, 258.3 and 205.3 ps at SS, TT and FF against the table below, eco-01).
+
 Test
 ----
 
 ``scan_mode`` high bypasses every reset synchronizer, and ``scan_en`` shifts the 20 chains on
 ``scan_in[19:0]`` and ``scan_out[19:0]``; both must be held low in functional mode. Chains 0 to 15
 run through the banks (``u_bank0`` holds 0 to 3, and so on) with 870 flops each, chains 16 to 18 hold
-the top's ``clk`` flops (804, 804 and 803), and chain 19 the 78 ``hclk`` flops. The kit's scan flop
-has an inverting output only, so a chain may invert: chain 18 gives its input inverted at
-``scan_out[18]``, the others do not. ``make check-scan`` shifts 128 bits through every chain of the
+the top's ``clk`` flops (804, 841 and 803 in release 1.1; 804, 804 and 803 in release 1.0), and chain
+19 the 78 ``hclk`` flops. The kit's scan flop has an inverting output only, so a chain may invert: in
+release 1.1 chains 17 and 18 give their input inverted at ``scan_out``, the others do not (in release
+1.0 only chain 18). ``make check-scan`` shifts 128 bits through every chain of the
 routed netlists in simulation and logs each chain's length and inversion.
 
 Estimates

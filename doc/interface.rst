@@ -186,7 +186,8 @@ Drain reads
    result. The top issues drain reads only while every bank is idle.
 
 Events
-   ``sat_event`` and ``floor_event`` are one-cycle pulses; the top turns them into sticky bits.
+   ``sat_event`` and ``floor_event`` are one-cycle pulses; the top turns them into sticky bits, and from
+   release 1.1 it also counts ``floor_event`` (``FLOOR_COUNT``).
 
 Registers
 ---------
@@ -264,16 +265,22 @@ Events in one cycle                            Outcome
 ``floor_event`` from several banks             Each counts, so up to four are added in one cycle.
 ``floor_event`` and the load of ``LAST``       The event counts to the next read. The top registers
                                                the banks' events once before it counts them, so an event
-                                               counts from the cycle after it arrives.
+                                               counts from the cycle after it arrives: one that arrived
+                                               the cycle before the load is in ``LAST`` and ``TOTAL``.
 ``floor_event`` and a sector start             The event is dropped with the rest of the running count,
                                                and both fields read 0. Events from the cycle after the
                                                sector start on count to the sector.
 ``floor_event`` and an abort                   A ``START`` during a read or its close aborts it. Events
                                                from the abort until the sector start that ends it are
                                                dropped, with those of the aborted read.
-``floor_event`` and a read of ``FLOOR_COUNT``  The read returns the fields as they were before that
-                                               cycle; the load or clear shows from the next access.
-load of ``LAST`` and a read of the register    As above: the read returns the previous read's fields.
+``floor_event`` and a read of ``FLOOR_COUNT``  An event changes neither field; only a load or a clear
+                                               does.
+load of ``LAST`` and a read of the register    The read returns the fields as they were before that
+                                               cycle; the new fields show from the next access.
+``START`` and the end of a close               In the cycle in which the close would count the read,
+                                               ``START`` wins: the read is aborted, not counted, and
+                                               ``LAST`` does not load. The fields clear at the sector
+                                               start that follows.
 =============================================  =========================================================
 
 An abort leaves both fields as the last closed read left them, through the abort state, until the
@@ -281,6 +288,11 @@ sector start that ends the abort clears them. A bank reports floor events only w
 segment, during a read, its close and the first cycles of an abort. ``LAST`` loads and a sector starts
 only once every bank is idle, so the second and third rows are defined for completeness and cannot be
 reached from the ports.
+
+Firmware that serves both releases can tell them apart by a read of 0x03C, which gets ERROR from
+release 1.0. To pair ``LAST`` with a read number, read ``STATUS`` and then ``FLOOR_COUNT`` in the open
+window: neither changes there, since a read takes at least 9,216 cycles. A segment refused or dropped
+in its read (``ERROR.SEGMENT``) never reaches its inversion, so ``LAST`` does not count it.
 
 AHB-Lite front end
 ------------------

@@ -272,7 +272,7 @@ Minimum lengths
 
 Each reset alone
    A core reset returns the top to idle, clears the read count, the window state, the banks' work, the
-   error register and the configuration, and leaves the SRAM contents as they were. Records written
+   error register, the configuration and (from release 1.1) the floor counts, and leaves the SRAM contents as they were. Records written
    before it still hold ``W``, so the next sector must start with ``START``. A fabric reset ends the
    front end's transfer and leaves the core side untouched.
 
@@ -412,8 +412,8 @@ ECO 1: floor count (release 1.1)
 --------------------------------
 
 Release 1.1 adds ``FLOOR_COUNT`` at 0x03C (interface note, *Registers*), so that the retry firmware can
-see after each revolution how many segments of the read, and of the sector so far, took the
-determinant floor. The banks already report each floor with ``floor_event``, so the change lies in the
+see after each revolution how many segments of the last read took the determinant floor, and the sum
+of that count over the sector's reads. The banks already report each floor with ``floor_event``, so the change lies in the
 top alone and is made as an ECO on the routed top of release 1.0, which stays as it was.
 
 Logic
@@ -434,18 +434,27 @@ ECO stage
    1.0:
 
    * The layout tool's netlist update brings in the patched netlist. Registers, blocks and ports pair
-     by name, and the gates of every cone whose signal already exists in the layout stay. Beforehand the
-     released scan flops are given their masters and chain neighbours in the target netlist, so that
-     only the patch's own cones differ.
+     by name. Every register, block or port input whose function changed gets its new cone, which
+     reuses any released net that already carries one of its signals; the released gates left without a
+     load are removed. In ECO 1 these are the read multiplexer's bits for index 15, the offset check of
+     the ``hclk`` front end, and the new unit. Beforehand the released scan flops are given their masters
+     and chain neighbours in the target netlist, so that only the patch's own cones differ.
    * New gates are named ``eco1_*``; new registers keep their RTL names and are swapped to scan flops.
-   * The new cells are placed with every released cell locked. Fill within 3 um of them is taken out
-     first and the rows are filled again at the end.
+   * The netlist update gives each new cell a place near its pins, not a legal one. Fill within 3 um
+     of those places is taken out, the new cells are legalized with every released cell locked, and the
+     rows are filled again at the end. Fill and decap cells are not counted as added or removed.
    * Each new flop joins the leaf net of the nearest released flop that the core clock reaches through
-     buffers only, so no tree is built and no gate sees the new flops.
-   * The new flops join the top chain of the nearest released flop whose output goes straight to the
-     next scan input, in nearest-neighbour order, with that flop's scan enable net.
-   * Slew, capacitance and hold are repaired on the ECO's nets alone, with the release's hold margin,
-     and only the changed nets are routed again.
+     buffers only, so no tree is built and no gate sees the new flops. A leaf takes at most six of them,
+     a fifth of a hub leaf's 30 to 40 sinks. The released sinks of the ten leaves that took them arrive
+     at most 3.8 ps later at SS and 2.4 ps at FF (``make eco-leaf-report``), and sign-off times every
+     released path again at both corners.
+   * The new flops join the ``clk`` chain of the nearest released ``clk`` flop whose output goes straight
+     to the next scan input, in nearest-neighbour order, with that flop's scan enable net. No ``clk``
+     flop is on the ``hclk`` chain, so the chain keeps one clock.
+   * Slew, capacitance and hold are repaired with every released cell held as it is, so repair only adds
+     buffers on the ECO's nets and sizes its own cells, with the release's hold margin. Where a new cone
+     reuses a released net, its new loads are buffered off the released driver. Only the changed nets
+     are routed again.
 
    Its sign-off configuration (``signoff/rcb_top_floor.toml``) includes the top's locked limits and
    freezes ports, pins, pin order, outline, placement and clock tree against release 1.0's routed top,
