@@ -76,18 +76,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=quiet",
-      "+test=sectors",
-      "+test=abort",
-      "+test=refusals",
-      "+test=segments4",
-      "+test=erasure",
-      "+test=resets",
-      "+test=resets +hclk_ns=3.3 +hclk_phase_ns=1.7 +seed=2",
-      "+test=crossing +hclk_ns=2.437 +hclk_phase_ns=0.31",
-      "+test=crossing +hclk_ns=2.5 +hclk_phase_ns=1.05 +seed=3",
-      "+test=ldpc"
+      "+test=workload +cases=build/eco/src/tests/cases",
+      "+test=quiet +cases=build/eco/src/tests/cases",
+      "+test=sectors +cases=build/eco/src/tests/cases",
+      "+test=abort +cases=build/eco/src/tests/cases",
+      "+test=refusals +cases=build/eco/src/tests/cases",
+      "+test=segments4 +cases=build/eco/src/tests/cases",
+      "+test=erasure +cases=build/eco/src/tests/cases",
+      "+test=resets +cases=build/eco/src/tests/cases",
+      "+test=resets +hclk_ns=3.3 +hclk_phase_ns=1.7 +seed=2 +cases=build/eco/src/tests/cases",
+      "+test=crossing +hclk_ns=2.437 +hclk_phase_ns=0.31 +cases=build/eco/src/tests/cases",
+      "+test=crossing +hclk_ns=2.5 +hclk_phase_ns=1.05 +seed=3 +cases=build/eco/src/tests/cases",
+      "+test=ldpc +cases=build/eco/src/tests/cases"
     ],
     "timescale": "1ns/1ps"
   },

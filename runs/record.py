@@ -42,7 +42,7 @@ def main():
     args = parser.parse_args()
 
     values = figures(os.path.join(args.build, 'reports', f'{args.stage}.rpt'))
-    routed = [os.path.join(args.build, 'logs', f'{stage}.log') for stage in ('6_route', '7_eco')]
+    routed = [os.path.join(args.build, 'logs', f'{stage}.log') for stage in ('6_route', '7_eco', '8_floor')]
     routed = [log for log in routed if args.stage >= os.path.basename(log)[:-4] and os.path.exists(log)]
     rows = []
     if os.path.exists(args.table):
