@@ -204,6 +204,82 @@ and integration sections only.
      - Corrected; they keep the full one-cycle budget and no exception.
      - signoff slack and exceptions (no exception on them)
 
+ECO 1: floor count
+------------------
+
+The floor-count register of release 1.1 and the ECO that makes it (plan, *ECO 1*; interface,
+*Registers*) were reviewed in the same way, from the requirements, the plan and the interface note only,
+before the stage was run for the record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The plan said the netlist update keeps every gate whose signal already exists. Taken literally,
+       the read multiplexer's bits for index 15 and the front end's offset check would stay as in
+       release 1.0, so 0x03C would still get ERROR.
+     - serious
+     - Reworded: every input whose function changed gets its new cone, and the released gates left
+       without a load are removed and listed under ``[frozen]``.
+     - sign-off ``equiv`` and ``rtl`` of ``rcb_top_floor``; ``make eco-equiv``, which also fails the
+       released netlist against the patched RTL (eco-01)
+   * - E2
+     - Adding flops to the nearest clock leaf has no limit. 37 flops on one or two hub leaves would
+       delay them by some 35 ps and take that from the hold of released paths into the drain stages.
+     - serious
+     - A leaf takes at most six new flops, so they spread over ten leaves. The released sinks of those
+       leaves arrive at most 3.8 ps later at SS and 2.4 ps at FF, and sign-off times every released
+       path again.
+     - ``make eco-leaf-report``; sign-off ``slack`` and ``clocks`` of ``rcb_top_floor``; check-flat-timing
+       on the ECO'd top (eco-01)
+   * - E3
+     - ``START`` in the cycle in which the close would count the read could be read as counting the read
+       or as aborting it.
+     - minor
+     - Stated in the interface note: ``START`` wins, the read is aborted and not counted.
+     - the window logic's existing rule (release 1.0); the model follows it. No run hits that exact
+       cycle.
+   * - E4
+     - The goal of at most 262 added cells did not say whether refilled fill and decap cells count.
+     - minor
+     - They do not (sign-off counts logic cells); the plan says so, and gives the order of the steps.
+     - sign-off ``frozen`` and ``goals`` (184 added)
+   * - E5
+     - The plan called ``TOTAL`` the floored segments of the sector, which reads as distinct segments
+       (0 to 72); the interface note sums ``LAST`` over the reads (0 to 576).
+     - minor
+     - The plan now says "the sum of that count over the sector's reads".
+     - bench ``resets`` (``TOTAL`` 576 after eight reads of 72)
+   * - E6
+     - Repair on the ECO's nets could resize a released driver.
+     - minor
+     - Every released cell is held by ``set_dont_touch`` through repair; new loads on a released net are
+       buffered off it.
+     - sign-off ``frozen`` (0 resized, 0 moved)
+   * - E7
+     - The scan rule could put a ``clk`` flop on the ``hclk`` chain.
+     - note
+     - The chain is chosen among ``clk`` flops only.
+     - check-scan on the ECO'd top (chain 17, 841 flops)
+   * - E8
+     - The floor-count table left the event one cycle before a load open, implied that an event changes
+       the fields, and the bank's *Events* paragraph and the plan's reset list were stale.
+     - note
+     - All reworded.
+     - unit bench of the floor counter
+   * - E9
+     - Firmware cannot tell the releases apart by ``ID``, and reads ``LAST`` and the read number from two
+       registers.
+     - note
+     - The interface note gives the probe (0x03C gets ERROR from release 1.0) and the read order.
+     - none needed
+
 Changes made while writing the specification
 --------------------------------------------
 
