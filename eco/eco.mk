@@ -16,7 +16,7 @@ $(ECO_SRC)/applied: $(ECO_DIR)/stamps/src
 	find $(ECO_SRC) -name '*.orig' -o -name '*.rej' | grep . && exit 1 || true
 	touch $@
 
-.PHONY: eco-src eco-bench eco-model-test eco-cases
+.PHONY: eco-src eco-bench eco-model-test eco-unit
 eco-src: $(ECO_SRC)/applied
 
 # The patched bench and model run inside the copy, with their own build folders there.
@@ -25,6 +25,10 @@ eco-bench: $(ECO_SRC)/applied
 
 eco-model-test: $(ECO_SRC)/applied
 	$(MAKE) --no-print-directory -C $(ECO_SRC) -f model/model.mk model-test
+
+# The floor counter on its own ports, for the cases that the top's ports cannot reach.
+eco-unit: $(ECO_SRC)/applied
+	$(MAKE) --no-print-directory -C $(ECO_SRC) -f tb/unit/unit.mk unit-floor
 
 # SYNTHESIS
 # The patched top, with the released script and settings. The banks are not touched.
