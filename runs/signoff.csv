@@ -29,3 +29,21 @@ rcb_top,setup_slack_ns,0.152576
 rcb_top,synth_cells,9522
 rcb_top,timed_endpoints,16137
 rcb_top,wire_length_um,283145
+rcb_top_floor,bench_cycles,68857
+rcb_top_floor,bench_drain_latency_max_cycles,9
+rcb_top_floor,bench_drain_latency_min_cycles,9
+rcb_top_floor,bench_positions_per_cycle,4
+rcb_top_floor,cell_area_um2,1922.29
+rcb_top_floor,core_area_um2,100790
+rcb_top_floor,die_area_um2,102199
+rcb_top_floor,drain_latency_spread_cycles,0
+rcb_top_floor,excepted_endpoints,2036
+rcb_top_floor,exceptions,15
+rcb_top_floor,hold_slack_ns,0.009644
+rcb_top_floor,max_delays_ns,11.25
+rcb_top_floor,period_ns,1.25
+rcb_top_floor,power_mw,145.407
+rcb_top_floor,setup_slack_ns,0.153115
+rcb_top_floor,synth_cells,9653
+rcb_top_floor,timed_endpoints,16322
+rcb_top_floor,wire_length_um,284831
