@@ -255,7 +255,7 @@ before the stage was run for the record.
        (0 to 72); the interface note sums ``LAST`` over the reads (0 to 576).
      - minor
      - The plan now says "the sum of that count over the sector's reads".
-     - bench ``resets`` (``TOTAL`` 576 after eight reads of 72)
+     - bench ``ldpc`` (``TOTAL`` 576 after eight reads of 72)
    * - E6
      - Repair on the ECO's nets could resize a released driver.
      - minor

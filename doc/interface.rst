@@ -196,27 +196,27 @@ The register file sits in the core domain behind the AHB-Lite front end. It deco
 ``ahb_hsel`` selects the block. Only word transfers are accepted. Configuration registers read back the
 last value written; their values take effect at the next sector start, once every bank is idle.
 
-======  ==============  ======  ===========  ==================================================
-Offset  Name            Access  Reset        Fields
-======  ==============  ======  ===========  ==================================================
-0x000   ``ID``          RO      0x52434231   block identifier
-0x004   ``CTRL``        WO      0            bit 0 ``START``: write 1 to start a sector; reads 0
-0x008   ``SEGMENTS``    RW      72           bits 6:0, segments a read (4 to 72 in steps of 4)
-0x00C   ``TARGET``      RW      0            bits 7:0 t0, 15:8 t1, 23:16 t2 (two's complement)
-0x010   ``LEAK``        RW      6            bits 3:0, leak shift L (2 to 10)
-0x014   ``VREF``        RW      256          bits 15:0, reference variance
-0x018   ``DET_FLOOR``   RW      0            bits 31:0, determinant floor
-0x01C   ``COV_INIT11``  RW      2048         bits 20:0, seed c11 (record format)
-0x020   ``COV_INIT22``  RW      2048         bits 20:0, seed c22 (record format)
-0x024   ``COV_INIT12``  RW      0            bits 21:0, seed c12 (record format, two's complement)
-0x028   ``STATUS``      RO      --           bits 2:0 state, 7:4 reads combined, 11:8 bank idle,
-                                             23:12 decision words loaded
-0x02C   ``ERROR``       RW1C    0            sticky bits, table below
-0x030   ``REC_ADDR``    RW      0            bits 7:0; a write starts a read of that record word
-0x034   ``REC_DATA0``   RO      0            bits 31:0 of the record word last read
-0x038   ``REC_DATA1``   RO      0            bits 63:32 of the record word last read
-0x03C   ``FLOOR_COUNT`` RO      0            bits 6:0 ``LAST``, 25:16 ``TOTAL`` (added in release 1.1)
-======  ==============  ======  ===========  ==================================================
+======  ===============  ======  ===========  ==================================================
+Offset  Name             Access  Reset        Fields
+======  ===============  ======  ===========  ==================================================
+0x000   ``ID``           RO      0x52434231   block identifier
+0x004   ``CTRL``         WO      0            bit 0 ``START``: write 1 to start a sector; reads 0
+0x008   ``SEGMENTS``     RW      72           bits 6:0, segments a read (4 to 72 in steps of 4)
+0x00C   ``TARGET``       RW      0            bits 7:0 t0, 15:8 t1, 23:16 t2 (two's complement)
+0x010   ``LEAK``         RW      6            bits 3:0, leak shift L (2 to 10)
+0x014   ``VREF``         RW      256          bits 15:0, reference variance
+0x018   ``DET_FLOOR``    RW      0            bits 31:0, determinant floor
+0x01C   ``COV_INIT11``   RW      2048         bits 20:0, seed c11 (record format)
+0x020   ``COV_INIT22``   RW      2048         bits 20:0, seed c22 (record format)
+0x024   ``COV_INIT12``   RW      0            bits 21:0, seed c12 (record format, two's complement)
+0x028   ``STATUS``       RO      --           bits 2:0 state, 7:4 reads combined, 11:8 bank idle,
+                                              23:12 decision words loaded
+0x02C   ``ERROR``        RW1C    0            sticky bits, table below
+0x030   ``REC_ADDR``     RW      0            bits 7:0; a write starts a read of that record word
+0x034   ``REC_DATA0``    RO      0            bits 31:0 of the record word last read
+0x038   ``REC_DATA1``    RO      0            bits 63:32 of the record word last read
+0x03C   ``FLOOR_COUNT``  RO      0            bits 6:0 ``LAST``, 25:16 ``TOTAL`` (added in release 1.1)
+======  ===============  ======  ===========  ==================================================
 
 A write whose ``SEGMENTS`` field (bits 6:0) is not 4, 8, ... 72, or whose ``LEAK`` field (bits 3:0) is
 outside 2 to 10, is ignored and sets ``ERROR.CONFIG``; the other bits of the word are not judged. Unused bits read 0 and ignore writes. ``REC_DATA0`` and ``REC_DATA1`` hold the word

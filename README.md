@@ -16,18 +16,45 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-Signed off and released as 1.0. `make signoff` from a clean checkout gives SIGNOFF PASS at both
-levels and passes every project check (`runs/signoff-07.rst`), both levels meet the release bars
-(`runs/release-03.rst`), and `make handoff` builds every hand-off view. The partition is verified on
-its own ports by its testbench in `tb/bank`, and the top's testbench counts beside it for coverage
-and mutants.
+Signed off and released as 1.1, which adds the floor-count register by ECO 1 on the routed top of
+release 1.0. `make signoff` from a clean checkout gives SIGNOFF PASS for `rcb_bank`, `rcb_top`
+(release 1.0's top) and `rcb_top_floor` (the ECO'd top), and passes every project check on both tops
+(`runs/eco-01.rst`). Release 1.0 stays buildable and signed off from the same checkout. The partition
+is verified on its own ports by its testbench in `tb/bank`, and the top's testbench counts beside it
+for coverage and mutants.
+
+## Release 1.1
+
+Release 1.1 is the commit that lands this section's record (see `runs/eco-01.rst`, which names the
+commit that was built). It adds `FLOOR_COUNT` at 0x03C, the number of segments whose determinant took
+the floor in the last read and summed over the sector (`doc/interface.rst`, *Registers*). The change
+is ECO 1 (plan, *ECO 1*): the RTL, bench, model and case changes are patches in `eco/`, applied to a
+copy, and a scripted stage (`flow/rcb_top/eco_floor.tcl`) takes release 1.0's routed top to the new
+netlist with every released cell locked. The bank and its views are not touched.
+
+| figure (ECO'd top) | release 1.1 | release 1.0 |
+|---|---|---|
+| setup at SS, func | +154.3 ps | +154.8 ps |
+| hold at FF | +9.6 ps (a scan link between two new flops) | +14.8 ps |
+| flat timing across both levels | +40.9 ps setup, +11.2 ps hold | the same |
+| cells added, removed, resized, moved | 186, 14, 0, 0 (goals: at most 262 added, none moved) | |
+| nets rerouted | 293 | |
+| power, static IR drop at the top | 145.41 mW, 1.70% | 145.36 mW, 1.70% |
+| drain latency, throughput | 9 cycles from every bank, 4.0 positions a cycle | the same |
+| scan | chain 17 has 841 flops and inverts; the others as before | 804 |
+| outline, pins, pin files, budgets, bank views, top LEF | byte for byte as in release 1.0 | |
+
+Figures are from the clean-checkout `make signoff` recorded in `runs/eco-01.rst`, with
+`signoff/rcb_top_floor.toml`, whose `[frozen]` table holds ports, pins, pin order, outline, placement
+and clock tree against release 1.0's routed top. `make handoff` writes release 1.1's views;
+`make handoff RELEASE=1.0` writes release 1.0's.
 
 ## Release 1.0
 
 Release 1.0 is commit `f5627d5`. Every figure in the table below comes from that commit's layouts
 (bank-08 and top-17), built from a clean checkout in signoff-07; the pin rows and spine figures come
-from the same layouts (`runs/top-11.rst`, `runs/spine-01.rst`). Later commits change only documents
-and run records.
+from the same layouts (`runs/top-11.rst`, `runs/spine-01.rst`). Later commits add ECO 1 beside it;
+release 1.0's layouts still build byte for byte.
 
 - Closed: timing at SS and FF in both modes at both levels and flat across them, port budgets for all
   four bank placements, the drain latency from every bank, throughput, outline and its goal, layers,
@@ -93,7 +120,10 @@ need a reason from a report, a review or a failing test, and are listed in the r
 | `make bank-route top-route` | the layout of each level, stage by stage |
 | `make handoff` | the hand-off views of both levels in `build/handoff/`: GDS, abstract LEF, Liberty at SS, TT and FF (one corner a session), routed netlist, extracted SPEF, both modes' constraints, the budget tables and the pin files |
 | `make spine-report` | wire, repeaters and delay of the spine buses in the routed top, one path a bit |
-| `make signoff` | both sign-off runs and every project check (`check-scan`, `check-fourstate`, `check-flat-timing`, `check-slvt`, `check-outline`, `check-ir-split`) |
+| `make signoff` | the sign-off runs of `rcb_bank`, `rcb_top` and `rcb_top_floor`, and every project check (`check-scan`, `check-fourstate`, `check-flat-timing`, `check-slvt`, `check-outline`, `check-ir-split`) on both tops |
+| `make eco-layout eco-equiv` | ECO 1's stage on the released routed top, and its netlist proved against the patched RTL |
+| `make eco-bench eco-unit eco-model-test` | the patched top bench, the floor counter's unit bench and the patched model's tests, in the copy under `build/eco/src` |
+| `make eco-leaf-report` | arrival at the released sinks of the clock leaves that took ECO 1's flops, before and after |
 
 The sign-off command `signoff` is a tool this project needs; only its SIGNOFF PASS counts as signed
 off. The synthesis, layout, simulation and equivalence tools, their versions and the step each runs
