@@ -25,8 +25,8 @@ for coverage and mutants.
 
 ## Release 1.1
 
-Release 1.1 is the commit that lands this section's record (see `runs/eco-01.rst`, which names the
-commit that was built). It adds `FLOOR_COUNT` at 0x03C, the number of segments whose determinant took
+Release 1.1 is commit `d1b2fa1`, built and signed off from a clean checkout in `runs/eco-01.rst`;
+later commits change only documents and run records. It adds `FLOOR_COUNT` at 0x03C, the number of segments whose determinant took
 the floor in the last read and summed over the sector (`doc/interface.rst`, *Registers*). The change
 is ECO 1 (plan, *ECO 1*): the RTL, bench, model and case changes are patches in `eco/`, applied to a
 copy, and a scripted stage (`flow/rcb_top/eco_floor.tcl`) takes release 1.0's routed top to the new
