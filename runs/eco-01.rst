@@ -96,6 +96,15 @@ Sign-off's ``frozen`` check against release 1.0's routed top (``[frozen]`` of
 The drain latency stays 9 cycles on every response from every bank (bench figures under sign-off),
 and throughput 4.0 positions a cycle.
 
+Release bars
+------------
+
+``signoff run signoff/rcb_top_floor.toml --release`` on the same layout, with the recorded figures
+committed, passes::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS rcb_top_floor: 31 passed; not applicable: antenna, rebuilt, faults
+
 What failed on the way
 ----------------------
 

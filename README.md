@@ -44,7 +44,8 @@ netlist with every released cell locked. The bank and its views are not touched.
 | scan | chain 17 has 841 flops and inverts; the others as before | 804 |
 | outline, pins, pin files, budgets, bank views, top LEF | byte for byte as in release 1.0 | |
 
-Figures are from the clean-checkout `make signoff` recorded in `runs/eco-01.rst`, with
+`signoff run --release` passes on the ECO's configuration. Figures are from the clean-checkout
+`make signoff` recorded in `runs/eco-01.rst`, with
 `signoff/rcb_top_floor.toml`, whose `[frozen]` table holds ports, pins, pin order, outline, placement
 and clock tree against release 1.0's routed top. `make handoff` writes release 1.1's views;
 `make handoff RELEASE=1.0` writes release 1.0's.
