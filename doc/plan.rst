@@ -460,3 +460,165 @@ ECO stage
    freezes ports, pins, pin order, outline, placement and clock tree against release 1.0's routed top,
    with the new clock sinks and the removed gates listed. Its own goals are no moved cell and at most
    262 added cells, twice the patch's synthesized count.
+
+Speed grade 900 MHz (release 1.2)
+---------------------------------
+
+Release 1.2 closes the same function as release 1.1, in the same outline and with the same pins, pin
+orders and bank placements, at a core period of 1.111 ns. It drops into the chip in place of the 800 MHz
+views. Both levels are laid out again from the released RTL (the top from the ECO 1 copy), under
+``build/grade900/``, while the 800 MHz releases keep their own build folders and sign-off runs.
+``make GRADE=900`` selects the grade. The functional constraints read the core period from
+``CORE_PERIOD_PS`` and are otherwise the same files. ``hclk``, scan shift, uncertainty, corners, derates
+and the neighbours' budgets in ps do not change. The static IR budget is split as 0.75% for the bank and
+2.25% for the top.
+
+Budget at 1.111 ns
+   We timed the signed-off 800 MHz layouts (release 1.0's bank, release 1.1's top, with their sign-off
+   parasitics at SS) again at 1.111 ns, with ``runs/grade_paths.tcl``. The table gives the worst setup
+   slack of each path class. A path within one clock loses exactly the 139 ps of the shorter period,
+   so the 1.25 ns column is the measured figure plus 139 ps (the 800 MHz sign-off read the same +50.3 ps
+   for the loop and +59.0 ps for the multiplier).
+
+   .. list-table::
+      :header-rows: 1
+      :widths: 52 16 16 16
+
+      * - Path class
+        - Slack at 1.25 ns (ps)
+        - Slack at 1.111 ns (ps)
+        - Failing endpoints at 1.111 ns
+      * - bank: covariance loop, ``leak_select`` (45 loads) to ``u_loop12.value``
+        - +50.3
+        - -88.7
+        - 37 (TNS -1.6 ns)
+      * - bank: loop register to itself (``u_loop11``)
+        - +57.5
+        - -81.5
+        - counted above
+      * - bank: inversion multiplier
+        - +59.0
+        - -80.0
+        - 24
+      * - bank: estimate drive, ``leak_select`` to the pair registers
+        - +62.9
+        - -76.1
+        - 29
+      * - bank: segment buffer read to noise
+        - +66.6
+        - -72.4
+        - 7
+      * - bank: weight sum in the combine unit
+        - +125.8
+        - -13.2
+        - 1
+      * - bank: data inputs, at a 750 ps outside budget
+        - +185.4
+        - +46.4
+        - none
+      * - bank: ``scan_en`` to the clock gates' test enables, at 750 ps
+        - +61.3
+        - -77.7
+        - 149
+      * - top: normalizer multiplies
+        - +171.8
+        - +32.8
+        - none
+      * - top: floor counter
+        - +193.1
+        - +54.1
+        - none
+      * - top: ``rc_*`` inputs to the port registers
+        - +447.1
+        - +308.1
+        - none
+      * - top: ``det_*`` inputs, ``det_soft_*`` outputs
+        - +406.3, +335.1
+        - +267.3, +196.1
+        - none
+      * - top: LDPC port to north station, south station to port, station to station
+        - +313.4, +343.5, +633.2
+        - +174.4, +204.5, +494.2
+        - none
+      * - top: write bus to the west and east banks
+        - +681.7, +579.1
+        - +542.7, +440.1
+        - none
+      * - top: drain address to the banks, drain data back to the return multiplexer
+        - +669.5, +655.5
+        - +530.5, +516.5
+        - none
+      * - top: synchronized reset to the banks
+        - +298.0
+        - +159.0
+        - none
+      * - top: static scan ports in the functional mode
+        - +153.1
+        - +14.1
+        - none
+
+   * The covariance loop is the grade's main problem, as at 800 MHz. Its worst path runs from the
+     decoded leak select through a 45-load net, the shift selection, a carry-save stage and a ripple
+     carry into ``u_loop12.value``: about 1,075 ps of logic in some 25 stages, mostly LVT, with 3.8% SLVT
+     in the bank. An SLVT cell is about 20% faster than its LVT twin at SS, so the loop, the inversion
+     multiplier and the estimate drive, each 70 to 90 ps short, can close with SLVT on their cones and a
+     netlist built for the shorter clock. No RTL change is needed for that, and none is planned.
+   * The write bus reaches the east banks about 100 ps after the west ones (+440 against +541 at
+     1.111 ns), because the hub register drives all four copies from the channel's west corner. Both
+     still have over 400 ps to spare, so neither bus needs a stage, and none may be added.
+   * Each LDPC edge keeps its 625 ps budget, which leaves 1,111 - 625 = 486 ps inside, less the 40 ps
+     uncertainty. The port-to-station paths took 272 ps and the station-to-port paths 242 ps, and the
+     320 um from station to station took 577 ps of the whole cycle. The stations stay where they are.
+   * The ``rc_`` and ``det_`` paths, the drain address and the drain return lose 139 ps each and keep
+     over 190 ps.
+   * The static scan ports have their 625 ps functional budget only so that the shift paths get hold
+     repair in the functional flow. At +14 ps they stay positive, and the top's repair works on them
+     as at 800 MHz.
+
+Bank port budgets
+   The bank is one view for four placements, so its budgets are one set, and the top is signed off
+   against the bank's real timing view, which is checked flat as well. The budget therefore binds the
+   bank. At 800 MHz the outside took 750 ps (60% of the period), and the bank used at most 275 ps
+   inside for a data input and 399 ps for ``scan_en``, whose tree reaches every flop and clock gate.
+   We keep the rule that the outside takes 60% of the period, rounded to the ps: 667 ps at 1.111 ns,
+   which leaves 1,111 - 667 - 40 = 404 ps inside. The data inputs and outputs then keep about 130 ps,
+   and ``scan_en`` about 5 ps on the 800 MHz layout, which the grade's repair of its buffer tree
+   must widen. The top's side of every crossing is checked by the top's sign-off against the bank's
+   real arcs (+159 ps worst at 1.111 ns on release 1.1's layout, the synchronized reset to ``u_bank3``)
+   and by flat timing.
+
+Flat timing
+   At 800 MHz the worst flat path (+40.9 ps) was the bank's covariance loop, 9 ps worse than the bank
+   alone read it, since the flat run sees each copy's own wires and clock arrival. Paths across the bank
+   boundary had more room. So the bank is repaired with a setup margin of 10 ps at every stage, where
+   release 1.0 used none, and flat timing is run on the grade as on the releases.
+
+Means
+   * Synthesis maps to the grade's clock from the same constraints, so the delay target is 1.111 ns,
+     at high effort for both levels (``SYNTH_EFFORT = high``). The synthesizer plans its adders from
+     that target. At high effort its estimate meets 1.111 ns in the bank with 21,425 cells against
+     22,230 at medium effort and 21,820 at 800 MHz. Synthesis still maps to RVT and LVT only.
+   * Threshold voltage. Timing repair takes SLVT where a path needs it, which puts it on the loop, the
+     inversion multiplier and the estimate drive. We expect well under 15% of the bank's cells and a
+     few percent at the top, against the limit of 32% at each level. A share above 20% at placement
+     would show that repair is spending SLVT on paths that a netlist change should fix, and stops the
+     run for a look at the paths.
+   * Placement and repair. The floorplans, densities (0.62 in the bank) and repair sequence are those
+     of release 1.0, with the bank's 10 ps setup margin above. Hold repair keeps its margins, so the
+     hold cost of the faster cells shows in the hold buffers' count, which we record.
+   * Clock tree. The same structure and skew bounds as release 1.0: port registers within sign-off's
+     port-skew bound of the mean, the bank's pin-edge registers early in its tree, the SRAM clock pins on
+     the register tree. No useful skew is planned. Should the loop still start from ``leak_select``
+     after synthesis and repair, the one skew that we would allow is an earlier leaf for the 12
+     ``leak_select`` flops, because they load only at a sector start from static configuration with
+     over 300 ps to spare; the hold cost at FF is then on their own scan links, which hold repair sees.
+   * What stays as in release 1.0 and 1.1: outline, pins and pin order (held by ``[frozen]`` against
+     release 1.0's routed DEFs), macro places, bank placements, power grid, scan chains and their
+     order rule, latencies (drain 9 cycles, LDPC 2 cycles) and the RTL.
+
+Expected results
+   Power scales with the clock: about 164 mW for the top on the workload against 145.4 mW, plus the
+   leakage of the added SLVT. The static drop scales the same way, to about 0.47% in the bank
+   (0.75% allowed) and 1.91% at the top (2.25% allowed). Both benches run at 1.111 ns
+   (``+period_ns=1.111``), with ``hclk`` at 2.5 ns, so the register crossing runs at the grade's ratio,
+   and the drain latency and throughput are the grade's own figures.
