@@ -1,7 +1,9 @@
 # UNITS ps fF
 
 # CLOCK clk
-create_clock -name clk -period 1250 [get_ports clk]
+# A speed grade names its own core period. Without one, the block runs at 800 MHz.
+set core_period [expr {[info exists ::env(CORE_PERIOD_PS)] ? $::env(CORE_PERIOD_PS) : 1250}]
+create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 40 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
@@ -27,7 +29,7 @@ set_load 10 [all_outputs]
 # tester: the layout repairs hold in this mode only, so this one has to cover both.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set outside_ps 750
+set outside_ps [expr {round(0.6 * $core_period)}]
 set outside_early_ps 0
 
 # configuration and control

@@ -1,7 +1,9 @@
 # UNITS ps fF
 
 # CLOCK clk
-create_clock -name clk -period 1250 [get_ports clk]
+# A speed grade names its own core period. Without one, the block runs at 800 MHz.
+set core_period [expr {[info exists ::env(CORE_PERIOD_PS)] ? $::env(CORE_PERIOD_PS) : 1250}]
+create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 40 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
@@ -85,7 +87,7 @@ set_output_delay {*}$fabric -min 0 [get_ports {scan_out[19]}]
 # RESETS
 # rst_n and hresetn are asserted asynchronously and reach only the clear pins of their synchronizers'
 # first stages. The bound of one core period keeps the release inside the synchronizer's first cycle.
-set_max_delay -ignore_clock_latency 1250 -from [get_ports {rst_n hresetn}]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports {rst_n hresetn}]
 # The release is resynchronized, so a hold check on the clear pins means nothing.
 set_false_path -hold -from [get_ports {rst_n hresetn}]
 
@@ -93,13 +95,13 @@ set_false_path -hold -from [get_ports {rst_n hresetn}]
 # Fabric to core: the AHB request, address, direction and write data of a four-phase handshake through
 # two-flop synchronizers. The data stay in registers while the request travels, so every path needs
 # only to arrive within the shorter period.
-set_max_delay -ignore_clock_latency 1250 -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks hclk] -to [get_clocks clk]
 # The receiving flops sample only after the synchronized request, so hold between the clocks has no meaning.
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
 # Core to fabric: the acknowledge, the read data and the core reset state, on the same handshake.
 # scan_en, timed on clk, reaches the fabric flops' scan enables under this bound too; it is static
 # outside shift.
-set_max_delay -ignore_clock_latency 1250 -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk] -to [get_clocks hclk]
 # As above, the fabric side samples only after the synchronized acknowledge.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]

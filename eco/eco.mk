@@ -1,7 +1,8 @@
 # ECO 1: FLOOR_COUNT
 # The released RTL, bench, model and cases stay as they are. The ECO's changes are patches, applied to
 # a copy under build/eco/src, which its synthesis, bench and sign-off read.
-ECO_DIR := $(BUILD_ROOT)/eco
+# A speed grade's top reads the same copy.
+ECO_DIR := $(if $(GRADE),build,$(BUILD_ROOT))/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := eco/floor-count-rtl.patch $(wildcard eco/floor-count-bench.patch)
 ECO_BASE := $(sort $(shell find rtl tb model tests sim -type f ! -name '*.pyc'))

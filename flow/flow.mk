@@ -54,6 +54,22 @@ PACKAGE := rtl/rcb_pkg.sv
 BUILD_ROOT := build
 endif
 
+# SPEED GRADE
+# make GRADE=900 ... builds both levels at that grade's core period, under build/grade900/. The
+# constraints read the period from CORE_PERIOD_PS. The top is built from the ECO 1 copy of the RTL, so
+# that a grade has release 1.1's function.
+GRADE_PERIOD_PS.900 := 1111
+ifneq ($(GRADE),)
+ifeq ($(GRADE_PERIOD_PS.$(GRADE)),)
+$(error no core period for speed grade $(GRADE))
+endif
+BUILD_ROOT := build/grade$(GRADE)
+export CORE_PERIOD_PS := $(GRADE_PERIOD_PS.$(GRADE))
+SYNTH_EFFORT := high
+# Flat timing read the bank's loop 9 ps worse than the bank alone, so the bank keeps that margin.
+BANK_GRADE_SETTINGS := SETUP_MARGIN=10
+endif
+
 $(LANES_DIR)/%/rcb_pkg.sv: rtl/rcb_pkg.sv
 	mkdir -p $(dir $@)
 	sed -E 's/(localparam int LANES = )[0-9]+;/\1$*;/' $< > $@
@@ -63,10 +79,10 @@ $(LANES_DIR)/%/rcb_pkg.sv: rtl/rcb_pkg.sv
 # $(call pnr_stage,level,stage,script,inputs,settings[,target])
 define pnr_stage
 $$($(1)_DIR)/stamps/$(2): $(4) FORCE
-	$$(call stamp,$$@,$(3) $(4) $$($(1)_FLOW) $$(FLOW_LIB) $$(HOOK_FILES) $$($(1)_SDC),$(5) $$(DONT_USE) $$(SLOW_LIBS) $$(FAST_LIBS))
+	$$(call stamp,$$@,$(3) $(4) $$($(1)_FLOW) $$(FLOW_LIB) $$(HOOK_FILES) $$($(1)_SDC),$(5) $$($(1)_GRADE_SETTINGS) $$(DONT_USE) $$(SLOW_LIBS) $$(FAST_LIBS) $$(CORE_PERIOD_PS))
 $(if $(6),$(6),$$($(1)_DIR)/$(2).odb): $$($(1)_DIR)/stamps/$(2)
 	@echo "== $(1) $(2)"
-	$$(call run_pnr,$(3),$$($(1)_DIR)/logs/$(2).log,BUILD_DIR=$$(abspath $$($(1)_DIR)) NETLIST=$$(abspath $$($(1)_NETLIST)) SDC_FILE=$$(abspath $$($(1)_SDC)) $(5))
+	$$(call run_pnr,$(3),$$($(1)_DIR)/logs/$(2).log,BUILD_DIR=$$(abspath $$($(1)_DIR)) NETLIST=$$(abspath $$($(1)_NETLIST)) SDC_FILE=$$(abspath $$($(1)_SDC)) $(5) $$($(1)_GRADE_SETTINGS))
 	touch $$@
 endef
 
@@ -79,7 +95,7 @@ BANK_NETLIST := $(BANK_DIR)/synth/rcb_bank.v
 BANK_FLOW := flow/rcb_bank/setup.tcl
 
 $(BANK_DIR)/stamps/synth: $(BANK_RTL) FORCE
-	$(call stamp,$@,$(BANK_RTL) $(BANK_SDC) tools/synth.tcl,$(SYNTH_LIBS) $(SYNTH_DONT_USE))
+	$(call stamp,$@,$(BANK_RTL) $(BANK_SDC) tools/synth.tcl,$(SYNTH_LIBS) $(SYNTH_DONT_USE) $(CORE_PERIOD_PS) $(SYNTH_EFFORT))
 $(BANK_NETLIST): $(BANK_DIR)/stamps/synth
 	$(call run_synth,rcb_bank,$(BANK_RTL),$(BANK_SDC),$(BANK_DIR)/synth,$(foreach m,$(BANK_MACROS),$(call macro_lib,$(m))),)
 
@@ -119,7 +135,12 @@ bank-abstract: $(BANK_VIEW_FILES)
 
 # TOP
 TOP_DIR := $(BUILD_ROOT)/top
+ifneq ($(GRADE),)
+TOP_RTL = $(ECO_TOP_RTL)
+TOP_RTL_INPUTS = build/eco/src/applied
+endif
 TOP_RTL ?= $(PACKAGE) $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv)) rtl/bank/rcb_bank.sv
+TOP_RTL_INPUTS ?= $(TOP_RTL)
 TOP_SDC := constraints/rcb_top.func.sdc
 TOP_MACROS := fakeram7_2048x39 fakeram_256x64
 TOP_NETLIST := $(TOP_DIR)/synth/rcb_top.v
@@ -128,8 +149,8 @@ BANK_LEF := $(BANK_VIEWS)/rcb_bank.lef
 BANK_SLOW_LIB := $(BANK_VIEWS)/rcb_bank_ss.lib
 BANK_FAST_LIB := $(BANK_VIEWS)/rcb_bank_ff.lib
 
-$(TOP_DIR)/stamps/synth: $(TOP_RTL) FORCE
-	$(call stamp,$@,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl,$(SYNTH_LIBS) $(SYNTH_DONT_USE))
+$(TOP_DIR)/stamps/synth: $(TOP_RTL_INPUTS) FORCE
+	$(call stamp,$@,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl,$(SYNTH_LIBS) $(SYNTH_DONT_USE) $(CORE_PERIOD_PS) $(SYNTH_EFFORT))
 $(TOP_NETLIST): $(TOP_DIR)/stamps/synth
 	$(call run_synth,rcb_top,$(TOP_RTL),$(TOP_SDC),$(TOP_DIR)/synth,$(foreach m,$(TOP_MACROS),$(call macro_lib,$(m))),rcb_bank)
 

@@ -17,7 +17,7 @@ read_stage_sdc
 estimate_parasitics -placement
 
 # REPAIR
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin [setting SETUP_MARGIN 0]
 repair_hold 10 40
 detailed_placement
 check_placement -verbose

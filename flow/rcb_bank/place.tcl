@@ -33,7 +33,7 @@ buffer_all_ports BUFx2_ASAP7_75t_R
 repair_design
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin [setting SETUP_MARGIN 0]
 detailed_placement
 improve_placement
 check_placement -verbose

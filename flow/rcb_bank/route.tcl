@@ -13,7 +13,7 @@ set_global_routing_layer_adjustment M2-M6 0.25
 # GLOBAL ROUTE
 global_route -congestion_report_file [stage_path 6_route congestion.rpt] -verbose
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin [setting SETUP_MARGIN 0]
 repair_hold 10 40
 detailed_placement
 global_route -start_incremental

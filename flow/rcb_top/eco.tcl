@@ -15,7 +15,7 @@ extract_parasitics -for_timing -ext_model_file $rules
 # global route, and only the changed nets are routed again.
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin [setting SETUP_MARGIN 0]
 repair_hold 12 10
 detailed_placement
 global_route -end_incremental

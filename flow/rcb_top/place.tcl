@@ -58,7 +58,7 @@ set_false_path -from [get_ports scan_mode]
 repair_design
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin [setting SETUP_MARGIN 0]
 detailed_placement
 improve_placement
 check_placement -verbose
