@@ -280,7 +280,10 @@ load of ``LAST`` and a read of the register    The read returns the fields as th
 ``START`` and the end of a close               In the cycle in which the close would count the read,
                                                ``START`` wins: the read is aborted, not counted, and
                                                ``LAST`` does not load. The fields clear at the sector
-                                               start that follows.
+                                               start that follows. A ``START`` in a later cycle of the
+                                               close, once the read is counted, aborts the rest of the
+                                               close; the count stands, and the fields hold until that
+                                               sector start clears them.
 =============================================  =========================================================
 
 An abort leaves both fields as the last closed read left them, through the abort state, until the

@@ -4,7 +4,7 @@
 # A speed grade's top reads the same copy.
 ECO_DIR := $(if $(GRADE),build,$(BUILD_ROOT))/eco
 ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHES := eco/floor-count-rtl.patch $(wildcard eco/floor-count-bench.patch)
+ECO_PATCHES := eco/floor-count-rtl.patch eco/floor-count-bench.patch eco/floor-count-unit.patch
 ECO_BASE := $(sort $(shell find rtl tb model tests sim -type f ! -name '*.pyc'))
 ECO_COPIED := rtl tb model tests sim
 
