@@ -16,19 +16,35 @@ help:
 	@echo "top-synth top-floorplan top-global top-place top-cts top-route"
 	@echo "ci-flow ci-floorplan-check"
 
-# Both sign-off runs, then every project check, from a clean checkout: the layouts, views and GDS of
-# both levels are built first.
-.PHONY: signoff
+# Every sign-off run, then every project check, from a clean checkout: the layouts, views and GDS of
+# both levels, the ECO'd top and the 900 MHz grade are built first. Both halves run, and either failing
+# fails the whole.
+SPEED_GRADES := 900
+.PHONY: signoff grade-layouts
 signoff: layouts bank-gds top-gds eco-gds
-	$(MAKE) signoff-all
+	for grade in $(SPEED_GRADES); do $(MAKE) GRADE=$$grade grade-layouts || exit 1; done
+	@status=0; $(MAKE) signoff-all || status=1; \
+	  for grade in $(SPEED_GRADES); do echo "== grade $$grade"; $(MAKE) GRADE=$$grade signoff-all || status=1; done; \
+	  exit $$status
+
+# A speed grade's layouts, views and GDS (make GRADE=900 grade-layouts).
+grade-layouts: layouts bank-gds top-gds
 
 # Hand-off views of both levels for the chip's integration: GDS, abstract LEF, Liberty at SS, TT and
 # FF, the routed netlist, extracted SPEF and the constraints of both modes. The top's netlist
 # instantiates the bank, whose netlist and SPEF go with it. Release 1.1 hands over the top after ECO 1;
 # RELEASE=1.0 writes the views of release 1.0 from the same checkout.
-HANDOFF_DIR := build/handoff
+HANDOFF_DIR := $(BUILD_ROOT)/handoff
+ifneq ($(GRADE),)
+RELEASE ?= 1.2
+else
 RELEASE ?= 1.1
-ifeq ($(RELEASE),1.0)
+endif
+ifneq ($(GRADE),)
+# A speed grade hands over its own layouts of both levels, under build/grade900/handoff.
+HANDOFF_TOP_FINAL := $(TOP_DIR)/final/rcb_top
+HANDOFF_TOP_VIEWS := $(TOP_VIEWS)
+else ifeq ($(RELEASE),1.0)
 HANDOFF_TOP_FINAL := $(TOP_DIR)/final/rcb_top
 HANDOFF_TOP_VIEWS := $(TOP_VIEWS)
 else
@@ -36,6 +52,15 @@ HANDOFF_TOP_FINAL := $(ECO_FINAL)
 HANDOFF_TOP_VIEWS := $(ECO_TOP_VIEWS)
 endif
 HANDOFF_TOP_LIBS := $(foreach corner,ss tt ff,$(HANDOFF_TOP_VIEWS)/rcb_top_$(corner).lib)
+
+# A grade's functional constraints are handed over with its period as the default, so that they need no
+# environment setting in the chip's flow.
+GRADE_NAME = (speed grade $(GRADE) MHz, core period $(CORE_PERIOD_PS) ps)
+define GRADE_HANDOFF_SDC
+sed -i 's/ : 1250}\]$$/ : $(CORE_PERIOD_PS)}]/' $(HANDOFF_DIR)/rcb_bank/rcb_bank.func.sdc $(HANDOFF_DIR)/rcb_top/rcb_top.func.sdc
+	grep -q ' : $(CORE_PERIOD_PS)}\]$$' $(HANDOFF_DIR)/rcb_bank/rcb_bank.func.sdc
+	grep -q ' : $(CORE_PERIOD_PS)}\]$$' $(HANDOFF_DIR)/rcb_top/rcb_top.func.sdc
+endef
 
 .PHONY: handoff
 handoff: layouts bank-gds $(HANDOFF_TOP_FINAL).gds $(HANDOFF_TOP_LIBS)
@@ -49,7 +74,8 @@ handoff: layouts bank-gds $(HANDOFF_TOP_FINAL).gds $(HANDOFF_TOP_LIBS)
 	  --bank-ports $(BANK_DIR)/final/rcb_bank.v --out $(HANDOFF_DIR)/budgets
 	python3 flow/handoff/pins.py --top-def $(HANDOFF_TOP_FINAL).def --top-netlist $(HANDOFF_TOP_FINAL).v \
 	  --bank-def $(BANK_DIR)/final/rcb_bank.def --bank-netlist $(BANK_DIR)/final/rcb_bank.v --out $(HANDOFF_DIR)/pins
-	echo "release $(RELEASE)" > $(HANDOFF_DIR)/RELEASE
+	$(if $(GRADE),$(GRADE_HANDOFF_SDC))
+	echo "release $(RELEASE)$(if $(GRADE), $(GRADE_NAME))" > $(HANDOFF_DIR)/RELEASE
 	cd $(HANDOFF_DIR) && sha256sum RELEASE */* > SHA256SUMS && cat SHA256SUMS
 
 # The README's layout pictures, scaled down from the final layouts' pictures.

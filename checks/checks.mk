@@ -127,7 +127,24 @@ IR_DIR := $(CHECKS_DIR)/ir
 IR_INPUTS := $(IR_DIR)/inputs
 SIGNOFF_OUT := build/signoff
 TOP_SIGNOFF := $(SIGNOFF_OUT)/rcb_top
+BANK_SIGNOFF := $(SIGNOFF_OUT)/rcb_bank
 IR_BANKS_AS_BLOCKS = IR_BLOCK_MASTER=rcb_bank IR_BLOCK_RESULT=$(abspath $(IR_DIR)/rcb_bank.txt)
+
+# Each level's share of the 3% and the SRAM powers for IR, as the limits give them.
+IR_BANK_SHARE := 1.0
+IR_TOP_SHARE := 2.0
+IR_BANK_MACRO_MW := fakeram_256x128 3.0 fakeram7_128x64 1.5
+IR_TOP_MACRO_MW := fakeram7_2048x39 4.0 fakeram_256x64 2.0
+
+# A speed grade's own sign-off runs, share and SRAM powers (scaled by 900/800).
+ifeq ($(GRADE),900)
+BANK_SIGNOFF := $(SIGNOFF_OUT)/rcb_bank_900
+TOP_SIGNOFF := $(SIGNOFF_OUT)/rcb_top_900
+IR_BANK_SHARE := 0.75
+IR_TOP_SHARE := 2.25
+IR_BANK_MACRO_MW := fakeram_256x128 3.375 fakeram7_128x64 1.6875
+IR_TOP_MACRO_MW := fakeram7_2048x39 4.5 fakeram_256x64 2.25
+endif
 
 # $(call ir_session,level,sdc,fixed powers,settings)
 define ir_session
@@ -145,11 +162,13 @@ check-ir-split:
 	$(call take_copies,$(IR_INPUTS),$(BANK_FINAL).odb $(TOP_FINAL).odb)
 	$(call extract_spef,$(IR_INPUTS),rcb_bank)
 	$(call extract_spef,$(IR_INPUTS),rcb_top)
-	$(call ir_session,rcb_bank,$(BANK_SDC),fakeram_256x128 3.0 fakeram7_128x64 1.5,)
-	$(call ir_session,rcb_top,$(TOP_SDC),fakeram7_2048x39 4.0 fakeram_256x64 2.0,$(IR_BANKS_AS_BLOCKS))
+	$(call ir_session,rcb_bank,$(BANK_SDC),$(IR_BANK_MACRO_MW),)
+	$(call ir_session,rcb_top,$(TOP_SDC),$(IR_TOP_MACRO_MW),$(IR_BANKS_AS_BLOCKS))
 	python3 checks/ir_split.py \
-	  --rcb_bank-own $(IR_DIR)/rcb_bank.txt --rcb_bank-signoff $(SIGNOFF_OUT)/rcb_bank/report.json --rcb_bank-def $(BANK_FINAL).def \
-	  --rcb_top-own $(IR_DIR)/rcb_top.txt --rcb_top-signoff $(TOP_SIGNOFF)/report.json --rcb_top-def $(TOP_FINAL).def
+	  --rcb_bank-own $(IR_DIR)/rcb_bank.txt --rcb_bank-signoff $(BANK_SIGNOFF)/report.json --rcb_bank-def $(BANK_FINAL).def \
+	  --rcb_bank-share $(IR_BANK_SHARE) \
+	  --rcb_top-own $(IR_DIR)/rcb_top.txt --rcb_top-signoff $(TOP_SIGNOFF)/report.json --rcb_top-def $(TOP_FINAL).def \
+	  --rcb_top-share $(IR_TOP_SHARE)
 
 # SIGN-OFF
 # Both levels' sign-off runs, then every check above, each item to its own log and one line each.
@@ -159,10 +178,10 @@ SIGNOFF_ITEMS := signoff-bank signoff-top check-scan check-fourstate check-flat-
 # SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 signoff-bank:
-	signoff run signoff/rcb_bank.toml $(SIGNOFF_ARGS)
+	signoff run signoff/rcb_bank$(if $(GRADE),_$(GRADE)).toml $(SIGNOFF_ARGS)
 
 signoff-top:
-	signoff run signoff/rcb_top.toml $(SIGNOFF_ARGS)
+	signoff run signoff/rcb_top$(if $(GRADE),_$(GRADE)).toml $(SIGNOFF_ARGS)
 
 signoff-all:
 	@mkdir -p $(CHECKS_DIR)/logs

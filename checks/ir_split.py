@@ -70,12 +70,19 @@ def main():
         parser.add_argument(f'--{level}-own', required=True, help='result of the own analysis')
         parser.add_argument(f'--{level}-signoff', required=True, help="the sign-off run's report.json")
         parser.add_argument(f'--{level}-def', required=True, help='the layout that sign-off reads')
+        parser.add_argument(f'--{level}-share', type=float, default=SHARE_PCT[level],
+                            help="the level's share of the drop in percent, as its limits give it")
     args = vars(parser.parse_args())
+    shares = {level: args[f'{level}_share'] for level in SHARE_PCT}
+    if sum(shares.values()) > TOTAL_PCT:
+        print(f'FAIL  the shares {shares} add up to more than {TOTAL_PCT:.0f}%')
+        print('RESULT ir split: not judged')
+        return 1
 
     failures = 0
     worst = {}
     try:
-        for level, share in SHARE_PCT.items():
+        for level, share in shares.items():
             figure, source = read_signoff(args[f'{level}_signoff'], args[f'{level}_def'])
             if figure is None:
                 print(f'note  {level}: {source}, so the own vectorless analysis is taken (an estimate)')
@@ -86,7 +93,7 @@ def main():
             for rail, drop in rails.items():
                 ok = drop <= share
                 failures += not ok
-                print(f"{'pass' if ok else 'FAIL'}  {level} {rail}: {drop:.2f}% from {source}, share {share:.1f}%")
+                print(f"{'pass' if ok else 'FAIL'}  {level} {rail}: {drop:.2f}% from {source}, share {share:.2f}%")
             worst[level] = rails
         for rail in RAILS:
             total = sum(worst[level][rail] for level in SHARE_PCT)

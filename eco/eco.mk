@@ -109,7 +109,12 @@ signoff-eco:
 $(addprefix eco-,$(ECO_CHECKS)): eco-%: $(ECO_SRC)/applied
 	$(MAKE) --no-print-directory $* $(ECO_CHECK_SETTINGS)
 
+ifeq ($(GRADE),)
 SIGNOFF_ITEMS += signoff-eco $(addprefix eco-,$(ECO_CHECKS))
+else
+# A speed grade's top has the ECO's function, so its four-state run reads the patched RTL.
+FOURSTATE_FILES = $(ECO_FOURSTATE_FILES)
+endif
 
 # VIEWS
 # The ECO'd top's own views for release 1.1's hand-off, one corner a session as for the release.

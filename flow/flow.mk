@@ -260,7 +260,7 @@ pictures: $(BANK_DIR)/final/rcb_bank.def $(TOP_DIR)/final/rcb_top.def
 
 # RUN RECORDS
 # make record LEVEL=bank STAGE=6_route adds the stage's figures to runs/runs.csv (with LANES=4, those
-# of the four-lane build).
+# of the four-lane build, and with GRADE=900 those of the grade).
 .PHONY: record
 record:
-	python3 runs/record.py --level $(LEVEL) --build $(BUILD_ROOT)/$(LEVEL) --stage $(STAGE) $(if $(LANES),--prefix $(LEVEL)-lanes$(LANES))
+	python3 runs/record.py --level $(LEVEL) --build $(BUILD_ROOT)/$(LEVEL) --stage $(STAGE) $(if $(LANES),--prefix $(LEVEL)-lanes$(LANES))$(if $(GRADE),--prefix $(LEVEL)-$(GRADE))

@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 import argparse
+import ast
 import csv
 import math
+import os
 import re
 import sys
 from pathlib import Path
@@ -372,6 +374,60 @@ class Sdc:
             raise SdcError(f'line {line}: set takes a name and a value')
         self.variables[text_of(args[0], line)] = args[1]
         return args[1]
+
+    # The constraints take the core period from the environment (a speed grade), and derive budgets from
+    # it with plain arithmetic. Only that much of expr and info is understood.
+    def command_info(self, args, line):
+        words = [text_of(arg, line) for arg in args]
+        found = re.fullmatch(r'::env\((\w+)\)', words[1]) if len(words) == 2 and words[0] == 'exists' else None
+        if not found:
+            raise SdcError(f'line {line}: info is understood only as "info exists ::env(NAME)"')
+        return '1' if os.environ.get(found.group(1), '') != '' else '0'
+
+    def command_expr(self, args, line):
+        text = ' '.join(text_of(arg, line) for arg in args).strip()
+        text = re.sub(r'\[([^\[\]]*)\]', lambda found: text_of(self.evaluate(found.group(1), line), line), text)
+        choice = re.fullmatch(r'(.+?)\s\?\s(.+?)\s:\s(.+)', text)
+        if choice:
+            text = choice.group(2) if self.arithmetic(choice.group(1), line) else choice.group(3)
+        value = self.arithmetic(text, line)
+        return str(int(value)) if float(value).is_integer() else repr(float(value))
+
+    def arithmetic(self, text, line):
+        def variable(found):
+            name = found.group(1) or found.group(2)
+            if found.group(1):
+                if os.environ.get(name, '') == '':
+                    raise SdcError(f'line {line}: no environment variable {name}')
+                return os.environ[name]
+            if name not in self.variables:
+                raise SdcError(f'line {line}: no variable {name}')
+            return text_of(self.variables[name], line)
+        text = re.sub(r'\$::env\((\w+)\)|\$(\w+)', variable, text)
+        try:
+            tree = ast.parse(text.strip(), mode='eval')
+        except SyntaxError:
+            raise SdcError(f'line {line}: expression "{text}" cannot be read')
+
+        def value(node):
+            if isinstance(node, ast.Expression):
+                return value(node.body)
+            if isinstance(node, ast.Constant) and isinstance(node.value, (int, float)):
+                return node.value
+            if isinstance(node, ast.UnaryOp) and isinstance(node.op, ast.USub):
+                return -value(node.operand)
+            if isinstance(node, ast.BinOp) and type(node.op) in (ast.Add, ast.Sub, ast.Mult, ast.Div):
+                left, right = value(node.left), value(node.right)
+                return {ast.Add: left + right, ast.Sub: left - right, ast.Mult: left * right}.get(
+                    type(node.op), left / right if type(node.op) is ast.Div and right else math.nan)
+            if isinstance(node, ast.Call) and isinstance(node.func, ast.Name) and node.func.id == 'round' \
+                    and len(node.args) == 1:
+                return math.floor(value(node.args[0]) + 0.5)
+            raise SdcError(f'line {line}: expression "{text}" holds more than plain arithmetic')
+        result = value(tree)
+        if not math.isfinite(result):
+            raise SdcError(f'line {line}: expression "{text}" has no finite value')
+        return result
 
     def command_source(self, args, line):
         if len(args) != 1 or text_of(args[0], line) != SIGNOFF_SDC:
