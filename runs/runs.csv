@@ -27,3 +27,5 @@ top-15,2026-12-23,top,7_eco,114.0,0.0,16.3,7,0,1905.0,13475,0.5,80.9
 top-16,2026-12-23,top,7_eco,125.8,0.0,12.2,9,0,1920.8,13834,1.0,80.9
 top-17,2026-12-23,top,7_eco,126.5,0.0,15.2,7,0,1896.1,13394,1.2,80.9
 eco-01,2026-12-23,top,8_floor,126.7,0.0,12.5,,0,1921.9,13565,1.2,80.9
+bank-900-01,2026-12-23,bank,7_eco,46.9,0.0,11.1,2,0,3534.9,23991,4.9,54.0
+top-900-01,2026-12-23,top,7_eco,51.5,0.0,15.4,14,0,1978.6,14371,2.4,81.0

@@ -11,6 +11,18 @@ rcb_bank,setup_slack_ns,0.050322
 rcb_bank,synth_cells,21820
 rcb_bank,timed_endpoints,19025
 rcb_bank,wire_length_um,163590
+rcb_bank_900,cell_area_um2,3536.32
+rcb_bank_900,core_area_um2,18289.2
+rcb_bank_900,die_area_um2,18881.7
+rcb_bank_900,excepted_endpoints,0
+rcb_bank_900,exceptions,2
+rcb_bank_900,hold_slack_ns,0.010542
+rcb_bank_900,period_ns,1.111
+rcb_bank_900,power_mw,36.4065
+rcb_bank_900,setup_slack_ns,0.054939
+rcb_bank_900,synth_cells,21419
+rcb_bank_900,timed_endpoints,19025
+rcb_bank_900,wire_length_um,164609
 rcb_top,bench_cycles,68777
 rcb_top,bench_drain_latency_max_cycles,9
 rcb_top,bench_drain_latency_min_cycles,9
@@ -29,6 +41,24 @@ rcb_top,setup_slack_ns,0.152576
 rcb_top,synth_cells,9522
 rcb_top,timed_endpoints,16137
 rcb_top,wire_length_um,283145
+rcb_top_900,bench_cycles,69481
+rcb_top_900,bench_drain_latency_max_cycles,9
+rcb_top_900,bench_drain_latency_min_cycles,9
+rcb_top_900,bench_positions_per_cycle,4
+rcb_top_900,cell_area_um2,1978.91
+rcb_top_900,core_area_um2,100790
+rcb_top_900,die_area_um2,102199
+rcb_top_900,drain_latency_spread_cycles,0
+rcb_top_900,excepted_endpoints,2036
+rcb_top_900,exceptions,15
+rcb_top_900,hold_slack_ns,0.014981
+rcb_top_900,max_delays_ns,11.111
+rcb_top_900,period_ns,1.111
+rcb_top_900,power_mw,163.33
+rcb_top_900,setup_slack_ns,0.053018
+rcb_top_900,synth_cells,9455
+rcb_top_900,timed_endpoints,16322
+rcb_top_900,wire_length_um,290690
 rcb_top_floor,bench_cycles,68857
 rcb_top_floor,bench_drain_latency_max_cycles,9
 rcb_top_floor,bench_drain_latency_min_cycles,9
