@@ -243,8 +243,8 @@ before the stage was run for the record.
        or as aborting it.
      - minor
      - Stated in the interface note: ``START`` wins, the read is aborted and not counted.
-     - the window logic's existing rule (release 1.0); the model follows it. No run hits that exact
-       cycle.
+     - unit bench ``tb_floor_close`` (``make eco-unit``): the window and the counter together, ``START``
+       in the counting cycle, one cycle before and one after; seen to fail on two broken copies
    * - E4
      - The goal of at most 262 added cells did not say whether refilled fill and decap cells count.
      - minor
@@ -279,6 +279,69 @@ before the stage was run for the record.
      - note
      - The interface note gives the probe (0x03C gets ERROR from release 1.0) and the read order.
      - none needed
+
+The unit bench written for E3 showed one more gap. The close state lasts past the cycle that counts
+the read, until the normalizer's reciprocal is ready, so a ``START`` one cycle later aborts a read that
+is already counted. The interface note now says that the count then stands; the same bench checks it.
+
+900 MHz grade
+-------------
+
+The plan's section on the grade (plan, *Speed grade 900 MHz*) was reviewed from the requirements, the
+grade's own requirements and that section only, before its results were recorded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The plan named the synchronized reset (+159 ps) as the tightest crossing of the bank boundary. The
+       static scan ports come first: ``scan_in`` into a bank's scan input read +14.1 ps at 1.111 ns,
+       and the bank's ``scan_en`` tree kept only 5 ps of its 404 ps on the 800 MHz layout.
+     - minor
+     - The plan names both. ``scan_en`` has a top budget of its own (300 ps), and the bank's repair
+       must widen its tree's margin.
+     - sign-off ``slack`` of both grade levels: the bank's ``scan_en`` into its clock gates +85.7 ps,
+       the top's ``scan_in`` into a bank +53.0 ps (grade900-01)
+   * - G2
+     - The one allowed useful skew, an earlier clock for ``leak_select``, would help the loop by 7 ps at
+       most (the loop register to itself is the next path), and its flops sit behind the estimate
+       unit's clock gate, whose test-enable check from ``scan_en`` would pay the skew.
+     - serious
+     - No useful skew at all; the loop closes by the netlist built for 1.111 ns and repair.
+     - bank sign-off ``slack`` and ``clocks`` (loop +59.8 ps, grade900-01)
+   * - G3
+     - A 10 ps repair margin is only an aim. A bank signed off at +3 ps would read -6 ps flat, since flat
+       timing read the loop 9.4 ps worse than the bank alone at 800 MHz.
+     - serious
+     - The grade's bank is released only with at least +10 ps at SS in its own sign-off, and flat
+       timing runs on the grade's top.
+     - bank sign-off setup +54.9 ps; check-flat-timing on the grade +46.9 ps
+   * - G4
+     - The segment buffer class starts at an SRAM, whose access time SLVT cannot shorten, and the plan
+       gave it no means.
+     - minor
+     - The plan says that the noise arithmetic after the macro is what the netlist and repair shorten.
+     - bank sign-off ``slack`` (segment buffer to noise +65.6 ps, grade900-01)
+   * - G5
+     - The crossing bounds shrink with the core period, and a reset length counted in core cycles gets
+       11% shorter in time at the grade.
+     - minor
+     - The plan adds the AHB crossings (+303 ps at 1.111 ns) and the core reset's minimum length
+       (16 cycles, 17.8 ns, against 7.5 ns that the fabric side needs).
+     - sign-off ``crossings`` and ``slack``; the top bench's ``resets`` and ``crossing`` runs at
+       ``+period_ns=1.111``
+   * - G6
+     - A stop at 20% SLVT "at placement" could never fire, since SLVT comes mostly from repair after
+       the tree, at global route and in the final stage.
+     - note
+     - Every stage's report gives the share, and the stop applies at any stage.
+     - stage reports; check-slvt on the grade (bank 4.9%, top 2.4%)
 
 Changes made while writing the specification
 --------------------------------------------

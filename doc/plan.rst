@@ -572,8 +572,15 @@ Budget at 1.111 ns
    * The ``rc_`` and ``det_`` paths, the drain address and the drain return lose 139 ps each and keep
      over 190 ps.
    * The static scan ports have their 625 ps functional budget only so that the shift paths get hold
-     repair in the functional flow. At +14 ps they stay positive, and the top's repair works on them
-     as at 800 MHz.
+     repair in the functional flow. ``scan_in`` into the banks' scan inputs is then the tightest
+     crossing of the bank boundary (+14.1 ps), ahead of the synchronized reset (+159 ps). It stays
+     positive, and the top's repair works on it as at 800 MHz. ``scan_en`` has an outside budget of
+     its own at the top (300 ps), so its path into the banks kept +52.5 ps.
+   * The clock-domain crossings are bounded by the core period, so their bounds shrink from 1,250 to
+     1,111 ps. The AHB request, acknowledge and data paths kept +303 ps at 1.111 ns. The core reset's
+     minimum length is 16 ``clk`` cycles, 17.8 ns at 1.111 ns, which still covers the fabric side's
+     two-stage synchronizer and a transfer in flight (three ``hclk`` cycles, 7.5 ns), and the benches
+     run every reset case at the grade's period.
 
 Bank port budgets
    The bank is one view for four placements, so its budgets are one set, and the top is signed off
@@ -584,14 +591,17 @@ Bank port budgets
    which leaves 1,111 - 667 - 40 = 404 ps inside. The data inputs and outputs then keep about 130 ps,
    and ``scan_en`` about 5 ps on the 800 MHz layout, which the grade's repair of its buffer tree
    must widen. The top's side of every crossing is checked by the top's sign-off against the bank's
-   real arcs (+159 ps worst at 1.111 ns on release 1.1's layout, the synchronized reset to ``u_bank3``)
-   and by flat timing.
+   real arcs (+14.1 ps worst at 1.111 ns on release 1.1's layout, ``scan_in`` into a bank's scan input,
+   and +159 ps for the worst functional signal, the synchronized reset to ``u_bank3``) and by flat
+   timing.
 
 Flat timing
    At 800 MHz the worst flat path (+40.9 ps) was the bank's covariance loop, 9 ps worse than the bank
    alone read it, since the flat run sees each copy's own wires and clock arrival. Paths across the bank
    boundary had more room. So the bank is repaired with a setup margin of 10 ps at every stage, where
-   release 1.0 used none, and flat timing is run on the grade as on the releases.
+   release 1.0 used none. The repair margin is only an aim, so the grade's bank is released only with at
+   least +10 ps of setup slack at SS in its own sign-off, and flat timing is run on the grade's top as on
+   the releases, which measures the offset again on the new clock tree.
 
 Means
    * Synthesis maps to the grade's clock from the same constraints, so the delay target is 1.111 ns,
@@ -600,18 +610,22 @@ Means
      22,230 at medium effort and 21,820 at 800 MHz. Synthesis still maps to RVT and LVT only.
    * Threshold voltage. Timing repair takes SLVT where a path needs it, which puts it on the loop, the
      inversion multiplier and the estimate drive. We expect well under 15% of the bank's cells and a
-     few percent at the top, against the limit of 32% at each level. A share above 20% at placement
-     would show that repair is spending SLVT on paths that a netlist change should fix, and stops the
-     run for a look at the paths.
+     few percent at the top, against the limit of 32% at each level. Every stage's report gives the
+     share, since repair also runs after the tree, at global route and in the final ECO stage. A share
+     above 20% at any stage would show that repair is spending SLVT on paths that a netlist change
+     should fix, and stops the run for a look at the paths.
+   * The segment buffer class starts at the SRAM's clock pin, whose access time SLVT cannot shorten
+     (its view is typical only, with a 10% derate). What follows the macro is the noise arithmetic,
+     which the netlist built for 1.111 ns and repair shorten like the other classes.
    * Placement and repair. The floorplans, densities (0.62 in the bank) and repair sequence are those
      of release 1.0, with the bank's 10 ps setup margin above. Hold repair keeps its margins, so the
      hold cost of the faster cells shows in the hold buffers' count, which we record.
    * Clock tree. The same structure and skew bounds as release 1.0: port registers within sign-off's
      port-skew bound of the mean, the bank's pin-edge registers early in its tree, the SRAM clock pins on
-     the register tree. No useful skew is planned. Should the loop still start from ``leak_select``
-     after synthesis and repair, the one skew that we would allow is an earlier leaf for the 12
-     ``leak_select`` flops, because they load only at a sector start from static configuration with
-     over 300 ps to spare; the hold cost at FF is then on their own scan links, which hold repair sees.
+     the register tree. No useful skew is used. An earlier clock for ``leak_select`` alone would help
+     only the paths that start there (the loop register to itself is 7 ps behind them), and its flops
+     sit behind the estimate unit's clock gate, so the gate's own enable and test-enable checks would
+     pay for it.
    * What stays as in release 1.0 and 1.1: outline, pins and pin order (held by ``[frozen]`` against
      release 1.0's routed DEFs), macro places, bank placements, power grid, scan chains and their
      order rule, latencies (drain 9 cycles, LDPC 2 cycles) and the RTL.
