@@ -57,7 +57,7 @@ HANDOFF_TOP_LIBS := $(foreach corner,ss tt ff,$(HANDOFF_TOP_VIEWS)/rcb_top_$(cor
 # environment setting in the chip's flow.
 GRADE_NAME = (speed grade $(GRADE) MHz, core period $(CORE_PERIOD_PS) ps)
 define GRADE_HANDOFF_SDC
-sed -i 's/ : 1250}\]$$/ : $(CORE_PERIOD_PS)}]/' $(HANDOFF_DIR)/rcb_bank/rcb_bank.func.sdc $(HANDOFF_DIR)/rcb_top/rcb_top.func.sdc
+sed -i -e 's/ : 1250}\]$$/ : $(CORE_PERIOD_PS)}]/' -e 's/Without one, the block runs at 800 MHz\./This copy defaults to the $(GRADE) MHz grade./' $(HANDOFF_DIR)/rcb_bank/rcb_bank.func.sdc $(HANDOFF_DIR)/rcb_top/rcb_top.func.sdc
 	grep -q ' : $(CORE_PERIOD_PS)}\]$$' $(HANDOFF_DIR)/rcb_bank/rcb_bank.func.sdc
 	grep -q ' : $(CORE_PERIOD_PS)}\]$$' $(HANDOFF_DIR)/rcb_top/rcb_top.func.sdc
 endef

@@ -167,6 +167,33 @@ of the bank. The port budgets and the drain latency of nine cycles stay as in re
 flops hang on existing clock leaves, so the mean ``clk`` arrival at the port registers moves by under
 1 ps (351.8, 258.3 and 205.3 ps at SS, TT and FF against the table below, eco-01).
 
+Release 1.2: 900 MHz grade
+--------------------------
+
+Release 1.2 is a faster grade of release 1.1: the same function, outline and pins, closed with ``clk``
+at 900 MHz (1.111 ns). It replaces the 800 MHz views in place. ``make handoff GRADE=900`` writes its
+views to ``build/grade900/handoff/``, built from the grade's own layouts of both levels (grade900-01),
+and ``make handoff`` still writes release 1.1's.
+
+* Clock: ``clk`` at 1.111 ns. ``hclk`` stays at 400 MHz and scan shift at 100 MHz, so the register
+  crossing runs at a ratio of 2.25 in place of 2. The functional SDCs of both levels read the period
+  from ``CORE_PERIOD_PS``; the handed-over copies default to 1111 ps, and the crossing and reset bounds
+  follow the period.
+* Mean clock arrival at the port registers: 361.5, 262.2 and 205.5 ps for ``clk`` and 115.0, 85.5 and
+  68.8 ps for ``hclk`` at SS, TT and FF, with every port register within 12 ps of its mean.
+* ``rst_n`` must still stay low for 16 ``clk`` cycles, which is 17.8 ns at the grade's clock.
+* Port budgets in ps are those of the table above. The bank's budget tables are derived again: the
+  top takes 667 ps of every crossing and the bank 404 ps (60% of the period outside, as at 800 MHz).
+* Scan: the three top ``clk`` chains have 816 flops each and no chain inverts at ``scan_out``. The
+  bank's chains are as before (870 flops each).
+* Power and drop: 163.3 mW at TT on the workload, and a static drop of 0.48% in a bank and 1.90% at
+  the top, against a split of 0.75% and 2.25% for the grade.
+* New files in every view folder: GDS, netlists, SPEF and Liberty at SS, TT and FF of both levels.
+
+Unchanged, and byte for byte the same as release 1.0's files: the LEF of both levels, every pin file
+and the shift-mode constraints. The register map is release 1.1's, and the drain latency (nine cycles)
+and the LDPC latency (two cycles) do not change.
+
 Test
 ----
 
