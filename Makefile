@@ -78,8 +78,10 @@ handoff: layouts bank-gds $(HANDOFF_TOP_FINAL).gds $(HANDOFF_TOP_LIBS)
 	echo "release $(RELEASE)$(if $(GRADE), $(GRADE_NAME))" > $(HANDOFF_DIR)/RELEASE
 	cd $(HANDOFF_DIR) && sha256sum RELEASE */* > SHA256SUMS && cat SHA256SUMS
 
-# The README's layout pictures, scaled down from the final layouts' pictures.
+# The README's layout pictures, scaled down from the final layouts' pictures. With GRADE=900, those of
+# the grade, as rcb_top_900.png and rcb_bank_900.png.
+IMAGE_SUFFIX := $(if $(GRADE),_$(GRADE))
 .PHONY: readme-images
 readme-images: pictures
-	convert build/top/final/rcb_top.png -resize 720x720 -strip doc/images/rcb_top.png
-	convert build/bank/final/rcb_bank.png -resize 480x480 -strip doc/images/rcb_bank.png
+	convert $(TOP_DIR)/final/rcb_top.png -resize 720x720 -strip doc/images/rcb_top$(IMAGE_SUFFIX).png
+	convert $(BANK_DIR)/final/rcb_bank.png -resize 480x480 -strip doc/images/rcb_bank$(IMAGE_SUFFIX).png
