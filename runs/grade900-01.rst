@@ -66,6 +66,31 @@ placed cells           24,617          24,024          13,573          14,378
 
 The top's 800 MHz column is release 1.1 (``rcb_top_floor``), whose function the grade has.
 
+Clean checkout
+--------------
+
+``make signoff`` on a clean checkout of commit ``6b38e0d`` exited 0 in 70.0 minutes, with CI and
+other sign-off runs beside it for part of that time. It gave SIGNOFF PASS for ``rcb_bank``,
+``rcb_top``, ``rcb_top_floor``, ``rcb_bank_900`` and ``rcb_top_900``, and every project check passed on
+every top. Its final DEFs of both grade levels, and of the three 800 MHz layouts, are byte-identical
+to those of the working build above. On that working build ``signoff run --release`` passed on both
+grade configurations::
+
+   SIGNOFF PASS rcb_bank_900: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS rcb_top_900: 31 passed; not applicable: antenna, rebuilt, faults
+
+``make handoff GRADE=900`` wrote the grade's views. The LEF of both levels, every pin file and the shift
+constraints are byte-identical to release 1.0's hand-off.
+
+CI
+--
+
+``.ci/run`` on a fresh clone with an empty home folder, with nothing else running, passed 21 of 21
+steps in 17.6 minutes (about 13 before the grade's five steps, which took 2 minutes together). The
+first fresh-clone run, beside the clean ``make signoff``, took 24.5 minutes and failed its grade lock
+step: without the locked folder beside the checkout, ``--only lock`` judges nothing, and sign-off fails
+such a run. The step now runs the design check with it.
+
 What failed or went unchecked
 -----------------------------
 

@@ -16,12 +16,50 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-Signed off and released as 1.1, which adds the floor-count register by ECO 1 on the routed top of
-release 1.0. `make signoff` from a clean checkout gives SIGNOFF PASS for `rcb_bank`, `rcb_top`
-(release 1.0's top) and `rcb_top_floor` (the ECO'd top), and passes every project check on both tops
-(`runs/eco-01.rst`). Release 1.0 stays buildable and signed off from the same checkout. The partition
-is verified on its own ports by its testbench in `tb/bank`, and the top's testbench counts beside it
-for coverage and mutants.
+Signed off and released as 1.2, a 900 MHz speed grade of release 1.1 with the same function, outline
+and pins. `make signoff` from a clean checkout gives SIGNOFF PASS for `rcb_bank`, `rcb_top` (release
+1.0's top), `rcb_top_floor` (release 1.1, the ECO'd top), `rcb_bank_900` and `rcb_top_900` (the
+grade), and passes every project check on every top (`runs/grade900-01.rst`). Releases 1.0 and 1.1
+stay buildable and signed off from the same checkout, with byte-identical layouts. The partition is
+verified on its own ports by its testbench in `tb/bank`, and the top's testbench counts beside it for
+coverage and mutants.
+
+## Release 1.2
+
+Release 1.2 is commit `6b38e0d`, built and signed off from a clean checkout in
+`runs/grade900-01.rst`; later commits change only documents, run records, the pictures with their make
+target, and CI. It closes
+release 1.1's function with `clk` at 900 MHz (1.111 ns) in the same outline, pins, pin orders and bank
+placements, so that its views replace the 800 MHz ones in the chip (plan, *Speed grade 900 MHz*).
+`make GRADE=900` builds the grade under `build/grade900/`: both levels synthesized again for the
+shorter clock from the released RTL (the top from the ECO 1 copy), and laid out with the release's
+scripts. No RTL, floorplan or clock-structure change was needed, and no useful skew is used. The
+sign-off configurations `signoff/rcb_bank_900.toml` and `signoff/rcb_top_900.toml` freeze ports,
+pins, pin order and outline against release 1.0's routed layouts, and `signoff run --release` passes on
+both.
+
+![The 900 MHz grade's routed top](doc/images/rcb_top_900.png)
+
+| figure | 900 MHz (release 1.2) | 800 MHz (bank 1.0, top 1.1) |
+|---|---|---|
+| bank setup at SS, FF | +54.9 ps, +209.1 ps | +50.3 ps, +228.4 ps |
+| bank hold at SS, FF | +25.9 ps, +10.5 ps | +34.4 ps, +11.0 ps |
+| top setup at SS, FF | +53.0 ps, +224.9 ps | +153.1 ps, +352.3 ps |
+| top hold at SS, FF | +42.7 ps, +15.0 ps | +39.5 ps, +9.6 ps |
+| flat timing across both levels | +46.9 ps setup (SS), +11.1 ps hold (FF) | +40.9 ps, +11.2 ps |
+| SLVT | bank 4.9%, top 2.4% | bank 3.7%, top 1.2% |
+| static IR drop (share) | bank 0.48% (0.75%), top 1.90% (2.25%) | bank 0.42% (1.0%), top 1.70% (2.0%) |
+| power on the workload | bank 36.4 mW, top 163.3 mW | bank 32.4 mW, top 145.4 mW |
+| utilization (cells and macros over the core) | bank 54.5% (check-outline), top 81.0% (stage report) | bank 54.5%, top 80.9% |
+| cells: bank synthesized and placed, top synthesized and placed | 21,419 and 24,024; 9,455 and 14,378 | 21,815 and 24,617; 9,653 and 13,573 |
+| drain latency, throughput | 9 cycles from every bank, 4.0 positions a cycle (bench at 1.111 ns) | the same at 1.25 ns |
+| outline, pins, pin order, LEF, pin files | byte for byte as in release 1.0 | |
+
+The grade's benches run at `+period_ns=1.111` with `hclk` at 2.5 ns. `make handoff GRADE=900` writes
+its views to `build/grade900/handoff/`, with constraints that default to 1.111 ns and budget tables
+derived at that period. The integration notes list what changes for the chip. The top took twice the
+hold buffers of the 800 MHz top (2,060 against 960); the run record has the cause as far as it was
+followed. Figures through the SRAM macros rest on their typical-only views and are estimates.
 
 ## Release 1.1
 
@@ -100,6 +138,7 @@ Each figure names the run that gave it: `signoff` is a whole sign-off run of tha
 | hand-over: budgets | top port budgets by interface and mode, bank budgets with each side's share | `make handoff` (`budgets/`) |
 | hand-over: pin orders for the read channel, detector and buffer manager | fixed rows, one file each (and for the LDPC decoder, fabric, test and the bank), held by the floorplan check | `make handoff` (`pins/`), `make ci-floorplan-check` |
 | release bars at both levels | SIGNOFF PASS rcb_bank and rcb_top with `--release` | release-03 |
+| release 1.2: both levels at 900 MHz in the same outline and pins | SIGNOFF PASS rcb_bank_900 and rcb_top_900, also with `--release`; flat +46.9 ps | grade900-01 |
 
 The top's own logic is 41% under the requirements' estimate of 16,000 cells; nothing was added to
 reach it. Timing figures of paths through the fakeram macros rest on their typical-only views and
@@ -114,17 +153,20 @@ need a reason from a report, a review or a failing test, and are listed in the r
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: model self-tests, unit benches, sign-off's lock, design, bench, coverage and mutant checks at both levels, the partition's flow through global placement with its equivalence proof, early sign-off of both levels, and the floorplan, pin order and scan check of both levels' placements |
+| `bash .ci/run` | the test command: model self-tests, unit benches, sign-off's lock, design, bench, coverage and mutant checks at both levels, the partition's flow through global placement with its equivalence proof, early sign-off of both levels, the floorplan, pin order and scan check of both levels' placements, ECO 1's function checks and equivalence, and the 900 MHz grade's lock and early sign-off of both levels |
 | `make bench` | the top-level testbench, twelve runs |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make bank-cases` | regenerates `tests/bank/`, the partition testbench's cases |
 | `make bank-route top-route` | the layout of each level, stage by stage |
 | `make handoff` | the hand-off views of both levels in `build/handoff/`: GDS, abstract LEF, Liberty at SS, TT and FF (one corner a session), routed netlist, extracted SPEF, both modes' constraints, the budget tables and the pin files |
 | `make spine-report` | wire, repeaters and delay of the spine buses in the routed top, one path a bit |
-| `make signoff` | the sign-off runs of `rcb_bank`, `rcb_top` and `rcb_top_floor`, and every project check (`check-scan`, `check-fourstate`, `check-flat-timing`, `check-slvt`, `check-outline`, `check-ir-split`) on both tops |
+| `make signoff` | the sign-off runs of `rcb_bank`, `rcb_top`, `rcb_top_floor`, `rcb_bank_900` and `rcb_top_900`, and every project check (`check-scan`, `check-fourstate`, `check-flat-timing`, `check-slvt`, `check-outline`, `check-ir-split`) on every top |
 | `make eco-layout eco-equiv` | ECO 1's stage on the released routed top, and its netlist proved against the patched RTL |
 | `make eco-bench eco-unit eco-model-test` | the patched top bench, the floor counter's unit bench and the patched model's tests, in the copy under `build/eco/src` |
 | `make eco-leaf-report` | arrival at the released sinks of the clock leaves that took ECO 1's flops, before and after |
+| `make GRADE=900 grade-layouts` | the 900 MHz grade's layouts, views and GDS of both levels, under `build/grade900/` |
+| `make GRADE=900 signoff-all` | the grade's sign-off runs (`rcb_bank_900`, `rcb_top_900`) and every project check on its layouts |
+| `make handoff GRADE=900` | release 1.2's hand-off views, in `build/grade900/handoff/` |
 
 The sign-off command `signoff` is a tool this project needs; only its SIGNOFF PASS counts as signed
 off. The synthesis, layout, simulation and equivalence tools, their versions and the step each runs
