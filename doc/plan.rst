@@ -636,3 +636,8 @@ Expected results
    (0.75% allowed) and 1.91% at the top (2.25% allowed). Both benches run at 1.111 ns
    (``+period_ns=1.111``), with ``hclk`` at 2.5 ns, so the register crossing runs at the grade's ratio,
    and the drain latency and throughput are the grade's own figures.
+
+Result
+   Both levels closed on the first layout (run record grade900-01): the bank at +54.9 ps and the top at
+   +53.0 ps setup at SS, flat timing at +46.9 ps, SLVT at 4.9% and 2.4%, static drop 0.48% and 1.90%,
+   and 163.3 mW. The fallbacks above were not needed.
