@@ -39,6 +39,16 @@ if {[llength $gates]} { set_dont_touch $gates }
 set bypass [get_cells -hierarchical -filter "ref_name == AO22x1_ASAP7_75t_R || ref_name == INVx1_ASAP7_75t_R"]
 if {[llength $bypass]} { set_dont_touch $bypass }
 
+# CLOCK GATING
+# With CLOCK_GATING set, registers that share an enable over at least that many bits get a clock gate in
+# place of their hold multiplexers. The layout's scan swap joins each new gate's test enable to scan_en.
+set gating [setting CLOCK_GATING]
+if {$gating ne ""} {
+    set options [list -cells ICGx1_ASAP7_75t_R -min_bits [lindex $gating 0]]
+    if {"not_behind_gates" in $gating} { lappend options -not_behind_gates }
+    set_clock_gating {*}$options
+}
+
 synthesize -effort [setting SYNTH_EFFORT medium] -stages $out/stages
 
 # RESULTS

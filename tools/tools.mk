@@ -13,7 +13,7 @@ PNR_HOOKS := $(CURDIR)/tools/hooks
 define run_synth
 	mkdir -p $(4)
 	DESIGN=$(1) RTL_FILES="$(2)" SYNTH_SDC=$(3) SYNTH_DIR=$(4) MACRO_LIBS="$(5)" BLACKBOXES="$(6)" \
-	SYNTH_LIBS="$(SYNTH_LIBS)" DONT_USE="$(SYNTH_DONT_USE)" THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	SYNTH_LIBS="$(SYNTH_LIBS)" DONT_USE="$(SYNTH_DONT_USE)" THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) CLOCK_GATING="$(SYNTH_CLOCK_GATING)" \
 	$(SYNTH_TOOL) tools/synth.tcl > $(4)/synth.log 2>&1 || (tail -20 $(4)/synth.log; exit 1)
 	touch $(4)/$(1).v
 	grep -h "FLOW-040" $(4)/synth.log
