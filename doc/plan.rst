@@ -641,3 +641,170 @@ Result
    Both levels closed on the first layout (run record grade900-01): the bank at +54.9 ps and the top at
    +53.0 ps setup at SS, flat timing at +46.9 ps, SLVT at 4.9% and 2.4%, static drop 0.48% and 1.90%,
    and 163.3 mW. The fallbacks above were not needed.
+
+Power recovery at 800 MHz (release 1.3)
+---------------------------------------
+
+Release 1.3 implements release 1.1's function at 800 MHz again, for less logic power, in the same
+outline, pins, pin orders, bank placements and power grid, so that its views replace the 800 MHz ones
+in the chip. Both levels are rebuilt from the released RTL (the top from the ECO 1 copy) under
+``build/lp/`` with ``make VARIANT=lp``. The released builds keep their own folders and sign-off runs,
+and every new setting defaults to the released value, so they do not change.
+
+The target is logic power, ``power_mw - macro_power_mw`` from sign-off on the workload at the typical
+corner, at least 10% below the released figure at each level. The configurations
+``rcb_bank_lp`` and ``rcb_top_lp`` state it as a goal on that difference.
+
+Where the power goes
+   Figures from this session's sign-off runs of release 1.0's ``rcb_bank`` and release 1.1's
+   ``rcb_top_floor`` (layouts byte-identical to the releases), summed from sign-off's instance table by
+   ``runs/power_breakdown.py``. Gates are put into units by the registers that they feed.
+
+   .. list-table::
+      :header-rows: 1
+      :widths: 40 20 20
+
+      * - mW
+        - bank
+        - top
+      * - total (``power_mw``)
+        - 32.443
+        - 145.407
+      * - macros (``macro_power_mw``)
+        - 28.731
+        - 140.337
+      * - logic, and its bound at 90%
+        - 3.712, 3.341
+        - 5.070, 4.563
+      * - logic by group: clock, sequential, combinational
+        - 0.812, 1.954, 0.946
+        - 1.024, 2.432, 1.613
+      * - flops: free-running
+        - 989 flops, 1.116
+        - 1,954 flops, 1.929
+      * - flops: behind the RTL's clock gates
+        - 2,491 flops, 0.838
+        - 574 flops, 0.503
+      * - clock tree buffers, clock gates
+        - 142, 0.808; 3, 0.003
+        - 110, 1.017; 2, 0.008
+      * - datapath gates
+        - 18,314, 0.704
+        - 7,234, 0.402
+      * - repair buffers
+        - 1,134, 0.114
+        - 1,953, 0.762
+      * - port buffers
+        - 478, 0.082
+        - 787, 0.353
+      * - hold buffers
+        - 1,066, 0.047
+        - 959, 0.096
+      * - logic leakage (SLVT, LVT, RVT)
+        - 0.013, 0.006, 0.002
+        - 0.003, 0.000, 0.002
+
+   * The bank's six SRAMs count 13.7 mW from their Liberty internal power on top of their 15 mW of
+     fixed figures, so the bank's logic is 3.71 mW, 11% of its total, and the bound is 3.341 mW.
+     At the top the four banks count at their own run's figure, so the top's bound concerns its own
+     logic alone.
+   * Flops are the largest share at both levels (53% and 48% of logic). A scan flop on a free clock
+     draws 0.9 to 1.0 uW at 800 MHz even when its data never moves (``u_ctrl``'s flops, 0.93 uW, with no
+     switching), and up to 1.5 uW when it does. Behind the RTL's gates a flop draws 0.4 uW in the
+     estimate and combine units, which run about half the time, and 0.06 uW in the inversion unit.
+   * The free flops that hold most of the time are the targets: at the top ``u_rec_mem`` (469 flops,
+     0.43 mW), ``u_host`` (341, 0.29 mW), ``u_window`` (221, 0.21 mW) and ``u_dec_mem`` (220, 0.22 mW)
+     switch almost nothing. The LDPC stations' gated flops (0.8 to 0.9 uW each) are busy, since the
+     workload keeps the pass-through loaded.
+   * The clock tree is the next share: at the top 97 of its 110 buffers sit above every gate and draw
+     0.91 mW. Leakage is negligible at the typical corner (0.02 mW in the bank), so threshold-voltage
+     swaps for leakage are worth under 1%.
+   * The top's repair buffers (0.76 mW) drive the LDPC pass-through and the write bus over the spine.
+     Their paths keep 300 to 600 ps of setup slack.
+
+Levers
+   .. list-table::
+      :header-rows: 1
+      :widths: 22 14 30 34
+
+      * - Lever
+        - Stage
+        - Estimated saving
+        - Cost and decision
+      * - Clock gates from synthesis: an enable shared by at least 16 register bits becomes a gate of
+          the kit's ICG in place of the hold multiplexers
+        - synthesis
+        - bank: -0.5 mW (-13.6%) on a trial layout; top: about 540 bits gated, -0.4 to -0.5 mW
+        - Enables must meet setup at the gate's earlier clock, and the gates add to the tree. Each new
+          gate's test enable joins ``scan_en`` at the scan swap. Taken at both levels.
+      * - Downsizing where slack allows, after the last repair on the routed database
+        - ECO stage
+        - 5 to 10% of datapath and repair buffers: bank -0.05 to -0.09 mW, top -0.08 to -0.15 mW
+        - Spends slack down to the repair margins only, then hold is repaired again. Taken, and judged
+          by the figures before and after it.
+      * - Clock tree: RVT buffers, sink clusters, gates at their sinks
+        - clock tree
+        - RVT buffers draw 5 to 10% less internal power: about 0.02 mW in the bank
+        - RVT adds about 15% to insertion, which moves every port arrival and the SRAMs' hold. Not
+          taken. Clustering stays as released; the new gates are placed among their flops by the placer.
+      * - Hold repair
+        - every repair
+        - bank 0.047 mW, top 0.096 mW in all
+        - See below. Left as released.
+      * - RVT where slack allows
+        - repair
+        - leakage under 0.5%
+        - Left to repair's choice, as released.
+      * - Synthesis for area at 1.25 ns
+        - synthesis
+        - datapath 0.70 and 0.40 mW; a few percent of that
+        - The bank's netlist meets 1.25 ns by only a few ps on the synthesis estimate, so an area goal
+          would move work into layout repair. Not taken. A synthesis weighted by the workload's
+          activity is the second attempt if a level falls short.
+      * - Port buffers
+        - placement
+        - bank 0.082 mW, top 0.353 mW
+        - They carry the port budgets and the LDPC bus. Left as released.
+
+   The clock-gate figures come from trial builds of the bank made before this section was written
+   (run record lp-01): with gates for enables of at least 4, 8, 16 and 32 bits, logic was 3.292,
+   3.284, 3.206 and 3.216 mW. Small sets pay less than their gate's own clock pin and tree: 290 gates
+   at 4 bits drew 0.125 mW themselves against 0.071 mW for 106 gates at 16. Gating only registers outside
+   the RTL's gates gave 3.401 mW, so gates inside the combine unit's gated clock also pay. We take 16
+   bits at both levels. The top's synthesis at 16 bits puts 38 gates over 544 bits (``u_window`` 145,
+   ``u_rec_mem`` 128, ``u_norm`` 87, ``u_dec_mem`` 72, ``u_host`` 64, ``u_return_mux`` 48). Its register
+   file's fields fall below 16 bits, and 4 bits would gate 658; that is the second attempt at the top.
+
+Hold buffers
+   The bank's 1,066 hold cells form 1,007 chains: 378 end at output ports, whose minimum output delay is
+   0, 317 at scan inputs (links between flops on different clock leaves, timed in the functional mode
+   because the flow leaves ``scan_en`` free), and 308 at register inputs. The top's 959 form 582 chains:
+   352 start at input ports with a minimum input delay of 0 (287 on the LDPC bus, 65 on the read
+   channel), 153 end at scan inputs, and about 75 are register paths between units. The port chains
+   follow from the budgets, which give a minimum delay of 0 at the boundary, so a port register needs
+   its own hold time plus uncertainty from a delay cell. Reordering the chains so that links stay within
+   a leaf could remove part of the scan-link cells, at most 0.02 to 0.03 mW per level, under 1% of
+   logic, for a change of the chain rule that the floorplan check and the scan shift check hold. Not
+   taken. The hold cells' counts are recorded at each stage, since the gates' enable paths and the
+   deeper gated trees add some.
+
+What stays as released
+   Outline, pins and pin orders (held by ``[frozen]`` against release 1.0's routed DEFs), macro and
+   bank places, power grid, floorplan densities, the clock tree's structure and buffers, scan chains
+   and their order rule, repair margins and latencies. The bank's own outline is kept by setting its
+   die to release 1.0's (123.12 by 153.36 um), since its netlist is smaller now. The bank keeps the
+   10 ps setup margin of review G3 and must sign off at +10 ps or more.
+
+Checks that the gates need
+   * Scan: every synthesized gate's test enable is ``scan_en``, so shift clocks every flop; the project's
+     shift simulation runs through every chain of the low-power netlists.
+   * The four-state run and sign-off's gate-level runs cover the gates' latches from an unknown start.
+   * Equivalence: sign-off's proof takes the gates; the CI equivalence proof stays on the released
+     bank's flow.
+   * The gates' enable paths are timed by sign-off's clock-gating checks at both corners.
+
+Expected results
+   Bank logic about 3.10 to 3.20 mW (-14 to -16%), top logic about 4.45 to 4.60 mW (-9 to -12%). The
+   top is the level at risk: if gates at 16 bits and downsizing leave it above 4.563 mW, the second
+   attempt gates sets of 4 bits there, and the third weights the top's synthesis by the workload's
+   activity.
