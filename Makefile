@@ -17,18 +17,21 @@ help:
 	@echo "ci-flow ci-floorplan-check"
 
 # Every sign-off run, then every project check, from a clean checkout: the layouts, views and GDS of
-# both levels, the ECO'd top and the 900 MHz grade are built first. Both halves run, and either failing
-# fails the whole.
+# both levels, the ECO'd top, the 900 MHz grade and the low-power build are built first. Both halves
+# run, and either failing fails the whole.
 SPEED_GRADES := 900
-.PHONY: signoff grade-layouts
+BUILD_VARIANTS := lp
+.PHONY: signoff grade-layouts variant-layouts
 signoff: layouts bank-gds top-gds eco-gds
 	for grade in $(SPEED_GRADES); do $(MAKE) GRADE=$$grade grade-layouts || exit 1; done
+	for variant in $(BUILD_VARIANTS); do $(MAKE) VARIANT=$$variant variant-layouts || exit 1; done
 	@status=0; $(MAKE) signoff-all || status=1; \
 	  for grade in $(SPEED_GRADES); do echo "== grade $$grade"; $(MAKE) GRADE=$$grade signoff-all || status=1; done; \
+	  for variant in $(BUILD_VARIANTS); do echo "== variant $$variant"; $(MAKE) VARIANT=$$variant signoff-all || status=1; done; \
 	  exit $$status
 
-# A speed grade's layouts, views and GDS (make GRADE=900 grade-layouts).
-grade-layouts: layouts bank-gds top-gds
+# A variant's layouts, views and GDS (make GRADE=900 grade-layouts, make VARIANT=lp variant-layouts).
+grade-layouts variant-layouts: layouts bank-gds top-gds
 
 # Hand-off views of both levels for the chip's integration: GDS, abstract LEF, Liberty at SS, TT and
 # FF, the routed netlist, extracted SPEF and the constraints of both modes. The top's netlist
@@ -37,11 +40,14 @@ grade-layouts: layouts bank-gds top-gds
 HANDOFF_DIR := $(BUILD_ROOT)/handoff
 ifneq ($(GRADE),)
 RELEASE ?= 1.2
+else ifeq ($(VARIANT),lp)
+RELEASE ?= 1.3
 else
 RELEASE ?= 1.1
 endif
-ifneq ($(GRADE),)
-# A speed grade hands over its own layouts of both levels, under build/grade900/handoff.
+ifneq ($(VARIANT),)
+# A variant hands over its own layouts of both levels, under its build folder (build/grade900/handoff,
+# build/lp/handoff).
 HANDOFF_TOP_FINAL := $(TOP_DIR)/final/rcb_top
 HANDOFF_TOP_VIEWS := $(TOP_VIEWS)
 else ifeq ($(RELEASE),1.0)
@@ -75,12 +81,12 @@ handoff: layouts bank-gds $(HANDOFF_TOP_FINAL).gds $(HANDOFF_TOP_LIBS)
 	python3 flow/handoff/pins.py --top-def $(HANDOFF_TOP_FINAL).def --top-netlist $(HANDOFF_TOP_FINAL).v \
 	  --bank-def $(BANK_DIR)/final/rcb_bank.def --bank-netlist $(BANK_DIR)/final/rcb_bank.v --out $(HANDOFF_DIR)/pins
 	$(if $(GRADE),$(GRADE_HANDOFF_SDC))
-	echo "release $(RELEASE)$(if $(GRADE), $(GRADE_NAME))" > $(HANDOFF_DIR)/RELEASE
+	echo "release $(RELEASE)$(if $(GRADE), $(GRADE_NAME))$(if $(filter lp,$(VARIANT)), (low-power build at 800 MHz))" > $(HANDOFF_DIR)/RELEASE
 	cd $(HANDOFF_DIR) && sha256sum RELEASE */* > SHA256SUMS && cat SHA256SUMS
 
-# The README's layout pictures, scaled down from the final layouts' pictures. With GRADE=900, those of
-# the grade, as rcb_top_900.png and rcb_bank_900.png.
-IMAGE_SUFFIX := $(if $(GRADE),_$(GRADE))
+# The README's layout pictures, scaled down from the final layouts' pictures. With GRADE=900 or
+# VARIANT=lp, those of the variant, as rcb_top_900.png, rcb_bank_lp.png and so on.
+IMAGE_SUFFIX := $(if $(VARIANT),_$(VARIANT))
 .PHONY: readme-images
 readme-images: pictures
 	convert $(TOP_DIR)/final/rcb_top.png -resize 720x720 -strip doc/images/rcb_top$(IMAGE_SUFFIX).png

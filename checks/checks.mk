@@ -146,6 +146,12 @@ IR_BANK_MACRO_MW := fakeram_256x128 3.375 fakeram7_128x64 1.6875
 IR_TOP_MACRO_MW := fakeram7_2048x39 4.5 fakeram_256x64 2.25
 endif
 
+# The low-power build keeps the 800 MHz shares and powers.
+ifeq ($(VARIANT),lp)
+BANK_SIGNOFF := $(SIGNOFF_OUT)/rcb_bank_lp
+TOP_SIGNOFF := $(SIGNOFF_OUT)/rcb_top_lp
+endif
+
 # $(call ir_session,level,sdc,fixed powers,settings)
 define ir_session
 	@printf '%s\n' $(TYPICAL_LIBS) $(MACRO_LIBS) > $(IR_DIR)/typical.libs
@@ -178,10 +184,10 @@ SIGNOFF_ITEMS := signoff-bank signoff-top check-scan check-fourstate check-flat-
 # SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 signoff-bank:
-	signoff run signoff/rcb_bank$(if $(GRADE),_$(GRADE)).toml $(SIGNOFF_ARGS)
+	signoff run signoff/rcb_bank$(if $(VARIANT),_$(VARIANT)).toml $(SIGNOFF_ARGS)
 
 signoff-top:
-	signoff run signoff/rcb_top$(if $(GRADE),_$(GRADE)).toml $(SIGNOFF_ARGS)
+	signoff run signoff/rcb_top$(if $(VARIANT),_$(VARIANT)).toml $(SIGNOFF_ARGS)
 
 signoff-all:
 	@mkdir -p $(CHECKS_DIR)/logs

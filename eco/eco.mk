@@ -1,8 +1,8 @@
 # ECO 1: FLOOR_COUNT
 # The released RTL, bench, model and cases stay as they are. The ECO's changes are patches, applied to
 # a copy under build/eco/src, which its synthesis, bench and sign-off read.
-# A speed grade's top reads the same copy.
-ECO_DIR := $(if $(GRADE),build,$(BUILD_ROOT))/eco
+# A variant's top reads the same copy.
+ECO_DIR := $(if $(VARIANT),build,$(BUILD_ROOT))/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := eco/floor-count-rtl.patch eco/floor-count-bench.patch eco/floor-count-unit.patch
 ECO_BASE := $(sort $(shell find rtl tb model tests sim -type f ! -name '*.pyc'))
@@ -109,10 +109,10 @@ signoff-eco:
 $(addprefix eco-,$(ECO_CHECKS)): eco-%: $(ECO_SRC)/applied
 	$(MAKE) --no-print-directory $* $(ECO_CHECK_SETTINGS)
 
-ifeq ($(GRADE),)
+ifeq ($(VARIANT),)
 SIGNOFF_ITEMS += signoff-eco $(addprefix eco-,$(ECO_CHECKS))
 else
-# A speed grade's top has the ECO's function, so its four-state run reads the patched RTL.
+# A variant's top has the ECO's function, so its four-state run reads the patched RTL.
 FOURSTATE_FILES = $(ECO_FOURSTATE_FILES)
 endif
 

@@ -54,10 +54,14 @@ PACKAGE := rtl/rcb_pkg.sv
 BUILD_ROOT := build
 endif
 
-# SPEED GRADE
-# make GRADE=900 ... builds both levels at that grade's core period, under build/grade900/. The
-# constraints read the period from CORE_PERIOD_PS. The top is built from the ECO 1 copy of the RTL, so
-# that a grade has release 1.1's function.
+# VARIANTS
+# A variant builds both levels again from the released RTL (the top from the ECO 1 copy, so that it has
+# release 1.1's function) under a build folder of its own, with the settings below. make GRADE=900 is
+# the 900 MHz speed grade; make VARIANT=lp is the 800 MHz low-power build.
+VARIANT ?= $(GRADE)
+
+# make GRADE=900 ... builds at that grade's core period, under build/grade900/. The constraints read the
+# period from CORE_PERIOD_PS.
 GRADE_PERIOD_PS.900 := 1111
 ifneq ($(GRADE),)
 ifeq ($(GRADE_PERIOD_PS.$(GRADE)),)
@@ -67,7 +71,15 @@ BUILD_ROOT := build/grade$(GRADE)
 export CORE_PERIOD_PS := $(GRADE_PERIOD_PS.$(GRADE))
 SYNTH_EFFORT := high
 # Flat timing read the bank's loop 9 ps worse than the bank alone, so the bank keeps that margin.
-BANK_GRADE_SETTINGS := SETUP_MARGIN=10
+BANK_VARIANT_SETTINGS := SETUP_MARGIN=10
+endif
+
+# make VARIANT=lp ... builds at 800 MHz under build/lp/, in release 1.0's outline, for less power.
+ifeq ($(VARIANT),lp)
+BUILD_ROOT := build/lp
+BANK_CLOCK_GATING := 16
+TOP_CLOCK_GATING := 16
+BANK_VARIANT_SETTINGS := SETUP_MARGIN=10 BANK_OUTLINE_UM="123.12 153.36"
 endif
 
 $(LANES_DIR)/%/rcb_pkg.sv: rtl/rcb_pkg.sv
@@ -79,10 +91,10 @@ $(LANES_DIR)/%/rcb_pkg.sv: rtl/rcb_pkg.sv
 # $(call pnr_stage,level,stage,script,inputs,settings[,target])
 define pnr_stage
 $$($(1)_DIR)/stamps/$(2): $(4) FORCE
-	$$(call stamp,$$@,$(3) $(4) $$($(1)_FLOW) $$(FLOW_LIB) $$(HOOK_FILES) $$($(1)_SDC),$(5) $$($(1)_GRADE_SETTINGS) $$(DONT_USE) $$(SLOW_LIBS) $$(FAST_LIBS) $$(CORE_PERIOD_PS))
+	$$(call stamp,$$@,$(3) $(4) $$($(1)_FLOW) $$(FLOW_LIB) $$(HOOK_FILES) $$($(1)_SDC),$(5) $$($(1)_VARIANT_SETTINGS) $$(DONT_USE) $$(SLOW_LIBS) $$(FAST_LIBS) $$(CORE_PERIOD_PS))
 $(if $(6),$(6),$$($(1)_DIR)/$(2).odb): $$($(1)_DIR)/stamps/$(2)
 	@echo "== $(1) $(2)"
-	$$(call run_pnr,$(3),$$($(1)_DIR)/logs/$(2).log,BUILD_DIR=$$(abspath $$($(1)_DIR)) NETLIST=$$(abspath $$($(1)_NETLIST)) SDC_FILE=$$(abspath $$($(1)_SDC)) $(5) $$($(1)_GRADE_SETTINGS))
+	$$(call run_pnr,$(3),$$($(1)_DIR)/logs/$(2).log,BUILD_DIR=$$(abspath $$($(1)_DIR)) NETLIST=$$(abspath $$($(1)_NETLIST)) SDC_FILE=$$(abspath $$($(1)_SDC)) $(5) $$($(1)_VARIANT_SETTINGS))
 	touch $$@
 endef
 
@@ -94,8 +106,9 @@ BANK_MACROS := fakeram_256x128 fakeram7_128x64
 BANK_NETLIST := $(BANK_DIR)/synth/rcb_bank.v
 BANK_FLOW := flow/rcb_bank/setup.tcl
 
+$(BANK_DIR)/stamps/synth $(BANK_NETLIST): SYNTH_CLOCK_GATING = $(BANK_CLOCK_GATING)
 $(BANK_DIR)/stamps/synth: $(BANK_RTL) FORCE
-	$(call stamp,$@,$(BANK_RTL) $(BANK_SDC) tools/synth.tcl,$(SYNTH_LIBS) $(SYNTH_DONT_USE) $(CORE_PERIOD_PS) $(SYNTH_EFFORT))
+	$(call stamp,$@,$(BANK_RTL) $(BANK_SDC) tools/synth.tcl,$(SYNTH_LIBS) $(SYNTH_DONT_USE) $(CORE_PERIOD_PS) $(SYNTH_EFFORT) $(SYNTH_CLOCK_GATING))
 $(BANK_NETLIST): $(BANK_DIR)/stamps/synth
 	$(call run_synth,rcb_bank,$(BANK_RTL),$(BANK_SDC),$(BANK_DIR)/synth,$(foreach m,$(BANK_MACROS),$(call macro_lib,$(m))),)
 
@@ -135,7 +148,7 @@ bank-abstract: $(BANK_VIEW_FILES)
 
 # TOP
 TOP_DIR := $(BUILD_ROOT)/top
-ifneq ($(GRADE),)
+ifneq ($(VARIANT),)
 TOP_RTL = $(ECO_TOP_RTL)
 TOP_RTL_INPUTS = build/eco/src/applied
 endif
@@ -149,8 +162,9 @@ BANK_LEF := $(BANK_VIEWS)/rcb_bank.lef
 BANK_SLOW_LIB := $(BANK_VIEWS)/rcb_bank_ss.lib
 BANK_FAST_LIB := $(BANK_VIEWS)/rcb_bank_ff.lib
 
+$(TOP_DIR)/stamps/synth $(TOP_NETLIST): SYNTH_CLOCK_GATING = $(TOP_CLOCK_GATING)
 $(TOP_DIR)/stamps/synth: $(TOP_RTL_INPUTS) FORCE
-	$(call stamp,$@,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl,$(SYNTH_LIBS) $(SYNTH_DONT_USE) $(CORE_PERIOD_PS) $(SYNTH_EFFORT))
+	$(call stamp,$@,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl,$(SYNTH_LIBS) $(SYNTH_DONT_USE) $(CORE_PERIOD_PS) $(SYNTH_EFFORT) $(SYNTH_CLOCK_GATING))
 $(TOP_NETLIST): $(TOP_DIR)/stamps/synth
 	$(call run_synth,rcb_top,$(TOP_RTL),$(TOP_SDC),$(TOP_DIR)/synth,$(foreach m,$(TOP_MACROS),$(call macro_lib,$(m))),rcb_bank)
 
@@ -260,7 +274,7 @@ pictures: $(BANK_DIR)/final/rcb_bank.def $(TOP_DIR)/final/rcb_top.def
 
 # RUN RECORDS
 # make record LEVEL=bank STAGE=6_route adds the stage's figures to runs/runs.csv (with LANES=4, those
-# of the four-lane build, and with GRADE=900 those of the grade).
+# of the four-lane build, and with a variant those of the variant).
 .PHONY: record
 record:
-	python3 runs/record.py --level $(LEVEL) --build $(BUILD_ROOT)/$(LEVEL) --stage $(STAGE) $(if $(LANES),--prefix $(LEVEL)-lanes$(LANES))$(if $(GRADE),--prefix $(LEVEL)-$(GRADE))
+	python3 runs/record.py --level $(LEVEL) --build $(BUILD_ROOT)/$(LEVEL) --stage $(STAGE) $(if $(LANES),--prefix $(LEVEL)-lanes$(LANES))$(if $(VARIANT),--prefix $(LEVEL)-$(VARIANT))

@@ -34,6 +34,19 @@ proc swap_scan_flops {enable_port} {
         incr swapped
     }
     puts "scan: $swapped flops swapped"
+
+    # Clock gates that synthesis put in have their test enable tied low. In shift they must pass the
+    # clock like the written ones, so their test enable joins the scan enable too.
+    set joined 0
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set test [$inst findITerm SE]
+        if {[$test getNet] eq $enable} continue
+        $test disconnect
+        $test connect $enable
+        incr joined
+    }
+    puts "scan: $joined clock gates joined to $enable_port"
     return $swapped
 }
 

@@ -21,6 +21,10 @@ foreach inst [[ord::get_db_block] getInsts] {
 set core_width [expr {sqrt($area / $utilization * $aspect)}]
 set die_width [format %.2f [expr {$step * ceil(($core_width + 2 * $core_margin) / $step)}]]
 set die_height [format %.2f [expr {$step * ceil(($core_width / $aspect + 2 * $core_margin) / $step)}]]
+
+# A rebuild for the released views keeps release 1.0's outline, whatever its netlist's area.
+set outline [setting BANK_OUTLINE_UM]
+if {$outline ne ""} { lassign $outline die_width die_height }
 puts "floorplan: netlist area [format %.1f $area] um2, die $die_width x $die_height um"
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
