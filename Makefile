@@ -3,6 +3,7 @@
 -include tb/tb.mk
 -include model/model.mk
 -include tb/bank/bank.mk
+-include tb/bank/gate.mk
 include tools/tools.mk
 include flow/flow.mk
 -include flow/stream.mk

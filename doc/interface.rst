@@ -189,6 +189,66 @@ Events
    ``sat_event`` and ``floor_event`` are one-cycle pulses; the top turns them into sticky bits, and from
    release 1.1 it also counts ``floor_event`` (``FLOOR_COUNT``).
 
+Clock gates
+~~~~~~~~~~~
+
+The bank's estimate, inversion and combine units each sit behind a clock gate (``rcb_clock_gate``), so
+that they are clocked only while they work on a segment. No port shows the gated clocks, so their
+behavior is given here in terms of the pins. Edges are the rising edges of ``clk``, and edge ``n`` is
+the one at which the pins are sampled. A gate passes edge ``n`` when its gated clock rises with it. The
+figures are for four lanes. While ``scan_en`` is high every gate passes every edge, and the rules below
+assume it low.
+
+In normal operation each gate passes one unbroken run of edges per segment, from and to the edges
+below, so a gate that stays open from one segment to the next breaks its row. The gates are
+``u_estimate.u_clock_gate``, ``u_invert.u_clock_gate`` and ``u_combine_gate``.
+
+=========  ==============================  ==================================  ================================
+Gate       Opens                           Edges per segment                   Closes
+=========  ==============================  ==================================  ================================
+estimate   with the pass, 3 or more edges  138, plus one for each cycle in     3 or more edges before the
+           after the segment's last beat   which the pass waits for a          covariance write request
+                                           decision word                       (``rec_addr`` even) is sampled
+inversion  3 or more edges after the       exactly 32, or 7 when the           after its count
+           estimate gate closed            determinant takes the floor, with
+                                           ``floor_event`` high 2 edges after
+                                           the run
+combine    at set-up, 3 or more edges      the weight write request is         with the edge after the one that
+           after the estimate gate closed  sampled 138 + max(q, 1) or more     samples the weight write's
+                                           edges after the first, for bank     ``rec_rvalid``, which is the edge
+                                           segment q (``rec_addr[7:3]``)       that raises ``seg_done``
+=========  ==============================  ==================================  ================================
+
+The combine gate opens at set-up, not when the weights arrive, so it also passes the edges in which
+the unit waits for its inversion. With a 32-edge inversion started at set-up and the record port free,
+the weight write request is sampled 171 edges after the gate's first edge, whatever ``q``.
+
+Reset
+   Every gate passes every edge while the bank's own reset is asserted, because the wrapper forces its
+   enable. That is from the edge after the first one at which ``rst_n`` is low through the first edge at
+   which it is high again. The edge after that is closed.
+
+Idle
+   Outside reset, no gate passes an edge at which ``idle`` is high, except after an abort. Without one, a
+   segment's last gated edge comes two edges before the first edge at which ``idle`` is high.
+
+Abort
+   For an ``abort`` sampled at edge ``a``, the combine gate passes edge ``a+1`` and then closes, whether
+   the bank was busy or idle. It passes one such edge for every cycle of ``abort``. The estimate gate
+   closes by edge ``a+8``, after the erased group that ends its pass. An inversion started by edge ``a+1``
+   runs its 32 or 7 edges, so its gate closes by edge ``a+32``, and it gives no ``floor_event``. After
+   edge ``a+1`` no gate opens before the next segment. ``idle`` can rise from edge ``a+3``, so these edges
+   may fall while it is high. Once ``idle`` has been high for 30 edges, no gate passes an edge apart from
+   the combine gate's edge for a later abort.
+
+At the top, the two LDPC stations gate their data and tag registers. The north station's gate passes
+exactly the edges at which ``ldpc_n_ctrl[0]`` is high, and the south station's the edges that follow
+them, and both pass every edge while the core is in reset (see *Resets at the ports*).
+
+From release 1.3 the netlists of both levels also hold clock gates that synthesis makes from register
+enables. Each passes the clock in every cycle in which its registers load, and in reset and shift, so
+no register takes another value. They are not part of this rule.
+
 Registers
 ---------
 

@@ -94,6 +94,24 @@ plusargs = [
   "+test=ldpc",
 ]
 
+# The partition bench again with the clock-gate checker bound into every kit gate and into the bank:
+# the gated clocks against the interface note's rule (Clock gates). It reaches inside the design by
+# bind, so it stands as an extra bench and is not run on netlists.
+[[extra_bench]]
+top = "rcb_bank_tb"
+files = ["tb/bank/rcb_bank_tb.sv", "tb/bank/rcb_gate_check.sv"]
+timescale = "1ns/1ps"
+plusargs = [
+  "+case=lines",
+  "+case=hostile",
+  "+case=hostile +seed=2",
+  "+case=aborts",
+  "+case=aborts +seed=3",
+  "+case=resets",
+  "+case=resets +seed=4",
+  "+case=saturate",
+]
+
 # Drop-in for release 1.0's bank: the same ports, pin shapes, pin order and outline as its routed DEF.
 # Placement, clock tree and routing are new.
 [frozen]
