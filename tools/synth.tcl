@@ -49,7 +49,17 @@ if {$gating ne ""} {
     set_clock_gating {*}$options
 }
 
-synthesize -effort [setting SYNTH_EFFORT medium] -stages $out/stages
+# POWER WEIGHT
+# With POWER_WEIGHT set, 1% of power is worth that many percent of area, judged on the port activity of
+# a workload run (ACTIVITY, a dump with the design at ACTIVITY_SCOPE); clock gates are then chosen by it.
+set weight [setting POWER_WEIGHT]
+set options {}
+if {$weight ne ""} {
+    read_activity -scope [setting ACTIVITY_SCOPE] [setting ACTIVITY]
+    set options [list -power $weight]
+}
+
+synthesize -effort [setting SYNTH_EFFORT medium] -stages $out/stages {*}$options
 
 # RESULTS
 write_netlist $out/$top.v

@@ -14,9 +14,20 @@ define run_synth
 	mkdir -p $(4)
 	DESIGN=$(1) RTL_FILES="$(2)" SYNTH_SDC=$(3) SYNTH_DIR=$(4) MACRO_LIBS="$(5)" BLACKBOXES="$(6)" \
 	SYNTH_LIBS="$(SYNTH_LIBS)" DONT_USE="$(SYNTH_DONT_USE)" THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) CLOCK_GATING="$(SYNTH_CLOCK_GATING)" \
+	POWER_WEIGHT=$(SYNTH_POWER_WEIGHT) ACTIVITY=$(SYNTH_ACTIVITY) ACTIVITY_SCOPE=$(SYNTH_ACTIVITY_SCOPE) \
 	$(SYNTH_TOOL) tools/synth.tcl > $(4)/synth.log 2>&1 || (tail -20 $(4)/synth.log; exit 1)
 	touch $(4)/$(1).v
 	grep -h "FLOW-040" $(4)/synth.log
+endef
+
+# PORT ACTIVITY
+# $(call run_port_dump,file list,include folder,bench top,dump file,log,plusargs) runs one bench run with
+# the dump wrapper on top, one thread and a fixed seed, so that the dump repeats.
+define run_port_dump
+	mkdir -p $(dir $(4))
+	$(FOURSTATE_SIM) sim -f $(1) -I $(2) --top rcb_port_dump --timescale 1ns/1ps --threads 1 --seed 1 \
+	  -DDUMP_BENCH=$(3) '-DDUMP_FILE="$(4)"' $(6) > $(5) 2>&1 || (tail -20 $(5); exit 1)
+	grep -q '^BENCH PASS' $(5)
 endef
 
 # LAYOUT
