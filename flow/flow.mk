@@ -78,7 +78,7 @@ endif
 ifeq ($(VARIANT),lp)
 BUILD_ROOT := build/lp
 BANK_CLOCK_GATING := 16
-TOP_CLOCK_GATING := 16
+TOP_POWER_WEIGHT := 10
 BANK_VARIANT_SETTINGS := SETUP_MARGIN=10 BANK_OUTLINE_UM="123.12 153.36"
 endif
 
@@ -162,9 +162,23 @@ BANK_LEF := $(BANK_VIEWS)/rcb_bank.lef
 BANK_SLOW_LIB := $(BANK_VIEWS)/rcb_bank_ss.lib
 BANK_FAST_LIB := $(BANK_VIEWS)/rcb_bank_ff.lib
 
+# PORT ACTIVITY
+# With a power weight, the top's synthesis reads the ports of the top bench's workload run, the run whose
+# activity gives sign-off's power.
+TOP_ACTIVITY := $(if $(TOP_POWER_WEIGHT),$(TOP_DIR)/activity/rcb_top.vcd)
+TOP_ACTIVITY_RUN := +test=workload +cases=build/eco/src/tests/cases +period_ns=1.25
+$(TOP_DIR)/activity/rcb_top.vcd: build/eco/src/applied flow/power/port_dump.sv designs/rcb_top_floor.json tools/tools.mk
+	mkdir -p $(dir $@)
+	python3 -c "import json, sys; d = json.load(open('designs/rcb_top_floor.json')); print('\n'.join(d['files'] + d['bench']['files'] + sys.argv[1:]))" \
+	  $(sort $(wildcard sim/models/*.sv)) flow/power/port_dump.sv > $(dir $@)rcb_top.f
+	$(call run_port_dump,$(dir $@)rcb_top.f,build/eco/src/tb,rcb_tb,$@,$(dir $@)rcb_top.log,$(TOP_ACTIVITY_RUN))
+
 $(TOP_DIR)/stamps/synth $(TOP_NETLIST): SYNTH_CLOCK_GATING = $(TOP_CLOCK_GATING)
-$(TOP_DIR)/stamps/synth: $(TOP_RTL_INPUTS) FORCE
-	$(call stamp,$@,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl,$(SYNTH_LIBS) $(SYNTH_DONT_USE) $(CORE_PERIOD_PS) $(SYNTH_EFFORT) $(SYNTH_CLOCK_GATING))
+$(TOP_DIR)/stamps/synth $(TOP_NETLIST): SYNTH_POWER_WEIGHT = $(TOP_POWER_WEIGHT)
+$(TOP_DIR)/stamps/synth $(TOP_NETLIST): SYNTH_ACTIVITY = $(TOP_ACTIVITY)
+$(TOP_DIR)/stamps/synth $(TOP_NETLIST): SYNTH_ACTIVITY_SCOPE = rcb_port_dump/bench/dut
+$(TOP_DIR)/stamps/synth: $(TOP_RTL_INPUTS) $(TOP_ACTIVITY) FORCE
+	$(call stamp,$@,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(TOP_ACTIVITY),$(SYNTH_LIBS) $(SYNTH_DONT_USE) $(CORE_PERIOD_PS) $(SYNTH_EFFORT) $(SYNTH_CLOCK_GATING) $(SYNTH_POWER_WEIGHT))
 $(TOP_NETLIST): $(TOP_DIR)/stamps/synth
 	$(call run_synth,rcb_top,$(TOP_RTL),$(TOP_SDC),$(TOP_DIR)/synth,$(foreach m,$(TOP_MACROS),$(call macro_lib,$(m))),rcb_bank)
 
