@@ -343,6 +343,97 @@ grade's own requirements and that section only, before its results were recorded
      - Every stage's report gives the share, and the stop applies at any stage.
      - stage reports; check-slvt on the grade (bank 4.9%, top 2.4%)
 
+Power recovery at 800 MHz
+-------------------------
+
+The plan's section on the power recovery (plan, *Power recovery at 800 MHz*) was reviewed from the
+requirements and that section only, after the bank's trial builds and before the release builds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The synthesized gates put about half the bank's flops behind a gate, port registers included, and
+       the plan kept the released tree. Either the port registers' arrival moves, or the tree adds delay
+       everywhere, and both change the bank's views that the top is balanced against.
+     - serious
+     - The plan says that each level's tree is built anew by the released script and gives what moved:
+       the bank's insertion in the fast view rose from 115 to 129 ps, and the top's capture registers
+       were clocked about 40 ps later, which took its hold cells from 959 to 1,871. Port skew, flat
+       timing and the hold cells' power are in the figures.
+     - sign-off ``clocks`` and ``slack`` of both low-power levels; check-flat-timing; lp-02
+   * - L2
+     - The top needs -0.507 mW; the gated bits in idle units are worth about 0.36 mW, and the named
+       fallbacks (4-bit sets, an activity-weighted synthesis) each add at most about 0.1 mW.
+     - serious
+     - Top trials at 16 bits (4.657 mW) and with the activity-weighted synthesis (4.571 mW) were run
+       before the release build. The third attempt weights power ten times against area, since the top's
+       logic fills under 2% of its core: 26 gates over 653 bits, 4.477 mW.
+     - lp-02 (top-lp-02 to top-lp-05)
+   * - L3
+     - The downsizing estimate took in the port buffers, which the plan leaves as released.
+     - minor
+     - Corrected to the datapath gates. The step was tried on the routed bank and gained 0.005 mW for 45 ps
+       of slack, and changed nothing at the top, so it was taken out.
+     - lp-01 (bank-lp-06), lp-02 (top-lp-01)
+   * - L4
+     - The trials cannot choose between 8, 16 and 32 bits: the differences lie within what the tree
+       changes from build to build.
+     - minor
+     - The plan gives the trials by group and says that 16 bits is the best of near equals, decided by the
+       tree.
+     - lp-01
+   * - L5
+     - An enable path ends at the gate's clock pin, earlier than its flops', which synthesis does not see.
+     - minor
+     - Sign-off times the kit gate's setup and hold at both corners; the bank must still sign off at
+       +10 ps.
+     - sign-off ``slack`` of rcb_bank_lp (lp-03)
+   * - L6
+     - The SLVT share rises as the netlist shrinks, and the plan did not state the released shares.
+     - minor
+     - Released shares stated (3.7% and 1.2%), and every stage reports the share.
+     - check-slvt on the low-power build
+   * - L7
+     - Holding the outline while the netlist shrinks takes utilization below the 52% target.
+     - minor
+     - Stated: 53.3% on the release build, so the target still holds without added logic.
+     - check-outline on the low-power build
+   * - L8
+     - CI never proves a netlist with synthesized gates.
+     - minor
+     - CI runs the low-power bank through global placement with its early sign-off; sign-off's own
+       equivalence check proves both low-power netlists with their gates. The CI equivalence proof stays
+       on the released bank's flow.
+     - sign-off ``equiv`` of both low-power levels; CI ``lp-bank-early``
+   * - L9
+     - The gated clocks' activity must come from the netlist, not the RTL.
+     - minor
+     - Sign-off takes activity from a gate-level run of the same workload on each final netlist, stated
+       in the plan.
+     - sign-off ``power`` (annotated pins) of both low-power levels
+   * - L10
+     - The order of the fallbacks was stated two ways.
+     - note
+     - Stated once.
+     - plan
+   * - L11
+     - The bank's hold chains added up to 1,003, not 1,007.
+     - note
+     - The four chains that end at other gates are named.
+     - plan
+   * - L12
+     - The top's frozen reference was unclear, since it is rebuilt from the ECO 1 copy.
+     - note
+     - The plan says that ECO 1 kept the top's pins, so release 1.0's routed DEF holds them.
+     - sign-off ``frozen`` of rcb_top_lp
+
 Changes made while writing the specification
 --------------------------------------------
 

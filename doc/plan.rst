@@ -739,9 +739,10 @@ Levers
           gate's test enable joins ``scan_en`` at the scan swap. Taken at both levels.
       * - Downsizing where slack allows, after the last repair on the routed database
         - ECO stage
-        - 5 to 10% of datapath and repair buffers: bank -0.05 to -0.09 mW, top -0.08 to -0.15 mW
-        - Spends slack down to the repair margins only, then hold is repaired again. Taken, and judged
-          by the figures before and after it.
+        - 5 to 10% of datapath gates, 0.04 to 0.07 mW in the bank and 0.02 to 0.04 mW at the top. The
+          top's repair buffers are there for slew and load, not timing, so they stay.
+        - Spends slack down to the repair margins only, then hold is repaired again. Tried on the first
+          build: 0.005 mW in the bank for 45 ps of slack, nothing at the top. Taken out again.
       * - Clock tree: RVT buffers, sink clusters, gates at their sinks
         - clock tree
         - RVT buffers draw 5 to 10% less internal power: about 0.02 mW in the bank
@@ -759,52 +760,134 @@ Levers
         - synthesis
         - datapath 0.70 and 0.40 mW; a few percent of that
         - The bank's netlist meets 1.25 ns by only a few ps on the synthesis estimate, so an area goal
-          would move work into layout repair. Not taken. A synthesis weighted by the workload's
-          activity is the second attempt if a level falls short.
+          would move work into layout repair. Not taken.
       * - Port buffers
         - placement
         - bank 0.082 mW, top 0.353 mW
         - They carry the port budgets and the LDPC bus. Left as released.
+      * - Placement and repair priced by power (the layout tool's power test on random port activity)
+        - placement to ECO
+        - not estimated beforehand
+        - Tried at the top after the plan's review: 4.567 against 4.571 mW without it. Not kept.
 
    The clock-gate figures come from trial builds of the bank made before this section was written
-   (run record lp-01): with gates for enables of at least 4, 8, 16 and 32 bits, logic was 3.292,
-   3.284, 3.206 and 3.216 mW. Small sets pay less than their gate's own clock pin and tree: 290 gates
-   at 4 bits drew 0.125 mW themselves against 0.071 mW for 106 gates at 16. Gating only registers outside
-   the RTL's gates gave 3.401 mW, so gates inside the combine unit's gated clock also pay. We take 16
-   bits at both levels. The top's synthesis at 16 bits puts 38 gates over 544 bits (``u_window`` 145,
-   ``u_rec_mem`` 128, ``u_norm`` 87, ``u_dec_mem`` 72, ``u_host`` 64, ``u_return_mux`` 48). Its register
-   file's fields fall below 16 bits, and 4 bits would gate 658; that is the second attempt at the top.
+   (run record lp-01). By group, in mW:
+
+   .. list-table::
+      :header-rows: 1
+      :widths: 28 12 12 12 12 12 12
+
+      * - least bits per gate
+        - gates
+        - flops
+        - gates' own
+        - tree
+        - hold cells
+        - logic
+      * - 4
+        - 290
+        - 1.396
+        - 0.125
+        - 0.753
+        - 0.051
+        - 3.292
+      * - 8
+        - 210
+        - 1.435
+        - 0.100
+        - 0.729
+        - 0.051
+        - 3.284
+      * - 16
+        - 106
+        - 1.460
+        - 0.071
+        - 0.646
+        - 0.035
+        - 3.206
+      * - 32
+        - 57
+        - 1.503
+        - 0.036
+        - 0.655
+        - 0.052
+        - 3.216
+      * - 16, none behind the RTL's gates
+        - 32
+        - 1.639
+        - 0.028
+        - 0.710
+        - 0.038
+        - 3.401
+
+   More gates save flop power steadily, and cost their own clock pins, but the choice between 8, 16
+   and 32 bits rests on the tree, which differs by up to 0.1 mW from one build to the next. So 16 bits
+   is a choice among near equals, not an optimum. Gates inside the RTL's gated units pay (the last
+   row). We take 16 bits at both levels. The top's synthesis at 16 bits puts 38 gates over 544 bits
+   (``u_window`` 145, ``u_rec_mem`` 128, ``u_norm`` 87, ``u_dec_mem`` 72, ``u_host`` 64,
+   ``u_return_mux`` 48). A synthesis weighted by the workload's activity gated 653 bits with 51 gates,
+   and 4 bits gates 658. Most of the top's idle flops (``u_rec_mem``'s captures of the banks' record
+   requests, the hub registers) load every cycle with no enable in the RTL, so no setting reaches them.
 
 Hold buffers
    The bank's 1,066 hold cells form 1,007 chains: 378 end at output ports, whose minimum output delay is
    0, 317 at scan inputs (links between flops on different clock leaves, timed in the functional mode
-   because the flow leaves ``scan_en`` free), and 308 at register inputs. The top's 959 form 582 chains:
-   352 start at input ports with a minimum input delay of 0 (287 on the LDPC bus, 65 on the read
-   channel), 153 end at scan inputs, and about 75 are register paths between units. The port chains
-   follow from the budgets, which give a minimum delay of 0 at the boundary, so a port register needs
-   its own hold time plus uncertainty from a delay cell. Reordering the chains so that links stay within
-   a leaf could remove part of the scan-link cells, at most 0.02 to 0.03 mW per level, under 1% of
-   logic, for a change of the chain rule that the floorplan check and the scan shift check hold. Not
-   taken. The hold cells' counts are recorded at each stage, since the gates' enable paths and the
-   deeper gated trees add some.
+   because the flow leaves ``scan_en`` free), 308 at register inputs and four at other gates. The top's
+   959 form 582 chains: 352 start at input ports with a minimum input delay of 0 (287 on the LDPC bus,
+   65 on the read channel), 153 end at scan inputs, and about 75 are register paths between units. The
+   port chains follow from the budgets, which give a minimum delay of 0 at the boundary, so a port
+   register needs its own hold time plus uncertainty from a delay cell. Reordering the chains so that
+   links stay within a leaf could remove part of the scan-link cells, at most 0.02 to 0.03 mW per level,
+   under 1% of logic, for a change of the chain rule that the floorplan check and the scan shift check
+   hold. Not taken. The hold cells are counted at each stage, since the gates move clock arrivals.
+
+Clock arrival
+   Each level's tree is built anew by the released script, so it now meets the gates. A gated flop is
+   clocked through its gate, and the tree builder balances gated branches against the rest, but the
+   spread of arrival at the bank's pin-edge registers changes, and with it the bank's timing views. On
+   the first low-power bank the fast view's clock-to-pin range moved from 67 to 115 ps to 56 to 129 ps,
+   and the top's hold cells went from 959 to 1,809 (run record lp-01): bank outputs launch earlier into
+   the top's capture registers, and the top's own gates clock some captures later. Sign-off holds each
+   level's port registers within its port-skew bound of their mean, and the top is built on the
+   low-power bank's own views and timed flat across both levels, so these shifts are checked; their
+   cost shows in the hold cells' power, which the figures include.
 
 What stays as released
-   Outline, pins and pin orders (held by ``[frozen]`` against release 1.0's routed DEFs), macro and
-   bank places, power grid, floorplan densities, the clock tree's structure and buffers, scan chains
-   and their order rule, repair margins and latencies. The bank's own outline is kept by setting its
-   die to release 1.0's (123.12 by 153.36 um), since its netlist is smaller now. The bank keeps the
-   10 ps setup margin of review G3 and must sign off at +10 ps or more.
+   Outline, pins and pin orders (held by ``[frozen]`` against release 1.0's routed DEFs; ECO 1 kept the
+   top's pins, so ``rcb_top_floor``, which includes ECO 1, has the same ones), macro and bank places,
+   power grid, floorplan densities, the scripts of the clock tree (buffers, clustering, skew bounds),
+   scan chains and their order rule, repair margins and latencies. The bank's outline is kept by setting
+   its die to release 1.0's (123.12 by 153.36 um), since its netlist is smaller now: utilization falls
+   from 54.0% to about 53%, and 52% stays a floor that the frozen outline, not added logic, keeps. The
+   bank keeps the 10 ps setup margin of review G3 and must sign off at +10 ps or more. SLVT stands at
+   3.7% in the bank and 1.2% at the top, far under 32%, and each stage's report gives the share.
 
 Checks that the gates need
    * Scan: every synthesized gate's test enable is ``scan_en``, so shift clocks every flop; the project's
      shift simulation runs through every chain of the low-power netlists.
-   * The four-state run and sign-off's gate-level runs cover the gates' latches from an unknown start.
-   * Equivalence: sign-off's proof takes the gates; the CI equivalence proof stays on the released
-     bank's flow.
-   * The gates' enable paths are timed by sign-off's clock-gating checks at both corners.
+   * Reset: a gate's enable includes the synchronous reset of its registers, so reset reaches them; the
+     four-state run and sign-off's gate-level runs from random and all-ones starts cover it.
+   * Timing: an enable path ends at the gate's clock pin, earlier than its flops', and sign-off times
+     the kit gate's setup and hold at both corners, with port skew and flat timing across both levels.
+   * Equivalence: sign-off proves each synthesized netlist against the RTL with its gates, nested ones
+     included. CI runs the low-power bank through global placement with its early sign-off.
+   * Measurement: sign-off takes activity from a gate-level run of the same workload on each final
+     netlist, so the gated clocks switch as the enables do, at the same seed for release and low-power
+     builds.
 
-Expected results
-   Bank logic about 3.10 to 3.20 mW (-14 to -16%), top logic about 4.45 to 4.60 mW (-9 to -12%). The
-   top is the level at risk: if gates at 16 bits and downsizing leave it above 4.563 mW, the second
-   attempt gates sets of 4 bits there, and the third weights the top's synthesis by the workload's
-   activity.
+Expected results and fallbacks
+   Bank logic about 3.2 mW (-14%). The top is the level at risk: about 544 gated bits of 1,954 free
+   flops, worth 0.35 to 0.45 mW, against the 0.507 mW needed, less whatever the hold cells add. Its
+   fallbacks act on what the gates leave: the activity-weighted synthesis (653 bits), and then the
+   hold cells that the gates and the new bank views add, by the bank's port-register arrival. If the
+   top stays above 4.563 mW after three such attempts, the miss is listed in ``signoff/pending`` with the
+   best figure, and the release goes on from the best routed database.
+
+Result
+   The bank met the goal with gates for enables of 16 bits or more: 3.207 mW of logic (-13.6%), +64.0 ps
+   setup at SS and +11.5 ps hold at FF (run records lp-01 and lp-03). At the top, gates at 16 bits gave
+   4.657 mW and the activity-weighted synthesis at a weight of 1 gave 4.571 mW, both short of 4.563 mW;
+   the weight of 10 gave 4.477 mW (-11.7%), with +165.3 ps setup and +13.1 ps hold (lp-02, lp-03).
+   Downsizing on the routed database and the layout tool's power pricing gained nothing and were taken
+   out. The gates cost the top about 900 more hold cells and its LDPC repeaters about 0.06 mW more;
+   both are in the figures.

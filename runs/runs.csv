@@ -29,3 +29,15 @@ top-17,2026-12-23,top,7_eco,126.5,0.0,15.2,7,0,1896.1,13394,1.2,80.9
 eco-01,2026-12-23,top,8_floor,126.7,0.0,12.5,,0,1921.9,13565,1.2,80.9
 bank-900-01,2026-12-23,bank,7_eco,46.9,0.0,11.1,2,0,3534.9,23991,4.9,54.0
 top-900-01,2026-12-23,top,7_eco,51.5,0.0,15.4,14,0,1978.6,14371,2.4,81.0
+bank-lp-01,2026-12-23,bank,7_eco,47.6,0.0,11.4,,,3470.3,23775,3.8,53.6
+bank-lp-02,2026-12-24,bank,7_eco,76.7,0.0,10.4,1,0,3443.7,23526,5.2,53.5
+bank-lp-03,2026-12-24,bank,7_eco,60.3,0.0,11.9,3,0,3409.6,23208,5.3,53.3
+bank-lp-04,2026-12-24,bank,7_eco,47.0,0.0,11.8,27,0,3456.6,23895,3.6,53.6
+bank-lp-05,2026-12-24,bank,7_eco,39.2,0.0,10.5,20,0,3526.0,24435,3.9,53.9
+bank-lp-06,2026-12-24,bank,7_eco,16.5,0.0,11.9,3,0,3401.9,23234,4.6,53.3
+bank-lp-07,2026-12-24,bank,7_eco,60.3,0.0,11.9,3,0,3409.6,23208,5.3,53.3
+top-lp-01,2026-12-24,top,7_eco,104.8,0.0,16.6,19,0,1923.9,13900,0.4,80.9
+top-lp-02,2026-12-24,top,7_eco,80.2,0.0,14.8,,,1953.1,14280,0.8,80.9
+top-lp-03,2026-12-24,top,7_eco,143.1,0.0,15.7,,,1914.5,13645,0.8,80.9
+top-lp-04,2026-12-24,top,7_eco,48.3,0.0,13.0,12,0,1936.8,14021,1.0,80.9
+top-lp-05,2026-12-24,top,7_eco,144.6,0.0,13.3,7,0,1927.0,13902,0.7,80.9

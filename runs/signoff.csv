@@ -23,6 +23,19 @@ rcb_bank_900,setup_slack_ns,0.054939
 rcb_bank_900,synth_cells,21419
 rcb_bank_900,timed_endpoints,19025
 rcb_bank_900,wire_length_um,164609
+rcb_bank_lp,cell_area_um2,3411.05
+rcb_bank_lp,core_area_um2,18289.2
+rcb_bank_lp,die_area_um2,18881.7
+rcb_bank_lp,excepted_endpoints,0
+rcb_bank_lp,exceptions,2
+rcb_bank_lp,hold_slack_ns,0.01155
+rcb_bank_lp,logic_power_mw,3.20646
+rcb_bank_lp,period_ns,1.25
+rcb_bank_lp,power_mw,31.9203
+rcb_bank_lp,setup_slack_ns,0.063967
+rcb_bank_lp,synth_cells,20717
+rcb_bank_lp,timed_endpoints,19334
+rcb_bank_lp,wire_length_um,154405
 rcb_top,bench_cycles,68777
 rcb_top,bench_drain_latency_max_cycles,9
 rcb_top,bench_drain_latency_min_cycles,9
@@ -77,3 +90,22 @@ rcb_top_floor,setup_slack_ns,0.153115
 rcb_top_floor,synth_cells,9653
 rcb_top_floor,timed_endpoints,16322
 rcb_top_floor,wire_length_um,284831
+rcb_top_lp,bench_cycles,68857
+rcb_top_lp,bench_drain_latency_max_cycles,9
+rcb_top_lp,bench_drain_latency_min_cycles,9
+rcb_top_lp,bench_positions_per_cycle,4
+rcb_top_lp,cell_area_um2,1927.27
+rcb_top_lp,core_area_um2,100790
+rcb_top_lp,die_area_um2,102199
+rcb_top_lp,drain_latency_spread_cycles,0
+rcb_top_lp,excepted_endpoints,2040
+rcb_top_lp,exceptions,15
+rcb_top_lp,hold_slack_ns,0.013091
+rcb_top_lp,logic_power_mw,4.47726
+rcb_top_lp,max_delays_ns,11.25
+rcb_top_lp,period_ns,1.25
+rcb_top_lp,power_mw,142.723
+rcb_top_lp,setup_slack_ns,0.165253
+rcb_top_lp,synth_cells,9048
+rcb_top_lp,timed_endpoints,16400
+rcb_top_lp,wire_length_um,280163
