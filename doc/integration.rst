@@ -194,6 +194,32 @@ Unchanged, and byte for byte the same as release 1.0's files: the LEF of both le
 and the shift-mode constraints. The register map is release 1.1's, and the drain latency (nine cycles)
 and the LDPC latency (two cycles) do not change.
 
+Release 1.3: low-power build at 800 MHz
+---------------------------------------
+
+Release 1.3 is release 1.1's function at 800 MHz, laid out again for less logic power: 13.6% less in a
+bank and 11.7% less at the top's own logic on the workload, 142.7 mW in all against 145.4 mW. It
+replaces the 800 MHz views in place. ``make handoff VARIANT=lp`` writes its views to
+``build/lp/handoff/`` from the low-power layouts of both levels (lp-03), and ``make handoff`` still
+writes release 1.1's.
+
+* Clock gates: synthesis turned register enables into clock gates of the kit's ICG, 103 in a bank and
+  26 at the top, beside the RTL's five. Every gate's test enable is ``scan_en``, so shift and capture
+  work as before; they pass the clock whenever their registers load and change no register's value.
+* Mean clock arrival at the port registers: 376.7, 276.2 and 218.5 ps for ``clk`` and 107.7, 77.7 and
+  61.6 ps for ``hclk`` at SS, TT and FF (release 1.1: 351.8 ps for ``clk`` at SS), with every port
+  register within 23 ps of its mean. A bank's clock insertion in its fast view is 56 to 129 ps
+  (release 1.0: 67 to 115 ps).
+* Scan: the three top ``clk`` chains have 804, 804 and 803 flops, and chain 18 gives its input inverted
+  at ``scan_out``, as in release 1.0. The banks' chains are as before (870 flops each).
+* Power and drop: 142.7 mW at TT on the workload (each bank 31.9 mW), and a static drop of 0.42% in a
+  bank and 1.67% at the top, within the split of 1.0% and 2.0%.
+* New files in every view folder: GDS, netlists, SPEF and Liberty at SS, TT and FF of both levels.
+
+Unchanged, and byte for byte the same as release 1.0's files: the LEF of both levels, every pin file,
+the constraints of both modes and the budget tables. The register map is release 1.1's, and the drain
+latency (nine cycles) and the LDPC latency (two cycles) do not change.
+
 Test
 ----
 
