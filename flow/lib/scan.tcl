@@ -36,12 +36,20 @@ proc swap_scan_flops {enable_port} {
     puts "scan: $swapped flops swapped"
 
     # Clock gates that synthesis put in have their test enable tied low. In shift they must pass the
-    # clock like the written ones, so their test enable joins the scan enable too.
+    # clock like the written ones, so their test enable joins the scan enable too. Gates whose test
+    # enable already follows scan_en, through buffers in a routed layout, stay as they are.
     set joined 0
     foreach inst [$block getInsts] {
         if {![string match ICG* [[$inst getMaster] getName]]} continue
         set test [$inst findITerm SE]
-        if {[$test getNet] eq $enable} continue
+        set net [$test getNet]
+        set tied 0
+        if {$net ne "NULL"} {
+            foreach term [$net getITerms] {
+                if {[$term isOutputSignal] && [string match TIELO* [[[$term getInst] getMaster] getName]]} { set tied 1 }
+            }
+        }
+        if {!$tied} continue
         $test disconnect
         $test connect $enable
         incr joined
