@@ -884,7 +884,7 @@ Expected results and fallbacks
    best figure, and the release goes on from the best routed database.
 
 Result
-   The bank met the goal with gates for enables of 16 bits or more: 3.207 mW of logic (-13.6%), +64.0 ps
+   The bank met the goal with gates for enables of 16 bits or more: 3.206 mW of logic (-13.6%), +64.0 ps
    setup at SS and +11.5 ps hold at FF (run records lp-01 and lp-03). At the top, gates at 16 bits gave
    4.657 mW and the activity-weighted synthesis at a weight of 1 gave 4.571 mW, both short of 4.563 mW;
    the weight of 10 gave 4.477 mW (-11.7%), with +165.3 ps setup and +13.1 ps hold (lp-02, lp-03).

@@ -16,13 +16,52 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-Signed off and released as 1.2, a 900 MHz speed grade of release 1.1 with the same function, outline
-and pins. `make signoff` from a clean checkout gives SIGNOFF PASS for `rcb_bank`, `rcb_top` (release
-1.0's top), `rcb_top_floor` (release 1.1, the ECO'd top), `rcb_bank_900` and `rcb_top_900` (the
-grade), and passes every project check on every top (`runs/grade900-01.rst`). Releases 1.0 and 1.1
-stay buildable and signed off from the same checkout, with byte-identical layouts. The partition is
-verified on its own ports by its testbench in `tb/bank`, and the top's testbench counts beside it for
-coverage and mutants.
+Signed off and released as 1.3, a low-power build of release 1.1's function at 800 MHz with the same
+outline and pins: 13.6% less logic power in a bank and 11.7% less in the top's own logic. `make signoff`
+from a clean checkout gives SIGNOFF PASS for `rcb_bank`, `rcb_top` (release 1.0's top),
+`rcb_top_floor` (release 1.1, the ECO'd top), `rcb_bank_900` and `rcb_top_900` (release 1.2, the
+900 MHz grade), `rcb_bank_lp` and `rcb_top_lp` (release 1.3), and passes every project check on every
+top (`runs/lp-03.rst`). Releases 1.0 to 1.2 stay buildable and signed off from the same checkout, with
+byte-identical layouts. The partition is verified on its own ports by its testbench in `tb/bank`; the
+top's testbench and the clock-gate bench count beside it for coverage and mutants.
+
+## Release 1.3
+
+Release 1.3 is commit `91c087c`, built and signed off from a clean checkout in `runs/lp-03.rst`. It
+implements release 1.1's function at 800 MHz again for less logic power, in the same outline, pins,
+pin orders and bank placements, so that its views replace the 800 MHz ones in the chip (plan, *Power
+recovery at 800 MHz*). `make VARIANT=lp` builds it under `build/lp/` from the released RTL (the top from
+the ECO 1 copy). Synthesis turns register enables into clock gates: in the bank for enables of 16 bits
+or more, at the top weighted by power on the top bench's workload ports. The sign-off configurations
+`signoff/rcb_bank_lp.toml` and `signoff/rcb_top_lp.toml` freeze ports, pins, pin order and outline
+against release 1.0's routed layouts and hold logic power (`power_mw - macro_power_mw`) to 90% of the
+released runs' figure; `signoff run --release` passes on both. A new extra bench checks the bank's
+clock gates against their rule in the interface note (`runs/gate-bench-01.rst`).
+
+![The low-power top](doc/images/rcb_top_lp.png)
+
+| figure | bank, releases 1.0 and 1.1 | bank 1.3 | top 1.1 | top 1.3 |
+|---|---|---|---|---|
+| power on the workload at TT | 32.443 mW | 31.920 mW | 145.407 mW | 142.723 mW |
+| macros (SRAMs; at the top also the banks) | 28.731 mW | 28.714 mW | 140.337 mW | 138.246 mW |
+| logic power (goal: 90% of the release) | 3.712 mW | 3.206 mW (-13.6%) | 5.070 mW | 4.477 mW (-11.7%) |
+| logic by group: clock, sequential, combinational | 0.812, 1.954, 0.946 | 0.717, 1.460, 1.030 | 1.024, 2.432, 1.613 | 0.903, 1.864, 1.710 |
+| setup at SS, TT, FF | +50.3, +168.9, +228.4 ps | +64.0, +182.8, +245.0 ps | +153.1, +289.8, +352.3 ps | +165.3, +292.9, +355.1 ps |
+| hold at SS, TT, FF | +34.4, +21.1, +11.0 ps | +25.6, +18.5, +11.5 ps | +39.5, +24.1, +9.6 ps | +41.7, +24.7, +13.1 ps |
+| flat timing, setup (SS) and hold (FF) | | | +40.9, +11.2 ps | +60.3, +11.9 ps |
+| RVT, LVT, SLVT share of cells | 77.1, 19.1, 3.7% | 79.6, 15.1, 5.3% | 97.0, 1.8, 1.2% | 96.7, 2.6, 0.7% |
+| static IR drop (share) | 0.42% (1.0%) | 0.42% (1.0%) | 1.70% (2.0%) | 1.67% (2.0%) |
+| placed cells, cell area | 24,617, 3,538 um2 | 23,241, 3,411 um2 | 13,573, 1,922 um2 | 13,909, 1,927 um2 |
+| hold cells | 1,066 | 828 | 959 | 1,871 |
+| clock tree buffers, clock gates | 142, 3 | 188, 106 | 110, 2 | 118, 28 |
+| outline, pins, pin order, LEF, pin files, constraints, budgets | | byte for byte as in release 1.0 | | byte for byte as in release 1.0 |
+
+Flat timing is that of the whole design, with release 1.1's top on release 1.0's bank and release
+1.3's top on release 1.3's bank. The top's gates and the low-power bank's larger clock insertion put the
+top's registers about 40 ps later, which took its hold cells from 959 to 1,871 (about 0.04 mW), and its
+LDPC repeaters drew about 0.06 mW more; both are in the figures (`runs/lp-02.rst`). Figures through the
+SRAM macros rest on their typical-only views and are estimates. `make handoff VARIANT=lp` writes
+release 1.3's views to `build/lp/handoff/`, and the integration notes list what changes for the chip.
 
 ## Release 1.2
 
@@ -153,20 +192,24 @@ need a reason from a report, a review or a failing test, and are listed in the r
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: model self-tests, unit benches, sign-off's lock, design, bench, coverage and mutant checks at both levels, the partition's flow through global placement with its equivalence proof, early sign-off of both levels, the floorplan, pin order and scan check of both levels' placements, ECO 1's function checks and equivalence, and the 900 MHz grade's lock and early sign-off of both levels |
+| `bash .ci/run` | the test command: model self-tests, unit benches, sign-off's lock, design, bench, coverage and mutant checks at both levels, the partition's flow through global placement with its equivalence proof, early sign-off of both levels, the floorplan, pin order and scan check of both levels' placements, ECO 1's function checks and equivalence, the 900 MHz grade's lock and early sign-off of both levels, and the low-power build's lock and the partition's early sign-off |
 | `make bench` | the top-level testbench, twelve runs |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make bank-cases` | regenerates `tests/bank/`, the partition testbench's cases |
 | `make bank-route top-route` | the layout of each level, stage by stage |
 | `make handoff` | the hand-off views of both levels in `build/handoff/`: GDS, abstract LEF, Liberty at SS, TT and FF (one corner a session), routed netlist, extracted SPEF, both modes' constraints, the budget tables and the pin files |
 | `make spine-report` | wire, repeaters and delay of the spine buses in the routed top, one path a bit |
-| `make signoff` | the sign-off runs of `rcb_bank`, `rcb_top`, `rcb_top_floor`, `rcb_bank_900` and `rcb_top_900`, and every project check (`check-scan`, `check-fourstate`, `check-flat-timing`, `check-slvt`, `check-outline`, `check-ir-split`) on every top |
+| `make signoff` | the sign-off runs of `rcb_bank`, `rcb_top`, `rcb_top_floor`, `rcb_bank_900`, `rcb_top_900`, `rcb_bank_lp` and `rcb_top_lp`, and every project check (`check-scan`, `check-fourstate`, `check-flat-timing`, `check-slvt`, `check-outline`, `check-ir-split`) on every top |
 | `make eco-layout eco-equiv` | ECO 1's stage on the released routed top, and its netlist proved against the patched RTL |
 | `make eco-bench eco-unit eco-model-test` | the patched top bench, the floor counter's unit bench and the patched model's tests, in the copy under `build/eco/src` |
 | `make eco-leaf-report` | arrival at the released sinks of the clock leaves that took ECO 1's flops, before and after |
 | `make GRADE=900 grade-layouts` | the 900 MHz grade's layouts, views and GDS of both levels, under `build/grade900/` |
 | `make GRADE=900 signoff-all` | the grade's sign-off runs (`rcb_bank_900`, `rcb_top_900`) and every project check on its layouts |
 | `make handoff GRADE=900` | release 1.2's hand-off views, in `build/grade900/handoff/` |
+| `make VARIANT=lp variant-layouts` | the low-power build's layouts, views and GDS of both levels, under `build/lp/` |
+| `make VARIANT=lp signoff-all` | the low-power build's sign-off runs (`rcb_bank_lp`, `rcb_top_lp`) and every project check on its layouts |
+| `make handoff VARIANT=lp` | release 1.3's hand-off views, in `build/lp/handoff/` |
+| `make gate-bench` | the partition bench with the clock-gate checker bound in, every run from zeros and from a random start |
 
 The sign-off command `signoff` is a tool this project needs; only its SIGNOFF PASS counts as signed
 off. The synthesis, layout, simulation and equivalence tools, their versions and the step each runs
