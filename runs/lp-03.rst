@@ -99,3 +99,11 @@ Not checked
 
 The top's own views (``rcb_top_*.lib``) were written and are handed over, but no flow reads them. The
 SRAMs' figures rest on their typical-only views, so every path and power through them is an estimate.
+
+CI
+--
+
+A fresh clone of commit ``0125077`` ran ``.ci/run`` with no ``HOME`` and nothing else running: 24 of 24
+steps passed in 962 s, the three new low-power steps among them (``lp-lock`` 11 s,
+``lp-bank-to-global`` 11 s, ``lp-bank-early`` 47 s). ``signoff-function-bank``, which now runs the
+clock-gate bench in coverage and mutants, took 164 s.
