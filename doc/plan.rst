@@ -891,3 +891,204 @@ Result
    Downsizing on the routed database and the layout tool's power pricing gained nothing and were taken
    out. The gates cost the top about 900 more hold cells and its LDPC repeaters about 0.06 mW more;
    both are in the figures.
+
+Spare cells (release 1.4)
+-------------------------
+
+Release 1.4 is release 1.3 laid out again at both levels with spare gates and flops, so that a fix found
+after the base masks are made can be done in metal only. It keeps release 1.3's RTL, synthesis
+settings, outline, pins, pin orders, macro and bank places and power grid, and its views replace
+release 1.3's in the chip. ``make VARIANT=spare`` builds it under ``build/spare/``. The spares are made
+by ``flow/lib/spares.tcl`` from the kit in ``flow/spare_kit.txt``, and only when the build asks for
+them, so every released build runs exactly as before.
+
+Fixes that the spares must carry
+   We list the kinds of fix that this design is likely to need, from its control logic, and the cells
+   that each takes. Datapath errors (a wrong multiply or sum width) cannot be fixed with spares at any
+   count and are left out.
+
+   .. list-table::
+      :header-rows: 1
+      :widths: 24 44 32
+
+      * - Fix
+        - Example in this design
+        - Cells
+      * - Register field or status bit
+        - a new control bit in the top's register file, a new sticky error bit in ``u_window``
+        - 1 flop; AO22 with an INV as the write multiplexer; AND2 for the synchronous reset; an AO22 or
+          OR2 term into the read multiplexer
+      * - Enable or gating term
+        - one more condition on a bank's start of the estimate pass in ``u_ctrl``, or on a hub enable
+          in ``u_drain_seq``
+        - NAND2 or NOR2 with an INV, or AND2 or OR2; OA22 for an or-and term
+      * - Polarity change
+        - an inverted ``abort`` or ``seg_done`` sense
+        - INV, or XOR2 with a configuration bit
+      * - Counter bit
+        - one more bit of a segment or floor count
+        - 1 flop; XOR2 for the toggle, AND2 for the carry, AND2 or NOR2 for the reset
+      * - Pipeline flop on a control signal
+        - one more cycle on a status pulse into ``u_window``
+        - 1 flop, and a BUF for a long wire
+      * - Compare changed by one
+        - a count limit off by one
+        - XNOR2 or XOR2 per changed bit, NAND2 and NOR2 to join them
+
+   The largest single fix takes one flop and four or five gates. A fix must find its cells within
+   about 25 um, where the wire costs under 10 ps at SS, and a region should carry two fixes at once.
+
+The kit
+   One cluster holds one gate of each kind that the table uses, two of the commonest, and flops:
+
+   .. list-table::
+      :header-rows: 1
+      :widths: 30 12 12 46
+
+      * - Cell
+        - grid cluster
+        - control cluster
+        - Use
+      * - ``INVx2`` (LVT)
+        - 2
+        - 2
+        - polarity, the multiplexer's select
+      * - ``BUFx4`` (LVT)
+        - 1
+        - 1
+        - a long wire or a larger fanout
+      * - ``NAND2x1``, ``NOR2x1`` (LVT)
+        - 2 each
+        - 2 each
+        - enable and decode terms
+      * - ``AND2x2``, ``OR2x2`` (LVT)
+        - 1 each
+        - 1 each
+        - terms without inversion, synchronous resets
+      * - ``AO22x1``, ``OA22x2`` (LVT)
+        - 1 each
+        - 1 each
+        - and-or and or-and terms; AO22 with an INV is the 2:1 multiplexer, since the kit's library has
+          no multiplexer cell
+      * - ``XOR2x1``, ``XNOR2x1`` (LVT)
+        - 1 each
+        - 1 each
+        - counter toggles, compares, polarity under a bit
+      * - ``TIEHIx1``
+        - 1
+        - 1
+        - a constant one for a fix
+      * - ``SDFHx1`` (RVT)
+        - 1
+        - 3
+        - register bits
+      * - ``TIELOx1``, not spares
+        - 2
+        - 2
+        - the ties of the spares' inputs, one for the gates and one for the flops
+
+   Drives are the smallest that the flow allows (the platform's ``x1p`` and ``xp`` cells are barred).
+   The gates are LVT, since a fix lands on a path that was not planned for it, and LVT takes about a
+   fifth off the delay for about 1.7 nW of leakage a cell at the typical corner (release 1.3's bank
+   draws 0.006 mW over 3,501 LVT cells). The flops are the design's own ``SDFHx1`` in RVT, so a spare
+   flop behaves like its neighbours and can join a scan chain. The scan flop's own input multiplexer
+   also serves as a multiplexer in front of a register.
+
+   A grid cluster is 14 spare gates and one flop, 1.78 um2 of cells; a control cluster has three flops,
+   2.51 um2. Each has two tie cells besides, 0.09 um2.
+
+Where they go
+   Clusters stand on a grid of tiles over each level's standard-cell area, one at the free point nearest
+   each tile's centre, and a tile that is less than a quarter free gets none. Free means inside the
+   core and outside every macro with its 1.08 um halo and, in the bank, outside the 4.5 um pin strips in
+   front of the SRAMs, which hold hold buffers. At the top the area is the spine between the banks, so
+   no spare stands in a plain channel, whose rows carry only the buses' repeaters. Control units get a
+   cluster more each, at the free point nearest the mean place of their registers.
+
+   .. list-table::
+      :header-rows: 1
+      :widths: 30 35 35
+
+      * -
+        - bank
+        - top
+      * - tiles
+        - 4 x 5 over the core, 30.2 um square
+        - 2 x 7 over the spine, 26.0 x 48.0 um
+      * - grid clusters
+        - 18 (the two tiles on the middle pair of sum macros get none)
+        - 14
+      * - control units and clusters
+        - ``u_ctrl``, ``u_drain``, ``u_prefetch``: 3
+        - ``u_host``, ``u_window``, ``u_drain_seq``: 3
+      * - spare gates, flops, tie cells
+        - 294, 27, 42
+        - 238, 23, 34
+      * - share of the level's cells
+        - 1.4% spares, 1.6% with ties (23,241 cells)
+        - 1.9% spares, 2.1% with ties (13,909 cells)
+      * - cell area, utilization
+        - 41.4 um2, +0.23 points of the core (53.3% in release 1.3)
+        - 33.9 um2, under 0.1 point of the die
+
+   Counted on release 1.3's placements, the farthest control register from a cluster is 18.2 um away
+   in the bank (``u_drain.read_valid``) and 21.5 um at the top (a ``u_window`` configuration bit), and 90% are
+   within 12 and 12.5 um. Legalization spreads a cluster over about 3 um, so the bound that the project's
+   check holds is 25 um from every control register (the registers of the control units above, with
+   ``u_record`` in the bank and ``u_floor_count`` at the top) to the nearest spare of each kind. The share lies in the usual 1 to
+   3%, and the count follows from the tiles and the reach, not from a percentage.
+
+How they are made
+   * The cells are created in the global-placement stage, after the timing-driven placement, so every
+     other cell has the place that release 1.3 gave it there. Each cluster's cells are put in a small
+     block at its point, and detailed placement legalizes them with the rest.
+   * Every input is tied through the cluster's tie cells, never to a rail, so that a fix cuts and
+     reconnects it in metal. Every output is left without a net.
+   * Gates, tie cells and tie nets are ``dont_touch``, so repair, resizing and buffering leave them.
+     Flops are left free, because the tree builder refuses a ``dont_touch`` sink.
+   * The flops are clocked from the tree: their clock pins join the core clock's net before the tree is
+     built, so the tree builder balances them with their neighbours and a fix needs no clock change.
+     At 800 MHz a free-running scan flop draws about 0.93 uW with no data moving (release 1.3's
+     ``u_ctrl``) and its share of the tree 0.2 to 0.35 uW, so the spares cost about 0.03 mW at each
+     level, inside the logic-power margins of 0.134 mW (bank) and 0.086 mW (top). A tied or gated
+     clock would save that, but every fix that uses a flop would then rewire a clock leaf and time
+     the tree again.
+   * The flops have ``D``, ``SI`` and ``SE`` tied low and stay off the scan chains, so the chains, their
+     order and their hold repair are those of release 1.3. A fix that needs its flop scanned links it
+     into the nearest chain in metal, between two flops of the same clock leaf.
+   * The kit's scan flop has no reset pin, and the design resets synchronously, so nothing is tied for
+     reset: a fix puts the synchronized reset into the flop's ``D`` through the cluster's AND2.
+   * Every spare is named ``spare_<cluster>_<cell>_<n>``, its tie cells ``spare_<cluster>_tie_<n>``,
+     where a grid cluster is ``g<column>_<row>`` and a control cluster carries its unit's name. Scripts
+     and a later ``[frozen]`` table find them by the prefix.
+
+How sign-off sees them
+   * The spares drive no port and no register, so the structure check's constant outputs and unread
+     inputs, which concern the design's ports, should not list them. Should it, an ``[[allow]]`` entry
+     names the ``spare_*`` cells alone with the reason.
+   * The spare flops are registers that the RTL lacks. Their next state is constant and nothing reads
+     them, so neither the proofs against the RTL nor the benches on netlists can see them. Both run
+     with them in, and a failure on them is recorded, not waived.
+   * The spare configurations carry release 1.3's benches, workload, power goals and ``[frozen]`` tables,
+     and sign-off times the spare flops like any other register.
+
+What stays as released, and why
+   The spare build must replace release 1.3 in the chip, so everything that the chip sees stays: outline
+   (the bank's die held to release 1.0's), pins and pin orders (``[frozen]`` against release 1.0's routed
+   DEFs), macro and bank places, power grid, floorplan densities, the tree scripts, the scan chains and
+   their rule, the repair margins (the bank keeps +10 ps at SS, review G3) and release 1.3's synthesis
+   (clock gates from 16 bits in the bank, power-weighted synthesis at the top on the same port dump).
+   The spares are the only change to the netlists.
+
+Risks and checks
+   * Power: the top's margin is the thinner. The tree differed by up to 0.1 mW from one build to the
+     next in release 1.3, so the first layout may land above the goal without any fault of the spares.
+     If a level misses its goal, the grid clusters' flops go first (14 of the top's 23), since the fixes
+     that need flops sit in the control units.
+   * Timing: the clusters take a few square micrometres at each point, so legalization moves
+     neighbouring cells by a site or two. Setup and hold are judged at placement and after the tree
+     against release 1.3's.
+   * A short project script (``checks/spare_check.py``) reads each routed level and reports the spares by
+     kind and cluster, that every input is tied and every output free, how the flops are clocked, that
+     the count and cells equal the kit's, and the distances above. CI's floorplan check holds the placed
+     partition's spares to the same count and spread.
