@@ -43,6 +43,8 @@ ifneq ($(GRADE),)
 RELEASE ?= 1.2
 else ifeq ($(VARIANT),lp)
 RELEASE ?= 1.3
+else ifeq ($(VARIANT),spare)
+RELEASE ?= 1.4
 else
 RELEASE ?= 1.1
 endif
@@ -82,7 +84,7 @@ handoff: layouts bank-gds $(HANDOFF_TOP_FINAL).gds $(HANDOFF_TOP_LIBS)
 	python3 flow/handoff/pins.py --top-def $(HANDOFF_TOP_FINAL).def --top-netlist $(HANDOFF_TOP_FINAL).v \
 	  --bank-def $(BANK_DIR)/final/rcb_bank.def --bank-netlist $(BANK_DIR)/final/rcb_bank.v --out $(HANDOFF_DIR)/pins
 	$(if $(GRADE),$(GRADE_HANDOFF_SDC))
-	echo "release $(RELEASE)$(if $(GRADE), $(GRADE_NAME))$(if $(filter lp,$(VARIANT)), (low-power build at 800 MHz))" > $(HANDOFF_DIR)/RELEASE
+	echo "release $(RELEASE)$(if $(GRADE), $(GRADE_NAME))$(if $(filter lp,$(VARIANT)), (low-power build at 800 MHz))$(if $(filter spare,$(VARIANT)), (low-power build at 800 MHz with spare cells))" > $(HANDOFF_DIR)/RELEASE
 	cd $(HANDOFF_DIR) && sha256sum RELEASE */* > SHA256SUMS && cat SHA256SUMS
 
 # The README's layout pictures, scaled down from the final layouts' pictures. With GRADE=900 or

@@ -146,10 +146,10 @@ IR_BANK_MACRO_MW := fakeram_256x128 3.375 fakeram7_128x64 1.6875
 IR_TOP_MACRO_MW := fakeram7_2048x39 4.5 fakeram_256x64 2.25
 endif
 
-# The low-power build keeps the 800 MHz shares and powers.
-ifeq ($(VARIANT),lp)
-BANK_SIGNOFF := $(SIGNOFF_OUT)/rcb_bank_lp
-TOP_SIGNOFF := $(SIGNOFF_OUT)/rcb_top_lp
+# The low-power build, with or without spares, keeps the 800 MHz shares and powers.
+ifneq ($(filter lp spare,$(VARIANT)),)
+BANK_SIGNOFF := $(SIGNOFF_OUT)/rcb_bank_$(VARIANT)
+TOP_SIGNOFF := $(SIGNOFF_OUT)/rcb_top_$(VARIANT)
 endif
 
 # $(call ir_session,level,sdc,fixed powers,settings)
@@ -176,9 +176,26 @@ check-ir-split:
 	  --rcb_top-own $(IR_DIR)/rcb_top.txt --rcb_top-signoff $(TOP_SIGNOFF)/report.json --rcb_top-def $(TOP_FINAL).def \
 	  --rcb_top-share $(IR_TOP_SHARE)
 
+# SPARE CELLS
+# Each routed level's spares against the kit, the count made at global placement, and the plan's
+# clusters and reach (Spare cells in the plan).
+SPARES_DIR := $(CHECKS_DIR)/spares
+
+.PHONY: check-spares
+check-spares:
+	$(call need_files,$(BANK_FINAL).def $(BANK_DIR)/4_1_global.def $(BANK_LEF),bank-final bank-abstract)
+	$(call need_files,$(TOP_FINAL).def $(TOP_DIR)/4_1_global.def,top-final)
+	$(call take_copies,$(SPARES_DIR),$(BANK_FINAL).def $(TOP_FINAL).def $(BANK_LEF))
+	cp $(BANK_DIR)/4_1_global.def $(SPARES_DIR)/rcb_bank_placed.def
+	cp $(TOP_DIR)/4_1_global.def $(SPARES_DIR)/rcb_top_placed.def
+	$(SPARE_CHECK) $(BANK_SPARE_PLAN) --def $(SPARES_DIR)/rcb_bank.def --placed $(SPARES_DIR)/rcb_bank_placed.def
+	$(SPARE_CHECK) $(TOP_SPARE_PLAN) --def $(SPARES_DIR)/rcb_top.def --placed $(SPARES_DIR)/rcb_top_placed.def \
+	  --lef $(SPARES_DIR)/rcb_bank.lef
+
 # SIGN-OFF
 # Both levels' sign-off runs, then every check above, each item to its own log and one line each.
-SIGNOFF_ITEMS := signoff-bank signoff-top check-scan check-fourstate check-flat-timing check-slvt check-outline check-ir-split
+SIGNOFF_ITEMS := signoff-bank signoff-top check-scan check-fourstate check-flat-timing check-slvt check-outline check-ir-split \
+  $(if $(filter spare,$(VARIANT)),check-spares)
 
 .PHONY: signoff-bank signoff-top signoff-all
 # SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv.

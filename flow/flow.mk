@@ -75,11 +75,26 @@ BANK_VARIANT_SETTINGS := SETUP_MARGIN=10
 endif
 
 # make VARIANT=lp ... builds at 800 MHz under build/lp/, in release 1.0's outline, for less power.
-ifeq ($(VARIANT),lp)
-BUILD_ROOT := build/lp
+# make VARIANT=spare ... is the same build under build/spare/ with spare cells at both levels.
+ifneq ($(filter lp spare,$(VARIANT)),)
+BUILD_ROOT := build/$(VARIANT)
 BANK_CLOCK_GATING := 16
 TOP_POWER_WEIGHT := 10
 BANK_VARIANT_SETTINGS := SETUP_MARGIN=10 BANK_OUTLINE_UM="123.12 153.36"
+endif
+
+# SPARE CELLS
+# The kit of a cluster, the tiles that get one, and the control units that get one more each.
+SPARE_KIT := flow/spare_kit.txt
+BANK_SPARE_UNITS := u_ctrl u_drain u_prefetch
+TOP_SPARE_UNITS := u_host u_window u_drain_seq
+BANK_SPARES := SPARE_KIT=$(abspath $(SPARE_KIT)) SPARE_TILE_UM="30 30" SPARE_CONTROL_UNITS="$(BANK_SPARE_UNITS)"
+TOP_SPARES := SPARE_KIT=$(abspath $(SPARE_KIT)) SPARE_TILE_UM="26 48" SPARE_CONTROL_UNITS="$(TOP_SPARE_UNITS)" \
+  SPARE_BETWEEN=rcb_bank
+ifeq ($(VARIANT),spare)
+SPARE_FILES := $(SPARE_KIT)
+BANK_VARIANT_SETTINGS += $(BANK_SPARES)
+TOP_VARIANT_SETTINGS := $(TOP_SPARES)
 endif
 
 $(LANES_DIR)/%/rcb_pkg.sv: rtl/rcb_pkg.sv
@@ -91,7 +106,7 @@ $(LANES_DIR)/%/rcb_pkg.sv: rtl/rcb_pkg.sv
 # $(call pnr_stage,level,stage,script,inputs,settings[,target])
 define pnr_stage
 $$($(1)_DIR)/stamps/$(2): $(4) FORCE
-	$$(call stamp,$$@,$(3) $(4) $$($(1)_FLOW) $$(FLOW_LIB) $$(HOOK_FILES) $$($(1)_SDC),$(5) $$($(1)_VARIANT_SETTINGS) $$(DONT_USE) $$(SLOW_LIBS) $$(FAST_LIBS) $$(CORE_PERIOD_PS))
+	$$(call stamp,$$@,$(3) $(4) $$($(1)_FLOW) $$(FLOW_LIB) $$(HOOK_FILES) $$($(1)_SDC) $$(SPARE_FILES),$(5) $$($(1)_VARIANT_SETTINGS) $$(DONT_USE) $$(SLOW_LIBS) $$(FAST_LIBS) $$(CORE_PERIOD_PS))
 $(if $(6),$(6),$$($(1)_DIR)/$(2).odb): $$($(1)_DIR)/stamps/$(2)
 	@echo "== $(1) $(2)"
 	$$(call run_pnr,$(3),$$($(1)_DIR)/logs/$(2).log,BUILD_DIR=$$(abspath $$($(1)_DIR)) NETLIST=$$(abspath $$($(1)_NETLIST)) SDC_FILE=$$(abspath $$($(1)_SDC)) $(5) $$($(1)_VARIANT_SETTINGS))
@@ -266,11 +281,18 @@ ci-flow: bank-flow-check bank-equiv
 # The legal placements of both levels against the floorplan, pin order and scan targets. The top is
 # placed on the views of the routed bank.
 FLOORPLAN_CHECK := python3 checks/floorplan_check.py --platform $(PLATFORM_DIR)
+
+# The plan's spare clusters (grid, control), their reach and the registers that it covers.
+SPARE_CHECK := python3 checks/spare_check.py --kit $(SPARE_KIT) --platform $(PLATFORM_DIR) --reach 25
+BANK_SPARE_PLAN := --level bank --clusters 18 3 --control-units $(BANK_SPARE_UNITS) --control-registers $(BANK_SPARE_UNITS) u_record
+TOP_SPARE_PLAN := --level top --clusters 14 3 --control-units $(TOP_SPARE_UNITS) --control-registers $(TOP_SPARE_UNITS) u_floor_count \
+  --between rcb_bank
 .PHONY: ci-floorplan-check floorplan-check-bank floorplan-check-top
 ci-floorplan-check: floorplan-check-bank floorplan-check-top
 
 floorplan-check-bank: $(BANK_DIR)/4_place.odb
 	$(FLOORPLAN_CHECK) --level bank --def $(BANK_DIR)/4_place.def --flow flow/rcb_bank
+	$(if $(filter spare,$(VARIANT)),$(SPARE_CHECK) $(BANK_SPARE_PLAN) --def $(BANK_DIR)/4_place.def --placed $(BANK_DIR)/4_1_global.def)
 
 floorplan-check-top: $(TOP_DIR)/4_place.odb
 	$(FLOORPLAN_CHECK) --level top --def $(TOP_DIR)/4_place.def --flow flow/rcb_top --lef $(BANK_LEF)

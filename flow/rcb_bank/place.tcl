@@ -16,6 +16,13 @@ if {[setting PLACE_STEP] eq "global"} {
     global_placement -timing_driven -density 0.62 -incremental
     estimate_parasitics -placement
 
+    # SPARE CELLS
+    # Only a build that asks for them; detailed placement legalizes them with the rest.
+    if {[setting SPARE_KIT] ne ""} {
+        source $flow_lib/spares.tcl
+        place_spares
+    }
+
     save_stage 4_1_global
     report_stage 4_1_global
     exit
