@@ -1,0 +1,307 @@
+#!/usr/bin/env python3
+"""Report a level's spare cells and hold them to the kit, the plan's cluster count and reach."""
+import argparse
+import glob
+import gzip
+import math
+import os
+import re
+import sys
+from collections import Counter, defaultdict
+
+from floorplan_check import Def, Report, clock_root, grow, overlap, read_lef_sizes
+
+FLOP = re.compile(r'^(SDF|DFF)')
+TIE = re.compile(r'^TIE(LO|HI)')
+SPARE = 'spare_'
+
+
+# READERS
+def read_kit(path):
+    kit = {}
+    with open(path) as handle:
+        for line in handle:
+            words = line.split('#')[0].split()
+            if not words:
+                continue
+            cell, grid, control = words
+            short = re.sub(r'_ASAP7_75t_.*$', '', cell)
+            kit[short] = {'cell': cell, 'grid': int(grid), 'control': int(control)}
+    return kit
+
+
+def read_lef_pins(paths):
+    """Signal pins of every macro with their direction."""
+    pins = defaultdict(dict)
+    for path in paths:
+        opener = gzip.open if path.endswith('.gz') else open
+        with opener(path, 'rt') as handle:
+            text = handle.read()
+        for macro in re.finditer(r'^MACRO (\S+)(.*?)^END \1', text, re.M | re.S):
+            for pin in re.finditer(r'^\s*PIN (\S+)(.*?)^\s*END \1', macro.group(2), re.M | re.S):
+                use = re.search(r'USE (\S+) ;', pin.group(2))
+                if use and use.group(1) in ('POWER', 'GROUND'):
+                    continue
+                direction = re.search(r'DIRECTION (\S+) ;', pin.group(2))
+                pins[macro.group(1)][pin.group(1)] = direction.group(1) if direction else 'INPUT'
+    return pins
+
+
+# SPARES
+def spares_of(design, kit):
+    """Spare cells by cluster: name -> (cluster, short name)."""
+    shorts = '|'.join(sorted(kit, key=len, reverse=True) + ['tie'])
+    pattern = re.compile(rf'^{SPARE}(.+)_({shorts})_(\d+)$')
+    found = {}
+    strays = []
+    for name in design.components:
+        if not name.startswith(SPARE):
+            continue
+        match = pattern.match(name)
+        if match:
+            found[name] = (match.group(1), match.group(2))
+        else:
+            strays.append(name)
+    return found, strays
+
+
+def kind_of(cluster):
+    return 'grid' if re.match(r'^g\d+_\d+$', cluster) else 'control'
+
+
+def centre(design, name, sizes):
+    box = design.box(name, sizes)
+    return ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+
+
+def check_kit(design, kit, spares, report):
+    clusters = defaultdict(Counter)
+    for name, (cluster, short) in spares.items():
+        clusters[cluster][short] += 1
+    wrong = []
+    for name, (cluster, short) in spares.items():
+        expected = 'TIELOx1_ASAP7_75t_R' if short == 'tie' else kit[short]['cell']
+        if design.components[name]['master'] != expected:
+            wrong.append(f'{name} is {design.components[name]["master"]}')
+    report.check(not wrong, f'every spare has its kit cell (resized or swapped: {len(wrong)})'
+                 + (f': {wrong[:5]}' if wrong else ''))
+    short_counts = []
+    for cluster, counts in sorted(clusters.items()):
+        column = kind_of(cluster)
+        expected = {short: entry[column] for short, entry in kit.items()}
+        expected['tie'] = 2
+        if +counts != +Counter(expected):
+            missing = Counter(expected) - counts
+            extra = counts - Counter(expected)
+            short_counts.append(f'{cluster}: missing {dict(missing)}, extra {dict(extra)}')
+    report.check(not short_counts, f'every cluster holds its kit ({len(clusters)} clusters)'
+                 + (f': {short_counts[:4]}' if short_counts else ''))
+    return clusters
+
+
+def check_against(design, placed, spares, report):
+    before = {name: part['master'] for name, part in placed.components.items() if name.startswith(SPARE)}
+    after = {name: design.components[name]['master'] for name in spares}
+    lost = sorted(set(before) - set(after))
+    added = sorted(set(after) - set(before))
+    changed = sorted(name for name in set(before) & set(after) if before[name] != after[name])
+    report.check(not lost and not added and not changed,
+                 f'{len(after)} spares against {len(before)} placed: {len(lost)} lost, {len(added)} added, '
+                 f'{len(changed)} resized' + (f' ({(lost + added + changed)[:5]})' if lost or added or changed else ''))
+
+
+def check_ties(design, pins, spares, report, clock):
+    floating = []
+    untied = []
+    driven = []
+    unclocked = []
+    leaves = []
+    for name, (cluster, short) in sorted(spares.items()):
+        master = design.components[name]['master']
+        if master not in pins:
+            floating.append(f'{name}: no pins for {master}')
+            continue
+        for pin, direction in pins[master].items():
+            net = design.net_of.get((name, pin))
+            if direction == 'OUTPUT':
+                if short == 'tie':
+                    if net is None or len(design.nets[net]) < 2:
+                        untied.append(f'{name}/{pin} ties nothing')
+                    continue
+                if net is not None and len(design.nets[net]) > 1:
+                    driven.append(f'{name}/{pin} drives {net}')
+                continue
+            if net is None:
+                floating.append(f'{name}/{pin}')
+                continue
+            if FLOP.match(master) and pin == 'CLK':
+                root = clock_root(design, name, {})
+                if root != clock:
+                    unclocked.append(f'{name} clocked from {root}')
+                else:
+                    leaves.append((name, net))
+                continue
+            ties = [inst for inst, term in design.nets[net]
+                    if inst.startswith(f'{SPARE}{cluster}_tie_') and TIE.match(design.components[inst]['master'])]
+            others = [inst for inst, term in design.nets[net] if not inst.startswith(SPARE)]
+            if len(ties) != 1 or others:
+                untied.append(f'{name}/{pin} on {net}')
+    report.check(not floating, f'no spare input is left open ({len(floating)})' + (f': {floating[:5]}' if floating else ''))
+    report.check(not untied, f'every spare input is tied by its cluster\'s tie cell ({len(untied)} not)'
+                 + (f': {untied[:5]}' if untied else ''))
+    report.check(not driven, f'every spare output is free ({len(driven)} drive a net)' + (f': {driven[:5]}' if driven else ''))
+    report.check(not unclocked, f'every spare flop is clocked from {clock} ({len(unclocked)} not)'
+                 + (f': {unclocked[:5]}' if unclocked else ''))
+    return leaves
+
+
+def report_clocking(design, leaves):
+    drivers = Counter()
+    sinks = []
+    for name, net in leaves:
+        terms = design.nets[net]
+        driver = [design.components.get(inst, {}).get('master', 'port') for inst, pin in terms
+                  if pin in ('Y', 'GCLK') or inst == 'PIN']
+        drivers[driver[0] if driver else 'none'] += 1
+        sinks.append(sum(1 for inst, pin in terms if pin == 'CLK'))
+    if sinks:
+        print(f'flops: {len(leaves)} on clock leaves of {min(sinks)} to {max(sinks)} sinks, driven by '
+              + ', '.join(f'{master} {count}' for master, count in sorted(drivers.items())))
+
+
+def check_places(design, sizes, spares, report, halo, between):
+    blocks = [name for name, part in design.components.items()
+              if part['master'] in sizes and (part['master'].startswith('fakeram') or part['master'] == between)]
+    inside = []
+    strips = []
+    outside = []
+    west, east = -math.inf, math.inf
+    if between:
+        middle = (design.die[0] + design.die[2]) / 2
+        for name in blocks:
+            if design.components[name]['master'] != between:
+                continue
+            box = design.box(name, sizes)
+            if box[2] <= middle:
+                west = max(west, box[2])
+            if box[0] >= middle:
+                east = min(east, box[0])
+    for name in spares:
+        box = design.box(name, sizes)
+        if any(overlap(box, grow(design.box(block, sizes), halo)) for block in blocks):
+            inside.append(name)
+        if any(overlap(box, rect) for density, rect in design.blockages):
+            strips.append(name)
+        if box[0] < west - 1e-6 or box[2] > east + 1e-6:
+            outside.append(name)
+    report.check(not inside, f'no spare in a macro or its {halo} um halo ({len(inside)})' + (f': {inside[:5]}' if inside else ''))
+    report.check(not strips, f'no spare in a pin strip ({len(design.blockages)} strips read, {len(strips)} spares in them)'
+                 + (f': {strips[:5]}' if strips else ''))
+    if between:
+        report.check(not outside, f'every spare in the spine, {west:.2f} to {east:.2f} um ({len(outside)} outside)'
+                     + (f': {outside[:5]}' if outside else ''))
+
+
+def check_clusters(design, sizes, spares, clusters, report, expected, units, spread):
+    kinds = Counter(kind_of(cluster) for cluster in clusters)
+    grid, control = expected
+    report.check(kinds['grid'] == grid and kinds['control'] == control,
+                 f'{kinds["grid"]} grid and {kinds["control"]} control clusters, the plan has {grid} and {control}')
+    missing = [unit for unit in units if unit not in clusters]
+    report.check(not missing, f'a control cluster for each of {", ".join(units)}' + (f': missing {missing}' if missing else ''))
+    members = defaultdict(list)
+    for name, (cluster, short) in spares.items():
+        members[cluster].append(centre(design, name, sizes))
+    widest = (0.0, None)
+    print('cluster       kind     x        y       cells  radius')
+    for cluster in sorted(members):
+        points = members[cluster]
+        cx = sum(p[0] for p in points) / len(points)
+        cy = sum(p[1] for p in points) / len(points)
+        radius = max(math.hypot(p[0] - cx, p[1] - cy) for p in points)
+        widest = max(widest, (radius, cluster))
+        print(f'{cluster:13s} {kind_of(cluster):8s} {cx:7.2f}  {cy:7.2f}  {len(points):5d}  {radius:5.2f}')
+    report.check(widest[0] <= spread, f'every cluster within {spread} um of its centre (widest {widest[1]}, {widest[0]:.2f} um)')
+
+
+def check_reach(design, sizes, spares, report, prefixes, reach):
+    registers = [name for name, part in design.components.items()
+                 if FLOP.match(part['master']) and not name.startswith(SPARE)
+                 and any(name.startswith(prefix + '.') for prefix in prefixes)]
+    report.check(bool(registers), f'{len(registers)} control registers in {", ".join(prefixes)}')
+    if not registers:
+        return
+    by_short = defaultdict(list)
+    for name, (cluster, short) in spares.items():
+        if short != 'tie':
+            by_short[short].append(centre(design, name, sizes))
+    places = [(name, centre(design, name, sizes)) for name in registers]
+    print('kind        farthest control register to its nearest spare')
+    worst_all = 0.0
+    for short in sorted(by_short):
+        worst = (0.0, None)
+        for name, (x, y) in places:
+            nearest = min(math.hypot(x - sx, y - sy) for sx, sy in by_short[short])
+            worst = max(worst, (nearest, name))
+        worst_all = max(worst_all, worst[0])
+        print(f'{short:11s} {worst[0]:6.1f} um  {worst[1]}')
+        report.check(worst[0] <= reach, f'{short} within {reach} um of every control register ({worst[0]:.1f} um)')
+    return worst_all
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument('--level', required=True)
+    parser.add_argument('--def', dest='def_file', required=True)
+    parser.add_argument('--placed', help='the layout of the stage that made the spares, to count them against')
+    parser.add_argument('--kit', required=True)
+    parser.add_argument('--platform', required=True)
+    parser.add_argument('--lef', action='append', default=[])
+    parser.add_argument('--clusters', nargs=2, type=int, required=True, metavar=('GRID', 'CONTROL'))
+    parser.add_argument('--control-units', nargs='+', required=True, help='units with a control cluster')
+    parser.add_argument('--control-registers', nargs='+', required=True, help='units whose registers the reach covers')
+    parser.add_argument('--reach', type=float, required=True)
+    parser.add_argument('--spread', type=float, default=6.0)
+    parser.add_argument('--halo', type=float, default=1.08)
+    parser.add_argument('--between', default='', help='at a top, the partition whose copies bound the spine')
+    parser.add_argument('--clock', default='clk')
+    args = parser.parse_args()
+
+    lefs = glob.glob(os.path.join(args.platform, 'lef', '*.lef')) + args.lef
+    sizes = read_lef_sizes(lefs)
+    pins = read_lef_pins(lefs)
+    kit = read_kit(args.kit)
+    design = Def(args.def_file)
+    report = Report()
+    print(f'{args.level}: {args.def_file}')
+
+    spares, strays = spares_of(design, kit)
+    report.check(bool(spares), f'{len(spares)} spare cells found')
+    report.check(not strays, f'every spare is named by cluster and kit cell ({len(strays)} not)' + (f': {strays[:5]}' if strays else ''))
+    if not spares:
+        print(f'RESULT spares {args.level}: FAIL, no spare cells')
+        sys.exit(1)
+
+    by_master = Counter(design.components[name]['master'] for name in spares)
+    print('cell                    count')
+    for master, count in sorted(by_master.items()):
+        print(f'{master:23s} {count:5d}')
+    clusters = check_kit(design, kit, spares, report)
+    if args.placed:
+        check_against(design, Def(args.placed), spares, report)
+    leaves = check_ties(design, pins, spares, report, args.clock)
+    report_clocking(design, leaves)
+    check_places(design, sizes, spares, report, args.halo, args.between)
+    check_clusters(design, sizes, spares, clusters, report, args.clusters, args.control_units, args.spread)
+    worst = check_reach(design, sizes, spares, report, args.control_registers, args.reach)
+
+    flops = sum(1 for name in spares if FLOP.match(design.components[name]['master']))
+    ties = sum(1 for name, (cluster, short) in spares.items() if short == 'tie')
+    verdict = 'pass' if not report.failures else f'FAIL ({report.failures} failed)'
+    print(f'RESULT spares {args.level}: {verdict}, {len(clusters)} clusters, {len(spares) - ties - flops} gates, '
+          f'{flops} flops, {ties} ties, reach {worst or 0:.1f} um')
+    sys.exit(1 if report.failures else 0)
+
+
+if __name__ == '__main__':
+    main()
