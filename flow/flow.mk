@@ -87,10 +87,11 @@ endif
 # The kit of a cluster, the tiles that get one, and the control units that get one more each.
 SPARE_KIT := flow/spare_kit.txt
 BANK_SPARE_UNITS := u_ctrl u_drain u_prefetch
-TOP_SPARE_UNITS := u_host u_window u_drain_seq
+TOP_SPARE_UNITS := u_host.u_regs u_window u_drain_seq u_host.u_front
+TOP_SPARE_CLOCKS := u_host.u_front=hclk
 BANK_SPARES := SPARE_KIT=$(abspath $(SPARE_KIT)) SPARE_TILE_UM="30 30" SPARE_CONTROL_UNITS="$(BANK_SPARE_UNITS)"
 TOP_SPARES := SPARE_KIT=$(abspath $(SPARE_KIT)) SPARE_TILE_UM="26 48" SPARE_CONTROL_UNITS="$(TOP_SPARE_UNITS)" \
-  SPARE_BETWEEN=rcb_bank
+  SPARE_CONTROL_CLOCKS="$(TOP_SPARE_CLOCKS)" SPARE_BETWEEN=rcb_bank
 ifeq ($(VARIANT),spare)
 SPARE_FILES := $(SPARE_KIT)
 BANK_VARIANT_SETTINGS += $(BANK_SPARES)
@@ -285,8 +286,8 @@ FLOORPLAN_CHECK := python3 checks/floorplan_check.py --platform $(PLATFORM_DIR)
 # The plan's spare clusters (grid, control), their reach and the registers that it covers.
 SPARE_CHECK := python3 checks/spare_check.py --kit $(SPARE_KIT) --platform $(PLATFORM_DIR) --reach 25
 BANK_SPARE_PLAN := --level bank --clusters 18 3 --control-units $(BANK_SPARE_UNITS) --control-registers $(BANK_SPARE_UNITS) u_record
-TOP_SPARE_PLAN := --level top --clusters 14 3 --control-units $(TOP_SPARE_UNITS) --control-registers $(TOP_SPARE_UNITS) u_floor_count \
-  --between rcb_bank
+TOP_SPARE_PLAN := --level top --clusters 14 4 --control-units $(TOP_SPARE_UNITS) --control-clocks $(TOP_SPARE_CLOCKS) \
+  --clock-reach 60 --control-registers u_host u_window u_drain_seq u_floor_count --between rcb_bank
 .PHONY: ci-floorplan-check floorplan-check-bank floorplan-check-top
 ci-floorplan-check: floorplan-check-bank floorplan-check-top
 

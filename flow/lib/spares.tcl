@@ -101,8 +101,8 @@ proc spare_sites {tile min_free units halo between} {
     set step [expr {round(0.5 * $unit)}]
     lassign $area x0 y0 x1 y1
     lassign $tile tile_width tile_height
-    set columns [expr {max(1, round(($x1 - $x0) / ($tile_width * $unit)))}]
-    set rows [expr {max(1, round(($y1 - $y0) / ($tile_height * $unit)))}]
+    set columns [expr {max(1, round(($x1 - $x0) / double($tile_width * $unit)))}]
+    set rows [expr {max(1, round(($y1 - $y0) / double($tile_height * $unit)))}]
     set width [expr {($x1 - $x0) / double($columns)}]
     set height [expr {($y1 - $y0) / double($rows)}]
     set sites {}
@@ -133,20 +133,27 @@ proc spare_sites {tile min_free units halo between} {
             lappend ys $y
         }
         if {![llength $xs]} { error "spares: no registers in $name" }
+        regsub -all {\.} $name _ cluster
         set cx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
         set cy [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
         set reach [expr {20 * $unit}]
         set box [list [expr {$cx - $reach}] [expr {$cy - $reach}] [expr {$cx + $reach}] [expr {$cy + $reach}]]
         lassign [spare_nearest $box $cx $cy $step $area $blockers] share point
         if {$point eq ""} { error "spares: no free point within 20 um of $name" }
-        lappend sites [list $name control {*}$point]
+        lappend sites [list $cluster control {*}$point]
     }
     return $sites
 }
 
 # One cluster: the kit's cells in rows of about 4.3 um centred on the site, for legalization to settle.
 proc create_spare_cluster {site kit clock_net} {
+    # A control unit on another clock gets its flops on that clock's net.
     set block [ord::get_db_block]
+    foreach entry [setting SPARE_CONTROL_CLOCKS] {
+        lassign [split $entry =] unit clock
+        regsub -all {\.} $unit _ unit
+        if {$unit eq [lindex $site 0]} { set clock_net [[$block findBTerm $clock] getNet] }
+    }
     set db [ord::get_db]
     set unit [$block getDbUnitsPerMicron]
     lassign $site cluster kind x y
