@@ -278,8 +278,11 @@ def check_chains(design, report, chains, passes):
         lengths[clock].append(len(chain))
     twice = [inst for inst, count in on_chain.items() if count > 1]
     report.check(not twice, f'no flop on two chains ({len(twice)} found)')
-    left = sorted(flops - set(on_chain))
+    spares = {name for name in flops if name.startswith('spare_')}
+    left = sorted(flops - spares - set(on_chain))
     report.check(not left, f'every scan flop on a chain ({len(left)} left off' + (f', such as {left[:3]})' if left else ')'))
+    if spares:
+        report.check(not spares & set(on_chain), f'the {len(spares)} spare flops stay off the chains')
     for clock, counts in lengths.items():
         report.check(max(counts) - min(counts) <= max(2, 0.02 * max(counts)),
                      f'{clock} chains balanced, lengths {counts}')

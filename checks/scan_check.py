@@ -127,10 +127,14 @@ def check_coverage(module, chains):
         for flop in chain['flops']:
             on_chain[flop] = on_chain.get(flop, 0) + 1
     scan_flops = [inst.name for inst in module.instances if netlist.SCAN_FLOP.match(inst.master)]
-    left = sorted(set(scan_flops) - set(on_chain))
+    # Spare flops stay off the chains until a fix uses them.
+    spares = {name for name in scan_flops if name.startswith('spare_')}
+    left = sorted(set(scan_flops) - spares - set(on_chain))
     twice = sorted(name for name, count in on_chain.items() if count > 1)
     if left:
         problems.append(f'{len(left)} scan flops on no chain, such as {left[:3]}')
+    if spares & set(on_chain):
+        problems.append(f'{len(spares & set(on_chain))} spare flops on a chain')
     if twice:
         problems.append(f'{len(twice)} flops on two chains, such as {twice[:3]}')
     # The kit has no scan flop with an asynchronous reset, so the reset synchronizers' first stages
@@ -140,6 +144,7 @@ def check_coverage(module, chains):
     unscanned = [name for name in others if not ASYNC_FLOP.match(name.split('(')[-1])]
     if unscanned:
         problems.append(f'{len(unscanned)} flops without scan, such as {unscanned[:3]}')
+    others += sorted(f'{name} (spare)' for name in spares)
     return problems, len(scan_flops), others
 
 

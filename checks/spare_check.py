@@ -110,7 +110,7 @@ def check_against(design, placed, spares, report):
                  f'{len(changed)} resized' + (f' ({(lost + added + changed)[:5]})' if lost or added or changed else ''))
 
 
-def check_ties(design, pins, spares, report, clock):
+def check_ties(design, pins, spares, report, clock, clocks):
     floating = []
     untied = []
     driven = []
@@ -136,10 +136,10 @@ def check_ties(design, pins, spares, report, clock):
                 continue
             if FLOP.match(master) and pin == 'CLK':
                 root = clock_root(design, name, {})
-                if root != clock:
+                if root != clocks.get(cluster, clock):
                     unclocked.append(f'{name} clocked from {root}')
                 else:
-                    leaves.append((name, net))
+                    leaves.append((name, net, root))
                 continue
             ties = [inst for inst, term in design.nets[net]
                     if inst.startswith(f'{SPARE}{cluster}_tie_') and TIE.match(design.components[inst]['master'])]
@@ -150,22 +150,25 @@ def check_ties(design, pins, spares, report, clock):
     report.check(not untied, f'every spare input is tied by its cluster\'s tie cell ({len(untied)} not)'
                  + (f': {untied[:5]}' if untied else ''))
     report.check(not driven, f'every spare output is free ({len(driven)} drive a net)' + (f': {driven[:5]}' if driven else ''))
-    report.check(not unclocked, f'every spare flop is clocked from {clock} ({len(unclocked)} not)'
-                 + (f': {unclocked[:5]}' if unclocked else ''))
+    named = ', '.join(f'{cluster} from {name}' for cluster, name in sorted(clocks.items()))
+    report.check(not unclocked, f'every spare flop is clocked from {clock}' + (f', those of {named}' if named else '')
+                 + f' ({len(unclocked)} not)' + (f': {unclocked[:5]}' if unclocked else ''))
     return leaves
 
 
 def report_clocking(design, leaves):
     drivers = Counter()
     sinks = []
-    for name, net in leaves:
+    roots = Counter(root for name, net, root in leaves)
+    for name, net, root in leaves:
         terms = design.nets[net]
         driver = [design.components.get(inst, {}).get('master', 'port') for inst, pin in terms
                   if pin in ('Y', 'GCLK') or inst == 'PIN']
         drivers[driver[0] if driver else 'none'] += 1
         sinks.append(sum(1 for inst, pin in terms if pin == 'CLK'))
     if sinks:
-        print(f'flops: {len(leaves)} on clock leaves of {min(sinks)} to {max(sinks)} sinks, driven by '
+        print(f'flops: {len(leaves)} on clock leaves of {min(sinks)} to {max(sinks)} sinks ('
+              + ', '.join(f'{count} from {root}' for root, count in sorted(roots.items())) + '), driven by '
               + ', '.join(f'{master} {count}' for master, count in sorted(drivers.items())))
 
 
@@ -249,6 +252,23 @@ def check_reach(design, sizes, spares, report, prefixes, reach):
     return worst_all
 
 
+def check_clock_reach(design, sizes, spares, report, clocks, reach):
+    """A unit on another clock against its own cluster's flops, the only spares on that clock."""
+    for unit, clock in clocks.items():
+        cluster = unit.replace('.', '_')
+        flops = [centre(design, name, sizes) for name, (owner, short) in spares.items()
+                 if owner == cluster and FLOP.match(design.components[name]['master'])]
+        registers = [name for name, part in design.components.items()
+                     if FLOP.match(part['master']) and name.startswith(unit + '.')]
+        if not flops or not registers:
+            report.check(False, f'{unit}: {len(registers)} registers and {len(flops)} spare flops on {clock}')
+            continue
+        worst = max((min(math.hypot(x - fx, y - fy) for fx, fy in flops), name)
+                    for name, (x, y) in ((name, centre(design, name, sizes)) for name in registers))
+        report.check(worst[0] <= reach, f'a spare flop on {clock} within {reach} um of every register of {unit} '
+                     f'({worst[0]:.1f} um, {worst[1]})')
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--level', required=True)
@@ -259,8 +279,10 @@ def main():
     parser.add_argument('--lef', action='append', default=[])
     parser.add_argument('--clusters', nargs=2, type=int, required=True, metavar=('GRID', 'CONTROL'))
     parser.add_argument('--control-units', nargs='+', required=True, help='units with a control cluster')
+    parser.add_argument('--control-clocks', nargs='*', default=[], help='UNIT=CLOCK for a unit on another clock')
     parser.add_argument('--control-registers', nargs='+', required=True, help='units whose registers the reach covers')
     parser.add_argument('--reach', type=float, required=True)
+    parser.add_argument('--clock-reach', type=float, help='the reach of a unit on another clock (default --reach)')
     parser.add_argument('--spread', type=float, default=6.0)
     parser.add_argument('--halo', type=float, default=1.08)
     parser.add_argument('--between', default='', help='at a top, the partition whose copies bound the spine')
@@ -289,11 +311,15 @@ def main():
     clusters = check_kit(design, kit, spares, report)
     if args.placed:
         check_against(design, Def(args.placed), spares, report)
-    leaves = check_ties(design, pins, spares, report, args.clock)
+    unit_clocks = dict(entry.split('=') for entry in args.control_clocks)
+    clocks = {unit.replace('.', '_'): clock for unit, clock in unit_clocks.items()}
+    leaves = check_ties(design, pins, spares, report, args.clock, clocks)
     report_clocking(design, leaves)
     check_places(design, sizes, spares, report, args.halo, args.between)
-    check_clusters(design, sizes, spares, clusters, report, args.clusters, args.control_units, args.spread)
+    check_clusters(design, sizes, spares, clusters, report, args.clusters,
+                   [unit.replace('.', '_') for unit in args.control_units], args.spread)
     worst = check_reach(design, sizes, spares, report, args.control_registers, args.reach)
+    check_clock_reach(design, sizes, spares, report, unit_clocks, args.clock_reach or args.reach)
 
     flops = sum(1 for name in spares if FLOP.match(design.components[name]['master']))
     ties = sum(1 for name, (cluster, short) in spares.items() if short == 'tie')
