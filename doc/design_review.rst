@@ -434,6 +434,106 @@ requirements and that section only, after the bank's trial builds and before the
      - The plan says that ECO 1 kept the top's pins, so release 1.0's routed DEF holds them.
      - sign-off ``frozen`` of rcb_top_lp
 
+Spare cells
+-----------
+
+The plan's section on spare cells (plan, *Spare cells*) was reviewed from the requirements and that
+section only, after the placed spare bank had been checked for equivalence and before any layout run
+that decided something.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - 23 spare flops at the top cost 26 to 29 uW of the 86 uW margin, and the tree varies by up to
+       0.1 mW between builds; taking out the 14 grid flops wins back only 16 to 18 uW, and could break
+       the reach to ``u_floor_count``.
+     - serious
+     - The plan says that a spare can cost a tree branch of its own, that the first spare bank gives the
+       measure, that a miss is first traced in the tree by sinks and buffers, and that flops leave grid
+       clusters only where the check's reach still holds.
+     - spare-01 (power by class against release 1.3), sign-off ``goals`` of both spare levels
+   * - S2
+     - A fix that needs a new signal across the bank's boundary (a top register bit that gates a bank's
+       estimate start) needs a new bank port, which the frozen pins forbid.
+     - serious
+     - No spare port is added: release 1.4 keeps release 1.0's bank pins, which the chip's top wiring
+       and the four copies share. The plan lists such fixes as out of reach of spares.
+     - plan (a limit, no run)
+   * - S3
+     - Full scan means every flop that a fix uses must join a chain in metal; the plan offered the scan
+       flop's ``SE`` multiplexer as a functional multiplexer, which stops it shifting, and left polarity,
+       leaf and hold of the new links open.
+     - serious
+     - The ``SE`` use is dropped. The plan gives the link (``QN`` to ``SI``, ``scan_en`` to ``SE``, on or
+       next to the spare's own leaf), says that the chain and patterns are made again, and that the links'
+       hold in the shift mode at FF is part of the fix's sign-off.
+     - plan; the fix's own sign-off (next release)
+   * - S4
+     - With ``QN`` only, the register-field recipe (AO22 write multiplexer fed back from ``QN``) flips the
+       bit every cycle, and the pipeline flop inverts its pulse.
+     - minor
+     - The recipes store the inverted value (OA22 multiplexer, NAND2 with the active-low reset into
+       ``D``) and put an INV after a pipeline flop.
+     - plan
+   * - S5
+     - No spare flop is on ``hclk``, so a fix in the register bus's front end has no flop on its clock.
+     - minor
+     - The front end (``u_host.u_front``) gets a control cluster whose three flops hang on the ``hclk``
+       tree; the check holds its registers within 60 um of them (the first top measured 54.3 um to
+       ``ahb_hresp`` at the north pins, past the 25 um first planned).
+     - spare-01, check-spares
+   * - S6
+     - A compare changed across a power of two (63 to 64) touches seven bits and takes more than a
+       cluster.
+     - minor
+     - The row is limited to three bits; a change across a power of two delays the compare's result by a
+       spare flop instead. The claim that a region carries two fixes at once is dropped.
+     - plan
+   * - S7
+     - After a first fix the check's demand that every spare be tied and free fails, and a prefix query
+       such as ``spare_u_drain_`` also matches ``spare_u_drain_seq_``.
+     - minor
+     - A later fix hands the check the spares that it used; queries name a cluster in full. The two names
+       are at different levels here.
+     - plan (next release)
+   * - S8
+     - One tie cell drives 27 inputs on a ``dont_touch`` net, against a fanout limit the plan did not
+       state.
+     - minor
+     - Neither the Liberty nor the constraints set a fanout limit; the load is about 22 fF against the tie
+       cell's 46 fF, and sign-off's electrical check holds it.
+     - sign-off ``electrical`` of both spare levels
+   * - S9
+     - Equivalence and CI's unconstrained-endpoint rule had no stated result with 50 extra registers.
+     - minor
+     - The placed spare bank was proved equal to the RTL before the first layout run, and sign-off's
+       ``constrained`` check passes with the tied inputs read as constants.
+     - CI ``spare-bank-flow``, ``spare-bank-early``; sign-off ``equiv``, ``rtl``, ``constrained``
+   * - S10
+     - At the top a tile's corners lie 27.3 um from their centres, so the 25 um reach holds only by
+       measurement.
+     - note
+     - The plan says so, and the check fails a miss on the routed level.
+     - check-spares
+   * - S11
+     - A cluster placed at the nearest free point of a tile on a macro overlaps the halo or the pin strip.
+     - note
+     - A cluster's point is chosen where the whole block (4.8 by 1.2 um) is free, and the check fails a
+       spare in a halo or a pin strip.
+     - check-spares, CI ``spare-floorplan-check``
+   * - S12
+     - The base of the utilization figure was unclear.
+     - note
+     - The plan states it: cells and macros over the core, as the flow and the floorplan check report it.
+     - plan
+
 Changes made while writing the specification
 --------------------------------------------
 

@@ -904,42 +904,51 @@ them, so every released build runs exactly as before.
 
 Fixes that the spares must carry
    We list the kinds of fix that this design is likely to need, from its control logic, and the cells
-   that each takes. Datapath errors (a wrong multiply or sum width) cannot be fixed with spares at any
-   count and are left out.
+   that each takes. The kit's scan flop has only an inverted output (``QN``) and no reset pin, and the
+   library has no multiplexer cell, so each recipe stores the value that makes ``QN`` right and puts the
+   synchronized reset into ``D``.
 
    .. list-table::
       :header-rows: 1
-      :widths: 24 44 32
+      :widths: 22 34 44
 
       * - Fix
         - Example in this design
         - Cells
       * - Register field or status bit
-        - a new control bit in the top's register file, a new sticky error bit in ``u_window``
-        - 1 flop; AO22 with an INV as the write multiplexer; AND2 for the synchronous reset; an AO22 or
-          OR2 term into the read multiplexer
+        - a new control bit in the top's register file (``u_host.u_regs``), a new sticky error bit in
+          ``u_window``
+        - 1 flop storing the inverted bit; OA22 as the write multiplexer (``we & wd | ~we & q``) with an
+          INV for ``~we``; NAND2 with the active-low synchronized reset into ``D``, so ``QN`` is the bit and
+          resets to 0; AO22 or AND2 and OR2 as the read term
       * - Enable or gating term
-        - one more condition on a bank's start of the estimate pass in ``u_ctrl``, or on a hub enable
-          in ``u_drain_seq``
+        - one more condition on a bank's start of the estimate pass in ``u_ctrl``, or on a hub enable in
+          ``u_drain_seq``
         - NAND2 or NOR2 with an INV, or AND2 or OR2; OA22 for an or-and term
       * - Polarity change
         - an inverted ``abort`` or ``seg_done`` sense
         - INV, or XOR2 with a configuration bit
       * - Counter bit
         - one more bit of a segment or floor count
-        - 1 flop; XOR2 for the toggle, AND2 for the carry, AND2 or NOR2 for the reset
+        - 1 flop; XNOR2 on ``QN`` for the toggle, AND2 for the carry, NAND2 or NOR2 for the reset
       * - Pipeline flop on a control signal
         - one more cycle on a status pulse into ``u_window``
-        - 1 flop, and a BUF for a long wire
-      * - Compare changed by one
-        - a count limit off by one
-        - XNOR2 or XOR2 per changed bit, NAND2 and NOR2 to join them
+        - 1 flop and an INV after ``QN``, and a BUF for a long wire
+      * - Compare changed by up to three bits
+        - a count limit off by one within a power of two
+        - XNOR2 or XOR2 per changed bit, NAND2 and NOR2 to join them. A change across a power of two
+          (63 to 64) touches seven bits and is done instead by delaying the compare's result one cycle
+          with a spare flop.
 
-   The largest single fix takes one flop and four or five gates. A fix must find its cells within
-   about 25 um, where the wire costs under 10 ps at SS, and a region should carry two fixes at once.
+   The largest single fix takes one flop and five gates. It must find them within about 25 um, where
+   the wire costs under 10 ps at SS. Every flop that a fix uses must also join a scan chain (see below).
+   Two kinds of fix are out of reach of spares at any count: datapath errors (a wrong multiply or sum
+   width), and any fix that needs a new signal across the bank's boundary, since the bank's ports and
+   pins are held to release 1.0's and no spare port is kept. A fix inside the bank is made once in the
+   bank's layout and stands in all four copies.
 
 The kit
-   One cluster holds one gate of each kind that the table uses, two of the commonest, and flops:
+   A cluster holds one gate of each kind that the table uses, two of the commonest, and flops:
 
    .. list-table::
       :header-rows: 1
@@ -952,7 +961,7 @@ The kit
       * - ``INVx2`` (LVT)
         - 2
         - 2
-        - polarity, the multiplexer's select
+        - polarity, the multiplexer's select, the flop's output
       * - ``BUFx4`` (LVT)
         - 1
         - 1
@@ -960,16 +969,15 @@ The kit
       * - ``NAND2x1``, ``NOR2x1`` (LVT)
         - 2 each
         - 2 each
-        - enable and decode terms
+        - enable and decode terms, synchronous resets
       * - ``AND2x2``, ``OR2x2`` (LVT)
         - 1 each
         - 1 each
-        - terms without inversion, synchronous resets
+        - terms without inversion
       * - ``AO22x1``, ``OA22x2`` (LVT)
         - 1 each
         - 1 each
-        - and-or and or-and terms; AO22 with an INV is the 2:1 multiplexer, since the kit's library has
-          no multiplexer cell
+        - and-or and or-and terms, each a 2:1 multiplexer with an INV
       * - ``XOR2x1``, ``XNOR2x1`` (LVT)
         - 1 each
         - 1 each
@@ -991,19 +999,24 @@ The kit
    The gates are LVT, since a fix lands on a path that was not planned for it, and LVT takes about a
    fifth off the delay for about 1.7 nW of leakage a cell at the typical corner (release 1.3's bank
    draws 0.006 mW over 3,501 LVT cells). The flops are the design's own ``SDFHx1`` in RVT, so a spare
-   flop behaves like its neighbours and can join a scan chain. The scan flop's own input multiplexer
-   also serves as a multiplexer in front of a register.
+   flop behaves like its neighbours and can join a scan chain. The gate-side tie drives 27 inputs, about
+   22 fF at SS, and the flop-side tie 3 or 9 inputs of about 2.1 fF each, against the tie cell's 46 fF
+   limit. Neither the Liberty nor the constraints set a fanout limit, and sign-off's electrical check
+   holds the load.
 
    A grid cluster is 14 spare gates and one flop, 1.78 um2 of cells; a control cluster has three flops,
    2.51 um2. Each has two tie cells besides, 0.09 um2.
 
 Where they go
    Clusters stand on a grid of tiles over each level's standard-cell area, one at the free point nearest
-   each tile's centre, and a tile that is less than a quarter free gets none. Free means inside the
-   core and outside every macro with its 1.08 um halo and, in the bank, outside the 4.5 um pin strips in
-   front of the SRAMs, which hold hold buffers. At the top the area is the spine between the banks, so
-   no spare stands in a plain channel, whose rows carry only the buses' repeaters. Control units get a
-   cluster more each, at the free point nearest the mean place of their registers.
+   each tile's centre where a whole cluster (4.8 by 1.2 um) fits, and a tile that is less than a quarter
+   free gets none. Free means inside the core and outside every macro with its 1.08 um halo and every
+   placement blockage, which in the bank are the 4.5 um half-density strips in front of the SRAMs' pins
+   that hold their hold buffers. At the top the area is the spine between the banks, so no spare stands
+   in a plain channel, whose rows carry only the buses' repeaters. Control units get a cluster more each,
+   at the free point nearest the mean place of their registers. At the top the register bus's front end
+   (``u_host.u_front``) runs on ``hclk``, so its cluster's three flops hang on the ``hclk`` tree; every
+   other spare flop is on ``clk``.
 
    .. list-table::
       :header-rows: 1
@@ -1020,55 +1033,71 @@ Where they go
         - 14
       * - control units and clusters
         - ``u_ctrl``, ``u_drain``, ``u_prefetch``: 3
-        - ``u_host``, ``u_window``, ``u_drain_seq``: 3
+        - ``u_host.u_regs``, ``u_window``, ``u_drain_seq``, ``u_host.u_front``: 4
       * - spare gates, flops, tie cells
         - 294, 27, 42
-        - 238, 23, 34
+        - 252, 26 (3 on ``hclk``), 36
       * - share of the level's cells
         - 1.4% spares, 1.6% with ties (23,241 cells)
-        - 1.9% spares, 2.1% with ties (13,909 cells)
+        - 2.0% spares, 2.3% with ties (13,909 cells)
       * - cell area, utilization
-        - 41.4 um2, +0.23 points of the core (53.3% in release 1.3)
-        - 33.9 um2, under 0.1 point of the die
+        - 41.4 um2; cells and macros over the core, as the flow reports it, rise by 0.23 points from
+          53.3%
+        - 36.5 um2; the spine's cells rise by 1.9% (1,927 um2 in release 1.3)
 
    Counted on release 1.3's placements, the farthest control register from a cluster is 18.2 um away
    in the bank (``u_drain.read_valid``) and 21.5 um at the top (a ``u_window`` configuration bit), and 90% are
-   within 12 and 12.5 um. Legalization spreads a cluster over about 3 um, so the bound that the project's
-   check holds is 25 um from every control register (the registers of the control units above, with
-   ``u_record`` in the bank and ``u_floor_count`` at the top) to the nearest spare of each kind. The share lies in the usual 1 to
-   3%, and the count follows from the tiles and the reach, not from a percentage.
+   within 12 and 12.5 um. Legalization spreads a cluster over about 3 um. The project's check holds every
+   control register (those of the control units above, with ``u_record`` in the bank and
+   ``u_floor_count`` at the top) within 25 um of the nearest spare of each kind, and every register of
+   ``u_host.u_front`` within 60 um of a spare flop on ``hclk``; a miss fails it. The front end's registers
+   run 89 um along the spine's west strip, from the register file to the north pins, and its one
+   cluster stands at their mean place; at 400 MHz with the register bus's 1,375 ps budgets a 60 um wire
+   (about 10 fF, under 30 ps from a spare flop at SS) is cheap. At the top the tiles'
+   corners lie 27.3 um from their centres, so the bound rests on the control clusters and the measured
+   places, not on the grid alone. The share lies in the usual 1 to 3%, and the count follows from the
+   tiles and the reach, not from a percentage.
 
 How they are made
    * The cells are created in the global-placement stage, after the timing-driven placement, so every
      other cell has the place that release 1.3 gave it there. Each cluster's cells are put in a small
      block at its point, and detailed placement legalizes them with the rest.
-   * Every input is tied through the cluster's tie cells, never to a rail, so that a fix cuts and
+   * Every input is tied low through the cluster's tie cells, never to a rail, so that a fix cuts and
      reconnects it in metal. Every output is left without a net.
    * Gates, tie cells and tie nets are ``dont_touch``, so repair, resizing and buffering leave them.
      Flops are left free, because the tree builder refuses a ``dont_touch`` sink.
-   * The flops are clocked from the tree: their clock pins join the core clock's net before the tree is
-     built, so the tree builder balances them with their neighbours and a fix needs no clock change.
-     At 800 MHz a free-running scan flop draws about 0.93 uW with no data moving (release 1.3's
-     ``u_ctrl``) and its share of the tree 0.2 to 0.35 uW, so the spares cost about 0.03 mW at each
-     level, inside the logic-power margins of 0.134 mW (bank) and 0.086 mW (top). A tied or gated
-     clock would save that, but every fix that uses a flop would then rewire a clock leaf and time
-     the tree again.
+   * The flops are clocked from the tree: their clock pins join the clock port's net before the tree is
+     built, so the tree builder balances them with their neighbours and a fix needs no clock change. A
+     tied or gated clock would save their clock power, but every fix that uses a flop would then rewire
+     a clock leaf and time the tree again.
    * The flops have ``D``, ``SI`` and ``SE`` tied low and stay off the scan chains, so the chains, their
-     order and their hold repair are those of release 1.3. A fix that needs its flop scanned links it
-     into the nearest chain in metal, between two flops of the same clock leaf.
+     order and their hold repair are those of release 1.3. A fix that uses a spare flop must link it into
+     a chain of its clock in metal, between two flops on or next to the spare's own clock leaf: the
+     upstream flop's ``QN`` to the spare's ``SI``, ``scan_en`` to its ``SE``, and its ``QN`` to the
+     downstream flop's ``SI``. The chain grows by one flop and one inversion, so the shift simulation and
+     the test patterns are made again, and the new links' hold in the shift mode at FF is part of the
+     fix's sign-off. Where a link lacks hold margin, the cluster's BUF or a spare gate adds delay. The
+     scan flop's ``SE`` multiplexer is never used as a functional multiplexer, because the flop could
+     then not shift.
    * The kit's scan flop has no reset pin, and the design resets synchronously, so nothing is tied for
-     reset: a fix puts the synchronized reset into the flop's ``D`` through the cluster's AND2.
+     reset: a fix puts the synchronized reset into the flop's ``D`` through a NAND2, NOR2 or AND2.
    * Every spare is named ``spare_<cluster>_<cell>_<n>``, its tie cells ``spare_<cluster>_tie_<n>``,
-     where a grid cluster is ``g<column>_<row>`` and a control cluster carries its unit's name. Scripts
-     and a later ``[frozen]`` table find them by the prefix.
+     where a grid cluster is ``g<column>_<row>`` and a control cluster carries its unit's name with dots
+     as underscores. Scripts and a later ``[frozen]`` table find them by the prefix, and name a cluster
+     in full (``spare_u_drain_`` alone would also match ``spare_u_drain_seq_``; the two are at different
+     levels here). A later fix hands the spare check the names of the spares that it used.
 
 How sign-off sees them
    * The spares drive no port and no register, so the structure check's constant outputs and unread
      inputs, which concern the design's ports, should not list them. Should it, an ``[[allow]]`` entry
      names the ``spare_*`` cells alone with the reason.
    * The spare flops are registers that the RTL lacks. Their next state is constant and nothing reads
-     them, so neither the proofs against the RTL nor the benches on netlists can see them. Both run
-     with them in, and a failure on them is recorded, not waived.
+     them. The proofs against the RTL and the benches on netlists run with them in, and a failure on them
+     is recorded, not waived. The placed spare bank's netlist was proved equal to the RTL before the
+     first layout run (``make VARIANT=spare bank-equiv``, 3,132 unobservable cells dropped from the
+     candidate).
+   * Their tied inputs are constants to timing, so no endpoint is left unconstrained; sign-off's
+     ``constrained`` check and CI's early sign-off read the placed spare bank.
    * The spare configurations carry release 1.3's benches, workload, power goals and ``[frozen]`` tables,
      and sign-off times the spare flops like any other register.
 
@@ -1081,14 +1110,18 @@ What stays as released, and why
    The spares are the only change to the netlists.
 
 Risks and checks
-   * Power: the top's margin is the thinner. The tree differed by up to 0.1 mW from one build to the
-     next in release 1.3, so the first layout may land above the goal without any fault of the spares.
-     If a level misses its goal, the grid clusters' flops go first (14 of the top's 23), since the fixes
-     that need flops sit in the control units.
+   * Power: each spare flop draws about 0.93 uW on a free 800 MHz clock with no data moving (release
+     1.3's ``u_ctrl``). Its share of the tree was first taken as 0.2 to 0.35 uW, the tree's power over its
+     sinks, so about 0.03 mW a level against margins of 0.134 mW (bank) and 0.086 mW (top). But the
+     spares stand where the tree has no other sinks nearby, so each can cost a branch of its own, and the
+     tree differs by up to 0.1 mW from one build to the next anyway. The first spare bank gives the
+     measure (run record spare-01). If a level misses its goal, the tree is compared with release 1.3's
+     by sinks and buffers first; flops are taken out of grid clusters only where the check's reach
+     still holds without them.
    * Timing: the clusters take a few square micrometres at each point, so legalization moves
      neighbouring cells by a site or two. Setup and hold are judged at placement and after the tree
      against release 1.3's.
    * A short project script (``checks/spare_check.py``) reads each routed level and reports the spares by
      kind and cluster, that every input is tied and every output free, how the flops are clocked, that
-     the count and cells equal the kit's, and the distances above. CI's floorplan check holds the placed
-     partition's spares to the same count and spread.
+     the count and cells equal the kit's and the count made at global placement, and the distances
+     above. CI's floorplan check holds the placed partition's spares to the same count and spread.
