@@ -299,14 +299,22 @@ floorplan-check-top: $(TOP_DIR)/4_place.odb
 	$(FLOORPLAN_CHECK) --level top --def $(TOP_DIR)/4_place.def --flow flow/rcb_top --lef $(BANK_LEF)
 
 # PICTURES
-# Each level's final layout drawn by OpenROAD from its DEF.
+# Each level's final layout drawn by OpenROAD from its DEF. The spare build's pictures cover the die
+# exactly and ring each spare cluster in yellow.
 KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+PICTURE_SCRIPT := $(if $(filter spare,$(VARIANT)),flow/picture_die.tcl,flow/lib/picture.tcl)
+# $(call mark_spares,picture,def)
+mark_spares = $(if $(filter spare,$(VARIANT)),convert $(1) -fill none -stroke yellow -strokewidth 10 \
+  -draw "$$(python3 flow/picture_marks.py --def $(2) | paste -sd ' ' -)" $(1))
+
 .PHONY: pictures
 pictures: $(BANK_DIR)/final/rcb_bank.def $(TOP_DIR)/final/rcb_top.def
 	LEFS="$(KIT_LEFS) $(foreach m,$(BANK_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)" DEF_FILE=$(BANK_DIR)/final/rcb_bank.def \
-	  IMAGE=$(BANK_DIR)/final/rcb_bank.png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/lib/picture.tcl > $(BANK_DIR)/logs/picture.log 2>&1
+	  IMAGE=$(BANK_DIR)/final/rcb_bank.png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(PICTURE_SCRIPT) > $(BANK_DIR)/logs/picture.log 2>&1
+	$(call mark_spares,$(BANK_DIR)/final/rcb_bank.png,$(BANK_DIR)/final/rcb_bank.def)
 	LEFS="$(KIT_LEFS) $(foreach m,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(m).lef) $(BANK_LEF)" DEF_FILE=$(TOP_DIR)/final/rcb_top.def \
-	  IMAGE=$(TOP_DIR)/final/rcb_top.png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/lib/picture.tcl > $(TOP_DIR)/logs/picture.log 2>&1
+	  IMAGE=$(TOP_DIR)/final/rcb_top.png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(PICTURE_SCRIPT) > $(TOP_DIR)/logs/picture.log 2>&1
+	$(call mark_spares,$(TOP_DIR)/final/rcb_top.png,$(TOP_DIR)/final/rcb_top.def)
 	ls -la $(BANK_DIR)/final/rcb_bank.png $(TOP_DIR)/final/rcb_top.png
 
 # RUN RECORDS
