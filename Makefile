@@ -18,10 +18,10 @@ help:
 	@echo "ci-flow ci-floorplan-check"
 
 # Every sign-off run, then every project check, from a clean checkout: the layouts, views and GDS of
-# both levels, the ECO'd top, the 900 MHz grade and the low-power build are built first. Both halves
-# run, and either failing fails the whole.
+# both levels, the ECO'd top, the 900 MHz grade, the low-power build and the spare build are built
+# first. Both halves run, and either failing fails the whole.
 SPEED_GRADES := 900
-BUILD_VARIANTS := lp
+BUILD_VARIANTS := lp spare
 .PHONY: signoff grade-layouts variant-layouts
 signoff: layouts bank-gds top-gds eco-gds
 	for grade in $(SPEED_GRADES); do $(MAKE) GRADE=$$grade grade-layouts || exit 1; done
