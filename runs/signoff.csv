@@ -36,6 +36,19 @@ rcb_bank_lp,setup_slack_ns,0.063967
 rcb_bank_lp,synth_cells,20717
 rcb_bank_lp,timed_endpoints,19334
 rcb_bank_lp,wire_length_um,154405
+rcb_bank_spare,cell_area_um2,3457.08
+rcb_bank_spare,core_area_um2,18289.2
+rcb_bank_spare,die_area_um2,18881.7
+rcb_bank_spare,excepted_endpoints,0
+rcb_bank_spare,exceptions,2
+rcb_bank_spare,hold_slack_ns,0.01146
+rcb_bank_spare,logic_power_mw,3.31664
+rcb_bank_spare,period_ns,1.25
+rcb_bank_spare,power_mw,32.0304
+rcb_bank_spare,setup_slack_ns,0.083834
+rcb_bank_spare,synth_cells,20717
+rcb_bank_spare,timed_endpoints,19334
+rcb_bank_spare,wire_length_um,156078
 rcb_top,bench_cycles,68777
 rcb_top,bench_drain_latency_max_cycles,9
 rcb_top,bench_drain_latency_min_cycles,9
@@ -109,3 +122,22 @@ rcb_top_lp,setup_slack_ns,0.165253
 rcb_top_lp,synth_cells,9048
 rcb_top_lp,timed_endpoints,16400
 rcb_top_lp,wire_length_um,280163
+rcb_top_spare,bench_cycles,68857
+rcb_top_spare,bench_drain_latency_max_cycles,9
+rcb_top_spare,bench_drain_latency_min_cycles,9
+rcb_top_spare,bench_positions_per_cycle,4
+rcb_top_spare,cell_area_um2,1982.43
+rcb_top_spare,core_area_um2,100790
+rcb_top_spare,die_area_um2,102199
+rcb_top_spare,drain_latency_spread_cycles,0
+rcb_top_spare,excepted_endpoints,2040
+rcb_top_spare,exceptions,15
+rcb_top_spare,hold_slack_ns,0.013507
+rcb_top_spare,logic_power_mw,4.51274
+rcb_top_spare,max_delays_ns,11.25
+rcb_top_spare,period_ns,1.25
+rcb_top_spare,power_mw,143.199
+rcb_top_spare,setup_slack_ns,0.101597
+rcb_top_spare,synth_cells,9048
+rcb_top_spare,timed_endpoints,16400
+rcb_top_spare,wire_length_um,280418
