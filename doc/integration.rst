@@ -220,6 +220,47 @@ Unchanged, and byte for byte the same as release 1.0's files: the LEF of both le
 the constraints of both modes and the budget tables. The register map is release 1.1's, and the drain
 latency (nine cycles) and the LDPC latency (two cycles) do not change.
 
+Release 1.4: spare cells
+------------------------
+
+Release 1.4 is release 1.3 with spare gates and flops placed at both levels, the base from which later
+fixes are made in metal only. It replaces release 1.3's views in place. ``make handoff VARIANT=spare``
+writes its views to ``build/spare/handoff/`` from the spare layouts of both levels (spare-02).
+
+* Spares: each bank holds 21 clusters (294 gates, 27 scan flops, 42 tie cells) and the top's spine 18
+  (252 gates, 26 flops, 36 tie cells); none stands in a plain channel or a macro halo. A cluster is two
+  INVx2, a BUFx4, two NAND2x1 and two NOR2x1, an AND2x2, OR2x2, AO22x1, OA22x2, XOR2x1 and XNOR2x1 (all
+  LVT), a TIEHIx1, and one SDFHx1, three in a control unit's cluster. Their names are
+  ``spare_<cluster>_<cell>_<n>`` and their ties ``spare_<cluster>_tie_<n>``.
+* The spares' inputs are tied low through the tie cells and their outputs are open, so none of them
+  switches. The flops are clocked from the tree, off the scan chains, and chain lengths are release
+  1.3's. The register bus front end's cluster has its three flops on ``hclk``, all others are on ``clk``.
+* Mean clock arrival at the port registers: 374.6, 279.1 and 225.0 ps for ``clk`` and 112.2, 80.8 and
+  63.4 ps for ``hclk`` at SS, TT and FF, with every port register within 22 ps of its mean.
+* Power and drop: 143.2 mW at TT on the workload (each bank 32.0 mW), and a static drop of 0.42% in a
+  bank and 1.68% at the top.
+* New files in every view folder: GDS, netlists (with the spares), SPEF and Liberty at SS, TT and FF of
+  both levels.
+
+Unchanged, and byte for byte the same as release 1.0's and 1.3's files: the LEF of both levels, every
+pin file, the constraints of both modes and the budget tables. The function, register map and
+latencies are release 1.3's.
+
+A fix in metal only is made on the routed databases of release 1.4, as a scripted stage in the manner
+of ECO 1:
+
+#. The RTL change is a patch on a copy, synthesized, and its changed cones are mapped onto spares of the
+   nearest clusters (``make VARIANT=spare check-spares`` lists every cluster with its place). A fix in
+   a bank is made once in the bank's layout and stands in all four copies; a fix that needs a new signal
+   across the bank's boundary cannot be made in metal, since no spare port is kept.
+#. The stage cuts each used spare input from its tie net and joins it to its new net, joins the used
+   outputs, and creates, moves and resizes no cell. A used flop also joins the nearest chain of its clock
+   (upstream ``QN`` to its ``SI``, ``scan_en`` to its ``SE``, its ``QN`` to the next ``SI``), so the
+   chain grows by one flop and one inversion and the test patterns are made again.
+#. Only the changed nets are routed again. The fix's sign-off configuration keeps the limits and adds
+   ``base_layers`` to the ``[frozen]`` table against release 1.4's routed layouts, so that only metal
+   and via layers may differ, and the spare check is handed the names of the spares that the fix used.
+
 Test
 ----
 

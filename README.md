@@ -16,14 +16,57 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-Signed off and released as 1.3, a low-power build of release 1.1's function at 800 MHz with the same
-outline and pins: 13.6% less logic power in a bank and 11.7% less in the top's own logic. `make signoff`
+Signed off and released as 1.4: release 1.3's low-power build at 800 MHz laid out again at both levels
+with spare gates and flops for metal-only fixes, with the same RTL, outline and pins. `make signoff`
 from a clean checkout gives SIGNOFF PASS for `rcb_bank`, `rcb_top` (release 1.0's top),
 `rcb_top_floor` (release 1.1, the ECO'd top), `rcb_bank_900` and `rcb_top_900` (release 1.2, the
-900 MHz grade), `rcb_bank_lp` and `rcb_top_lp` (release 1.3), and passes every project check on every
-top (`runs/lp-03.rst`). Releases 1.0 to 1.2 stay buildable and signed off from the same checkout, with
-byte-identical layouts. The partition is verified on its own ports by its testbench in `tb/bank`; the
-top's testbench and the clock-gate bench count beside it for coverage and mutants.
+900 MHz grade), `rcb_bank_lp` and `rcb_top_lp` (release 1.3), `rcb_bank_spare` and `rcb_top_spare`
+(release 1.4), and passes every project check on every top (`runs/spare-02.rst`). Releases 1.0 to 1.3
+stay buildable and signed off from the same checkout, with byte-identical layouts. The partition is
+verified on its own ports by its testbench in `tb/bank`; the top's testbench and the clock-gate bench
+count beside it for coverage and mutants.
+
+## Release 1.4
+
+Release 1.4 is built and signed off from a clean checkout in `runs/spare-02.rst`. It is release 1.3
+with spare cells placed at both levels, as the base from which later fixes are made in metal only
+(plan, *Spare cells*), and its views replace release 1.3's in the chip. `make VARIANT=spare` builds it
+under `build/spare/`: after global placement the flow puts a cluster of 14 spare gates (LVT inverters,
+buffer, NAND2, NOR2, AND2, OR2, AO22, OA22, XOR2, XNOR2 and a tie-high) and one scan flop on each tile
+of a grid over the standard-cell area, and a cluster with three flops at each control unit. Every
+input is tied low through the cluster's own tie cells, every output is left open, the gates are
+`dont_touch`, and the flops hang on the clock tree off the scan chains (the register bus front end's on
+`hclk`). `checks/spare_check.py` reports each routed level's spares and holds them to the kit, the count
+made at placement and a reach of 25 um from every control register; CI holds the placed partition to
+it. The sign-off configurations `signoff/rcb_bank_spare.toml` and `signoff/rcb_top_spare.toml` keep
+release 1.3's benches, `[frozen]` tables and logic-power goals; `signoff run --release` passes on both.
+
+![The spare top: the spine's spare clusters ringed in yellow](doc/images/rcb_top_spare.png)
+
+| figure | bank 1.3 | bank 1.4 | top 1.3 | top 1.4 |
+|---|---|---|---|---|
+| spare clusters (grid, control) | | 18, 3 | | 14, 4 |
+| spare gates, flops, tie cells | | 294, 27, 42 | | 252, 26 (3 on `hclk`), 36 |
+| farthest control register from a spare of each kind | | 20.3 um | | 23.7 um |
+| power on the workload at TT | 31.920 mW | 32.030 mW | 142.723 mW | 143.199 mW |
+| logic power (goal: at most 3.3407 and 4.5629 mW) | 3.206 mW | 3.317 mW | 4.477 mW | 4.513 mW |
+| logic by group: clock, sequential, combinational | 0.717, 1.460, 1.029 | 0.810, 1.479, 1.028 | 0.903, 1.864, 1.710 | 0.919, 1.884, 1.709 |
+| spares' own power: flops, their own tree buffers, gates and ties | | 0.026, 0.021, 0.0003 mW | | 0.024, 0.007, 0.0003 mW |
+| setup at SS, TT, FF | +64.0, +182.8, +245.0 ps | +83.8, +191.4, +245.7 ps | +165.2, +302.5, +375.5 ps | +101.6, +269.3, +352.1 ps |
+| hold at SS, TT, FF | +25.6, +18.5, +11.5 ps | +36.7, +22.2, +11.5 ps | +41.7, +24.7, +13.1 ps | +40.0, +24.5, +13.5 ps |
+| flat timing, setup (SS) and hold (FF) | | | +60.3, +11.9 ps | +81.6, +12.0 ps |
+| RVT, LVT, SLVT share of cells | 79.6, 15.1, 5.3% | 82.8, 13.7, 3.5% | 96.7, 2.6, 0.7% | 95.2, 4.1, 0.7% |
+| static IR drop (share) | 0.42% (1.0%) | 0.42% (1.0%) | 1.67% (2.0%) | 1.68% (2.0%) |
+| placed cells, cell area | 23,241, 3,411 um2 | 23,538, 3,457 um2 | 13,909, 1,927 um2 | 14,423, 1,982 um2 |
+| hold cells, clock tree buffers | 828, 188 | 780, 218 | 1,871, 118 | 1,961, 117 |
+| outline, pins, pin order, LEF, pin files, constraints, budgets | byte for byte as in release 1.0 | the same | byte for byte as in release 1.0 | the same |
+
+The bank's spares cost 0.110 mW of its 0.134 mW margin: a build without the spare flops drew 3.211 mW,
+so the 27 clocked flops cost about 0.105 mW, mostly in tree branches that reach clusters far from the
+bank's few ungated sinks (`runs/spare-01.rst`). At the top, where most flops are on the free clock, the
+spares cost 0.035 mW. Figures through the SRAM macros rest on their typical-only views and are
+estimates. `make handoff VARIANT=spare` writes release 1.4's views to `build/spare/handoff/`, and the
+integration notes say what changes for the chip and how a fix is made in metal only.
 
 ## Release 1.3
 
@@ -192,14 +235,14 @@ need a reason from a report, a review or a failing test, and are listed in the r
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: model self-tests, unit benches, sign-off's lock, design, bench, coverage and mutant checks at both levels, the partition's flow through global placement with its equivalence proof, early sign-off of both levels, the floorplan, pin order and scan check of both levels' placements, ECO 1's function checks and equivalence, the 900 MHz grade's lock and early sign-off of both levels, and the low-power build's lock and the partition's early sign-off |
+| `bash .ci/run` | the test command: model self-tests, unit benches, sign-off's lock, design, bench, coverage and mutant checks at both levels, the partition's flow through global placement with its equivalence proof, early sign-off of both levels, the floorplan, pin order and scan check of both levels' placements, ECO 1's function checks and equivalence, the 900 MHz grade's lock and early sign-off of both levels, the low-power build's lock and the partition's early sign-off, and the spare build's lock, the partition with its spares through global placement with its equivalence proof and early sign-off, and its placement's floorplan and spare check |
 | `make bench` | the top-level testbench, twelve runs |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make bank-cases` | regenerates `tests/bank/`, the partition testbench's cases |
 | `make bank-route top-route` | the layout of each level, stage by stage |
 | `make handoff` | the hand-off views of both levels in `build/handoff/`: GDS, abstract LEF, Liberty at SS, TT and FF (one corner a session), routed netlist, extracted SPEF, both modes' constraints, the budget tables and the pin files |
 | `make spine-report` | wire, repeaters and delay of the spine buses in the routed top, one path a bit |
-| `make signoff` | the sign-off runs of `rcb_bank`, `rcb_top`, `rcb_top_floor`, `rcb_bank_900`, `rcb_top_900`, `rcb_bank_lp` and `rcb_top_lp`, and every project check (`check-scan`, `check-fourstate`, `check-flat-timing`, `check-slvt`, `check-outline`, `check-ir-split`) on every top |
+| `make signoff` | the sign-off runs of `rcb_bank`, `rcb_top`, `rcb_top_floor`, `rcb_bank_900`, `rcb_top_900`, `rcb_bank_lp`, `rcb_top_lp`, `rcb_bank_spare` and `rcb_top_spare`, and every project check (`check-scan`, `check-fourstate`, `check-flat-timing`, `check-slvt`, `check-outline`, `check-ir-split`, and for the spare build `check-spares`) on every top |
 | `make eco-layout eco-equiv` | ECO 1's stage on the released routed top, and its netlist proved against the patched RTL |
 | `make eco-bench eco-unit eco-model-test` | the patched top bench, the floor counter's unit bench and the patched model's tests, in the copy under `build/eco/src` |
 | `make eco-leaf-report` | arrival at the released sinks of the clock leaves that took ECO 1's flops, before and after |
@@ -209,6 +252,10 @@ need a reason from a report, a review or a failing test, and are listed in the r
 | `make VARIANT=lp variant-layouts` | the low-power build's layouts, views and GDS of both levels, under `build/lp/` |
 | `make VARIANT=lp signoff-all` | the low-power build's sign-off runs (`rcb_bank_lp`, `rcb_top_lp`) and every project check on its layouts |
 | `make handoff VARIANT=lp` | release 1.3's hand-off views, in `build/lp/handoff/` |
+| `make VARIANT=spare variant-layouts` | the spare build's layouts, views and GDS of both levels, under `build/spare/` |
+| `make VARIANT=spare signoff-all` | the spare build's sign-off runs (`rcb_bank_spare`, `rcb_top_spare`) and every project check on its layouts, `check-spares` among them |
+| `make handoff VARIANT=spare` | release 1.4's hand-off views, in `build/spare/handoff/` |
+| `make VARIANT=spare readme-images` | the spare build's pictures with each spare cluster ringed |
 | `make gate-bench` | the partition bench with the clock-gate checker bound in, every run from zeros and from a random start |
 
 The sign-off command `signoff` is a tool this project needs; only its SIGNOFF PASS counts as signed
