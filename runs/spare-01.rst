@@ -1,5 +1,5 @@
 spare-01: the spare partition and top (bank-spare-01, bank-spare-02, top-spare-01)
-================================================================================
+==================================================================================
 
 Release 1.3's low-power build laid out again with spare cells (plan, *Spare cells*), at eight threads
 under ``build/spare/``. The plan's section and its review (S1 to S12) came first; the only runs before
@@ -68,19 +68,18 @@ Sign-off's power on the workload at TT (spare-02), by class from ``runs/power_br
 spares' own share is summed from the instance table: the spare flops, the tree buffers whose every sink
 is a spare flop, and the spare gates and ties.
 
-==========================================  ============  ============  ============  ============
-mW                                          bank 1.3      bank spare    top 1.3       top spare
-==========================================  ============  ============  ============  ============
-logic (goal: at most 3.3407 and 4.5629)     3.2065        3.3166        4.4773        4.5127
-clock, sequential, combinational            0.717, 1.460, 0.810, 1.479, 0.903, 1.864, 0.919, 1.884,
-                                            1.029         1.028         1.710         1.709
-flops                                       1.460         1.479         1.864         1.884
-clock tree buffers                          0.646 (188)   0.742 (218)   0.877 (118)   0.893 (117)
-hold cells                                  0.035 (828)   0.038 (780)   0.133 (1871)  0.124 (1961)
-spare flops                                               0.026 (27)                  0.024 (26)
-tree buffers that clock only spares                       0.021 (6)                   0.007 (3)
-spare gates and ties                                      0.0003                      0.0003
-==========================================  ============  ============  ============  ============
+=====================================  ====================  ====================  ====================  ====================
+mW                                     bank 1.3              bank spare            top 1.3               top spare
+=====================================  ====================  ====================  ====================  ====================
+logic (goal: at most 3.3407, 4.5629)   3.2065                3.3166                4.4773                4.5127
+clock, sequential, combinational       0.717, 1.460, 1.029   0.810, 1.479, 1.028   0.903, 1.864, 1.710   0.919, 1.884, 1.709
+flops                                  1.460                 1.479                 1.864                 1.884
+clock tree buffers                     0.646 (188)           0.742 (218)           0.877 (118)           0.893 (117)
+hold cells                             0.035 (828)           0.038 (780)           0.133 (1871)          0.124 (1961)
+spare flops                                                  0.026 (27)                                  0.024 (26)
+tree buffers that clock only spares                          0.021 (6)                                   0.007 (3)
+spare gates and ties                                         0.0003                                      0.0003
+=====================================  ====================  ====================  ====================  ====================
 
 The top's spares cost what the plan expected (+0.035 mW, 0.050 mW left under its goal). The bank's
 cost three times as much, +0.110 mW, and leave 0.024 mW. To find out why, bank-spare-02 is the same
