@@ -58,7 +58,7 @@ farthest control register from a spare                 20.3 um                  
 
 Legalization moved the spares 0.67 and 0.61 um on average (bank, top) and 3.8 um at most from the blocks
 that the script put down; each cluster spreads 1.3 to 2.8 um from its centre. The top's worst setup path moved from
-``scan_in[9]`` into a bank (+165.2 ps at sign-off) to ``scan_en`` into the front end's ``ahb_hresp``
+``scan_in[9]`` into a bank (+165.3 ps at sign-off) to ``scan_en`` into the front end's ``ahb_hresp``
 flop (+101.6 ps), both static inputs in the functional mode.
 
 Power

@@ -28,7 +28,8 @@ count beside it for coverage and mutants.
 
 ## Release 1.4
 
-Release 1.4 is built and signed off from a clean checkout in `runs/spare-02.rst`. It is release 1.3
+Release 1.4 is commit `526070c`, built and signed off from a clean checkout in `runs/spare-02.rst`;
+later commits change only the README and run records. It is release 1.3
 with spare cells placed at both levels, as the base from which later fixes are made in metal only
 (plan, *Spare cells*), and its views replace release 1.3's in the chip. `make VARIANT=spare` builds it
 under `build/spare/`: after global placement the flow puts a cluster of 14 spare gates (LVT inverters,
@@ -52,7 +53,7 @@ release 1.3's benches, `[frozen]` tables and logic-power goals; `signoff run --r
 | logic power (goal: at most 3.3407 and 4.5629 mW) | 3.206 mW | 3.317 mW | 4.477 mW | 4.513 mW |
 | logic by group: clock, sequential, combinational | 0.717, 1.460, 1.029 | 0.810, 1.479, 1.028 | 0.903, 1.864, 1.710 | 0.919, 1.884, 1.709 |
 | spares' own power: flops, their own tree buffers, gates and ties | | 0.026, 0.021, 0.0003 mW | | 0.024, 0.007, 0.0003 mW |
-| setup at SS, TT, FF | +64.0, +182.8, +245.0 ps | +83.8, +191.4, +245.7 ps | +165.2, +302.5, +375.5 ps | +101.6, +269.3, +352.1 ps |
+| setup at SS, TT, FF | +64.0, +182.8, +245.0 ps | +83.8, +191.4, +245.7 ps | +165.3, +292.9, +355.1 ps | +101.6, +269.3, +347.5 ps |
 | hold at SS, TT, FF | +25.6, +18.5, +11.5 ps | +36.7, +22.2, +11.5 ps | +41.7, +24.7, +13.1 ps | +40.0, +24.5, +13.5 ps |
 | flat timing, setup (SS) and hold (FF) | | | +60.3, +11.9 ps | +81.6, +12.0 ps |
 | RVT, LVT, SLVT share of cells | 79.6, 15.1, 5.3% | 82.8, 13.7, 3.5% | 96.7, 2.6, 0.7% | 95.2, 4.1, 0.7% |
