@@ -75,7 +75,9 @@ CI
 A fresh clone of commit ``526070c`` ran ``.ci/run`` with no ``HOME`` and ``THREADS=4`` beside the clean
 sign-off above: 28 of 28 steps passed in 2,029 s, the four new spare steps among them (``spare-lock``
 15 s, ``spare-bank-flow`` 26 s, ``spare-bank-early`` 66 s, ``spare-floorplan-check`` 12 s). That time
-is not CI's own, since the sign-off shared the machine.
+is not CI's own, since the sign-off shared the machine. A second fresh clone of ``6f6f2a7`` then ran it
+alone at the default eight threads: 28 of 28 in 1,152 s, within the 20-minute aim, with the spare steps
+taking 11, 22, 55 and 10 s.
 
 Not checked
 -----------
