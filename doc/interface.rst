@@ -299,7 +299,10 @@ Bit  Name         Set when
 5    ``CONFIG``   an illegal configuration value was written
 8    ``SAT``      a sum saturated
 9    ``FLOOR``    a segment's determinant was at or below the floor
+10   ``ABORT``    a ``START`` aborted a read or its close (added in release 1.5)
 ===  ===========  =========================================================================
+
+Every bit clears while the core is in reset, and a sector start clears none of them.
 
 ``FLOOR_COUNT`` counts the segments whose determinant was at or below the floor, so that the retry
 firmware can judge after each revolution whether another read is worth taking. ``ERROR.FLOOR`` is
@@ -357,6 +360,41 @@ release 1.0. To pair ``LAST`` with a read number, read ``STATUS`` and then ``FLO
 window: neither changes there, since a read takes at least 9,216 cycles. A segment refused or dropped
 in its read (``ERROR.SEGMENT``) never reaches its inversion, so ``LAST`` does not count it.
 
+Abort flag (added in release 1.5)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``STATUS`` shows the abort state only until every bank is idle and the clear is done, a few tens of
+cycles, so the retry firmware can miss it. ``ERROR.ABORT`` keeps it. The bit is set in the cycle in
+which a ``START`` meets the read or close state, the cycle in which the abort is sent to the banks
+(``STATUS.state`` goes from 3 or 4 to 5 at the next edge), and it shows from the next cycle. A
+``START`` in the idle, start, open or abort state aborts nothing and leaves the bit as it is. Once
+set, the bit holds until firmware writes 1 to bit 10 of ``ERROR`` or the core is reset. A ``START``
+write completes on the bus only after the core has taken it, so a read of ``ERROR`` issued after it
+already shows the bit.
+
+=============================================  =========================================================
+Events in one cycle                            Outcome
+=============================================  =========================================================
+abort and a write of ``ERROR`` with bit 10     The bit stays set, as for the other ``ERROR`` bits. Bits
+set                                            that the write clears and that no event sets clear.
+abort and a read of ``ERROR``                  The read returns the bits as they were before that
+                                               cycle, so bit 10 reads 0 unless it was already set; it
+                                               reads 1 from the next access.
+abort and a second ``START``                   The second ``START`` comes in the abort state or later.
+                                               It aborts nothing, leaves the bit set and does not clear
+                                               it. A ``START`` in the abort state after the bit was
+                                               cleared leaves it clear.
+the first access after a core reset ends       The bit reads 0: it clears while the core is in reset,
+                                               and no read is open after the reset to abort. A
+                                               ``START`` as that access aborts nothing.
+=============================================  =========================================================
+
+The abort is sent in the cycle after the ``START`` write's own access, and register accesses are at
+least four cycles apart, so from the ports no access meets an abort in one cycle. The first two rows
+are defined for completeness, as for the other ``ERROR`` bits. The nearest order that the ports can
+give, a clearing write or a read of ``ERROR`` as the access right after the aborting ``START``, clears
+the bit or reads it as 1.
+
 AHB-Lite front end
 ------------------
 
@@ -412,7 +450,8 @@ read window opening    A beat with ``rc_seg_start`` in the open window opens a r
                        reads are not yet combined and ``rc_valid`` was low for the 256 cycles
                        before it. Otherwise the beat is refused.
 START in read, close   The read is aborted (state abort); the new configuration and the open
-                       window take effect once every bank is idle and the clear is done.
+                       window take effect once every bank is idle and the clear is done. From
+                       release 1.5 this sets ``ERROR.ABORT``.
 START in start/abort   No further effect; the configuration applied is the one in the
                        registers when the clear starts.
 load and drain         Both may come in the same cycle; each is taken or refused on its own.
