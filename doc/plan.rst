@@ -1125,3 +1125,216 @@ Risks and checks
      kind and cluster, that every input is tied and every output free, how the flops are clocked, that
      the count and cells equal the kit's and the count made at global placement, and the distances
      above. CI's floorplan check holds the placed partition's spares to the same count and spread.
+
+ECO 2 in metal only (release 1.5)
+---------------------------------
+
+Release 1.5 adds one sticky bit, ``ERROR.ABORT`` (bit 10), to release 1.4's routed spare top, built
+from the top's spares with every cell, the base layers and the masks of M5 to M9 unchanged. The bit is
+specified in the interfaces note (*Abort flag*). The bank is release 1.4's spare bank, untouched. The
+RTL, model, bench and case changes are patches in ``eco/`` that make applies to a copy under
+``build/abort/src``, on top of ECO 1's patches. ``make VARIANT=spare abort-layout`` runs the ECO's stage on
+``build/spare/top/7_eco.odb`` and writes its database under ``build/abort/top``.
+
+The function at gate level
+   In the patched RTL the register file keeps one more register, ``error_abort``, set by the window's
+   ``send_abort`` (a ``START`` met in the read or close state) and cleared by a write of 1 to bit 10 of
+   ``ERROR`` or by the core reset, with the set winning. The read multiplexer's ``ERROR`` term gains bit
+   10. On release 1.4's netlist that is three changes, each made from nets that already carry the
+   signal:
+
+   .. list-table::
+      :header-rows: 1
+      :widths: 22 18 60
+
+      * - Signal
+        - Released net
+        - Where it is taken
+      * - abort sent, gated by reset
+        - ``_09919_``
+        - the ``D`` input of ``u_write_bus.abort``, the hub register that sends the abort to the banks:
+          ``send_abort & ~reset``, driven by a NOR2
+      * - core reset, active high
+        - ``_03683_``
+        - the root inverter of the synchronized reset's tree (``_10832_``), 2 um from the cluster
+      * - write access
+        - ``_04279_``
+        - the AND3 that every configuration write decodes with (request seen, not acknowledged, write,
+          not in reset)
+      * - index is ``ERROR``
+        - ``_04006_``
+        - the NOR2 that decodes index 11 for the existing ``ERROR`` clear
+      * - write data bit 10, inverted
+        - ``_00402_``
+        - ``QN`` of ``u_host.u_front.write_data[10]``, a register of the held crossing
+      * - read data holds
+        - ``_03949_``
+        - the OR2 that holds ``u_host.u_core.read_data`` when no read is done
+      * - read multiplexer bit 10
+        - ``_04098_``
+        - cut at input ``B`` of the AO21 (``_11246_``) that forms ``D`` of ``u_host.u_core.read_data[10]``;
+          the new term is ORed in there
+
+   Every net that the fix touches is routed again on M1 to M4 (see below), so each signal is taken
+   where its net has no wire above M4. That rules out the more obvious taps: the reset buffers near the
+   register file, the ``ERROR`` clear decode ``_04628_``, write data bit 10 after its inverter
+   (``_04302_``) and the active-low ``send_abort`` (``_09780_``) all reach M5 to M7. A first trial of the
+   stage tapped those, and the router tore up their upper wiring (run record abort-01).
+
+The spares and their recipes
+   The flop is ``spare_u_host_u_regs_SDFHx1_1`` of the register file's control cluster, on the clock
+   leaf ``clknet_leaf_18_clk`` with the ``ERROR`` and configuration registers. It follows the *Spare
+   cells* recipe for a status bit: it stores the inverted bit, ``QN`` is ``ERROR.ABORT``, and the reset
+   comes through ``D``, which is held high in reset so that the bit reads 0. With ``a`` for the bit:
+
+   ``D = ~abort_sent & (reset | ~a | (write_access & index_is_error & write_bit))``
+
+   .. list-table::
+      :header-rows: 1
+      :widths: 34 30 36
+
+      * - Spare
+        - Inputs
+        - Output
+      * - ``spare_u_host_u_regs_NAND2x1_0``
+        - write access, index is ``ERROR``
+        - ``eco2_error_write_n``
+      * - ``spare_u_host_u_regs_OR2x2_0``
+        - write data bit 10 inverted, ``eco2_error_write_n``
+        - ``eco2_clear_n``, low on a clearing write
+      * - ``spare_u_host_u_regs_NAND2x1_1``
+        - ``a``, ``eco2_clear_n``
+        - ``eco2_keep_n``, low while the bit holds
+      * - ``spare_u_host_u_regs_NOR2x1_0``
+        - reset, ``eco2_keep_n``
+        - ``eco2_hold``
+      * - ``spare_u_host_u_regs_NOR2x1_1``
+        - abort sent, ``eco2_hold``
+        - ``eco2_abort_next_n``, the flop's ``D``
+      * - ``spare_u_window_NAND2x1_0``
+        - index is ``ERROR``, ``a``
+        - ``eco2_read_abort_n``
+      * - ``spare_u_window_NOR2x1_0``
+        - read data holds, ``eco2_read_abort_n``
+        - ``eco2_read_abort``, high on a read of ``ERROR`` with the bit set
+      * - ``spare_u_window_OR2x2_0``
+        - read multiplexer bit 10, ``eco2_read_abort``
+        - ``eco2_read_bit``, into the AO21's ``B``
+
+   The write side uses five gates of the register file's cluster and its flop; the read side three
+   gates of the window's cluster, 10 um south. No TIEHI, AO22 or OA22 is needed: the held crossing
+   already gives the inverted write bit, and the read data register's own hold term stands in for the
+   read enable. The eight gates and the flop are the ``used`` list of the stage.
+
+Wire and timing
+   The figures are from the trial layout of the stage (run record abort-01), one corner a session with
+   the flow's extraction, and are checked by sign-off. Setup is at SS in the functional mode, hold at
+   FF; the crossing paths from the register bus front end are bounded by the SDC's 1,250 ps
+   ``set_max_delay``.
+
+   .. list-table::
+      :header-rows: 1
+      :widths: 40 20 20 20
+
+      * - Path
+        - new wire
+        - setup (SS)
+        - hold (FF)
+      * - reset into the flop's ``D``
+        - 5 um
+        - +773.4 ps
+        - +54.6 ps
+      * - abort sent into ``D``
+        - 47 um
+        - +836.6 ps
+        - over +60 ps
+      * - write data bit 10 into ``D`` (crossing)
+        - 77 um
+        - +1,042.9 ps
+        - not timed (crossing)
+      * - the bit's own loop, ``QN`` to ``D``
+        - 3 um
+        - over +770 ps
+        - +38.8 ps
+      * - the bit into ``read_data[10]``
+        - 16 um plus 28 um
+        - +975.9 ps
+        - +54.1 ps
+      * - index into ``read_data[10]`` through the new OR2
+        - 28 um
+        - +832.8 ps
+        - over +54 ps
+
+   The OR2 adds about 20 ps to the read multiplexer's bit 10, which had over 800 ps. The level's worst
+   paths do not pass the changed nets, so the top's setup stays at release 1.4's figure.
+
+The chain link
+   The flop joins a chain of its own clock in metal, at the link nearest to it whose nets have no wire
+   above M4: after ``u_host.u_regs.cfg_cov12[9]`` and before ``u_host.u_regs.segments[4]``, both on the
+   same leaf and within 3 um. The upstream flop's ``QN`` (``_00259_``) goes to the spare's ``SI``, the
+   downstream flop's scan enable (``net2143``) to its ``SE``, and the spare's ``QN`` to ``segments[4]``'s
+   ``SI``. That is top chain 16, which grows from 816 to 817 flops and, with one more inversion, now
+   arrives inverted at ``scan_out[16]``. The scan check traces the chains from the
+   netlist, so it expects the longer chain and the new polarity without a setting, and its shift
+   simulation flushes the chain with the spare in it. It is told the used list too, so that the used
+   flop must be on a chain and every other spare flop must stay off them. In the shift mode at FF the two new links hold
+   with +21.5 ps (into the spare) and +23.6 ps (out of it), so no delay cell is needed.
+
+How the stage holds the base layers and the upper masks
+   The stage is three layout sessions and a splice, scripted in ``flow/rcb_top/eco_abort.tcl``,
+   ``eco_abort_route.tcl``, ``eco_abort_final.tcl`` and ``flow/eco/splice_routes.py``:
+
+   #. The first session reads release 1.4's routed database, checks that each tapped net is still driven
+      by the cell type it names, moves the spares' pins from their tie nets to the signals, and records
+      every net that lost or gained a pin. A net that lost a pin (the tie nets, the cut read multiplexer
+      net, the chain net), and every new net, has its wire destroyed and is routed whole. A net that
+      only gained a pin keeps its wire, and the router completes it. Any touched net with wire above M4
+      stops the stage. The session writes the edited DEF, the routing plan and the used list.
+   #. A scratch session reads the edited DEF, since a scratch database must come from DEF and not
+      from ``.odb``, turns every net outside the plan into special wiring with exactly its shapes, which the
+      router neither moves nor rips up, takes the plan's new pins off, opens an incremental global
+      route, puts them back and closes it, and routes in detail on M2 to M4 with antennas cured by metal
+      bridges alone. Nothing else of this session is kept.
+   #. The splice replaces the wiring of each planned net in the edited DEF with the scratch session's,
+      and refuses any statement above M4 or any via above ``VIA34``. Every other line of the edited DEF
+      stays as the first session wrote it, so every other net's wiring is byte for byte release 1.4's.
+   #. The last session reads the spliced DEF, fails on any open, dead end or ring of wire, checks the
+      placement and writes the stage's database, netlist and DEF, with an extracted timing report.
+
+   Sign-off's ``[frozen]`` table then holds the cells, the clock tree, the base layers and the M5 to M9
+   and V5 to V9 shapes to release 1.4's routed DEF, and counts the nets rerouted. The stage takes a
+   few seconds, and two runs give the same DEF.
+
+Equivalence of the used flop
+   The spare flop keeps its name and stores the inverted bit, where the patched RTL's ``error_abort``
+   stores it true. No setting, rename or ``[[retimed]]`` entry is given for it. On the trial layout
+   sign-off's ``equiv`` (against the patched RTL synthesized with release 1.4's top settings) and
+   ``rtl`` (against the patched RTL) each proved all 2,529 registers' next states, clocks and resets,
+   so both match the spare to ``error_abort`` through its complement by themselves. Should a later run
+   fail to, the fallback is the same function with the patched RTL storing the bit inverted, which the
+   specification does not see. ``make VARIANT=spare abort-equiv`` runs the project's own equivalence
+   proof of the final netlist against the patched RTL as well. The other spare flops stay constant and
+   unread.
+
+What the spare check is told
+   The first session writes the used list (``build/abort/top/8_abort_edit.used``), and the spare check of
+   the ECO'd top reads it with ``--used``. A listed spare must be in use: no input left on a tie net and
+   an output that drives a load. Every other spare is held exactly as in release 1.4 (tied inputs, free
+   outputs, flops on the clock root and off the chains), the counts against the kit and the placed stage
+   stand, and the reach is reported over the unused spares as well as over all of them, against the
+   same bound.
+
+Release 1.4's top setup
+   Release 1.4's top fell from +165.3 to +101.6 ps at SS because another path leads, and that path lost
+   94 ps in its buffers. Its worst path is ``scan_en`` into the ``SE`` pin of the register bus front
+   end's ``ahb_hresp`` flop, under the 1,250 ps core-to-fabric bound, at +101.6 ps against +195.3 ps in
+   release 1.3; release 1.3's own worst kind of path, ``scan_in`` into a bank, is at +126.5 ps. The
+   netlist, floorplan and grid are the same, and the flop, the wire and the spares are not the cause:
+   the flop stands where it stood, the path's wire is shorter, and no spare loads ``scan_en``. The
+   ``scan_en`` tree is all RVT in release 1.4 (five buffers and two hold cells on the path, 294.5 ps)
+   where release 1.3's clock-tree stage had resized four of its buffers to LVT and SLVT (163.8 ps). In
+   release 1.4 that resizing pass was taken back by the layout tool, because timed in full it ended
+   worse than it began. Swapping the five path buffers to LVT in place gives +179.8 ps. The path is
+   static in the functional mode (``scan_en`` is held low there) and has margin, so ECO 2 leaves it
+   alone: it is not on a net that the fix touches, and a Vt swap is a base-layer change. The trace is
+   in run record abort-01.
