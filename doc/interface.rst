@@ -363,10 +363,12 @@ in its read (``ERROR.SEGMENT``) never reaches its inversion, so ``LAST`` does no
 Abort flag (added in release 1.5)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``STATUS`` shows the abort state only until every bank is idle and the clear is done, a few tens of
-cycles, so the retry firmware can miss it. ``ERROR.ABORT`` keeps it. The bit is set in the cycle in
-which a ``START`` meets the read or close state, the cycle in which the abort is sent to the banks
-(``STATUS.state`` goes from 3 or 4 to 5 at the next edge), and it shows from the next cycle. A
+``STATUS`` shows the abort state only until every bank is idle, under ten cycles, and then the start
+state while the clear runs, so the retry firmware can miss the abort. ``ERROR.ABORT`` keeps it. The
+bit is set in the cycle in which a ``START`` meets the read or close state, the cycle in which the
+abort is sent to the banks (``STATUS.state`` goes from 3 or 4 to 5 at the next edge), and it shows
+from the next cycle. A ``START`` that meets the close in the cycle in which the close would count the
+read, or later in the close, aborts it and sets the bit. A
 ``START`` in the idle, start, open or abort state aborts nothing and leaves the bit as it is. Once
 set, the bit holds until firmware writes 1 to bit 10 of ``ERROR`` or the core is reset. A ``START``
 write completes on the bus only after the core has taken it, so a read of ``ERROR`` issued after it
@@ -393,7 +395,9 @@ The abort is sent in the cycle after the ``START`` write's own access, and regis
 least four cycles apart, so from the ports no access meets an abort in one cycle. The first two rows
 are defined for completeness, as for the other ``ERROR`` bits. The nearest order that the ports can
 give, a clearing write or a read of ``ERROR`` as the access right after the aborting ``START``, clears
-the bit or reads it as 1.
+the bit or reads it as 1. At the nominal clock ratio accesses come about 16 cycles apart, longer than
+the abort state, so a second ``START`` lands in the start state, and a clearing write followed by a
+``START`` inside the abort state (the third row's last sentence) is defined for completeness too.
 
 AHB-Lite front end
 ------------------
