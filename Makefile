@@ -1,4 +1,5 @@
 .DEFAULT_GOAL := help
+comma := ,
 
 -include tb/tb.mk
 -include model/model.mk
@@ -10,6 +11,7 @@ include flow/flow.mk
 include checks/checks.mk
 include runs/spine.mk
 include eco/eco.mk
+include eco/abort.mk
 
 .PHONY: help
 help:
@@ -32,7 +34,9 @@ signoff: layouts bank-gds top-gds eco-gds
 	  exit $$status
 
 # A variant's layouts, views and GDS (make GRADE=900 grade-layouts, make VARIANT=lp variant-layouts).
+# The spare build's include ECO 2's top and the patched synthesis that its sign-off reads.
 grade-layouts variant-layouts: layouts bank-gds top-gds
+variant-layouts: $(if $(filter spare,$(VARIANT)),abort-gds abort-synth)
 
 # Hand-off views of both levels for the chip's integration: GDS, abstract LEF, Liberty at SS, TT and
 # FF, the routed netlist, extracted SPEF and the constraints of both modes. The top's netlist
@@ -44,11 +48,16 @@ RELEASE ?= 1.2
 else ifeq ($(VARIANT),lp)
 RELEASE ?= 1.3
 else ifeq ($(VARIANT),spare)
-RELEASE ?= 1.4
+RELEASE ?= 1.5
 else
 RELEASE ?= 1.1
 endif
-ifneq ($(VARIANT),)
+ifeq ($(VARIANT)-$(RELEASE),spare-1.5)
+# Release 1.5 is the spare build's top after ECO 2, with release 1.4's bank; RELEASE=1.4 writes
+# release 1.4's views from the same checkout.
+HANDOFF_TOP_FINAL := $(ABORT_FINAL)
+HANDOFF_TOP_VIEWS := $(ABORT_TOP_VIEWS)
+else ifneq ($(VARIANT),)
 # A variant hands over its own layouts of both levels, under its build folder (build/grade900/handoff,
 # build/lp/handoff).
 HANDOFF_TOP_FINAL := $(TOP_DIR)/final/rcb_top
@@ -84,7 +93,7 @@ handoff: layouts bank-gds $(HANDOFF_TOP_FINAL).gds $(HANDOFF_TOP_LIBS)
 	python3 flow/handoff/pins.py --top-def $(HANDOFF_TOP_FINAL).def --top-netlist $(HANDOFF_TOP_FINAL).v \
 	  --bank-def $(BANK_DIR)/final/rcb_bank.def --bank-netlist $(BANK_DIR)/final/rcb_bank.v --out $(HANDOFF_DIR)/pins
 	$(if $(GRADE),$(GRADE_HANDOFF_SDC))
-	echo "release $(RELEASE)$(if $(GRADE), $(GRADE_NAME))$(if $(filter lp,$(VARIANT)), (low-power build at 800 MHz))$(if $(filter spare,$(VARIANT)), (low-power build at 800 MHz with spare cells))" > $(HANDOFF_DIR)/RELEASE
+	echo "release $(RELEASE)$(if $(GRADE), $(GRADE_NAME))$(if $(filter lp,$(VARIANT)), (low-power build at 800 MHz))$(if $(filter spare,$(VARIANT)), (low-power build at 800 MHz with spare cells$(if $(filter 1.5,$(RELEASE)),$(comma) ECO 2: ERROR.ABORT in metal only)))" > $(HANDOFF_DIR)/RELEASE
 	cd $(HANDOFF_DIR) && sha256sum RELEASE */* > SHA256SUMS && cat SHA256SUMS
 
 # The README's layout pictures, scaled down from the final layouts' pictures. With GRADE=900 or
