@@ -49,7 +49,7 @@ check-scan:
 	$(SCAN_CHECK) judge --top rcb_bank --out $(SCAN_DIR)/bank
 	$(SCAN_CHECK) prepare --top rcb_top --netlist $(SCAN_DIR)/inputs/rcb_top.v \
 	  --block rcb_bank=$(SCAN_DIR)/inputs/rcb_bank.v --platform $(PLATFORM_DIR) \
-	  --out $(SCAN_DIR)/top --clock clk --clock hclk --high rst_n --high hresetn
+	  --out $(SCAN_DIR)/top --clock clk --clock hclk --high rst_n --high hresetn $(if $(SPARE_USED),--used $(SPARE_USED))
 	$(call run_fourstate,$(SCAN_DIR)/top/files.f,$(SCAN_DIR)/top,scan_shift_tb,$(SCAN_DIR)/top/sim.log,$(FOURSTATE_NETLIST_OPTIONS))
 	$(SCAN_CHECK) judge --top rcb_top --out $(SCAN_DIR)/top
 
@@ -178,7 +178,8 @@ check-ir-split:
 
 # SPARE CELLS
 # Each routed level's spares against the kit, the count made at global placement, and the plan's
-# clusters and reach (Spare cells in the plan).
+# clusters and reach (Spare cells in the plan). After a metal-only fix, SPARE_USED names the file that
+# lists the top's spares it used.
 SPARES_DIR := $(CHECKS_DIR)/spares
 
 .PHONY: check-spares
@@ -190,7 +191,7 @@ check-spares:
 	cp $(TOP_DIR)/4_1_global.def $(SPARES_DIR)/rcb_top_placed.def
 	$(SPARE_CHECK) $(BANK_SPARE_PLAN) --def $(SPARES_DIR)/rcb_bank.def --placed $(SPARES_DIR)/rcb_bank_placed.def
 	$(SPARE_CHECK) $(TOP_SPARE_PLAN) --def $(SPARES_DIR)/rcb_top.def --placed $(SPARES_DIR)/rcb_top_placed.def \
-	  --lef $(SPARES_DIR)/rcb_bank.lef
+	  --lef $(SPARES_DIR)/rcb_bank.lef $(if $(SPARE_USED),--used $(SPARE_USED))
 
 # SIGN-OFF
 # Both levels' sign-off runs, then every check above, each item to its own log and one line each.

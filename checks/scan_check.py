@@ -120,15 +120,16 @@ def trace_chains(module, blocks):
     return sorted(chains, key=lambda chain: chain['index'])
 
 
-def check_coverage(module, chains):
+def check_coverage(module, chains, used=()):
     problems = []
     on_chain = {}
     for chain in chains:
         for flop in chain['flops']:
             on_chain[flop] = on_chain.get(flop, 0) + 1
     scan_flops = [inst.name for inst in module.instances if netlist.SCAN_FLOP.match(inst.master)]
-    # Spare flops stay off the chains until a fix uses them.
-    spares = {name for name in scan_flops if name.startswith('spare_')}
+    # Spare flops stay off the chains until a fix uses them; a used one must be on a chain.
+    used_flops = {name for name in used if name in scan_flops}
+    spares = {name for name in scan_flops if name.startswith('spare_')} - used_flops
     left = sorted(set(scan_flops) - spares - set(on_chain))
     twice = sorted(name for name, count in on_chain.items() if count > 1)
     if left:
@@ -199,7 +200,19 @@ def prepare(args):
     chains = trace_chains(module, blocks)
     if [chain['index'] for chain in chains] != list(range(len(chains))):
         raise CheckError(f'{args.top}: scan_in is not numbered from 0')
-    problems, flop_count, others = check_coverage(module, chains)
+    used_spares = []
+    if args.used:
+        with open(args.used) as handle:
+            used_spares = [line.split('#')[0].strip() for line in handle if line.split('#')[0].strip()]
+        names = {inst.name for inst in module.instances}
+        unknown = [name for name in used_spares if not name.startswith('spare_') or name not in names]
+        if unknown:
+            raise CheckError(f'{args.top}: used spares not in the netlist: {unknown}')
+    problems, flop_count, others = check_coverage(module, chains, used_spares)
+    for name in sorted(used_spares):
+        if any(name in chain['flops'] for chain in chains):
+            index = next(chain['index'] for chain in chains if name in chain['flops'])
+            print(f'{args.top}: used spare {name} is on chain {index}')
 
     cell_paths, models = write_cell_models(args.platform, args.out)
     # The project's own SRAM models; the kit's clock gate model wins over the project's RTL one.
@@ -288,6 +301,7 @@ def main():
     parser.add_argument('--platform')
     parser.add_argument('--clock', action='append', default=[])
     parser.add_argument('--high', action='append', default=[])
+    parser.add_argument('--used', help='file of spare cells that a fix has put into use')
     args = parser.parse_args()
     try:
         if args.step == 'prepare':

@@ -47,6 +47,35 @@ def read_lef_pins(paths):
     return pins
 
 
+def read_used(path, spares, report):
+    try:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+    except OSError as error:
+        report.check(False, f'used spares not read: {error}')
+        return set()
+    names = []
+    wrong = []
+    for number, line in enumerate(lines, 1):
+        words = line.split('#')[0].split()
+        if not words:
+            continue
+        name = words[0]
+        if len(words) > 1:
+            wrong.append(f'line {number} is not one name: {line.strip()}')
+        elif name not in spares:
+            wrong.append(f'line {number}: {name} is not a spare')
+        elif spares[name][1] == 'tie':
+            wrong.append(f'line {number}: {name} is a tie cell')
+        elif name in names:
+            wrong.append(f'line {number}: {name} again')
+        else:
+            names.append(name)
+    report.check(not wrong, f'{len(names)} used spares listed in {path} ({len(wrong)} wrong)'
+                 + (f': {wrong[:5]}' if wrong else ''))
+    return set(names)
+
+
 # SPARES
 def spares_of(design, kit):
     """Spare cells by cluster: name -> (cluster, short name)."""
@@ -67,6 +96,17 @@ def spares_of(design, kit):
 
 def kind_of(cluster):
     return 'grid' if re.match(r'^g\d+_\d+$', cluster) else 'control'
+
+
+def report_used(spares, used):
+    by_cluster = defaultdict(list)
+    for name in used:
+        cluster, short = spares[name]
+        by_cluster[cluster].append(name[len(f'{SPARE}{cluster}_'):])
+    print('used in       kind     cells')
+    for cluster in sorted(by_cluster):
+        cells = sorted(by_cluster[cluster])
+        print(f'{cluster:13s} {kind_of(cluster):8s} {len(cells):5d}  {" ".join(cells)}')
 
 
 def centre(design, name, sizes):
@@ -110,26 +150,45 @@ def check_against(design, placed, spares, report):
                  f'{len(changed)} resized' + (f' ({(lost + added + changed)[:5]})' if lost or added or changed else ''))
 
 
-def check_ties(design, pins, spares, report, clock, clocks):
+def tie_driven(design, pins, net):
+    for inst, term in design.nets[net]:
+        master = design.components.get(inst, {}).get('master', '')
+        if TIE.match(master) and pins.get(master, {}).get(term) == 'OUTPUT':
+            return True
+    return False
+
+
+def check_ties(design, pins, spares, report, clock, clocks, used=None):
     floating = []
     untied = []
     driven = []
     unclocked = []
     leaves = []
+    bare = []
+    still_tied = []
+    idle = []
     for name, (cluster, short) in sorted(spares.items()):
         master = design.components[name]['master']
         if master not in pins:
             floating.append(f'{name}: no pins for {master}')
             continue
+        taken = used is not None and name in used
+        loads = 0
         for pin, direction in pins[master].items():
             net = design.net_of.get((name, pin))
             if direction == 'OUTPUT':
                 if short == 'tie':
                     if net is None or len(design.nets[net]) < 2:
-                        untied.append(f'{name}/{pin} ties nothing')
+                        if used is None:
+                            untied.append(f'{name}/{pin} ties nothing')
+                        else:
+                            bare.append(name)
                     continue
                 if net is not None and len(design.nets[net]) > 1:
-                    driven.append(f'{name}/{pin} drives {net}')
+                    if taken:
+                        loads += 1
+                    else:
+                        driven.append(f'{name}/{pin} drives {net}')
                 continue
             if net is None:
                 floating.append(f'{name}/{pin}')
@@ -141,15 +200,28 @@ def check_ties(design, pins, spares, report, clock, clocks):
                 else:
                     leaves.append((name, net, root))
                 continue
+            if taken:
+                if tie_driven(design, pins, net):
+                    still_tied.append(f'{name}/{pin} on {net}')
+                continue
             ties = [inst for inst, term in design.nets[net]
                     if inst.startswith(f'{SPARE}{cluster}_tie_') and TIE.match(design.components[inst]['master'])]
             others = [inst for inst, term in design.nets[net] if not inst.startswith(SPARE)]
             if len(ties) != 1 or others:
                 untied.append(f'{name}/{pin} on {net}')
+        if taken and not loads:
+            idle.append(name)
+    scope = '' if used is None else 'unused '
     report.check(not floating, f'no spare input is left open ({len(floating)})' + (f': {floating[:5]}' if floating else ''))
-    report.check(not untied, f'every spare input is tied by its cluster\'s tie cell ({len(untied)} not)'
+    report.check(not untied, f'every {scope}spare input is tied by its cluster\'s tie cell ({len(untied)} not)'
                  + (f': {untied[:5]}' if untied else ''))
-    report.check(not driven, f'every spare output is free ({len(driven)} drive a net)' + (f': {driven[:5]}' if driven else ''))
+    report.check(not driven, f'every {scope}spare output is free ({len(driven)} drive a net)' + (f': {driven[:5]}' if driven else ''))
+    if used is not None:
+        report.check(not still_tied, f'every used spare input is off the tie nets ({len(still_tied)} still tied)'
+                     + (f': {still_tied[:5]}' if still_tied else ''))
+        report.check(not idle, f'every used spare drives a load ({len(idle)} drive none)' + (f': {idle[:5]}' if idle else ''))
+        for name in bare:
+            print(f'note  tie cell {name} has no load left')
     named = ', '.join(f'{cluster} from {name}' for cluster, name in sorted(clocks.items()))
     report.check(not unclocked, f'every spare flop is clocked from {clock}' + (f', those of {named}' if named else '')
                  + f' ({len(unclocked)} not)' + (f': {unclocked[:5]}' if unclocked else ''))
@@ -227,46 +299,74 @@ def check_clusters(design, sizes, spares, clusters, report, expected, units, spr
     report.check(widest[0] <= spread, f'every cluster within {spread} um of its centre (widest {widest[1]}, {widest[0]:.2f} um)')
 
 
-def check_reach(design, sizes, spares, report, prefixes, reach):
+def farthest(places, spots):
+    """The place farthest from its nearest spot, as (distance, name)."""
+    if not spots:
+        return (math.inf, None)
+    worst = (0.0, None)
+    for name, (x, y) in places:
+        nearest = min(math.hypot(x - sx, y - sy) for sx, sy in spots)
+        worst = max(worst, (nearest, name))
+    return worst
+
+
+def check_reach(design, sizes, spares, report, prefixes, reach, used=None):
     registers = [name for name, part in design.components.items()
                  if FLOP.match(part['master']) and not name.startswith(SPARE)
                  and any(name.startswith(prefix + '.') for prefix in prefixes)]
     report.check(bool(registers), f'{len(registers)} control registers in {", ".join(prefixes)}')
     if not registers:
-        return
+        return None, None
     by_short = defaultdict(list)
+    unused = defaultdict(list)
     for name, (cluster, short) in spares.items():
         if short != 'tie':
             by_short[short].append(centre(design, name, sizes))
+            if used is not None and name not in used:
+                unused[short].append(centre(design, name, sizes))
     places = [(name, centre(design, name, sizes)) for name in registers]
-    print('kind        farthest control register to its nearest spare')
+    if used is None:
+        print('kind        farthest control register to its nearest spare')
+    else:
+        print('kind        farthest control register to its nearest spare, over all and over unused spares')
     worst_all = 0.0
+    worst_unused = 0.0
     for short in sorted(by_short):
-        worst = (0.0, None)
-        for name, (x, y) in places:
-            nearest = min(math.hypot(x - sx, y - sy) for sx, sy in by_short[short])
-            worst = max(worst, (nearest, name))
+        worst = farthest(places, by_short[short])
         worst_all = max(worst_all, worst[0])
-        print(f'{short:11s} {worst[0]:6.1f} um  {worst[1]}')
-        report.check(worst[0] <= reach, f'{short} within {reach} um of every control register ({worst[0]:.1f} um)')
-    return worst_all
+        if used is None:
+            print(f'{short:11s} {worst[0]:6.1f} um  {worst[1]}')
+            report.check(worst[0] <= reach, f'{short} within {reach} um of every control register ({worst[0]:.1f} um)')
+            continue
+        left = farthest(places, unused[short])
+        worst_unused = max(worst_unused, left[0])
+        print(f'{short:11s} {worst[0]:6.1f} um  {left[0]:6.1f} um  {left[1]}')
+        report.check(left[0] <= reach, f'an unused {short} within {reach} um of every control register '
+                     f'({left[0]:.1f} um, {worst[0]:.1f} um over all)')
+    return worst_all, worst_unused
 
 
-def check_clock_reach(design, sizes, spares, report, clocks, reach):
+def check_clock_reach(design, sizes, spares, report, clocks, reach, used=None):
     """A unit on another clock against its own cluster's flops, the only spares on that clock."""
     for unit, clock in clocks.items():
         cluster = unit.replace('.', '_')
-        flops = [centre(design, name, sizes) for name, (owner, short) in spares.items()
+        flops = [name for name, (owner, short) in spares.items()
                  if owner == cluster and FLOP.match(design.components[name]['master'])]
         registers = [name for name, part in design.components.items()
                      if FLOP.match(part['master']) and name.startswith(unit + '.')]
         if not flops or not registers:
             report.check(False, f'{unit}: {len(registers)} registers and {len(flops)} spare flops on {clock}')
             continue
-        worst = max((min(math.hypot(x - fx, y - fy) for fx, fy in flops), name)
-                    for name, (x, y) in ((name, centre(design, name, sizes)) for name in registers))
-        report.check(worst[0] <= reach, f'a spare flop on {clock} within {reach} um of every register of {unit} '
-                     f'({worst[0]:.1f} um, {worst[1]})')
+        spots = {flop: centre(design, flop, sizes) for flop in flops}
+        places = [(name, centre(design, name, sizes)) for name in registers]
+        worst = max((min(math.hypot(x - fx, y - fy) for fx, fy in spots.values()), name) for name, (x, y) in places)
+        if used is None:
+            report.check(worst[0] <= reach, f'a spare flop on {clock} within {reach} um of every register of {unit} '
+                         f'({worst[0]:.1f} um, {worst[1]})')
+            continue
+        left = farthest(places, [spot for flop, spot in spots.items() if flop not in used])
+        report.check(left[0] <= reach, f'an unused spare flop on {clock} within {reach} um of every register of {unit} '
+                     f'({left[0]:.1f} um, {left[1]}; {worst[0]:.1f} um over all)')
 
 
 def main():
@@ -287,6 +387,7 @@ def main():
     parser.add_argument('--halo', type=float, default=1.08)
     parser.add_argument('--between', default='', help='at a top, the partition whose copies bound the spine')
     parser.add_argument('--clock', default='clk')
+    parser.add_argument('--used', help='spares that a fix has taken, one instance name a line')
     args = parser.parse_args()
 
     lefs = glob.glob(os.path.join(args.platform, 'lef', '*.lef')) + args.lef
@@ -308,24 +409,33 @@ def main():
     print('cell                    count')
     for master, count in sorted(by_master.items()):
         print(f'{master:23s} {count:5d}')
+    used = None
+    if args.used:
+        used = read_used(args.used, spares, report)
+        report_used(spares, used)
     clusters = check_kit(design, kit, spares, report)
     if args.placed:
         check_against(design, Def(args.placed), spares, report)
     unit_clocks = dict(entry.split('=') for entry in args.control_clocks)
     clocks = {unit.replace('.', '_'): clock for unit, clock in unit_clocks.items()}
-    leaves = check_ties(design, pins, spares, report, args.clock, clocks)
+    leaves = check_ties(design, pins, spares, report, args.clock, clocks, used)
     report_clocking(design, leaves)
     check_places(design, sizes, spares, report, args.halo, args.between)
     check_clusters(design, sizes, spares, clusters, report, args.clusters,
                    [unit.replace('.', '_') for unit in args.control_units], args.spread)
-    worst = check_reach(design, sizes, spares, report, args.control_registers, args.reach)
-    check_clock_reach(design, sizes, spares, report, unit_clocks, args.clock_reach or args.reach)
+    worst, worst_unused = check_reach(design, sizes, spares, report, args.control_registers, args.reach, used)
+    check_clock_reach(design, sizes, spares, report, unit_clocks, args.clock_reach or args.reach, used)
 
     flops = sum(1 for name in spares if FLOP.match(design.components[name]['master']))
     ties = sum(1 for name, (cluster, short) in spares.items() if short == 'tie')
     verdict = 'pass' if not report.failures else f'FAIL ({report.failures} failed)'
-    print(f'RESULT spares {args.level}: {verdict}, {len(clusters)} clusters, {len(spares) - ties - flops} gates, '
-          f'{flops} flops, {ties} ties, reach {worst or 0:.1f} um')
+    if used is None:
+        print(f'RESULT spares {args.level}: {verdict}, {len(clusters)} clusters, {len(spares) - ties - flops} gates, '
+              f'{flops} flops, {ties} ties, reach {worst or 0:.1f} um')
+    else:
+        print(f'RESULT spares {args.level}: {verdict}, {len(clusters)} clusters, {len(spares) - ties - flops} gates, '
+              f'{flops} flops, {ties} ties, {len(used)} used, reach {worst or 0:.1f} um over all spares '
+              f'and {worst_unused or 0:.1f} um over unused')
     sys.exit(1 if report.failures else 0)
 
 
