@@ -534,6 +534,102 @@ that decided something.
      - The plan states it: cells and macros over the core, as the flow and the floorplan check report it.
      - plan
 
+ECO 2 in metal only
+-------------------
+
+The plan's section on ECO 2 (plan, *ECO 2 in metal only*) was reviewed from the requirements and that
+section only, after the first trials of the stage and before the layout that decided it was recorded.
+The reviewer found the equation for ``D``, the read term, the gate table pin by pin, the polarity of
+``QN``, setup against the period, the crossing bound, the chain's inversion count, the splice and the
+tie nets sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The spare check was said to hold spare flops "on the clock root", so the used flop seemed to sit
+       on the root net, early by the leaf's insertion, which would take the insertion off the hold of
+       its links; moving its clock pin would reroute a net with wire above M4 and change the tree.
+     - serious (in the text)
+     - No fault in the layout: release 1.4's tree builder made every spare flop a sink, and the used
+       flop already hangs on the ungated leaf ``clknet_leaf_18_clk``; "clock root" meant the clock port
+       that the leaf traces to. The plan now says so, every figure includes the real arrival, and the
+       spare check still traces a used flop's clock to ``clk``.
+     - ``[frozen]`` ``clock_tree`` (0 changes), spare check, endpoint report (abort-02)
+   * - E2
+     - Only the new paths had figures. The fan-outs of the tapped nets (every configuration write
+       through ``_04279_``, the reset tree's root, ``u_write_bus.abort`` behind 47 um more wire, the scan
+       enable ``net2143``) were not compared with release 1.4, and hold was given at FF only.
+     - minor
+     - A report of the worst setup at SS and hold at SS and FF over every endpoint in the fan-out of
+       every touched net, both modes, before and after (``make VARIANT=spare abort-endpoint-report``).
+     - abort-02, sign-off ``slack``
+   * - E3
+     - The text had "cleared by the core reset, with the set winning", which reads as an abort in a reset
+       cycle setting the bit; the gates give 0 there, because the abort tap is gated by reset.
+     - minor
+     - The text now gives the order: reset, then set over a clearing write. The RTL and the gates
+       already had it.
+     - sign-off ``equiv`` and ``rtl`` against the patched RTL, the bench's reset checks
+   * - E4
+     - ``[frozen]`` holds M5 to M9 and V5 to V9 only and counts rerouted nets, so a V4 cut or a moved
+       M3 wire on a net outside the plan would pass sign-off.
+     - minor
+     - A V4 cut needs an M5 pad, which is held. ``flow/eco/changed_nets.py`` now fails the stage unless
+       the changed nets are exactly the plan's; it was seen to fail on a plan without ``net2143`` and on a
+       DEF with one segment of ``_04007_`` moved by one track. The GDS layer report lists V4 as well.
+     - the stage, abort-02, ``make VARIANT=spare abort-layer-report``
+   * - E5
+     - If a later run failed to pair the spare flop with ``error_abort`` by name, storing the bit
+       inverted in the RTL would not help.
+     - note
+     - Sign-off pairs registers without names here (all 2,529 proved). The fallback stands as written,
+       and the project's own equivalence proof runs beside it.
+     - sign-off ``equiv`` and ``rtl``, ``make VARIANT=spare abort-equiv``
+   * - E6
+     - One run record was cited for the failed first trials and for the figures of the planned taps.
+     - note
+     - abort-01 records the trials and the setup trace, abort-02 the layout with the planned taps.
+     - abort-01, abort-02
+   * - E7
+     - The routing layers were given as M1 to M4 in one place and M2 to M4 in another.
+     - note
+     - Wires on M2 to M4 and vias down to the pins on M1, stated once.
+     - the splice's layer check
+   * - E8
+     - Chain 16 grows from 816 to 817 flops and now arrives inverted, so release 1.4's chain list and
+       patterns no longer fit.
+     - note
+     - The integration notes give release 1.5's chains, and the patterns are made again from the ECO's
+       netlist.
+     - check-scan on the ECO'd top
+   * - E9
+     - The setup trace said the netlists were the same, though release 1.4 adds spares, and 130.7 ps of
+       slower buffers did not add up to the 93.7 ps lost.
+     - note
+     - The synthesized netlists are the same; the rest of the difference is faster hold cells, less
+       wire, the port, an earlier launch and a longer setup time, now itemized.
+     - abort-01 (trace)
+   * - E10
+     - No bench case was named; a same-cycle abort and clear cannot be reached from the ports, and
+       antennas on the 77 um and 47 um wires were not judged.
+     - minor
+     - The patched top bench tests every row of the outcome table in its reachable form and the
+       register host's unit bench the same-cycle rows. Sign-off has no antenna rules for the kit, so the
+       router's own antenna cure is all that judges them.
+     - patched bench and unit bench, abort-02
+   * - E11
+     - "Two runs give the same DEF" depends on the router's thread count.
+     - note
+     - Layout stages run at the flow's eight threads; the claim is made at that count.
+     - abort-02
+
 Changes made while writing the specification
 --------------------------------------------
 

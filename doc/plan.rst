@@ -1137,9 +1137,10 @@ RTL, model, bench and case changes are patches in ``eco/`` that make applies to 
 ``build/spare/top/7_eco.odb`` and writes its database under ``build/abort/top``.
 
 The function at gate level
-   In the patched RTL the register file keeps one more register, ``error_abort``, set by the window's
-   ``send_abort`` (a ``START`` met in the read or close state) and cleared by a write of 1 to bit 10 of
-   ``ERROR`` or by the core reset, with the set winning. The read multiplexer's ``ERROR`` term gains bit
+   In the patched RTL the register file keeps one more register, ``error_abort``. The core reset clears
+   it first; otherwise the window's ``send_abort`` (a ``START`` met in the read or close state) sets it,
+   and a write of 1 to bit 10 of ``ERROR`` clears it unless it is set in the same cycle. The read
+   multiplexer's ``ERROR`` term gains bit
    10. On release 1.4's netlist that is three changes, each made from nets that already carry the
    signal:
 
@@ -1175,15 +1176,18 @@ The function at gate level
         - cut at input ``B`` of the AO21 (``_11246_``) that forms ``D`` of ``u_host.u_core.read_data[10]``;
           the new term is ORed in there
 
-   Every net that the fix touches is routed again on M1 to M4 (see below), so each signal is taken
+   Every net that the fix touches is routed again below M5 (see below), so each signal is taken
    where its net has no wire above M4. That rules out the more obvious taps: the reset buffers near the
    register file, the ``ERROR`` clear decode ``_04628_``, write data bit 10 after its inverter
-   (``_04302_``) and the active-low ``send_abort`` (``_09780_``) all reach M5 to M7. A first trial of the
-   stage tapped those, and the router tore up their upper wiring (run record abort-01).
+   (``_04302_``) and the active-low ``send_abort`` (``_09780_``) all reach M5 to M7. The first trials of
+   the stage tapped those, and the router either found no way into a pin under their held wire or tore
+   up their upper wiring (run record abort-01).
 
 The spares and their recipes
-   The flop is ``spare_u_host_u_regs_SDFHx1_1`` of the register file's control cluster, on the clock
-   leaf ``clknet_leaf_18_clk`` with the ``ERROR`` and configuration registers. It follows the *Spare
+   The flop is ``spare_u_host_u_regs_SDFHx1_1`` of the register file's control cluster. The tree builder
+   of release 1.4 made it a sink like any other, so it already hangs on the ungated clock leaf
+   ``clknet_leaf_18_clk`` with the ``ERROR`` and configuration registers, and its clock is not touched:
+   every timing figure below includes its real arrival. It follows the *Spare
    cells* recipe for a status bit: it stores the inverted bit, ``QN`` is ``ERROR.ABORT``, and the reset
    comes through ``D``, which is held high in reset so that the bit reads 0. With ``a`` for the bit:
 
@@ -1227,10 +1231,12 @@ The spares and their recipes
    read enable. The eight gates and the flop are the ``used`` list of the stage.
 
 Wire and timing
-   The figures are from the trial layout of the stage (run record abort-01), one corner a session with
-   the flow's extraction, and are checked by sign-off. Setup is at SS in the functional mode, hold at
-   FF; the crossing paths from the register bus front end are bounded by the SDC's 1,250 ps
-   ``set_max_delay``.
+   The figures are from the layout of the stage with these taps (run record abort-02), one corner a
+   session with the flow's extraction and the functional SDC's uncertainty, without sign-off's 5% OCV,
+   which sign-off then adds. Setup is at SS in the functional mode, hold at FF; the crossing paths from
+   the register bus front end are bounded by the SDC's 1,250 ps ``set_max_delay``. Every endpoint in
+   the fan-out of every touched net is also compared with release 1.4 in both modes at SS and FF
+   (``make VARIANT=spare abort-endpoint-report``, run record abort-02).
 
    .. list-table::
       :header-rows: 1
@@ -1265,8 +1271,7 @@ Wire and timing
         - +832.8 ps
         - over +54 ps
 
-   The OR2 adds about 20 ps to the read multiplexer's bit 10, which had over 800 ps. The level's worst
-   paths do not pass the changed nets, so the top's setup stays at release 1.4's figure.
+   The OR2 adds about 20 ps to the read multiplexer's bit 10, which had over 800 ps.
 
 The chain link
    The flop joins a chain of its own clock in metal, at the link nearest to it whose nets have no wire
@@ -1293,17 +1298,23 @@ How the stage holds the base layers and the upper masks
    #. A scratch session reads the edited DEF, since a scratch database must come from DEF and not
       from ``.odb``, turns every net outside the plan into special wiring with exactly its shapes, which the
       router neither moves nor rips up, takes the plan's new pins off, opens an incremental global
-      route, puts them back and closes it, and routes in detail on M2 to M4 with antennas cured by metal
-      bridges alone. Nothing else of this session is kept.
+      route, puts them back and closes it, and routes in detail with wires on M2 to M4 and vias down to
+      the pins on M1, with antennas cured by metal bridges alone. No top layer is given to the detailed
+      router, because it routes anew every net with wire above the layer given; the global routes and
+      the splice hold the wires to M4. Nothing else of this session is kept.
    #. The splice replaces the wiring of each planned net in the edited DEF with the scratch session's,
       and refuses any statement above M4 or any via above ``VIA34``. Every other line of the edited DEF
       stays as the first session wrote it, so every other net's wiring is byte for byte release 1.4's.
    #. The last session reads the spliced DEF, fails on any open, dead end or ring of wire, checks the
       placement and writes the stage's database, netlist and DEF, with an extracted timing report.
+   #. ``flow/eco/changed_nets.py`` compares that DEF with release 1.4's and fails unless the nets whose
+      entries differ are exactly the plan's and nothing outside the NETS section differs.
 
    Sign-off's ``[frozen]`` table then holds the cells, the clock tree, the base layers and the M5 to M9
-   and V5 to V9 shapes to release 1.4's routed DEF, and counts the nets rerouted. The stage takes a
-   few seconds, and two runs give the same DEF.
+   and V5 to V9 shapes to release 1.4's routed DEF, and counts the nets rerouted. A V4 cut cannot be
+   added without an M5 pad, which the table holds, and the layer report of the two GDS files lists V4
+   as well. The stage takes a few seconds, and two runs at the flow's fixed eight threads give the same
+   DEF.
 
 Equivalence of the used flop
    The spare flop keeps its name and stores the inverted bit, where the patched RTL's ``error_abort``
@@ -1326,13 +1337,17 @@ What the spare check is told
 
 Release 1.4's top setup
    Release 1.4's top fell from +165.3 to +101.6 ps at SS because another path leads, and that path lost
-   94 ps in its buffers. Its worst path is ``scan_en`` into the ``SE`` pin of the register bus front
+   93.7 ps, almost all in its buffers. Its worst path is ``scan_en`` into the ``SE`` pin of the register bus front
    end's ``ahb_hresp`` flop, under the 1,250 ps core-to-fabric bound, at +101.6 ps against +195.3 ps in
    release 1.3; release 1.3's own worst kind of path, ``scan_in`` into a bank, is at +126.5 ps. The
-   netlist, floorplan and grid are the same, and the flop, the wire and the spares are not the cause:
+   synthesized netlist, floorplan and grid are the same, and the flop, the wire and the spares are not
+   the cause:
    the flop stands where it stood, the path's wire is shorter, and no spare loads ``scan_en``. The
    ``scan_en`` tree is all RVT in release 1.4 (five buffers and two hold cells on the path, 294.5 ps)
-   where release 1.3's clock-tree stage had resized four of its buffers to LVT and SLVT (163.8 ps). In
+   where release 1.3's clock-tree stage had resized four of its buffers to LVT and SLVT (163.8 ps); the
+   130.7 ps that this costs is offset by 30.5 ps faster hold cells, 10.2 ps less wire, 3.6 ps at the
+   port and a launch 3.1 ps earlier, less 10.3 ps more setup time at the slower ``SE`` edge, which
+   leaves the 93.7 ps. In
    release 1.4 that resizing pass was taken back by the layout tool, because timed in full it ended
    worse than it began. Swapping the five path buffers to LVT in place gives +179.8 ps. The path is
    static in the functional mode (``scan_en`` is held low there) and has margin, so ECO 2 leaves it
