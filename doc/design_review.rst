@@ -589,8 +589,9 @@ tie nets sound.
      - If a later run failed to pair the spare flop with ``error_abort`` by name, storing the bit
        inverted in the RTL would not help.
      - note
-     - Sign-off pairs registers without names here (all 2,529 proved). The fallback stands as written,
-       and the project's own equivalence proof runs beside it.
+     - Sign-off pairs registers without names here (all 2,529 proved). The fallback stands as written.
+       The project's own equivalence run ends without an answer on this netlist, and is listed as unmet
+       (abort-02).
      - sign-off ``equiv`` and ``rtl``, ``make VARIANT=spare abort-equiv``
    * - E6
      - One run record was cited for the failed first trials and for the figures of the planned taps.

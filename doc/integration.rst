@@ -261,6 +261,35 @@ of ECO 1:
    ``base_layers`` to the ``[frozen]`` table against release 1.4's routed layouts, so that only metal
    and via layers may differ, and the spare check is handed the names of the spares that the fix used.
 
+Release 1.5: ECO 2 in metal only
+--------------------------------
+
+Release 1.5 is release 1.4 with one more register bit, ``ERROR.ABORT`` (bit 10), made in metal only on
+the top (`Retry combiner plan`, *ECO 2 in metal only*). The bank is release 1.4's, unchanged.
+``make handoff VARIANT=spare`` writes release 1.5's views to ``build/spare/handoff/``; ``RELEASE=1.4``
+writes release 1.4's from the same checkout.
+
+* Masks: only M1 to M4 and the vias V1 to V3 of the top change (``make VARIANT=spare abort-layer-report``
+  compares the two GDS files layer by layer: M2, V1, V2, M3, V3 and M4 differ, and M1 geometry, V4, M5
+  to M9, V5 to V9 and every base layer are the same). Every cell keeps release 1.4's place, size and
+  name, and the clock tree is untouched. Nine spares are in use: five gates and a flop of the register
+  file's cluster (``spare_u_host_u_regs_*``) and three gates of the window's (``spare_u_window_*``).
+  The bank's GDS is release 1.4's.
+* Firmware: ``ERROR`` bit 10 is set when a ``START`` aborts a read or its close and stays set until
+  firmware writes 1 to it or the core is reset (interfaces, *Abort flag*). Every other register, bit
+  and latency is release 1.4's.
+* Telling the releases apart: the ``ID`` register is unchanged. Release 1.5 reads ``ERROR`` bit 10 as
+  1 after a ``START`` written while a read is open (``STATUS.state`` 3); earlier releases always read
+  it as 0 and ignore the write. The top's routed netlist of release 1.5 has
+  ``spare_u_host_u_regs_SDFHx1_1`` with ``D`` on ``eco2_abort_next_n``, and the ``RELEASE`` file of the
+  hand-off names it.
+* Test: top chain 16 holds 817 flops (816 in release 1.4) with the spare flop after
+  ``u_host.u_regs.cfg_cov12[9]``, and now arrives inverted at ``scan_out[16]``. Test patterns for chain
+  16 must be made again from release 1.5's netlist; the other 19 chains are release 1.4's.
+* Unchanged, and byte for byte release 1.4's files: the LEF of both levels, every pin file, the
+  constraints of both modes, the budget tables and all bank views. The top's netlist, SPEF, Liberty
+  views and GDS are new.
+
 Test
 ----
 

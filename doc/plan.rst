@@ -1323,9 +1323,12 @@ Equivalence of the used flop
    ``rtl`` (against the patched RTL) each proved all 2,529 registers' next states, clocks and resets,
    so both match the spare to ``error_abort`` through its complement by themselves. Should a later run
    fail to, the fallback is the same function with the patched RTL storing the bit inverted, which the
-   specification does not see. ``make VARIANT=spare abort-equiv`` runs the project's own equivalence
-   proof of the final netlist against the patched RTL as well. The other spare flops stay constant and
-   unread.
+   specification does not see. The other spare flops stay constant and unread. The project's own
+   equivalence run (``make VARIANT=spare abort-equiv``) gives no answer on this netlist: it pairs
+   registers by name or one to one, finds no partner for the spare flop that holds the complement
+   under another name nor for the 25 unused spare flops, and ends inconclusive (exit 2), in its
+   power-up mode and in its reset mode after ten minutes alike (run record abort-02). It is recorded as
+   an unmet check; sign-off's proofs stand for the ECO's equivalence.
 
 What the spare check is told
    The first session writes the used list (``build/abort/top/8_abort_edit.used``), and the spare check of
