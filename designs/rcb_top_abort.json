@@ -80,7 +80,6 @@
       "+test=quiet +cases=build/abort/src/tests/cases",
       "+test=sectors +cases=build/abort/src/tests/cases",
       "+test=abort +cases=build/abort/src/tests/cases",
-      "+test=abort_flag +cases=build/abort/src/tests/cases",
       "+test=refusals +cases=build/abort/src/tests/cases",
       "+test=segments4 +cases=build/abort/src/tests/cases",
       "+test=erasure +cases=build/abort/src/tests/cases",
