@@ -1283,7 +1283,9 @@ The chain link
    netlist, so it expects the longer chain and the new polarity without a setting, and its shift
    simulation flushes the chain with the spare in it. It is told the used list too, so that the used
    flop must be on a chain and every other spare flop must stay off them. In the shift mode at FF the two new links hold
-   with +21.5 ps (into the spare) and +23.6 ps (out of it), so no delay cell is needed.
+   with +21.5 ps (into the spare) and +23.6 ps (out of it), so no delay cell is needed. The endpoint
+   report, with the extraction for timing, gives +25.5 ps into the spare and +36.2 ps at the worst
+   endpoint that the spare's ``QN`` reaches; sign-off's figures, with OCV, are the ones that count.
 
 How the stage holds the base layers and the upper masks
    The stage is three layout sessions and a splice, scripted in ``flow/rcb_top/eco_abort.tcl``,

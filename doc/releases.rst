@@ -6,6 +6,45 @@ Later releases keep release 1.0's outline, pins and pin order, so that their vie
 ones in the chip, and the older releases still build byte for byte from the current checkout
 (``runs/spare-02.rst``).
 
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4 with ``ERROR.ABORT`` (bit 10, interfaces, *Abort flag*) made in metal only
+on the top by ECO 2 (plan, *ECO 2 in metal only*), built and signed off from a clean checkout in
+``runs/abort-02.rst``. Its commit is RELEASE_COMMIT. The bank is release 1.4's. ``make VARIANT=spare``
+builds it: the stage rewires eight spare gates and one spare flop on release 1.4's routed top, routes
+the 21 touched nets on M2 to M4 in a scratch session that holds every other net as special wire, and
+splices their wiring into the DEF. Every cell, the clock tree, the base layers and M5 to M9 with V4 to
+V9 are release 1.4's; the GDS differs on M2, V1, V2, M3, V3 and M4 only. ``signoff/rcb_top_abort.toml``
+holds it to release 1.4's routed top with a ``[frozen]`` table and goals of zero cells added,
+removed, resized and moved.
+
+.. image:: images/rcb_top_abort.png
+   :width: 200
+   :alt: The spine around the register file in release 1.5, the nine used spares ringed in yellow
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - release 1.4
+     - release 1.5
+   * - cells; added, removed, resized, moved
+     - 14,362
+     - 14,362; 0, 0, 0, 0
+   * - spares used, nets rerouted
+     -
+     - 8 gates and 1 flop, 21 nets
+   * - setup at SS, hold at FF (top)
+     - +101.6, +13.5 ps
+     - +101.5, +13.5 ps
+   * - logic power on the workload (goal at most 4.5629 mW)
+     - 4.513 mW
+     - 4.513 mW
+   * - top chain 16
+     - 816 flops
+     - 817 flops, inverted at ``scan_out[16]``
+
 Release 1.4
 -----------
 

@@ -149,6 +149,17 @@ abort-endpoint-report: $(ABORT_TOP_DIR)/8_abort.odb
 abort-layer-report: $(ABORT_FINAL).gds $(TOP_GDS)
 	$(STREAM_PYTHON) flow/eco/layer_diff.py $(TOP_GDS) $(ABORT_FINAL).gds --top rcb_top --threads 4 | tee $(ABORT_DIR)/layers.txt
 
+# PICTURE
+# The spine around the register file, with the spares that the fix used ringed in yellow.
+ABORT_PICTURE_AREA := 118 168 146 236
+.PHONY: abort-picture
+abort-picture: $(ABORT_FINAL).def
+	LEFS="$(KIT_LEFS) $(foreach m,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(m).lef) $(BANK_LEF)" DEF_FILE=$(ABORT_FINAL).def \
+	  IMAGE=$(ABORT_TOP_DIR)/final/rcb_top_eco.png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture_eco.tcl > $(ABORT_TOP_DIR)/logs/picture.log 2>&1
+	convert $(ABORT_TOP_DIR)/final/rcb_top_eco.png -fill none -stroke yellow -strokewidth 4 -draw "$$(python3 flow/picture_marks.py \
+	  --def $(ABORT_FINAL).def --used $(ABORT_TOP_DIR)/8_abort_edit.used --area $(ABORT_PICTURE_AREA) --resolution 0.035 --radius 0.8 \
+	  | paste -sd ' ' -)" -resize 50% -strip doc/images/rcb_top_abort.png
+
 # VIEWS
 # The ECO'd top's own views for release 1.5's hand-off, one corner a session.
 ABORT_TOP_VIEWS := $(ABORT_TOP_DIR)/abstract

@@ -44,3 +44,4 @@ top-lp-05,2026-12-24,top,7_eco,144.6,0.0,13.3,7,0,1927.0,13902,0.7,80.9
 bank-spare-01,2026-12-24,bank,7_eco,77.7,0.0,12.0,2,0,3452.9,23442,3.5,53.5
 bank-spare-02,2026-12-24,bank,7_eco,42.8,0.0,10.8,2,0,3442.4,23576,3.5,53.5
 top-spare-01,2026-12-24,top,7_eco,101.9,0.0,14.8,7,0,1979.8,14362,0.7,81.0
+top-abort-01,2026-12-24,top,8_abort,101.9,0.0,14.8,0,0,1979.8,14362,0.7,81.0

@@ -85,6 +85,25 @@ rcb_top_900,setup_slack_ns,0.053018
 rcb_top_900,synth_cells,9455
 rcb_top_900,timed_endpoints,16322
 rcb_top_900,wire_length_um,290690
+rcb_top_abort,bench_cycles,68857
+rcb_top_abort,bench_drain_latency_max_cycles,9
+rcb_top_abort,bench_drain_latency_min_cycles,9
+rcb_top_abort,bench_positions_per_cycle,4
+rcb_top_abort,cell_area_um2,1982.43
+rcb_top_abort,core_area_um2,100790
+rcb_top_abort,die_area_um2,102199
+rcb_top_abort,drain_latency_spread_cycles,0
+rcb_top_abort,excepted_endpoints,2046
+rcb_top_abort,exceptions,15
+rcb_top_abort,hold_slack_ns,0.013507
+rcb_top_abort,logic_power_mw,4.51305
+rcb_top_abort,max_delays_ns,11.25
+rcb_top_abort,period_ns,1.25
+rcb_top_abort,power_mw,143.199
+rcb_top_abort,setup_slack_ns,0.101518
+rcb_top_abort,synth_cells,9063
+rcb_top_abort,timed_endpoints,16405
+rcb_top_abort,wire_length_um,280650
 rcb_top_floor,bench_cycles,68857
 rcb_top_floor,bench_drain_latency_max_cycles,9
 rcb_top_floor,bench_drain_latency_min_cycles,9

@@ -13,15 +13,16 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 [doc/design_review.rst](doc/design_review.rst). Each release is described, with its figures and
 pictures, in [doc/releases.rst](doc/releases.rst).
 
-<img src="doc/images/rcb_top_spare.png" width="360" alt="Release 1.4's routed top: four banks 2x2 around the spine, spare clusters ringed in yellow">
+<img src="doc/images/rcb_top_spare.png" width="360" alt="The routed top of releases 1.4 and 1.5 (metal-only change): four banks 2x2 around the spine, spare clusters ringed in yellow">
 
 ## Status
 
-The current release is 1.4, at commit `526070c`. It is release 1.3's low-power build at 800 MHz laid
-out again at both levels with spare gates and flops for metal-only fixes, with the same RTL, outline
-and pins. From a clean checkout of that commit, `make signoff` gives SIGNOFF PASS for the sign-off
-configurations of every release, and every project check passes on every top (`runs/spare-02.rst`).
-The earlier releases build from the same checkout with byte-identical layouts.
+The current release is 1.5, at commit RELEASE_COMMIT. It is release 1.4 with one more register bit,
+`ERROR.ABORT`, made in metal only on the top from the spare cells by ECO 2: every cell, the base layers
+and M5 to M9 are release 1.4's. From a clean checkout of that commit, `make signoff` gives SIGNOFF PASS
+for the sign-off configurations of every release, `rcb_top_abort` among them, and every project check
+passes on every top (`runs/abort-02.rst`). The earlier releases build from the same checkout with
+byte-identical layouts.
 
 The partition is verified on its own ports by its testbench in `tb/bank`. The top's testbench and the
 clock-gate bench count beside it for coverage and mutants. The RTL is frozen at commit `381c068`
@@ -39,12 +40,14 @@ Each configuration NAME is the sign-off file `signoff/NAME.toml`.
 | 1.2 | `6b38e0d` | release 1.1 at 900 MHz in the same outline and pins | `rcb_bank_900`, `rcb_top_900` | [grade900-01](runs/grade900-01.rst) |
 | 1.3 | `91c087c` | release 1.1 at 800 MHz with clock gates, for less logic power | `rcb_bank_lp`, `rcb_top_lp` | [lp-03](runs/lp-03.rst) |
 | 1.4 | `526070c` | release 1.3 with spare gates and flops at both levels | `rcb_bank_spare`, `rcb_top_spare` | [spare-02](runs/spare-02.rst) |
+| 1.5 | RELEASE_COMMIT | `ERROR.ABORT` by ECO 2 in metal only on release 1.4's routed top, bank unchanged | `rcb_top_abort` | [abort-01](runs/abort-01.rst), [abort-02](runs/abort-02.rst) |
 
 ## Targets
 
-Rows whose run is spare-02 are release 1.4's own figures, from its clean-checkout sign-off. Rows whose
-run is signoff-07 are release 1.0's figures for what release 1.4 does not restate. Release 1.4 keeps
-release 1.0's outline and pins byte for byte. The check names the part of the run that gave the
+Rows whose run is abort-02 are release 1.5's top, and rows whose run is spare-02 release 1.4's
+figures, which release 1.5 keeps for its bank and, being metal-only, for its outline, cells and
+layers. Rows whose run is signoff-07 are release 1.0's figures for what later releases do not restate.
+Every release keeps release 1.0's outline and pins byte for byte. The check names the part of the run that gave the
 figure: `signoff` is a whole sign-off run of that level (its `report.json`), `bench` the testbench
 under sign-off, and `check-*` the project's own scripts run by `make signoff`. Release 1.0's full
 table, with coverage, mutants and the hand-over, is under *Release 1.0* in
@@ -52,7 +55,7 @@ table, with coverage, mutants and the hand-over, is under *Release 1.0* in
 
 | target | measured | check | run |
 |---|---|---|---|
-| 800 MHz at SS, setup with 5% OCV and 40 ps uncertainty | bank +83.8 ps, top +101.6 ps | signoff | spare-02 |
+| 800 MHz at SS, setup with 5% OCV and 40 ps uncertainty | bank +83.8 ps (spare-02), top +101.5 ps (abort-02) | signoff | spare-02, abort-02 |
 | hold at SS and FF | bank +11.5 ps, top +13.5 ps (both at FF) | signoff | spare-02 |
 | flat timing with extracted parasitics across both levels | setup +81.6 ps (SS), hold +12.0 ps (FF) | check-flat-timing | spare-02 |
 | drain latency within 10 cycles, identical from every bank | 9 cycles on every response, spread 0 | bench (signoff goals) | signoff-07 |
@@ -84,7 +87,10 @@ Figures through the SRAM macros rest on their typical-only views and are estimat
 | `make handoff` | release 1.1's hand-off views in `build/handoff/` (`RELEASE=1.0` for release 1.0's): GDS, abstract LEF, Liberty at SS, TT and FF, routed netlist, extracted SPEF, both modes' constraints, the budget tables and the pin files |
 | `make GRADE=900 grade-layouts`, `make VARIANT=lp variant-layouts`, `make VARIANT=spare variant-layouts` | the layouts, views and GDS of both levels of release 1.2, 1.3 or 1.4, under `build/grade900/`, `build/lp/` or `build/spare/` |
 | `make GRADE=900 signoff-all`, and the same with `VARIANT=lp` or `VARIANT=spare` | that build's sign-off runs and every project check on its layouts |
-| `make handoff GRADE=900`, and the same with `VARIANT=lp` or `VARIANT=spare` | the hand-off views of release 1.2, 1.3 or 1.4, in that build's `handoff/` folder |
+| `make handoff GRADE=900`, and the same with `VARIANT=lp` or `VARIANT=spare` | the hand-off views of release 1.2, 1.3 or 1.5 (`RELEASE=1.4` for release 1.4's), in that build's `handoff/` folder |
+| `make VARIANT=spare abort-layout abort-equiv` | ECO 2's metal-only stage on release 1.4's routed top, and the project's own equivalence run (no answer on this netlist, see abort-02) |
+| `make abort-bench abort-unit abort-model-test` | ECO 2's patched top bench, unit benches and model tests, in the copy under `build/abort/src` |
+| `make VARIANT=spare abort-endpoint-report abort-layer-report abort-picture` | ECO 2's endpoints before and after, the GDS layers that changed, and the picture of its area |
 | `make eco-layout eco-equiv` | ECO 1's stage on the released routed top, and its netlist proved against the patched RTL |
 | `make eco-bench eco-unit eco-model-test` | the patched top bench, the floor counter's unit bench and the patched model's tests, in the copy under `build/eco/src` |
 | `make eco-leaf-report` | arrival at the released sinks of the clock leaves that took ECO 1's flops, before and after |
