@@ -11,7 +11,7 @@ Release 1.5
 
 Release 1.5 is release 1.4 with ``ERROR.ABORT`` (bit 10, interfaces, *Abort flag*) made in metal only
 on the top by ECO 2 (plan, *ECO 2 in metal only*), built and signed off from a clean checkout in
-``runs/abort-02.rst``. Its commit is RELEASE_COMMIT. The bank is release 1.4's. ``make VARIANT=spare``
+``runs/abort-02.rst``. Its commit is ``7ca1fa9``. The bank is release 1.4's. ``make VARIANT=spare``
 builds it: the stage rewires eight spare gates and one spare flop on release 1.4's routed top, routes
 the 21 touched nets on M2 to M4 in a scratch session that holds every other net as special wire, and
 splices their wiring into the DEF. Every cell, the clock tree, the base layers and M5 to M9 with V4 to

@@ -149,3 +149,34 @@ Checks
   wires; it needed no bridge.
 
 Not run here: the bank, which is release 1.4's and untouched.
+
+Clean-checkout sign-off
+-----------------------
+
+``make signoff`` from a clone with an empty ``build/`` and ``HOME`` exited 0 in 6,840 s with SIGNOFF PASS
+for ``rcb_bank`` (29 passed), ``rcb_top`` (30), ``rcb_top_floor`` (31), ``rcb_bank_900`` (30),
+``rcb_top_900`` (31), ``rcb_bank_lp`` (30), ``rcb_top_lp`` (31), ``rcb_bank_spare`` (30),
+``rcb_top_spare`` (31) and ``rcb_top_abort`` (31), and every project check passed on every top, the
+ECO'd top's ten among them:
+
+::
+
+  signoff-abort      pass  SIGNOFF PASS rcb_top_abort: 31 passed;  not applicable: antenna, rebuilt, faults
+  abort-check-scan   pass  scan rcb_top: 20 chains of 78 to 870 flops shift 128 bits through
+  abort-check-flat-timing pass  flat timing: setup WNS 81.6 ps (func ss), hold WNS 12.0 ps (func ff)
+  abort-check-ir-split pass  ir split: rcb_bank 0.42%, rcb_top 1.68%
+  abort-check-spares pass  ... 9 used, reach 23.7 um over all spares and 23.9 um over unused
+
+The clone was made at ``fb46eff`` and fast-forwarded twice while it ran: to ``2faea72`` (the final
+session's supply-port order) after release 1.4's layouts and before any ECO 2 stage, and to
+``7ca1fa9`` (this record's sign-off rows, documents and the picture target) during the first
+configuration's sign-off, before any ECO 2 sign-off. Neither step changes a file that a released
+layout reads, so release 1.5 is ``7ca1fa9``. Its ten final DEFs have the same SHA-256 sums as this
+session's builds: release 1.0 ``8ee090c7…`` and ``f516bf0e…``, 1.1 ``5fb894de…``, 1.2 ``689885d0…`` and
+``92a142e8…``, 1.3 ``4de0ba4b…`` and ``ab8ae3ed…``, 1.4 ``da27125d…`` and ``e4b36689…``, and 1.5's top
+``a2a51fb5…``.
+
+CI in a fresh clone with an empty ``HOME`` passed 32 of 32 steps, but in 1,687 s, beside the clean
+sign-off above for its whole run; it was not run alone, so its time alone is not measured here
+(release 1.4's 28 steps took 1,152 s alone). ``signoff run signoff/rcb_top_abort.toml --release`` was
+started after the clean sign-off and had not finished when this record was written.

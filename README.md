@@ -17,7 +17,7 @@ pictures, in [doc/releases.rst](doc/releases.rst).
 
 ## Status
 
-The current release is 1.5, at commit RELEASE_COMMIT. It is release 1.4 with one more register bit,
+The current release is 1.5, at commit `7ca1fa9`. It is release 1.4 with one more register bit,
 `ERROR.ABORT`, made in metal only on the top from the spare cells by ECO 2: every cell, the base layers
 and M5 to M9 are release 1.4's. From a clean checkout of that commit, `make signoff` gives SIGNOFF PASS
 for the sign-off configurations of every release, `rcb_top_abort` among them, and every project check
@@ -40,7 +40,7 @@ Each configuration NAME is the sign-off file `signoff/NAME.toml`.
 | 1.2 | `6b38e0d` | release 1.1 at 900 MHz in the same outline and pins | `rcb_bank_900`, `rcb_top_900` | [grade900-01](runs/grade900-01.rst) |
 | 1.3 | `91c087c` | release 1.1 at 800 MHz with clock gates, for less logic power | `rcb_bank_lp`, `rcb_top_lp` | [lp-03](runs/lp-03.rst) |
 | 1.4 | `526070c` | release 1.3 with spare gates and flops at both levels | `rcb_bank_spare`, `rcb_top_spare` | [spare-02](runs/spare-02.rst) |
-| 1.5 | RELEASE_COMMIT | `ERROR.ABORT` by ECO 2 in metal only on release 1.4's routed top, bank unchanged | `rcb_top_abort` | [abort-01](runs/abort-01.rst), [abort-02](runs/abort-02.rst) |
+| 1.5 | `7ca1fa9` | `ERROR.ABORT` by ECO 2 in metal only on release 1.4's routed top, bank unchanged | `rcb_top_abort` | [abort-01](runs/abort-01.rst), [abort-02](runs/abort-02.rst) |
 
 ## Targets
 
