@@ -178,5 +178,6 @@ session's builds: release 1.0 ``8ee090c7…`` and ``f516bf0e…``, 1.1 ``5fb894d
 
 CI in a fresh clone with an empty ``HOME`` passed 32 of 32 steps, but in 1,687 s, beside the clean
 sign-off above for its whole run; it was not run alone, so its time alone is not measured here
-(release 1.4's 28 steps took 1,152 s alone). ``signoff run signoff/rcb_top_abort.toml --release`` was
-started after the clean sign-off and had not finished when this record was written.
+(release 1.4's 28 steps took 1,152 s alone). ``signoff run signoff/rcb_top_abort.toml --release``, run in this session's build after the clean
+sign-off, passed: ``SIGNOFF PASS rcb_top_abort: 31 passed; not applicable: antenna, rebuilt, faults``,
+with ``record`` 21 of 21 figures within 2% of ``runs/signoff.csv``.
