@@ -1358,3 +1358,192 @@ Release 1.4's top setup
    static in the functional mode (``scan_en`` is held low there) and has margin, so ECO 2 leaves it
    alone: it is not on a net that the fix touches, and a Vt swap is a base-layer change. The trace is
    in run record abort-01.
+
+Narrow outline (release 1.6)
+----------------------------
+
+A second chip takes the combiner in a slot at most 285.0 um wide, and release 1.0's die is 302.24 um
+wide. Release 1.6 is that derivative: release 1.5's function (the RTL with ECO 1's and ECO 2's patches,
+synthesized again) laid out at both levels in a narrower, taller outline. Every requirement holds as
+before, and the sign-off limits add the slot width, an aspect of 1.0 to 1.3 read as height over width,
+and a die area of at most 103,500 um2; the bank's outline stays within 18,500 to 18,900 um2. Synthesis
+and layout settings are the spare build's (release 1.3's clock gating and top power weighting, release
+1.4's spare cells). ``make VARIANT=narrow`` builds both levels under ``build/narrow``. The released
+scripts derive the top's outline from the bank's abstract and find macros, banks and pins by query,
+so the derivative only sets the bank's outline (``BANK_OUTLINE_UM``). The figures below are taken from
+release 1.5's routed databases (spare bank, ECO 2's top) and ``make VARIANT=spare spine-report`` on them.
+
+Bank
+   The die width is 2 x 2.0 um of side margin, two banks and the 52 um spine, so a bank may be at most
+   114.5 um wide. On the 1.08 um grid that is 114.48 um. The outline limit then allows a height of
+   161.6 to 165.1 um; we take 162.00 um, the shortest on the grid, because every extra micron of height
+   lengthens the spine, the bank's clock tree and its vertical wiring, and both levels' logic power has
+   little margin against its goal (0.024 mW in the bank, 0.050 mW at the top in release 1.5).
+
+   ===============================  ======================  ======================
+   Bank                             Release 1.5             Release 1.6
+   ===============================  ======================  ======================
+   die                              123.12 x 153.36 um      114.48 x 162.00 um
+   die area                         18,882 um2              18,546 um2
+   core (1.08 um margin)            120.96 x 151.20 um      112.32 x 159.84 um
+   cells with taps and macros       53.5% of the core       about 54.5%
+   sum macro gaps (pair logic)      22.04 um                17.72 um
+   room below the sum macros        120.96 x 67.2 um        112.32 x 75.8 um
+   pin row (from the centre line)   4.0 to 76.4 of 76.7 um  4.0 to 76.4 of 81.0 um
+   ===============================  ======================  ======================
+
+   * The four sum macros (16.72 x 84 um) cannot stand two high (168 um against 159.84 um of core), so
+     they stay side by side along the die-boundary edge, in two pairs with their pin edges facing
+     across the combine logic of the pair, and the 10 um strip at the east end stays free for the feed
+     from the pins. The narrower core takes 8.64 um out of the two gaps, so each pair's logic gets a
+     strip of 17.72 x 84 um (1,488 um2 against 1,851 um2). What does not fit there goes below the
+     macros, where the taller core gives 392 um2 more.
+   * The segment buffers stay at the south edge next to the pin band, 14 um apart with the 12 um pin
+     band beside them, because the write bus's last stage must stay short. They need 59.4 um of the
+     112.32 um.
+   * The pin band stays on the east edge in the southern half, in the released order, pitch and layer
+     (M4, three tracks apart, 12 more between groups, from 4 um). It ends at 76.4 um, 4.6 um short of
+     the centre line. The bank's pins therefore keep their offsets from the corner at the die's
+     centre line, where the hub sits.
+   * The 4 um hold-buffer strips at half density in front of every macro pin edge stay as they are.
+   * Routing. Release 1.5's bank used 9.2, 20.3, 19.2, 12.3 and 13.8% of M2 to M6 at global route, with
+     no GCell over what detailed routing can fill. Most of its wire runs north and south between the
+     pin band and the sum macros, on M3 and M5. The narrower bank has 7% fewer vertical tracks across
+     any east-west cut and its vertical wires are about 6% longer, so M3 and M5 should rise to about 23
+     and 14%, and the horizontal layers fall a little. The pair strips are the densest places (the
+     tightest GCell of release 1.5 was at 102% beside a pair), and 20% less strip width may push them
+     over. We judge that on the global-route congestion map before detailed routing.
+
+Top
+   ===============================  ======================  ======================
+   Top                              Release 1.5             Release 1.6
+   ===============================  ======================  ======================
+   spine                            52 um                   52 um
+   side margins                     2.0 um                  2.0 um
+   bank inset, north and south      9.71 um                 6.5 um
+   channel                          11.976 um               11.976 um
+   die                              302.24 x 338.14 um      284.96 x 349.00 um
+   aspect (height / width)          1.119                   1.225
+   die area                         102,199 um2             99,451 um2
+   ===============================  ======================  ======================
+
+   * The spine keeps its 52 um: the decision memory is 20.33 um wide, and the strips beside it carry
+     the north LDPC station and the logic at the north banks' pins.
+   * The inset follows the released rule. The spine's north half must hold the decision memory with its
+     halo and the core margin (169.06 um); with 162 um banks, an inset of 6.5 um and half the channel it
+     is 174.5 um, so the minimum inset of 6.5 um binds, and 5.4 um are left below the memory.
+   * The decision memory stays in the middle of the north half, flush with the north edge, and the
+     record memory in the south half just below the channel, beside the hub. Both are placed by the
+     released script from the banks' places.
+   * The die is 17.28 um narrower and 10.86 um taller. The limits allow 285.0 um, an aspect of 1.0 to 1.3
+     and 103,500 um2.
+
+Long wires
+   We estimate the spine's buses again as buffered wires, as in *Through-Silicon-Via-Aware Delay and
+   Power Prediction Model for Buffered Interconnects in 3D ICs* (Kim and Lim): resistance and
+   capacitance per length as in its section *Wire vs. TSV*, and repeaters at a fixed spacing as in its
+   section *Buffer Insertion Schemes*. Release 1.0's estimate took M6, but a north-south bus runs on
+   the vertical layers; the routed LDPC bits of release 1.5 ran on M3, M5 and M7 (33, 39 and 25%),
+   about 24 ohm and 0.18 fF per um. A BUFx4 at SS takes about 55 ps into 11.5 fF and 1.7 ps per further
+   fF. An 80 um stage (14.4 fF of wire and 0.5 fF of input) then costs about 61 ps in the buffer and
+   0.5 x 24 x 0.18 x 80^2 fs = 14 ps in the wire, 75 ps in all.
+
+   ================================  ====================  ====================  ==========
+   Bus                               Release 1.5 routed    Release 1.6 model     Limit
+   ================================  ====================  ====================  ==========
+   LDPC, station to station          290 / 303 / 326 um    301 / 314 / 337 um
+   LDPC, repeaters a bit (total)     3 / 4 / 5 (1,172)     4 to 5 (about 1,220)
+   LDPC, clock to arrival at SS      335 / 406 / 497 ps    about 420 / 515 ps    one cycle
+   LDPC, worst setup slack at SS     +622 ps               about +600 ps         0
+   write, ``rc_*`` to port register  75 / 78 / 136 um      67 / 70 / 128 um
+   write, hub to east banks          168 um, 391 ps        168 um, about 390 ps  one cycle
+   drain return, worst               763 ps (bank 2)       about 770 ps          one cycle
+   ================================  ====================  ====================  ==========
+
+   Routed figures are min / median / max over the bits; the delays run from the launching clock
+   arrival and include the 5% derates.
+
+   * The spine is 10.86 um longer, and the LDPC stations stay held to its two ends, so every bit gains
+     about 11 um between them: one more stage on some bits, about 15 ps. The bus keeps about 600 ps of
+     its cycle, and needs no third station, which the requirement of exactly two cycles forbids.
+   * The write and drain buses cross the spine near the centre line, where the bank pins are, and the
+     spine's width is unchanged, so the hub-to-bank wires keep their lengths. The read channel's row is
+     8.64 um closer to the spine, which shortens the first stage of the write bus.
+   * Inside the bank, the far sum macros move 8.64 um closer in x and 8.64 um further in y from the pin
+     edge (the macros start at 76.9 um instead of 68.2 um), so the drain address and the combine's
+     wires to them keep about their length. Neither bus gains a stage: the drain stays at nine cycles,
+     identical from every bank, because its stages are registers at fixed places in the RTL, and the
+     bench measures it.
+   * ``make VARIANT=narrow spine-report`` gives the routed figures, which the run record compares with
+     this table.
+
+Pin orders
+   ==================================  ==============================================================
+   Row                                 Release 1.6 against release 1.5
+   ==================================  ==============================================================
+   read channel (west, M4)             same order, pitch and layer, centred in the channel, so it
+                                       moves up with the channel's middle
+   detector (east, M4)                 as the read channel
+   north edge (M5)                     same order and pitch, 3 um from the north-west bank's corner,
+                                       so every pin moves 8.64 um west with the spine
+   LDPC output (south, M5)             repeats the north row's places, 8.64 um west
+   bank pins (east edge, M4)           unchanged, measured from the corner at the centre line
+   ==================================  ==============================================================
+
+   Only places change: side, order, layer and pitch stay. The hand-off's pin files are new for the read
+   channel, detector and buffer manager.
+
+Clock tree
+   The trunk runs from the north ``clk`` pin down the spine to the hub. The hub is 5.4 um further from
+   the north edge and the south station 10.9 um further, about 2 and 4 ps of trunk at SS. In release
+   1.5 the port registers arrived within 400.9 to 438.0 ps of a 422.6 ps mean at SS, the south station
+   earliest, and sign-off's port skew was 21.5 ps; the later south station moves toward the mean, so
+   we expect the same skew within 5 ps. In the bank the clock pin keeps its place on the pin band, the
+   pin-edge registers stay early in the tree, and the far sum macros are 8.64 um further away: insertion
+   about 217 ps plus a few ps, port skew about 8.5 ps as in release 1.5.
+
+Power grid and IR
+   The pitches stay: the bank's M5 and M6 straps at 5.4 um (30 M6 straps, two more than release 1.5),
+   the top's M7 at 10.8 um over the banks' M6 pins, and M8 and M9 at 25 um, so that each supply has a
+   feed point every 50 um. The same logic in a 2.7% smaller die raises the current per feed point by
+   that much, so the static drop should be about 0.43% in the bank (1.0% share, release 1.5 0.42%) and
+   about 1.72% at the top (2.0% share, release 1.5 1.68%).
+
+Port budgets
+   The bank keeps one set for all four placements: 750 ps in and out (60% of the period outside). In
+   release 1.5 the slowest top-side crossings took 391 ps (write to ``u_bank3``) and 763 ps with the
+   bank's 504 ps clock to output (drain return from ``u_bank2``), with over 575 ps of setup slack and
+   60 ps of hold slack on every crossing. Since the crossings keep their lengths, the same set holds.
+   The top's ports keep the specification's budgets, and the LDPC bus its 625 ps at each edge: its pins
+   keep their distance to the stations, which are held to the spine's ends.
+
+``scan_en``
+   ``scan_en`` is held low in the functional mode, but sign-off times the scan ports there against
+   300 ps, and its worst path, into ``SE`` of the register bus front end's ``ahb_hresp`` under the
+   1,250 ps core-to-fabric bound, set release 1.4's top setup (+101.6 ps, after +195.3 ps in release
+   1.3). The difference was the buffer tree: five RVT buffers took 294.5 ps where release 1.3's LVT and
+   SLVT took 163.8 ps. The narrow top keeps the scan group at the west end of the north row, above the
+   front end, so the path's wire stays about 34 um; the taller spine adds tree depth only towards the
+   south station. Its budget is 1,250 ps less the reference clock's arrival (about 400 ps), the 300 ps
+   input delay, the port (10 ps), the wire and hold cells (about 70 ps) and the ``SE`` setup (about
+   75 ps), which leaves about 390 ps for the tree. An all-RVT tree of five stages fits it with about
+   100 ps to spare, as release 1.4 showed. We leave the tree to the layout's repair and report the
+   path after the tree and at sign-off; if it falls under +50 ps, the buffers on it are swapped to LVT
+   in the ECO stage, as the trace in abort-01 did in memory (+179.8 ps).
+
+Power and hold cells
+   ==============================  ===============  ===============================
+   Figure                          Release 1.5      Release 1.6, expected
+   ==============================  ===============  ===============================
+   bank logic power (goal 3.3407)  3.3166 mW        3.32 to 3.34 mW
+   top logic power (goal 4.5629)   4.5131 mW        4.52 to 4.54 mW
+   bank hold cells                 780              about 780
+   top hold cells                  1,961            about 1,960
+   ==============================  ===============  ===============================
+
+   The bank's tree and vertical wires grow by a few per cent and the top gains about 50 LDPC repeaters
+   and 11 um of trunk, so both levels should come close to their goals. If a goal is missed we look at
+   the power by group and class (``runs/power_breakdown.py``) before changing anything; the levers are
+   the placement of the clock-gated groups against the root, and power recovery on the routed database
+   (worth about 0.005 mW in release 1.3's trial). The hold cells should stay near release 1.5's,
+   because the banks' pins, the hub and the port registers keep their places relative to each other.
