@@ -147,7 +147,7 @@ IR_TOP_MACRO_MW := fakeram7_2048x39 4.5 fakeram_256x64 2.25
 endif
 
 # The low-power build, with or without spares, keeps the 800 MHz shares and powers.
-ifneq ($(filter lp spare,$(VARIANT)),)
+ifneq ($(filter lp spare narrow,$(VARIANT)),)
 BANK_SIGNOFF := $(SIGNOFF_OUT)/rcb_bank_$(VARIANT)
 TOP_SIGNOFF := $(SIGNOFF_OUT)/rcb_top_$(VARIANT)
 endif
@@ -196,7 +196,7 @@ check-spares:
 # SIGN-OFF
 # Both levels' sign-off runs, then every check above, each item to its own log and one line each.
 SIGNOFF_ITEMS := signoff-bank signoff-top check-scan check-fourstate check-flat-timing check-slvt check-outline check-ir-split \
-  $(if $(filter spare,$(VARIANT)),check-spares)
+  $(if $(filter spare narrow,$(VARIANT)),check-spares)
 
 .PHONY: signoff-bank signoff-top signoff-all
 # SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv.

@@ -83,6 +83,16 @@ TOP_POWER_WEIGHT := 10
 BANK_VARIANT_SETTINGS := SETUP_MARGIN=10 BANK_OUTLINE_UM="123.12 153.36"
 endif
 
+# make VARIANT=narrow ... is the derivative for a slot at most 285 um wide: release 1.5's function (the
+# top from the ECO 2 copy) laid out again under build/narrow/ with the spare build's settings, in a
+# narrower and taller outline (Narrow outline in the plan).
+ifeq ($(VARIANT),narrow)
+BUILD_ROOT := build/narrow
+BANK_CLOCK_GATING := 16
+TOP_POWER_WEIGHT := 10
+BANK_VARIANT_SETTINGS := SETUP_MARGIN=10 BANK_OUTLINE_UM="114.48 162.00"
+endif
+
 # SPARE CELLS
 # The kit of a cluster, the tiles that get one, and the control units that get one more each.
 SPARE_KIT := flow/spare_kit.txt
@@ -92,7 +102,7 @@ TOP_SPARE_CLOCKS := u_host.u_front=hclk
 BANK_SPARES := SPARE_KIT=$(abspath $(SPARE_KIT)) SPARE_TILE_UM="30 30" SPARE_CONTROL_UNITS="$(BANK_SPARE_UNITS)"
 TOP_SPARES := SPARE_KIT=$(abspath $(SPARE_KIT)) SPARE_TILE_UM="26 48" SPARE_CONTROL_UNITS="$(TOP_SPARE_UNITS)" \
   SPARE_CONTROL_CLOCKS="$(TOP_SPARE_CLOCKS)" SPARE_BETWEEN=rcb_bank
-ifeq ($(VARIANT),spare)
+ifneq ($(filter spare narrow,$(VARIANT)),)
 SPARE_FILES := $(SPARE_KIT)
 BANK_VARIANT_SETTINGS += $(BANK_SPARES)
 TOP_VARIANT_SETTINGS := $(TOP_SPARES)
@@ -164,10 +174,15 @@ bank-abstract: $(BANK_VIEW_FILES)
 
 # TOP
 TOP_DIR := $(BUILD_ROOT)/top
-ifneq ($(VARIANT),)
+ifeq ($(VARIANT),narrow)
+TOP_RTL = $(subst build/eco/src/,build/abort/src/,$(ECO_TOP_RTL))
+TOP_RTL_INPUTS = build/abort/src/applied
+ACTIVITY_SRC := build/abort/src
+else ifneq ($(VARIANT),)
 TOP_RTL = $(ECO_TOP_RTL)
 TOP_RTL_INPUTS = build/eco/src/applied
 endif
+ACTIVITY_SRC ?= build/eco/src
 TOP_RTL ?= $(PACKAGE) $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv)) rtl/bank/rcb_bank.sv
 TOP_RTL_INPUTS ?= $(TOP_RTL)
 TOP_SDC := constraints/rcb_top.func.sdc
@@ -182,12 +197,13 @@ BANK_FAST_LIB := $(BANK_VIEWS)/rcb_bank_ff.lib
 # With a power weight, the top's synthesis reads the ports of the top bench's workload run, the run whose
 # activity gives sign-off's power.
 TOP_ACTIVITY := $(if $(TOP_POWER_WEIGHT),$(TOP_DIR)/activity/rcb_top.vcd)
-TOP_ACTIVITY_RUN := +test=workload +cases=build/eco/src/tests/cases +period_ns=1.25
-$(TOP_DIR)/activity/rcb_top.vcd: build/eco/src/applied flow/power/port_dump.sv designs/rcb_top_floor.json tools/tools.mk
+ACTIVITY_DESIGN := $(if $(filter narrow,$(VARIANT)),designs/rcb_top_abort.json,designs/rcb_top_floor.json)
+TOP_ACTIVITY_RUN := +test=workload +cases=$(ACTIVITY_SRC)/tests/cases +period_ns=1.25
+$(TOP_DIR)/activity/rcb_top.vcd: $(ACTIVITY_SRC)/applied flow/power/port_dump.sv $(ACTIVITY_DESIGN) tools/tools.mk
 	mkdir -p $(dir $@)
-	python3 -c "import json, sys; d = json.load(open('designs/rcb_top_floor.json')); print('\n'.join(d['files'] + d['bench']['files'] + sys.argv[1:]))" \
+	python3 -c "import json, sys; d = json.load(open('$(ACTIVITY_DESIGN)')); print('\n'.join(d['files'] + d['bench']['files'] + sys.argv[1:]))" \
 	  $(sort $(wildcard sim/models/*.sv)) flow/power/port_dump.sv > $(dir $@)rcb_top.f
-	$(call run_port_dump,$(dir $@)rcb_top.f,build/eco/src/tb,rcb_tb,$@,$(dir $@)rcb_top.log,$(TOP_ACTIVITY_RUN))
+	$(call run_port_dump,$(dir $@)rcb_top.f,$(ACTIVITY_SRC)/tb,rcb_tb,$@,$(dir $@)rcb_top.log,$(TOP_ACTIVITY_RUN))
 
 $(TOP_DIR)/stamps/synth $(TOP_NETLIST): SYNTH_CLOCK_GATING = $(TOP_CLOCK_GATING)
 $(TOP_DIR)/stamps/synth $(TOP_NETLIST): SYNTH_POWER_WEIGHT = $(TOP_POWER_WEIGHT)
