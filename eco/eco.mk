@@ -27,9 +27,10 @@ eco-bench: $(ECO_SRC)/applied
 eco-model-test: $(ECO_SRC)/applied
 	$(MAKE) --no-print-directory -C $(ECO_SRC) -f model/model.mk model-test
 
-# The floor counter on its own ports, for the cases that the top's ports cannot reach.
+# The floor counter on its own ports, for the cases that the top's ports cannot reach, and the register
+# file's host bench with FLOOR_COUNT at 0x03C.
 eco-unit: $(ECO_SRC)/applied
-	$(MAKE) --no-print-directory -C $(ECO_SRC) -f tb/unit/unit.mk unit-floor
+	$(MAKE) --no-print-directory -C $(ECO_SRC) -f tb/unit/unit.mk unit-floor unit-host
 
 # SYNTHESIS
 # The patched top, with the released script and settings. The banks are not touched.

@@ -403,6 +403,121 @@ diff -ruN a/tb/unit/floor/tb_floor_close.sv b/tb/unit/floor/tb_floor_close.sv
 +  end
 +
 +endmodule
+diff -ruN a/tb/unit/host/tb_host.sv b/tb/unit/host/tb_host.sv
+--- a/tb/unit/host/tb_host.sv
++++ b/tb/unit/host/tb_host.sv
+@@ -69,6 +69,8 @@
+   logic [3:0]  st_reads = '0;
+   logic [3:0]  st_bank_idle = '0;
+   logic [11:0] st_loaded = '0;
++  logic [6:0]  st_floor_last = '0;
++  logic [9:0]  st_floor_total = '0;
+   logic [9:0]  err_set = '0;
+ 
+   rcb_host u_dut (
+@@ -106,6 +108,8 @@
+     .st_reads      (st_reads),
+     .st_bank_idle  (st_bank_idle),
+     .st_loaded     (st_loaded),
++    .st_floor_last (st_floor_last),
++    .st_floor_total(st_floor_total),
+     .err_set       (err_set)
+   );
+ 
+@@ -155,6 +159,8 @@
+   int error_count = 0;
+   int access_count = 0;
+   int max_wait = 0;
++  int floor_draws = 0;                  // random transfers to FLOOR_COUNT
++  int floor_reads = 0;
+   int run_shortest = 0;                 // OKAY data phase in fabric cycles, one run
+   int run_longest = 0;
+ 
+@@ -192,7 +198,7 @@
+   int     gap = 0;
+ 
+   function automatic bit is_illegal(operation_t operation);
+-    return (operation.size != 3'b010) || (operation.address[1:0] != 2'b00) || (operation.address[11:2] > 10'd14);
++    return (operation.size != 3'b010) || (operation.address[1:0] != 2'b00) || (operation.address[11:2] > 10'd15);
+   endfunction
+ 
+   task automatic complete(int id, logic response, logic [31:0] read_data);
+@@ -224,6 +230,10 @@
+       fail($sformatf("read of 0x%03h gave %08h, expected %08h", transfers[id].address[11:0], read_data,
+                      transfers[id].expected));
+     end
++    if (!response && !transfers[id].write && transfers[id].accesses == 1
++        && transfers[id].address[11:0] == 12'h03c) begin
++      floor_reads++;
++    end
+   endtask
+ 
+   always @(posedge hclk) begin
+@@ -384,6 +394,7 @@
+       4'd12: return {24'd0, model_rec_addr};
+       4'd13: return model_rec_data[31:0];
+       4'd14: return model_rec_data[63:32];
++      4'd15: return {6'd0, st_floor_total, 9'd0, st_floor_last};
+       default: return 32'd0;
+     endcase
+   endfunction
+@@ -522,6 +533,7 @@
+     end
+     if (status_rate > 0 && $urandom_range(0, status_rate - 1) == 0) begin
+       {st_state, st_reads, st_bank_idle, st_loaded} <= 23'($urandom());
++      {st_floor_total, st_floor_last} <= 17'($urandom());
+     end
+   end
+ 
+@@ -548,18 +560,18 @@
+     operation.address = {$urandom(), 2'b00} & 32'hffff_f03c;
+     operation.data = '0;
+     operation.idle = 0;
+-    if (operation.address[5:2] == 4'd15) begin
+-      operation.address[5:2] = 4'd11;
+-    end
+     if (!legal_only && pick < 6) begin
+       operation.size = 3'($urandom_range(0, 1));
+     end else if (!legal_only && pick < 12) begin
+       operation.address[1:0] = 2'($urandom_range(1, 3));
+     end else if (!legal_only && pick < 18) begin
+-      operation.address[11:2] = 10'($urandom_range(15, 1023));
++      operation.address[11:2] = 10'($urandom_range(16, 1023));
+     end else if (!legal_only && pick < 24) begin
+       operation.trans = 2'($urandom_range(0, 1));
+     end
++    if (operation.address[11:0] == 12'h03c) begin
++      floor_draws++;
++    end
+     return operation;
+   endfunction
+ 
+@@ -582,7 +594,7 @@
+   endtask
+ 
+   task automatic read_back_all();
+-    for (int index = 0; index < 15; index++) begin
++    for (int index = 0; index < 16; index++) begin
+       push(32'(index * 4), 1'b0);
+     end
+     wait_idle();
+@@ -631,6 +643,8 @@
+         push(32'(index * 4), 1'b0);
+       end
+     end
++    push(32'h03c, 1'b1);
++    push(32'h03c, 1'b0);
+     wait_idle();
+     for (int value = 0; value < 16; value++) begin
+       push(32'h010, 1'b1);
+@@ -775,6 +789,7 @@
+ 
+     $display("transfers %0d, OKAY %0d, ERROR %0d, core accesses %0d, checks %0d, longest wait %0d cycles",
+              transfers.size(), okay_count, error_count, access_count, checks, max_wait);
++    $display("FLOOR_COUNT: %0d random transfers to 0x03C, %0d reads checked", floor_draws, floor_reads);
+     $display("host: %0d passed, %0d failed", scenarios - scenario_failures, scenario_failures);
+     if (failures != 0) begin
+       $fatal(1, "%0d checks failed", failures);
 diff -ruN a/tb/unit/unit.mk b/tb/unit/unit.mk
 --- a/tb/unit/unit.mk
 +++ b/tb/unit/unit.mk
