@@ -631,6 +631,92 @@ tie nets sound.
      - Layout stages run at the flow's eight threads; the claim is made at that count.
      - abort-02
 
+Narrow outline
+--------------
+
+The plan's section on the narrow derivative (plan, *Narrow outline*) was reviewed from the
+requirements and that section only, after the section was committed and while the first layouts of
+both levels ran. The reviewer found the die width, height, aspect and area against the limits, the
+bank's outline and utilization, the macro fit and pin band, the decision memory's room, the drain
+latency, the two LDPC stations and the IR split sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - The bank keeps 750 ps outside on its outputs, which leaves 460 ps inside after the 40 ps
+       uncertainty, yet the drain return's 504 ps of bank clock to output plus 750 ps exceeds the period.
+     - serious (as reported)
+     - No fault: the 504 ps is counted from the bank's clock pin and holds its 217 ps insertion, and
+       sign-off counts the budget from the mean arrival at the port registers, which leaves about
+       290 ps of the 460 ps. The plan now says so.
+     - sign-off ``slack`` of ``rcb_bank_narrow``, flat timing (narrow-02)
+   * - N2
+     - Both pin edges in each pair's gap carry a 4 um hold strip, so the pair logic keeps 9.72 um of
+       17.72 um, 31% less room, not 20%; scaled, release 1.5's tightest GCell (102%) comes to about 127%.
+     - minor
+     - The plan gives the true figure, a pass criterion (no routing violations, at most 1% of the die
+       over 100% at global route) and the fallback (full-density 2 um strips in the gaps).
+     - global route of the narrow bank: tightest GCell 111%, 0.4% of the die over 100%, no routing
+       violations (narrow-01)
+   * - N3
+     - The wire model does not reproduce release 1.5's routed LDPC bus (3 / 3 / 4 repeaters and about
+       400 ps against 3 / 4 / 5 and 497 ps), so the release 1.6 column was not the model's output, and
+       11 um more at the routed slope costs about 45 ps, not 15.
+     - note
+     - The column is now labelled as release 1.5's routed figure plus the model's increment, about
+       45 ps, and about +560 ps of slack.
+     - ``make VARIANT=narrow spine-report`` (narrow-01)
+   * - N4
+     - The reference's wire values are 0.439 ohm and 0.171 fF per um, far from the plan's 24 ohm.
+     - note
+     - The values are the kit's for the routed layer mix; only the method is taken from the reference.
+       The plan says so.
+     - document
+   * - N5
+     - The trunk's added delay (2 and 4 ps) has no basis; the model gives about 5 and 10 ps. The same
+       delay comes off the south station's 625 ps output budget, which the plan did not quote.
+     - note
+     - Figures taken from the model; the run record gives the ``ldpc_s_*`` output slack.
+     - top sign-off and port-skew report (narrow-02)
+   * - N6
+     - 400.9 to 438.0 ps around a 422.6 ps mean is 21.7 ps from the mean, not the 21.5 ps quoted.
+     - note
+     - The 21.7 ps is the flow's report; sign-off's 21.5 ps comes from its own extraction. The plan
+       names both.
+     - top sign-off ``clocks`` (narrow-02)
+   * - N7
+     - The IR scaling used the top's 2.7% for the bank, whose die shrinks by 1.8%.
+     - note
+     - Corrected; the figure barely moves.
+     - sign-off ``ir`` of both levels (narrow-02)
+   * - N8
+     - The ``scan_en`` budget lists no uncertainty term and fits release 1.4 but misses release 1.3's
+       slack by about 35 ps.
+     - note
+     - The plan says that release 1.4's terms add up to its slack with no uncertainty on this bound and
+       that the terms carry about 35 ps.
+     - top sign-off ``slack`` (narrow-02)
+   * - N9
+     - The area outside the banks falls by 5.3% (the insets lose 2,172 um2) while the top gains
+       repeaters, and the plan gives no placed area or density for the top.
+     - note
+     - Measured: the narrow top places at 81.6% utilization after global placement against release
+       1.5's 81.0% after the ECO stage, and routes without violations.
+     - top placement and route (narrow-01)
+   * - N10
+     - Small slips: release 1.5's inset is 9.72 um, its macros start at 68.28 um, the room gained below
+       the macros is 390 um2, and the read channel's wires shrink by 8.64 um.
+     - note
+     - Corrected in the plan.
+     - document
+
 Changes made while writing the specification
 --------------------------------------------
 

@@ -1396,8 +1396,9 @@ Bank
      they stay side by side along the die-boundary edge, in two pairs with their pin edges facing
      across the combine logic of the pair, and the 10 um strip at the east end stays free for the feed
      from the pins. The narrower core takes 8.64 um out of the two gaps, so each pair's logic gets a
-     strip of 17.72 x 84 um (1,488 um2 against 1,851 um2). What does not fit there goes below the
-     macros, where the taller core gives 392 um2 more.
+     strip of 17.72 x 84 um (1,488 um2 against 1,851 um2). Both sides of a gap carry a 4 um hold
+     strip at half density, so the room for the pair's logic falls from 14.04 to 9.72 um, by 31%.
+     What does not fit there goes below the macros, where the taller core gives 390 um2 more.
    * The segment buffers stay at the south edge next to the pin band, 14 um apart with the 12 um pin
      band beside them, because the write bus's last stage must stay short. They need 59.4 um of the
      112.32 um.
@@ -1412,7 +1413,10 @@ Bank
      any east-west cut and its vertical wires are about 6% longer, so M3 and M5 should rise to about 23
      and 14%, and the horizontal layers fall a little. The pair strips are the densest places (the
      tightest GCell of release 1.5 was at 102% beside a pair), and 20% less strip width may push them
-     over. We judge that on the global-route congestion map before detailed routing.
+     over. We judge that on the global-route congestion map before detailed routing: detailed routing
+     must end without violations, and no more than 1% of the die may lie above 100%. The width cannot
+     grow, so the fallback is in the strips: full density and 2 um in the gaps, which gives the pair
+     logic 13.72 um.
 
 Top
    ===============================  ======================  ======================
@@ -1420,7 +1424,7 @@ Top
    ===============================  ======================  ======================
    spine                            52 um                   52 um
    side margins                     2.0 um                  2.0 um
-   bank inset, north and south      9.71 um                 6.5 um
+   bank inset, north and south      9.72 um                 6.5 um
    channel                          11.976 um               11.976 um
    die                              302.24 x 338.14 um      284.96 x 349.00 um
    aspect (height / width)          1.119                   1.225
@@ -1444,33 +1448,38 @@ Long wires
    capacitance per length as in its section *Wire vs. TSV*, and repeaters at a fixed spacing as in its
    section *Buffer Insertion Schemes*. Release 1.0's estimate took M6, but a north-south bus runs on
    the vertical layers; the routed LDPC bits of release 1.5 ran on M3, M5 and M7 (33, 39 and 25%),
-   about 24 ohm and 0.18 fF per um. A BUFx4 at SS takes about 55 ps into 11.5 fF and 1.7 ps per further
+   about 24 ohm and 0.18 fF per um with the kit's layer values. Only the method is the reference's;
+   its wire values are for another process. A BUFx4 at SS takes about 55 ps into 11.5 fF and 1.7 ps per further
    fF. An 80 um stage (14.4 fF of wire and 0.5 fF of input) then costs about 61 ps in the buffer and
    0.5 x 24 x 0.18 x 80^2 fs = 14 ps in the wire, 75 ps in all.
 
    ================================  ====================  ====================  ==========
-   Bus                               Release 1.5 routed    Release 1.6 model     Limit
+   Bus                               Release 1.5 routed    Release 1.6 expected  Limit
    ================================  ====================  ====================  ==========
    LDPC, station to station          290 / 303 / 326 um    301 / 314 / 337 um
    LDPC, repeaters a bit (total)     3 / 4 / 5 (1,172)     4 to 5 (about 1,220)
-   LDPC, clock to arrival at SS      335 / 406 / 497 ps    about 420 / 515 ps    one cycle
-   LDPC, worst setup slack at SS     +622 ps               about +600 ps         0
-   write, ``rc_*`` to port register  75 / 78 / 136 um      67 / 70 / 128 um
+   LDPC, clock to arrival at SS      335 / 406 / 497 ps    about 440 / 540 ps    one cycle
+   LDPC, worst setup slack at SS     +622 ps               about +560 ps         0
+   write, ``rc_*`` to port register  75 / 78 / 136 um      66 / 69 / 127 um
    write, hub to east banks          168 um, 391 ps        168 um, about 390 ps  one cycle
    drain return, worst               763 ps (bank 2)       about 770 ps          one cycle
    ================================  ====================  ====================  ==========
 
    Routed figures are min / median / max over the bits; the delays run from the launching clock
-   arrival and include the 5% derates.
+   arrival and include the 5% derates. The model alone gives 3 / 3 / 4 repeaters and about 400 ps at
+   worst for release 1.5's lengths, fewer and faster than the router made (small repeaters, detours
+   and an inverter behind every station flop), so the release 1.6 column is release 1.5's routed
+   figure plus the model's increment for the 11 um: one more stage on the longest bits, and the
+   routed slope at the long end (about 4 ps per um), about 45 ps.
 
    * The spine is 10.86 um longer, and the LDPC stations stay held to its two ends, so every bit gains
-     about 11 um between them: one more stage on some bits, about 15 ps. The bus keeps about 600 ps of
+     about 11 um between them: one more stage on some bits, about 45 ps. The bus keeps about 560 ps of
      its cycle, and needs no third station, which the requirement of exactly two cycles forbids.
    * The write and drain buses cross the spine near the centre line, where the bank pins are, and the
      spine's width is unchanged, so the hub-to-bank wires keep their lengths. The read channel's row is
      8.64 um closer to the spine, which shortens the first stage of the write bus.
    * Inside the bank, the far sum macros move 8.64 um closer in x and 8.64 um further in y from the pin
-     edge (the macros start at 76.9 um instead of 68.2 um), so the drain address and the combine's
+     edge (the macros start at 76.9 um instead of 68.3 um), so the drain address and the combine's
      wires to them keep about their length. Neither bus gains a stage: the drain stays at nine cycles,
      identical from every bank, because its stages are registers at fixed places in the RTL, and the
      bench measures it.
@@ -1495,25 +1504,31 @@ Pin orders
 
 Clock tree
    The trunk runs from the north ``clk`` pin down the spine to the hub. The hub is 5.4 um further from
-   the north edge and the south station 10.9 um further, about 2 and 4 ps of trunk at SS. In release
-   1.5 the port registers arrived within 400.9 to 438.0 ps of a 422.6 ps mean at SS, the south station
-   earliest, and sign-off's port skew was 21.5 ps; the later south station moves toward the mean, so
-   we expect the same skew within 5 ps. In the bank the clock pin keeps its place on the pin band, the
+   the north edge and the south station 10.9 um further, about 5 and 10 ps of trunk at SS by the wire
+   model above. In release 1.5 the flow's tree report put the port registers between 400.9 and
+   438.0 ps around a 422.6 ps mean at SS, the south station earliest (21.7 ps from the mean), and
+   sign-off, which takes the largest distance from the mean on its own extraction, read 21.5 ps. The
+   later south station moves toward the mean, so we expect the same skew within 5 ps. The same delay
+   comes off the south station's output budget (625 ps outside), so the run record gives the
+   ``ldpc_s_*`` output slack of both releases. In the bank the clock pin keeps its place on the pin band, the
    pin-edge registers stay early in the tree, and the far sum macros are 8.64 um further away: insertion
    about 217 ps plus a few ps, port skew about 8.5 ps as in release 1.5.
 
 Power grid and IR
    The pitches stay: the bank's M5 and M6 straps at 5.4 um (30 M6 straps, two more than release 1.5),
    the top's M7 at 10.8 um over the banks' M6 pins, and M8 and M9 at 25 um, so that each supply has a
-   feed point every 50 um. The same logic in a 2.7% smaller die raises the current per feed point by
-   that much, so the static drop should be about 0.43% in the bank (1.0% share, release 1.5 0.42%) and
-   about 1.72% at the top (2.0% share, release 1.5 1.68%).
+   feed point every 50 um. The same logic in a smaller die (1.8% in the bank, 2.7% at the top) raises
+   the current per feed point by that much, so the static drop should be about 0.43% in the bank (1.0%
+   share, release 1.5 0.42%) and about 1.72% at the top (2.0% share, release 1.5 1.68%).
 
 Port budgets
    The bank keeps one set for all four placements: 750 ps in and out (60% of the period outside). In
    release 1.5 the slowest top-side crossings took 391 ps (write to ``u_bank3``) and 763 ps with the
    bank's 504 ps clock to output (drain return from ``u_bank2``), with over 575 ps of setup slack and
-   60 ps of hold slack on every crossing. Since the crossings keep their lengths, the same set holds.
+   60 ps of hold slack on every crossing. The 504 ps is counted from the bank's clock pin, so it holds
+   the bank's own insertion (217 ps); sign-off counts the budget from the mean arrival at the port
+   registers, which leaves about 290 ps of the 460 ps inside the bank (1,250 less 750 and the 40 ps
+   uncertainty). Since the crossings keep their lengths, the same set holds.
    The top's ports keep the specification's budgets, and the LDPC bus its 625 ps at each edge: its pins
    keep their distance to the stations, which are held to the spine's ends.
 
@@ -1525,9 +1540,10 @@ Port budgets
    SLVT took 163.8 ps. The narrow top keeps the scan group at the west end of the north row, above the
    front end, so the path's wire stays about 34 um; the taller spine adds tree depth only towards the
    south station. Its budget is 1,250 ps less the reference clock's arrival (about 400 ps), the 300 ps
-   input delay, the port (10 ps), the wire and hold cells (about 70 ps) and the ``SE`` setup (about
-   75 ps), which leaves about 390 ps for the tree. An all-RVT tree of five stages fits it with about
-   100 ps to spare, as release 1.4 showed. We leave the tree to the layout's repair and report the
+   input delay, the port (10 ps), the wire and hold cells (about 70 ps) and the ``SE`` setup time (about
+   75 ps; release 1.4's terms add up to its slack with no uncertainty term on this bound), which leaves about 395 ps for the tree. The terms are fitted to release 1.4's path, and release
+   1.3's differs from them by about 35 ps. An all-RVT tree of five stages fits it with about 100 ps to
+   spare, as release 1.4 showed. We leave the tree to the layout's repair and report the
    path after the tree and at sign-off; if it falls under +50 ps, the buffers on it are swapped to LVT
    in the ECO stage, as the trace in abort-01 did in memory (+179.8 ps).
 
