@@ -6,6 +6,7 @@ import glob
 import gzip
 import os
 import re
+import shlex
 import sys
 from collections import defaultdict
 
@@ -422,6 +423,18 @@ def check_setting(report, path, pattern, text):
     report.check(re.search(pattern, read(path), re.M) is not None, f'{os.path.basename(path)}: {text}')
 
 
+def script_number(path, name):
+    match = re.search(rf'^set {name} (-?\d+(?:\.\d+)?)$', read(path), re.M)
+    if not match:
+        raise ValueError(f'{path} sets no {name}')
+    return float(match.group(1))
+
+
+def build_settings(text):
+    """NAME=value words as make passes them to a layout stage."""
+    return dict(word.split('=', 1) for word in shlex.split(text or '') if '=' in word)
+
+
 def check_routing(design, report, top_layer):
     limit = int(top_layer[1:])
     above = sorted(layer for layer in design.routed_layers if int(layer[1:]) > limit)
@@ -433,11 +446,21 @@ def check_routing(design, report, top_layer):
 
 
 # LEVELS
-def check_bank(design, sizes, report, flow):
+def check_bank(design, sizes, report, flow, settings):
     die = design.die
     core = core_box(design)
     width, height = die[2] - die[0], die[3] - die[1]
-    report.check(abs(width / height - 0.8) <= 0.02, f'outline {width:.2f} x {height:.2f} um, aspect {width / height:.3f}, target 0.8')
+    if 'BANK_OUTLINE_UM' in settings:
+        wanted = [float(value) for value in settings['BANK_OUTLINE_UM'].split()]
+        if len(wanted) != 2:
+            raise ValueError(f'BANK_OUTLINE_UM is not a width and a height: {settings["BANK_OUTLINE_UM"]}')
+        report.check(abs(width - wanted[0]) <= 0.005 and abs(height - wanted[1]) <= 0.005,
+                     f'outline {width:.2f} x {height:.2f} um, aspect {width / height:.3f}, '
+                     f'as BANK_OUTLINE_UM sets it ({wanted[0]:.2f} x {wanted[1]:.2f})')
+    else:
+        aspect = script_number(f'{flow}/floorplan.tcl', 'aspect')
+        report.check(abs(width / height - aspect) <= 0.02,
+                     f'outline {width:.2f} x {height:.2f} um, aspect {width / height:.3f}, target {aspect:g}')
     check_setting(report, f'{flow}/floorplan.tcl', r'^set utilization 0\.52$', 'outline set at 52% utilization of the synthesized netlist')
     check_utilization(design, sizes, report, 50.0, 60.0)
 
@@ -483,6 +506,9 @@ def check_top(design, sizes, report, flow):
     die = design.die
     width, height = die[2] - die[0], die[3] - die[1]
     report.check(1.0 <= height / width <= 1.3, f'outline {width:.2f} x {height:.2f} um, aspect {height / width:.3f}, allowed 1.0 to 1.3')
+    spine_width = script_number(f'{flow}/floorplan.tcl', 'spine_width')
+    channel_width = script_number(f'{flow}/floorplan.tcl', 'channel')
+    side_margin = script_number(f'{flow}/floorplan.tcl', 'side_margin')
     banks = {name: (design.box(name, sizes), ORIENT[part['orient']])
              for name, part in design.components.items() if part['master'] == 'rcb_bank'}
     wanted = {'u_bank0': 'R0', 'u_bank1': 'MY', 'u_bank2': 'MX', 'u_bank3': 'R180'}
@@ -491,13 +517,21 @@ def check_top(design, sizes, report, flow):
         return
     b0, b1, b2, b3 = (banks[f'u_bank{i}'][0] for i in range(4))
     report.check(b0[0] < b1[0] and b2[0] < b3[0] and b0[1] > b2[1] and b1[1] > b3[1], 'u_bank0 NW, u_bank1 NE, u_bank2 SW, u_bank3 SE')
+    bank_width = b0[2] - b0[0]
+    expected = 2 * side_margin + 2 * bank_width + spine_width
+    report.check(abs(width - expected) <= 0.01,
+                 f'die width {width:.2f} um from the bank\'s {bank_width:.2f} um: 2 x {bank_width:.2f} + {spine_width:g} spine '
+                 f'+ 2 x {side_margin:g} margin = {expected:.2f}')
+    report.check(abs(b0[0] - die[0] - side_margin) <= 0.01 and abs(die[2] - b1[2] - side_margin) <= 0.01,
+                 f'banks {b0[0] - die[0]:.2f} and {die[2] - b1[2]:.2f} um in from the west and east edges, target {side_margin:g}')
     channels = [b0[1] - b2[3], b1[1] - b3[3]]
-    report.check(all(0 < c <= 12.0 for c in channels), f'channels between north and south banks {[round(c, 2) for c in channels]} um, at most 12')
+    report.check(all(0 < c <= channel_width for c in channels),
+                 f'channels between north and south banks {[round(c, 2) for c in channels]} um, at most {channel_width:g}')
     insets = [die[3] - b0[3], die[3] - b1[3], b2[1] - die[1], b3[1] - die[1]]
     report.check(min(insets) >= 6.0 and max(insets) - min(insets) <= 0.5,
                  f'banks inset {[round(i, 2) for i in insets]} um from the north and south edges, at least 6.5 and alike')
     spine = (b0[2], b1[0])
-    report.check(abs(spine[1] - spine[0] - 52.0) <= 1.0, f'spine {spine[1] - spine[0]:.2f} um wide, target 52')
+    report.check(abs(spine[1] - spine[0] - spine_width) <= 1.0, f'spine {spine[1] - spine[0]:.2f} um wide, target {spine_width:g}')
     centre = (die[1] + die[3]) / 2
     decision = macros(design, sizes, 'fakeram7_2048x39')
     record = macros(design, sizes, 'fakeram_256x64')
@@ -558,6 +592,7 @@ def main():
     parser.add_argument('--flow', required=True)
     parser.add_argument('--platform', required=True)
     parser.add_argument('--lef', action='append', default=[])
+    parser.add_argument('--settings', default='', help='the bank\'s build settings, NAME=value words')
     args = parser.parse_args()
 
     lefs = glob.glob(os.path.join(args.platform, 'lef', '*.lef')) + args.lef
@@ -565,7 +600,13 @@ def main():
     design = Def(args.def_file)
     report = Report()
     print(f'{args.level}: {args.def_file}')
-    (check_bank if args.level == 'bank' else check_top)(design, sizes, report, args.flow)
+    try:
+        if args.level == 'bank':
+            check_bank(design, sizes, report, args.flow, build_settings(args.settings))
+        else:
+            check_top(design, sizes, report, args.flow)
+    except (ValueError, OSError) as error:
+        report.check(False, str(error))
     print(f'{report.failures} failed')
     sys.exit(1 if report.failures else 0)
 

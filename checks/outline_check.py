@@ -8,7 +8,6 @@ from layout_files import area, layer_number
 
 BANK_UTILIZATION_PCT = 52.0
 CHANNEL_MAX_UM = 12.0
-ASPECT_RANGE = (1.0, 1.3)
 BANK_TOP_LAYER = 6
 TOP_SIGNAL_LAYER = 7
 TOP_SUPPLY_LAYER = 9
@@ -72,13 +71,17 @@ def is_rectangle(points):
     return len(xs) == 2 and len(ys) == 2 and {(x, y) for x in xs for y in ys} == set(points)
 
 
-def check_top_outline(report, top, sizes):
+def check_top_outline(report, top, sizes, limits):
     die = top.die
     width, height = die[2] - die[0], die[3] - die[1]
-    aspect = max(width, height) / min(width, height)
+    aspect = height / width
+    low, high = limits.aspect
     report.check(is_rectangle(top.outline), f'die outline is a rectangle ({len(top.outline)} corners)')
-    report.check(ASPECT_RANGE[0] <= aspect <= ASPECT_RANGE[1],
-                 f'die {width:.2f} x {height:.2f} um, aspect {aspect:.3f}, allowed {ASPECT_RANGE[0]} to {ASPECT_RANGE[1]}')
+    report.check(low <= aspect <= high, f'die {width:.2f} x {height:.2f} um, aspect {aspect:.3f}, allowed {low} to {high}')
+    if limits.max_width is not None:
+        report.check(width <= limits.max_width, f'die width {width:.2f} um, at most {limits.max_width}')
+    if limits.max_area is not None:
+        report.check(width * height <= limits.max_area, f'die area {width * height:,.0f} um2, at most {limits.max_area:,.0f}')
 
     found = {name: part['orient'] for name, part in top.components.items() if part['master'] == 'rcb_bank'}
     placed = ', '.join(f'{name} {orient}' for name, orient in sorted(found.items()))
@@ -103,7 +106,7 @@ def check_top_outline(report, top, sizes):
     report.check(all(0 < gap <= CHANNEL_MAX_UM for gap in channels.values()),
                  'channels between north and south banks ' + ', '.join(f'{side} {gap:.2f} um' for side, gap in channels.items())
                  + f', at most {CHANNEL_MAX_UM:.0f}')
-    return {'aspect': aspect, 'channels': channels}
+    return {'aspect': aspect, 'width': width, 'height': height, 'area': width * height, 'channels': channels}
 
 
 # LAYERS
@@ -154,6 +157,11 @@ def main():
     parser.add_argument('--top-def', required=True)
     parser.add_argument('--bank-synth')
     parser.add_argument('--lef', action='append', required=True)
+    parser.add_argument('--aspect', nargs=2, type=float, default=[1.0, 1.3], metavar=('MIN', 'MAX'),
+                        help='die height over width')
+    parser.add_argument('--max-width', type=float, help='die width in um')
+    parser.add_argument('--max-area', type=float, help='die area in um2')
+    parser.add_argument('--bank-area', nargs=2, type=float, metavar=('MIN', 'MAX'), help='bank die area in um2')
     args = parser.parse_args()
     report = Report()
     try:
@@ -168,8 +176,12 @@ def main():
         sizes['rcb_bank'] = bank_size
 
         report.check(is_rectangle(bank.outline), f'bank outline is a rectangle, {bank_size[0]:.2f} x {bank_size[1]:.2f} um')
+        bank_area = bank_size[0] * bank_size[1]
+        if args.bank_area:
+            low, high = args.bank_area
+            report.check(low <= bank_area <= high, f'bank die area {bank_area:,.0f} um2, allowed {low:,.0f} to {high:,.0f}')
         utilization = check_bank_utilization(report, bank, lef, args.bank_synth)
-        outline = check_top_outline(report, top, sizes)
+        outline = check_top_outline(report, top, sizes, args)
         check_layers(report, 'bank', bank, lef, BANK_TOP_LAYER, BANK_TOP_LAYER)
         check_layers(report, 'top', top, lef, TOP_SIGNAL_LAYER, TOP_SUPPLY_LAYER)
     except (layout_files.LayoutError, netlist.NetlistError, OSError) as error:
@@ -180,7 +192,13 @@ def main():
         print(f'RESULT outline: {report.failures} failures')
         return 1
     channels = ', '.join(f'{gap:.2f}' for gap in outline['channels'].values())
-    print(f'RESULT outline: bank utilization {utilization:.1f}%, aspect {outline["aspect"]:.3f}, channels {channels} um, layers held')
+    figures = [f'bank utilization {utilization:.1f}%']
+    if args.bank_area:
+        figures.append(f'bank {bank_area:,.0f} um2')
+    if args.max_width is not None or args.max_area is not None:
+        figures.append(f'die {outline["width"]:.2f} x {outline["height"]:.2f} um, {outline["area"]:,.0f} um2')
+    figures += [f'aspect {outline["aspect"]:.3f}', f'channels {channels} um', 'layers held']
+    print('RESULT outline: ' + ', '.join(figures))
     return 0
 
 
