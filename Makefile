@@ -20,10 +20,10 @@ help:
 	@echo "ci-flow ci-floorplan-check"
 
 # Every sign-off run, then every project check, from a clean checkout: the layouts, views and GDS of
-# both levels, the ECO'd top, the 900 MHz grade, the low-power build and the spare build are built
-# first. Both halves run, and either failing fails the whole.
+# both levels, the ECO'd top, the 900 MHz grade, the low-power build, the spare build and the narrow
+# derivative are built first. Both halves run, and either failing fails the whole.
 SPEED_GRADES := 900
-BUILD_VARIANTS := lp spare
+BUILD_VARIANTS := lp spare narrow
 .PHONY: signoff grade-layouts variant-layouts
 signoff: layouts bank-gds top-gds eco-gds
 	for grade in $(SPEED_GRADES); do $(MAKE) GRADE=$$grade grade-layouts || exit 1; done
@@ -37,6 +37,7 @@ signoff: layouts bank-gds top-gds eco-gds
 # The spare build's include ECO 2's top and the patched synthesis that its sign-off reads.
 grade-layouts variant-layouts: layouts bank-gds top-gds
 variant-layouts: $(if $(filter spare,$(VARIANT)),abort-gds abort-synth)
+variant-layouts: $(if $(filter narrow,$(VARIANT)),abort-src)
 
 # Hand-off views of both levels for the chip's integration: GDS, abstract LEF, Liberty at SS, TT and
 # FF, the routed netlist, extracted SPEF and the constraints of both modes. The top's netlist
@@ -49,6 +50,8 @@ else ifeq ($(VARIANT),lp)
 RELEASE ?= 1.3
 else ifeq ($(VARIANT),spare)
 RELEASE ?= 1.5
+else ifeq ($(VARIANT),narrow)
+RELEASE ?= 1.6
 else
 RELEASE ?= 1.1
 endif
@@ -93,7 +96,7 @@ handoff: layouts bank-gds $(HANDOFF_TOP_FINAL).gds $(HANDOFF_TOP_LIBS)
 	python3 flow/handoff/pins.py --top-def $(HANDOFF_TOP_FINAL).def --top-netlist $(HANDOFF_TOP_FINAL).v \
 	  --bank-def $(BANK_DIR)/final/rcb_bank.def --bank-netlist $(BANK_DIR)/final/rcb_bank.v --out $(HANDOFF_DIR)/pins
 	$(if $(GRADE),$(GRADE_HANDOFF_SDC))
-	echo "release $(RELEASE)$(if $(GRADE), $(GRADE_NAME))$(if $(filter lp,$(VARIANT)), (low-power build at 800 MHz))$(if $(filter spare,$(VARIANT)), (low-power build at 800 MHz with spare cells$(if $(filter 1.5,$(RELEASE)),$(comma) ECO 2: ERROR.ABORT in metal only)))" > $(HANDOFF_DIR)/RELEASE
+	echo "release $(RELEASE)$(if $(GRADE), $(GRADE_NAME))$(if $(filter lp,$(VARIANT)), (low-power build at 800 MHz))$(if $(filter spare,$(VARIANT)), (low-power build at 800 MHz with spare cells$(if $(filter 1.5,$(RELEASE)),$(comma) ECO 2: ERROR.ABORT in metal only)))$(if $(filter narrow,$(VARIANT)), (release 1.5's function in the narrow outline for a 285 um slot))" > $(HANDOFF_DIR)/RELEASE
 	cd $(HANDOFF_DIR) && sha256sum RELEASE */* > SHA256SUMS && cat SHA256SUMS
 
 # The README's layout pictures, scaled down from the final layouts' pictures. With GRADE=900 or

@@ -58,6 +58,14 @@ FOURSTATE_DIR := $(CHECKS_DIR)/fourstate
 FOURSTATE_FILES := $(PACKAGE) $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/bank/*.sv)) \
   $(sort $(wildcard rtl/top/*.sv)) $(sort $(wildcard sim/models/*.sv)) checks/fourstate_tb.sv
 
+# The narrow derivative has release 1.5's function, so its run reads ECO 2's patched copy.
+ifeq ($(VARIANT),narrow)
+FOURSTATE_FILES = build/abort/src/rtl/rcb_pkg.sv $(sort $(wildcard build/abort/src/rtl/common/*.sv)) \
+  $(sort $(wildcard build/abort/src/rtl/bank/*.sv)) $(sort $(wildcard build/abort/src/rtl/top/*.sv)) \
+  $(sort $(wildcard sim/models/*.sv)) checks/fourstate_tb.sv
+check-fourstate: build/abort/src/applied
+endif
+
 .PHONY: check-fourstate
 check-fourstate:
 	rm -rf $(FOURSTATE_DIR) && mkdir -p $(FOURSTATE_DIR)
@@ -109,6 +117,12 @@ check-slvt:
 
 # OUTLINE AND LAYERS
 OUTLINE_DIR := $(CHECKS_DIR)/outline
+OUTLINE_LIMITS :=
+
+# The narrow build's slot width, aspect and die areas, as its limits give them.
+ifeq ($(VARIANT),narrow)
+OUTLINE_LIMITS := --max-width 285.0 --aspect 1.0 1.3 --max-area 103500 --bank-area 18500 18900
+endif
 
 .PHONY: check-outline
 check-outline:
@@ -117,7 +131,7 @@ check-outline:
 	$(call need_files,$(TOP_FINAL).def,top-final)
 	$(call take_copies,$(OUTLINE_DIR),$(BANK_FINAL).def $(TOP_FINAL).def $(BANK_LEF) $(BANK_NETLIST))
 	python3 checks/outline_check.py --bank-def $(OUTLINE_DIR)/rcb_bank.def --top-def $(OUTLINE_DIR)/rcb_top.def \
-	  --bank-synth $(OUTLINE_DIR)/$(notdir $(BANK_NETLIST)) \
+	  --bank-synth $(OUTLINE_DIR)/$(notdir $(BANK_NETLIST)) $(OUTLINE_LIMITS) \
 	  $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS) $(OUTLINE_DIR)/$(notdir $(BANK_LEF)),--lef $(lef))
 
 # IR SPLIT

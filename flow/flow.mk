@@ -107,6 +107,11 @@ SPARE_FILES := $(SPARE_KIT)
 BANK_VARIANT_SETTINGS += $(BANK_SPARES)
 TOP_VARIANT_SETTINGS := $(TOP_SPARES)
 endif
+# In the narrow top the front end runs 93 um along the strip beside the decision memory, so its hclk
+# cluster goes to the middle of that run (Narrow outline in the plan).
+ifeq ($(VARIANT),narrow)
+TOP_VARIANT_SETTINGS += SPARE_CONTROL_MIDDLE=u_host.u_front
+endif
 
 $(LANES_DIR)/%/rcb_pkg.sv: rtl/rcb_pkg.sv
 	mkdir -p $(dir $@)
@@ -300,16 +305,26 @@ ci-flow: bank-flow-check bank-equiv
 FLOORPLAN_CHECK := python3 checks/floorplan_check.py --platform $(PLATFORM_DIR)
 
 # The plan's spare clusters (grid, control), their reach and the registers that it covers.
+BANK_SPARE_CLUSTERS := 18 3
+TOP_SPARE_CLUSTERS := 14 4
+
+# The narrow bank's 4 x 5 tiles are 28.1 x 32.0 um, and the four tiles on the west and middle sum pairs
+# get none. Tiles g2_3 and g2_4 are exactly a quarter free, so moving the east sum pair by 0.05 um
+# changes the count. The top keeps its 2 x 7 tiles over the spine.
+ifeq ($(VARIANT),narrow)
+BANK_SPARE_CLUSTERS := 16 3
+endif
+
 SPARE_CHECK := python3 checks/spare_check.py --kit $(SPARE_KIT) --platform $(PLATFORM_DIR) --reach 25
-BANK_SPARE_PLAN := --level bank --clusters 18 3 --control-units $(BANK_SPARE_UNITS) --control-registers $(BANK_SPARE_UNITS) u_record
-TOP_SPARE_PLAN := --level top --clusters 14 4 --control-units $(TOP_SPARE_UNITS) --control-clocks $(TOP_SPARE_CLOCKS) \
+BANK_SPARE_PLAN := --level bank --clusters $(BANK_SPARE_CLUSTERS) --control-units $(BANK_SPARE_UNITS) --control-registers $(BANK_SPARE_UNITS) u_record
+TOP_SPARE_PLAN := --level top --clusters $(TOP_SPARE_CLUSTERS) --control-units $(TOP_SPARE_UNITS) --control-clocks $(TOP_SPARE_CLOCKS) \
   --clock-reach 60 --control-registers u_host u_window u_drain_seq u_floor_count --between rcb_bank
 .PHONY: ci-floorplan-check floorplan-check-bank floorplan-check-top
 ci-floorplan-check: floorplan-check-bank floorplan-check-top
 
 floorplan-check-bank: $(BANK_DIR)/4_place.odb
-	$(FLOORPLAN_CHECK) --level bank --def $(BANK_DIR)/4_place.def --flow flow/rcb_bank
-	$(if $(filter spare,$(VARIANT)),$(SPARE_CHECK) $(BANK_SPARE_PLAN) --def $(BANK_DIR)/4_place.def --placed $(BANK_DIR)/4_1_global.def)
+	$(FLOORPLAN_CHECK) --level bank --def $(BANK_DIR)/4_place.def --flow flow/rcb_bank --settings '$(BANK_VARIANT_SETTINGS)'
+	$(if $(filter spare narrow,$(VARIANT)),$(SPARE_CHECK) $(BANK_SPARE_PLAN) --def $(BANK_DIR)/4_place.def --placed $(BANK_DIR)/4_1_global.def)
 
 floorplan-check-top: $(TOP_DIR)/4_place.odb
 	$(FLOORPLAN_CHECK) --level top --def $(TOP_DIR)/4_place.def --flow flow/rcb_top --lef $(BANK_LEF)
@@ -318,9 +333,9 @@ floorplan-check-top: $(TOP_DIR)/4_place.odb
 # Each level's final layout drawn by OpenROAD from its DEF. The spare build's pictures cover the die
 # exactly and ring each spare cluster in yellow.
 KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-PICTURE_SCRIPT := $(if $(filter spare,$(VARIANT)),flow/picture_die.tcl,flow/lib/picture.tcl)
+PICTURE_SCRIPT := $(if $(filter spare narrow,$(VARIANT)),flow/picture_die.tcl,flow/lib/picture.tcl)
 # $(call mark_spares,picture,def)
-mark_spares = $(if $(filter spare,$(VARIANT)),convert $(1) -fill none -stroke yellow -strokewidth 10 \
+mark_spares = $(if $(filter spare narrow,$(VARIANT)),convert $(1) -fill none -stroke yellow -strokewidth 10 \
   -draw "$$(python3 flow/picture_marks.py --def $(2) | paste -sd ' ' -)" $(1))
 
 .PHONY: pictures

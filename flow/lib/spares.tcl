@@ -136,6 +136,12 @@ proc spare_sites {tile min_free units halo between} {
         regsub -all {\.} $name _ cluster
         set cx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
         set cy [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+        # A unit drawn out along a strip gets its cluster at the middle of its registers' extent, which
+        # keeps the farthest register nearer than the mean place does.
+        if {$name in [setting SPARE_CONTROL_MIDDLE]} {
+            set cx [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+            set cy [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+        }
         set reach [expr {20 * $unit}]
         set box [list [expr {$cx - $reach}] [expr {$cy - $reach}] [expr {$cx + $reach}] [expr {$cy + $reach}]]
         lassign [spare_nearest $box $cx $cy $step $area $blockers] share point
