@@ -98,6 +98,11 @@ def kind_of(cluster):
     return 'grid' if re.match(r'^g\d+_\d+$', cluster) else 'control'
 
 
+def of_unit(cluster, unit_cluster):
+    """A unit's cluster, or the northern one of a unit that the flow split in two."""
+    return cluster in (unit_cluster, unit_cluster + '_north')
+
+
 def report_used(spares, used):
     by_cluster = defaultdict(list)
     for name in used:
@@ -195,7 +200,8 @@ def check_ties(design, pins, spares, report, clock, clocks, used=None):
                 continue
             if FLOP.match(master) and pin == 'CLK':
                 root = clock_root(design, name, {})
-                if root != clocks.get(cluster, clock):
+                own = [name for unit, name in clocks.items() if of_unit(cluster, unit)]
+                if root != (own[0] if own else clock):
                     unclocked.append(f'{name} clocked from {root}')
                 else:
                     leaves.append((name, net, root))
@@ -351,7 +357,7 @@ def check_clock_reach(design, sizes, spares, report, clocks, reach, used=None):
     for unit, clock in clocks.items():
         cluster = unit.replace('.', '_')
         flops = [name for name, (owner, short) in spares.items()
-                 if owner == cluster and FLOP.match(design.components[name]['master'])]
+                 if of_unit(owner, cluster) and FLOP.match(design.components[name]['master'])]
         registers = [name for name, part in design.components.items()
                      if FLOP.match(part['master']) and name.startswith(unit + '.')]
         if not flops or not registers:

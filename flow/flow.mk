@@ -107,10 +107,10 @@ SPARE_FILES := $(SPARE_KIT)
 BANK_VARIANT_SETTINGS += $(BANK_SPARES)
 TOP_VARIANT_SETTINGS := $(TOP_SPARES)
 endif
-# In the narrow top the front end runs 93 um along the strip beside the decision memory, so its hclk
-# cluster goes to the middle of that run (Narrow outline in the plan).
+# In the narrow top the front end runs about 95 um along the strip beside the decision memory, so it gets
+# two hclk clusters, one for each half (Narrow outline in the plan).
 ifeq ($(VARIANT),narrow)
-TOP_VARIANT_SETTINGS += SPARE_CONTROL_MIDDLE=u_host.u_front
+TOP_VARIANT_SETTINGS += SPARE_CONTROL_SPLIT=u_host.u_front
 endif
 
 $(LANES_DIR)/%/rcb_pkg.sv: rtl/rcb_pkg.sv
@@ -313,6 +313,7 @@ TOP_SPARE_CLUSTERS := 14 4
 # changes the count. The top keeps its 2 x 7 tiles over the spine.
 ifeq ($(VARIANT),narrow)
 BANK_SPARE_CLUSTERS := 16 3
+TOP_SPARE_CLUSTERS := 14 5
 endif
 
 SPARE_CHECK := python3 checks/spare_check.py --kit $(SPARE_KIT) --platform $(PLATFORM_DIR) --reach 25

@@ -122,31 +122,34 @@ proc spare_sites {tile min_free units halo between} {
     }
     puts "spares: $columns x $rows tiles of [format %.1f [expr {$width / $unit}]] x [format %.1f [expr {$height / $unit}]] um"
 
-    # A control unit's cluster goes to the free point nearest the mean place of its registers.
+    # A control unit's cluster goes to the free point nearest the mean place of its registers. A unit
+    # drawn out along a strip (SPARE_CONTROL_SPLIT) gets two, at the mean places of its southern and
+    # northern halves, so that its far registers keep a flop of their own clock within reach.
     foreach name $units {
-        set xs {}
-        set ys {}
+        set places {}
         foreach inst [$block getInsts] {
             if {![string match $name.* [$inst getName]] || ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
-            lassign [$inst getLocation] x y
-            lappend xs $x
-            lappend ys $y
+            lappend places [$inst getLocation]
         }
-        if {![llength $xs]} { error "spares: no registers in $name" }
+        if {![llength $places]} { error "spares: no registers in $name" }
         regsub -all {\.} $name _ cluster
-        set cx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-        set cy [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-        # A unit drawn out along a strip gets its cluster at the middle of its registers' extent, which
-        # keeps the farthest register nearer than the mean place does.
-        if {$name in [setting SPARE_CONTROL_MIDDLE]} {
-            set cx [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
-            set cy [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+        set groups [list $cluster $places]
+        if {$name in [setting SPARE_CONTROL_SPLIT]} {
+            set places [lsort -integer -index 1 $places]
+            set half [expr {[llength $places] / 2}]
+            set groups [list $cluster [lrange $places 0 [expr {$half - 1}]] ${cluster}_north [lrange $places $half end]]
         }
-        set reach [expr {20 * $unit}]
-        set box [list [expr {$cx - $reach}] [expr {$cy - $reach}] [expr {$cx + $reach}] [expr {$cy + $reach}]]
-        lassign [spare_nearest $box $cx $cy $step $area $blockers] share point
-        if {$point eq ""} { error "spares: no free point within 20 um of $name" }
-        lappend sites [list $cluster control {*}$point]
+        foreach {group members} $groups {
+            set xs [lmap place $members { lindex $place 0 }]
+            set ys [lmap place $members { lindex $place 1 }]
+            set cx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+            set cy [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+            set reach [expr {20 * $unit}]
+            set box [list [expr {$cx - $reach}] [expr {$cy - $reach}] [expr {$cx + $reach}] [expr {$cy + $reach}]]
+            lassign [spare_nearest $box $cx $cy $step $area $blockers] share point
+            if {$point eq ""} { error "spares: no free point within 20 um of $name" }
+            lappend sites [list $group control {*}$point]
+        }
     }
     return $sites
 }
@@ -158,7 +161,7 @@ proc create_spare_cluster {site kit clock_net} {
     foreach entry [setting SPARE_CONTROL_CLOCKS] {
         lassign [split $entry =] unit clock
         regsub -all {\.} $unit _ unit
-        if {$unit eq [lindex $site 0]} { set clock_net [[$block findBTerm $clock] getNet] }
+        if {[lindex $site 0] in [list $unit ${unit}_north]} { set clock_net [[$block findBTerm $clock] getNet] }
     }
     set db [ord::get_db]
     set unit [$block getDbUnitsPerMicron]
