@@ -290,6 +290,46 @@ writes release 1.4's from the same checkout.
   constraints of both modes, the budget tables and all bank views. The top's netlist, SPEF, Liberty
   views and GDS are new.
 
+Release 1.6: narrow outline
+---------------------------
+
+Release 1.6 is a derivative for a chip whose slot is at most 285.0 um wide. Its function, registers
+and latencies are release 1.5's (the RTL with ECO 1's and ECO 2's changes), synthesized again and laid
+out at both levels in a narrower, taller outline (`Retry combiner plan`, *Narrow outline*). ``make
+handoff VARIANT=narrow`` writes its views to ``build/narrow/handoff/``; the released views of the
+full-width outline are unchanged and still built from the same checkout.
+
+==========================  ======================  ======================
+Item                        Release 1.5             Release 1.6
+==========================  ======================  ======================
+top die                     302.24 x 338.14 um      284.96 x 349.00 um
+bank die                    123.12 x 153.36 um      114.48 x 162.00 um
+bank inset                  9.72 um                 6.5 um
+``rc_*`` (west, M4)         164.412 to 173.772 um   169.836 to 179.196 um
+``det_*`` (east, M4)        163.836 to 174.300 um   169.260 to 179.724 um
+north row (M5)              128.124 to 171.708 um   119.484 to 163.068 um
+``ldpc_s_*`` (south, M5)    144.156 to 171.708 um   135.516 to 163.068 um
+==========================  ======================  ======================
+
+* Pins: every top pin keeps its edge, layer, order and pitch. The west and east rows move 5.424 um up
+  with the channel's middle, and the north and south rows 8.64 um west with the spine. The new pin
+  files for the read channel, detector, buffer manager, LDPC decoder and fabric are in the hand-off's
+  ``pins/`` folder. The bank's pins are release 1.5's, offset for offset.
+* Unchanged, byte for byte release 1.5's files: the constraints of both modes and the budget tables.
+  The LEF of both levels, every netlist, SPEF, Liberty view and GDS are new. The bank's port budgets are
+  the same set (750 ps in and out), so the top's timing against the banks keeps its form.
+* Firmware sees no difference: the ``ID`` register, every register and bit (``ERROR.ABORT``
+  included), the drain latency of nine cycles and the LDPC bus's two cycles are release 1.5's.
+* Telling the outlines apart: the chip's floorplan reads the top LEF's ``SIZE`` (284.96 by 349 against
+  302.24 by 338.14), and the hand-off's ``RELEASE`` file names release 1.6 and the narrow outline. The
+  two cannot be told apart through the register bus, so a chip that can take either must record the
+  choice in its own netlist.
+* Test: the chains keep their ports and order of units, but their lengths and flops follow the new
+  placement, so patterns must be made again from release 1.6's netlists. The top's spares are 19
+  clusters (two for the register bus front end on ``hclk``), the bank's 19 clusters (16 grid and 3
+  control).
+* Power and IR: the power grid keeps its pitches, with supply at the M9 straps every 50 um as before.
+
 Test
 ----
 

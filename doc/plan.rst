@@ -1547,6 +1547,17 @@ Port budgets
    path after the tree and at sign-off; if it falls under +50 ps, the buffers on it are swapped to LVT
    in the ECO stage, as the trace in abort-01 did in memory (+179.8 ps).
 
+Spare cells
+   The kit, tile sizes and control units are release 1.4's. In the bank the 30 um tiles become 4 x 5
+   tiles of 28.1 x 32.0 um, and the four tiles over the west and middle sum pairs are less than a quarter
+   free, so the bank has 16 grid clusters (release 1.5: 18) and 3 control clusters. The top's tiles over
+   the spine stay 2 x 7, now 26.0 x 49.5 um, 14 grid clusters. This paragraph was added after the first
+   layouts (run record narrow-01). There the front end's registers ran about 95 um along the strip
+   beside the decision memory, and with its one hclk cluster at their mean place the farthest was
+   64.3 um away, against the 60 um that release 1.4 set for spare flops on ``hclk``. The narrow top
+   therefore gives the front end two clusters, at the mean places of its southern and northern
+   halves (``SPARE_CONTROL_SPLIT``), so it has 5 control clusters and 19 in all.
+
 Power and hold cells
    ==============================  ===============  ===============================
    Figure                          Release 1.5      Release 1.6, expected

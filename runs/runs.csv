@@ -45,3 +45,7 @@ bank-spare-01,2026-12-24,bank,7_eco,77.7,0.0,12.0,2,0,3452.9,23442,3.5,53.5
 bank-spare-02,2026-12-24,bank,7_eco,42.8,0.0,10.8,2,0,3442.4,23576,3.5,53.5
 top-spare-01,2026-12-24,top,7_eco,101.9,0.0,14.8,7,0,1979.8,14362,0.7,81.0
 top-abort-01,2026-12-24,top,8_abort,101.9,0.0,14.8,0,0,1979.8,14362,0.7,81.0
+bank-narrow-01,2026-12-24,bank,7_eco,41.3,0.0,11.0,2,0,3433.7,23407,3.8,54.4
+top-narrow-01,2026-12-24,top,7_eco,112.0,0.0,14.6,,0,,14687,0.5,81.9
+top-narrow-02,2026-12-24,top,7_eco,127.1,0.0,16.7,,0,,13996,,
+top-narrow-03,2026-12-24,top,7_eco,57.5,0.0,16.6,7,0,1966.9,14061,0.1,81.8
