@@ -36,6 +36,19 @@ rcb_bank_lp,setup_slack_ns,0.063967
 rcb_bank_lp,synth_cells,20717
 rcb_bank_lp,timed_endpoints,19334
 rcb_bank_lp,wire_length_um,154405
+rcb_bank_narrow,cell_area_um2,3437.64
+rcb_bank_narrow,core_area_um2,17953.2
+rcb_bank_narrow,die_area_um2,18545.8
+rcb_bank_narrow,excepted_endpoints,0
+rcb_bank_narrow,exceptions,2
+rcb_bank_narrow,hold_slack_ns,0.01039
+rcb_bank_narrow,logic_power_mw,3.27995
+rcb_bank_narrow,period_ns,1.25
+rcb_bank_narrow,power_mw,32.0011
+rcb_bank_narrow,setup_slack_ns,0.050194
+rcb_bank_narrow,synth_cells,20717
+rcb_bank_narrow,timed_endpoints,19334
+rcb_bank_narrow,wire_length_um,156659
 rcb_bank_spare,cell_area_um2,3457.08
 rcb_bank_spare,core_area_um2,18289.2
 rcb_bank_spare,die_area_um2,18881.7
@@ -141,6 +154,26 @@ rcb_top_lp,setup_slack_ns,0.165253
 rcb_top_lp,synth_cells,9048
 rcb_top_lp,timed_endpoints,16400
 rcb_top_lp,wire_length_um,280163
+rcb_top_narrow,bench_cycles,68857
+rcb_top_narrow,bench_drain_latency_max_cycles,9
+rcb_top_narrow,bench_drain_latency_min_cycles,9
+rcb_top_narrow,bench_positions_per_cycle,4
+rcb_top_narrow,cell_area_um2,1969.66
+rcb_top_narrow,core_area_um2,98040.4
+rcb_top_narrow,die_area_um2,99451
+rcb_top_narrow,die_aspect,1.22473
+rcb_top_narrow,drain_latency_spread_cycles,0
+rcb_top_narrow,excepted_endpoints,2046
+rcb_top_narrow,exceptions,15
+rcb_top_narrow,hold_slack_ns,0.015776
+rcb_top_narrow,logic_power_mw,4.52518
+rcb_top_narrow,max_delays_ns,11.25
+rcb_top_narrow,period_ns,1.25
+rcb_top_narrow,power_mw,143.094
+rcb_top_narrow,setup_slack_ns,0.06487
+rcb_top_narrow,synth_cells,9063
+rcb_top_narrow,timed_endpoints,16405
+rcb_top_narrow,wire_length_um,284041
 rcb_top_spare,bench_cycles,68857
 rcb_top_spare,bench_drain_latency_max_cycles,9
 rcb_top_spare,bench_drain_latency_min_cycles,9
