@@ -6,6 +6,118 @@ Later releases keep release 1.0's outline, pins and pin order, so that their vie
 ones in the chip, and the older releases still build byte for byte from the current checkout
 (``runs/spare-02.rst``).
 
+Release 1.6
+-----------
+
+Release 1.6 is a derivative for a chip whose slot is at most 285.0 um wide. It is release 1.5's
+function, synthesized again from the RTL with ECO 1's and ECO 2's patches, laid out at both levels in
+a narrower and taller outline with the spare build's settings (plan, *Narrow outline*). The released
+full-width builds are unchanged beside it. ``make VARIANT=narrow`` builds it under ``build/narrow/``;
+the bank's outline is the only new setting, and the top's floorplan, pin rows, grid and spares follow
+from the bank's size by the released scripts. The sign-off configurations
+``signoff/rcb_bank_narrow.toml`` and ``signoff/rcb_top_narrow.toml`` include the derivative's locked
+limits (die width at most 285.0 um, aspect 1.0 to 1.3 as height over width, die area at most
+103,500 um2) and release 1.4's logic-power goals and benches, with no ``[frozen]`` table. The runs are
+in ``runs/narrow-01.rst`` (layouts) and ``runs/narrow-02.rst`` (sign-off and release).
+
+.. figure:: images/rcb_top_narrow.png
+   :width: 360
+
+   The narrow top, 284.96 x 349.00 um, with its spare clusters ringed in yellow.
+
+.. figure:: images/rcb_bank_narrow.png
+   :width: 240
+
+   The narrow bank, 114.48 x 162.00 um: the four sum macros along the die-boundary edge, the segment
+   buffers by the pin band at the east edge, spare clusters ringed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 17 17 17 17
+
+   * - Figure
+     - Bank 1.5
+     - Bank 1.6
+     - Top 1.5
+     - Top 1.6
+   * - die
+     - 123.12 x 153.36 um
+     - 114.48 x 162.00 um
+     - 302.24 x 338.14 um
+     - 284.96 x 349.00 um
+   * - die area, aspect (height over width)
+     - 18,882 um2
+     - 18,546 um2
+     - 102,199 um2, 1.119
+     - 99,451 um2, 1.225
+   * - power on the workload at TT
+     - 32.030 mW
+     - 32.001 mW
+     - 143.199 mW
+     - 143.094 mW
+   * - logic power (goal: at most 3.3407 and 4.5629 mW)
+     - 3.317 mW
+     - 3.280 mW
+     - 4.513 mW
+     - 4.525 mW
+   * - setup at SS, TT, FF
+     - +83.8, +191.4, +245.7 ps
+     - +50.2, +184.1, +242.6 ps
+     - +101.5, +269.2, +347.8 ps
+     - +64.9, +270.5, +334.5 ps
+   * - hold at SS, TT, FF
+     - +36.7, +22.2, +11.5 ps
+     - +27.9, +19.4, +10.4 ps
+     - +40.0, +24.5, +13.5 ps
+     - +43.5, +27.8, +15.8 ps
+   * - flat timing, setup (SS) and hold (FF)
+     -
+     -
+     - +81.6, +12.0 ps
+     - +41.3, +11.0 ps
+   * - clock latency, port skew
+     - 217.2, 8.5 ps
+     - 217.3, 11.4 ps
+     - 374.6, 21.5 ps
+     - 374.7, 15.8 ps
+   * - SLVT share of cells
+     - 3.5%
+     - 3.8%
+     - 0.7%
+     - 0.5%
+   * - static IR drop (share)
+     - 0.42% (1.0%)
+     - 0.39% (1.0%)
+     - 1.68% (2.0%)
+     - 1.63% (2.0%)
+   * - cell area, hold cells, clock tree buffers
+     - 3,457 um2, 780, 218
+     - 3,438 um2, 762, 191
+     - 1,982 um2, 1,961, 117
+     - 1,970 um2, 1,761, 129
+   * - spare clusters (grid, control)
+     - 18, 3
+     - 16, 3
+     - 14, 4
+     - 14, 5
+   * - LDPC bus: station spacing (median), repeaters, worst setup slack
+     -
+     -
+     - 303 um, 1,172, +622 ps
+     - 314 um, 1,167, +626 ps
+
+Release 1.5's columns are its sign-off runs (``rcb_bank_spare``, ``rcb_top_abort``) and release 1.4's
+placed cells, which ECO 2 kept. The bank's setup falls by 34 ps to +50.2 ps, on the inversion's
+multiplier with the covariance loop 0.7 ps behind (release 1.5's worst was ``scan_mode`` into the
+record address, at +83.8 ps), and flat timing, which reads the bank's paths a few ps worse than the
+bank alone, gives +41.3 ps.
+The top's worst path is now the normalizer's rounding (+64.9 ps); ``scan_en`` into the front end is at
++115.2 ps. Figures through the SRAM macros rest on their typical-only views and are estimates.
+
+``make handoff VARIANT=narrow`` writes release 1.6's views to ``build/narrow/handoff/``. The
+integration notes (`Retry combiner integration notes`, *Release 1.6*) list the pins that move and how
+the chip tells the two outlines apart.
+
 Release 1.5
 -----------
 

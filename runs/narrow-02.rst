@@ -1,0 +1,111 @@
+narrow-02: sign-off of the narrow derivative, release 1.6
+=========================================================
+
+The layouts of narrow-01 (bank-narrow-01, top-narrow-03) signed off with ``signoff run --record`` on
+each configuration, then every project check with ``VARIANT=narrow``, the hand-off, CI on a fresh
+clone with nothing else running, and the release run from a clean checkout.
+
+Sign-off
+--------
+
+::
+
+  SIGNOFF PASS rcb_bank_narrow: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS rcb_top_narrow: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+  figures: ... die_area_um2=99451 ... setup_slack_ns=0.06487 hold_slack_ns=0.015776 ... die_aspect=1.2247 logic_power_mw=4.5252
+
+The first bank run, before ``--record``, had failed only its record item (``runs/signoff.csv has no
+row for rcb_bank_narrow``), with the same figures. Every other item passed the first time at both
+levels, the new outline goals among them (die width 284.96 um, aspect 1.225, die area 99,451 um2, bank
+18,546 um2).
+
+=====================================  ====================  ====================  ====================  ====================
+Figure                                 Bank 1.5              Bank 1.6              Top 1.5               Top 1.6
+=====================================  ====================  ====================  ====================  ====================
+setup at SS, TT, FF (func)             +83.8, +191.4,        +50.2, +184.1,        +101.5, +269.2,       +64.9, +270.5,
+                                       +245.7 ps             +242.6 ps             +347.8 ps             +334.5 ps
+hold at SS, TT, FF                     +36.7, +22.2, +11.5   +27.9, +19.4, +10.4   +40.0, +24.5, +13.5   +43.5, +27.8, +15.8
+setup in shift mode at SS              +5,586.7 ps           +5,572.5 ps           +5,413.7 ps           +5,398.4 ps
+worst setup path                       ``scan_mode`` to      ``u_invert``          ``scan_en`` to        ``u_norm`` rounding
+                                       ``rec_addr``          multiplier            ``ahb_hresp`` SE      (15 full adders)
+``scan_en`` to ``ahb_hresp`` SE                                                    +101.5 ps             +115.2 ps
+clock latency, skew, port skew         217.2, 15.9, 8.5 ps   217.3, 22.7, 11.4 ps  374.6, 33.4, 21.5 ps  374.7, 24.7, 15.8 ps
+power on the workload at TT            32.030 mW             32.001 mW             143.199 mW            143.094 mW
+logic power (goal 3.3407, 4.5629 mW)   3.317 mW              3.280 mW              4.513 mW              4.525 mW
+static IR drop (share)                 0.42% (1.0%)          0.39% (1.0%)          1.68% (2.0%)          1.63% (2.0%)
+cell area                              3,457 um2             3,438 um2             1,982 um2             1,970 um2
+wire length                            156,078 um            156,659 um            280,650 um            284,041 um
+mutants                                93.3%                 93.3%                 86.7%                 86.7%
+=====================================  ====================  ====================  ====================  ====================
+
+Release 1.5's columns are its sign-off runs of ``rcb_bank_spare`` and ``rcb_top_abort``. Against the
+plan's expectations (plan, *Narrow outline*):
+
+* Logic power came out under release 1.5's in the bank (3.280 against 3.317 mW), not over it. The bank
+  has two grid clusters fewer (2 spare flops and their tree branches), 27 fewer clock buffers and 18
+  fewer hold cells. The top drew 0.012 mW more, inside the plan's range, with 0.038 mW left to its goal.
+* The IR drop fell at both levels instead of rising by the area ratio (0.39 against 0.43% planned in
+  the bank, 1.63 against 1.72% at the top). Sign-off reads the worst point, which moved with the
+  placement, so the area ratio was too coarse a guide.
+* The top's port skew (15.8 ps) and tree are tighter than release 1.5's, with the same latency.
+* ``scan_en`` into the front end kept +115.2 ps, over the plan's +50 ps mark, so no buffer on it was
+  swapped.
+* The bank lost 33.6 ps of setup, mostly on its longest internal paths (the inversion's multiplier
+  and the covariance loop are within 0.7 ps of each other); it kept its 10 ps setup margin in the
+  flow. Flat timing reads +41.3 ps.
+
+Project checks
+--------------
+
+Each ``make VARIANT=narrow check-*`` on the final layouts:
+
+::
+
+  RESULT scan rcb_bank: 4 chains of 870 to 870 flops shift 128 bits through
+  RESULT four-state: 254 clk and 124 hclk cycles watched, 0 unknown, 8 drain responses, 12 LDPC beats
+  RESULT flat timing: setup WNS 41.3 ps (func ss), hold WNS 11.0 ps (func ff)
+  RESULT slvt: rcb_bank 3.8%, rcb_top 0.5%
+  RESULT outline: bank utilization 55.0%, bank 18,546 um2, die 284.96 x 349.00 um, 99,451 um2, aspect 1.225, channels 11.98, 11.98 um, layers held
+  RESULT ir split: rcb_bank 0.39%, rcb_top 1.63%
+  RESULT spares bank: pass, 19 clusters, 266 gates, 25 flops, 38 ties, reach 23.6 um
+  RESULT spares top: pass, 19 clusters, 266 gates, 29 flops, 38 ties, reach 20.9 um
+
+The four-state run reads ECO 2's patched RTL, as the derivative's function is release 1.5's. The
+outline check takes the slot width, the aspect as height over width, the die area and the bank's area
+range as options, and the floorplan check reads the bank's outline from its settings and the top's
+spine, channel and margins from its floorplan script. Each was seen to fail on bad copies of the
+narrow DEFs, kept outside the repository:
+
+::
+
+  outline, released spare top (302.24 um wide):  FAIL  die width 302.24 um, at most 285.0
+  outline, narrow top 375.00 um tall:            FAIL  die 284.96 x 375.00 um, aspect 1.316, allowed 1.0 to 1.3
+                                                 FAIL  die area 106,860 um2, at most 103,500
+  outline, u_bank1 moved 2 um east:              FAIL  banks in two aligned columns and two aligned rows
+  outline, narrow bank 166.32 um tall:           FAIL  bank die area 19,040 um2, allowed 18,500 to 18,900
+  floorplan, bank with wr_valid on the west:     FAIL  all 480 pins on M4 in the south half of the east edge (1 not, such as ['wr_valid'])
+  floorplan, bank 123.12 um wide:                FAIL  outline 123.12 x 162.00 um, aspect 0.760, as BANK_OUTLINE_UM sets it (114.48 x 162.00)
+  floorplan, top with rc_valid on the east:      FAIL  rc_*: 66 pins on the west edge inside the channel (1 not)
+  floorplan, top 285.96 um wide:                 FAIL  die width 285.96 um from the bank's 114.48 um: ... = 284.96
+
+The released builds' floorplan and outline checks give the same results as before. The spare check's
+handling of the split front end failed on a copy of the narrow top with the northern cluster's flop
+moved to a ``clk`` leaf (``every spare flop is clocked from clk, those of u_host_u_front from hclk (1
+not)``).
+
+Spine and LDPC ports
+--------------------
+
+The spine report is in narrow-01. Every crossing between the hub and the banks keeps more than 580 ps
+of setup slack and 64 ps of hold slack, and the LDPC bus between its stations +626 ps.
+
+Host unit bench
+---------------
+
+ECO 1's unit-bench patch now draws offset 0x03C as ``FLOOR_COUNT`` in the host bench's random
+transfers (``LAST`` and ``TOTAL`` read back, writes change nothing), and ``make eco-unit`` runs that
+bench. ECO 2's bench patch was regenerated on top of it. Seeds 1 to 3 pass in both copies (``host: 177
+passed, 0 failed`` in ECO 1's, 178 in ECO 2's), with 408 to 455 random transfers to 0x03C a run.
+Copies of the patched RTL with ``TOTAL`` one bit low, with 0x03C answering ``ERROR``, and with a
+write to 0x03C landing in ``DET_FLOOR`` each fail it (``host: 2 passed, 175 failed`` and so on); the
+old bench passed the first of these. The top bench is unchanged.

@@ -17,7 +17,9 @@ pictures, in [doc/releases.rst](doc/releases.rst).
 
 ## Status
 
-The current release is 1.5, at commit `7ca1fa9`. It is release 1.4 with one more register bit,
+Release 1.6 is a derivative for a chip slot at most 285.0 um wide: release 1.5's function laid out again
+at both levels in a 284.96 x 349.00 um outline (`make VARIANT=narrow`), signed off in
+`runs/narrow-02.rst`. The full-width line's current release is 1.5, at commit `7ca1fa9`. It is release 1.4 with one more register bit,
 `ERROR.ABORT`, made in metal only on the top from the spare cells by ECO 2: every cell, the base layers
 and M5 to M9 are release 1.4's. From a clean checkout of that commit, `make signoff` gives SIGNOFF PASS
 for the sign-off configurations of every release, `rcb_top_abort` among them, and every project check
@@ -41,10 +43,11 @@ Each configuration NAME is the sign-off file `signoff/NAME.toml`.
 | 1.3 | `91c087c` | release 1.1 at 800 MHz with clock gates, for less logic power | `rcb_bank_lp`, `rcb_top_lp` | [lp-03](runs/lp-03.rst) |
 | 1.4 | `526070c` | release 1.3 with spare gates and flops at both levels | `rcb_bank_spare`, `rcb_top_spare` | [spare-02](runs/spare-02.rst) |
 | 1.5 | `7ca1fa9` | `ERROR.ABORT` by ECO 2 in metal only on release 1.4's routed top, bank unchanged | `rcb_top_abort` | [abort-01](runs/abort-01.rst), [abort-02](runs/abort-02.rst) |
+| 1.6 | see narrow-02 | release 1.5's function in a narrower outline for a 285 um slot, both levels laid out again | `rcb_bank_narrow`, `rcb_top_narrow` | [narrow-01](runs/narrow-01.rst), [narrow-02](runs/narrow-02.rst) |
 
 ## Targets
 
-Rows whose run is abort-02 are release 1.5's top, and rows whose run is spare-02 release 1.4's
+Figures after "1.6:" are the narrow derivative's (narrow-02). Rows whose run is abort-02 are release 1.5's top, and rows whose run is spare-02 release 1.4's
 figures, which release 1.5 keeps for its bank and, being metal-only, for its outline, cells and
 layers. Rows whose run is signoff-07 are release 1.0's figures for what later releases do not restate.
 Every release keeps release 1.0's outline and pins byte for byte. The check names the part of the run that gave the
@@ -55,22 +58,23 @@ table, with coverage, mutants and the hand-over, is under *Release 1.0* in
 
 | target | measured | check | run |
 |---|---|---|---|
-| 800 MHz at SS, setup with 5% OCV and 40 ps uncertainty | bank +83.8 ps (spare-02), top +101.5 ps (abort-02) | signoff | spare-02, abort-02 |
-| hold at SS and FF | bank +11.5 ps, top +13.5 ps (both at FF) | signoff | spare-02 |
-| flat timing with extracted parasitics across both levels | setup +81.6 ps (SS), hold +12.0 ps (FF) | check-flat-timing | spare-02 |
+| 800 MHz at SS, setup with 5% OCV and 40 ps uncertainty | bank +83.8 ps (spare-02), top +101.5 ps (abort-02); 1.6: bank +50.2 ps, top +64.9 ps | signoff | spare-02, abort-02, narrow-02 |
+| hold at SS and FF | bank +11.5 ps, top +13.5 ps (both at FF); 1.6: +10.4 ps, +15.8 ps | signoff | spare-02, narrow-02 |
+| flat timing with extracted parasitics across both levels | setup +81.6 ps (SS), hold +12.0 ps (FF); 1.6: +41.3 ps, +11.0 ps | check-flat-timing | spare-02, narrow-02 |
 | drain latency within 10 cycles, identical from every bank | 9 cycles on every response, spread 0 | bench (signoff goals) | signoff-07 |
 | line rate, four positions a cycle | 4.0 positions a cycle | bench `workload` | signoff-07 |
 | outline: rectangle, aspect 1.0 to 1.3 | 302.24 x 338.14 um, aspect 1.119 | check-outline | signoff-07 |
 | outline at 52% partition utilization (limits' goal) | bank 18,882 um2 (18,500 to 18,900), top 102,199 um2 (at most 103,000) | signoff goals | signoff-07 |
+| 1.6: slot at most 285.0 um wide, aspect 1.0 to 1.3 (height over width), die at most 103,500 um2 | 284.96 x 349.00 um, aspect 1.225, 99,451 um2; bank 18,546 um2 | signoff goals, check-outline | narrow-02 |
 | partitions 2x2 around the spine, channels at most 12 um | both channels 11.98 um | check-outline | signoff-07 |
-| SLVT at most 32% at each level | bank 3.5%, top 0.7% | check-slvt | spare-02 |
-| static IR within 3% (1.0% bank, 2.0% top) | bank 0.42%, top 1.68% | signoff ir, check-ir-split | spare-02 |
-| logic power 90% of release 1.1's (at most 3.3407 and 4.5629 mW) | bank 3.317 mW, top 4.513 mW | signoff goals | spare-02 |
-| a spare of each kind within 25 um of every control register | bank 20.3 um, top 23.7 um | check-spares | spare-02 |
+| SLVT at most 32% at each level | bank 3.5%, top 0.7%; 1.6: 3.8%, 0.5% | check-slvt | spare-02, narrow-02 |
+| static IR within 3% (1.0% bank, 2.0% top) | bank 0.42%, top 1.68%; 1.6: 0.39%, 1.63% | signoff ir, check-ir-split | spare-02, narrow-02 |
+| logic power 90% of release 1.1's (at most 3.3407 and 4.5629 mW) | bank 3.317 mW, top 4.513 mW; 1.6: 3.280 mW, 4.525 mW | signoff goals | spare-02, narrow-02 |
+| a spare of each kind within 25 um of every control register | bank 20.3 um, top 23.7 um; 1.6: 23.6 um, 20.9 um | check-spares | spare-02, narrow-02 |
 | full scan, 20 top-level chains | 20 chains, 78 to 870 flops, shift clean | check-scan | signoff-07 |
 | no unknown control output after reset | 0 unknown over 254 clk cycles | check-fourstate | signoff-07 |
 | 26 SRAMs | 26 (six a bank, two at the top) | signoff macros | signoff-07 |
-| DRC, LVS and the release bars at both levels | SIGNOFF PASS `rcb_bank_spare` and `rcb_top_spare`, also with `--release` | signoff | spare-02 |
+| DRC, LVS and the release bars at both levels | SIGNOFF PASS `rcb_bank_spare` and `rcb_top_spare`, also with `--release`; 1.6: `rcb_bank_narrow` and `rcb_top_narrow` | signoff | spare-02, narrow-02 |
 
 Figures through the SRAM macros rest on their typical-only views and are estimates.
 
@@ -78,24 +82,24 @@ Figures through the SRAM macros rest on their typical-only views and are estimat
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: model self-tests, unit benches, sign-off's lock, design, bench, coverage and mutant checks at both levels, the partition's flow through global placement with its equivalence proof, early sign-off of both levels, the floorplan, pin order and scan check of the placements, ECO 1's function checks and equivalence, and the lock and early sign-off of the 900 MHz grade, the low-power build and the spare build |
+| `bash .ci/run` | the test command: model self-tests, unit benches, sign-off's lock, design, bench, coverage and mutant checks at both levels, the partition's flow through global placement with its equivalence proof, early sign-off of both levels, the floorplan, pin order and scan check of the placements, ECO 1's function checks and equivalence, and the lock and early sign-off of the 900 MHz grade, the low-power build, the spare build and the narrow derivative |
 | `make bench` | the top-level testbench, twelve runs |
 | `make gate-bench` | the partition bench with the clock-gate checker bound in, every run from zeros and from a random start |
 | `make cases`, `make bank-cases` | regenerate `tests/cases/` from the reference model, and `tests/bank/` for the partition testbench |
 | `make bank-route top-route` | the layout of each level, stage by stage |
-| `make signoff` | the layouts of every release, their sign-off runs, and every project check (`check-scan`, `check-fourstate`, `check-flat-timing`, `check-slvt`, `check-outline`, `check-ir-split`, and `check-spares` for the spare build) on every top |
+| `make signoff` | the layouts of every release, their sign-off runs, and every project check (`check-scan`, `check-fourstate`, `check-flat-timing`, `check-slvt`, `check-outline`, `check-ir-split`, and `check-spares` for the spare and narrow builds) on every top |
 | `make handoff` | release 1.1's hand-off views in `build/handoff/` (`RELEASE=1.0` for release 1.0's): GDS, abstract LEF, Liberty at SS, TT and FF, routed netlist, extracted SPEF, both modes' constraints, the budget tables and the pin files |
-| `make GRADE=900 grade-layouts`, `make VARIANT=lp variant-layouts`, `make VARIANT=spare variant-layouts` | the layouts, views and GDS of both levels of release 1.2, 1.3 or 1.4, under `build/grade900/`, `build/lp/` or `build/spare/` |
-| `make GRADE=900 signoff-all`, and the same with `VARIANT=lp` or `VARIANT=spare` | that build's sign-off runs and every project check on its layouts |
-| `make handoff GRADE=900`, and the same with `VARIANT=lp` or `VARIANT=spare` | the hand-off views of release 1.2, 1.3 or 1.5 (`RELEASE=1.4` for release 1.4's), in that build's `handoff/` folder |
+| `make GRADE=900 grade-layouts`, `make VARIANT=lp variant-layouts`, and the same with `VARIANT=spare` or `VARIANT=narrow` | the layouts, views and GDS of both levels of release 1.2, 1.3, 1.4 or 1.6, under `build/grade900/`, `build/lp/`, `build/spare/` or `build/narrow/` |
+| `make GRADE=900 signoff-all`, and the same with `VARIANT=lp`, `VARIANT=spare` or `VARIANT=narrow` | that build's sign-off runs and every project check on its layouts |
+| `make handoff GRADE=900`, and the same with `VARIANT=lp`, `VARIANT=spare` or `VARIANT=narrow` | the hand-off views of release 1.2, 1.3, 1.5 (`RELEASE=1.4` for release 1.4's) or 1.6, in that build's `handoff/` folder |
 | `make VARIANT=spare abort-layout abort-equiv` | ECO 2's metal-only stage on release 1.4's routed top, and the project's own equivalence run (no answer on this netlist, see abort-02) |
 | `make abort-bench abort-unit abort-model-test` | ECO 2's patched top bench, unit benches and model tests, in the copy under `build/abort/src` |
 | `make VARIANT=spare abort-endpoint-report abort-layer-report abort-picture` | ECO 2's endpoints before and after, the GDS layers that changed, and the picture of its area |
 | `make eco-layout eco-equiv` | ECO 1's stage on the released routed top, and its netlist proved against the patched RTL |
-| `make eco-bench eco-unit eco-model-test` | the patched top bench, the floor counter's unit bench and the patched model's tests, in the copy under `build/eco/src` |
+| `make eco-bench eco-unit eco-model-test` | the patched top bench, the floor counter's and the register host's unit benches and the patched model's tests, in the copy under `build/eco/src` |
 | `make eco-leaf-report` | arrival at the released sinks of the clock leaves that took ECO 1's flops, before and after |
-| `make spine-report` | wire, repeaters and delay of the spine buses in the routed top, one path a bit |
-| `make readme-images` | the layout pictures in `doc/images/` from the final layouts. `GRADE=900`, `VARIANT=lp` and `VARIANT=spare` draw that build's pictures, the spare build's with each spare cluster ringed |
+| `make spine-report` | wire, repeaters and delay of the spine buses in the routed top, one path a bit (`VARIANT=narrow` for the derivative) |
+| `make readme-images` | the layout pictures in `doc/images/` from the final layouts. `GRADE=900`, `VARIANT=lp`, `VARIANT=spare` and `VARIANT=narrow` draw that build's pictures, the spare and narrow builds' with each spare cluster ringed |
 
 The sign-off command `signoff` is a tool this project needs, and only its SIGNOFF PASS counts as
 signed off. The synthesis, layout, simulation and equivalence tools, their versions and the step each
