@@ -97,7 +97,43 @@ Spine and LDPC ports
 --------------------
 
 The spine report is in narrow-01. Every crossing between the hub and the banks keeps more than 580 ps
-of setup slack and 64 ps of hold slack, and the LDPC bus between its stations +626 ps.
+of setup slack and 64 ps of hold slack, and the LDPC bus between its stations +626 ps. The LDPC ports
+against their 625 ps budgets were timed on the spine report's extracted copies of both tops, one
+corner a session, with the top's functional constraints (review N5):
+
+============================================  ===============  ===============
+Worst slack                                   Release 1.5      Release 1.6
+============================================  ===============  ===============
+``ldpc_n_*`` into the north station, SS       +258.6 ps        +270.3 ps
+``ldpc_s_*`` out of the south station, SS     +330.3 ps        +325.0 ps
+``ldpc_n_*`` into the north station, FF hold  +30.7 ps         +21.8 ps
+``ldpc_s_*`` out of the south station, FF     +39.4 ps         +49.9 ps
+============================================  ===============  ===============
+
+The later south station cost its outputs 5 ps of setup, as the review expected; the input hold
+margin fell by 9 ps with the north station's new placement. The script that read these figures was
+a one-off session outside the repository, so they are not rebuilt by make.
+
+CI
+--
+
+CI on a fresh clone with an empty ``HOME`` and nothing else running, at its default eight threads:
+
+=================================================================  ============  ========
+CI                                                                 Steps         Time
+=================================================================  ============  ========
+with the narrow steps, every variant's early sign-off in line      36 of 36      1,311 s
+the variants' early sign-off runs in the background                36 of 36      1,145 s
+=================================================================  ============  ========
+
+The narrow steps took 10 to 11 s (lock and design), 17 to 20 s (bank through global placement with
+its equivalence proof), 50 to 52 s (early sign-off) and 11 s (floorplan and spare check). Release
+1.5's CI, timed only beside another run, already stood near its twenty minutes, so the four new steps
+took it past them. The five early sign-off runs of the 900 MHz grade and the low-power, spare and
+narrow builds (27 to 52 s each) now start in the background as soon as the layout that each reads is
+placed and are collected at the end, beside ECO 1's and ECO 2's function checks, which already ran
+there. The longest background step is ECO 1's function sign-off (657 s), which starts early and ends
+before the last steps in line.
 
 Host unit bench
 ---------------
