@@ -17,8 +17,10 @@ the bank's outline is the only new setting, and the top's floorplan, pin rows, g
 from the bank's size by the released scripts. The sign-off configurations
 ``signoff/rcb_bank_narrow.toml`` and ``signoff/rcb_top_narrow.toml`` include the derivative's locked
 limits (die width at most 285.0 um, aspect 1.0 to 1.3 as height over width, die area at most
-103,500 um2) and release 1.4's logic-power goals and benches, with no ``[frozen]`` table. The runs are
-in ``runs/narrow-01.rst`` (layouts) and ``runs/narrow-02.rst`` (sign-off and release).
+103,500 um2) and release 1.4's logic-power goals and benches, with no ``[frozen]`` table. Its commit is
+``209d872``, built and signed off from a clean checkout with the ten released layouts byte for byte
+unchanged. The runs are in ``runs/narrow-01.rst`` (layouts) and ``runs/narrow-02.rst`` (sign-off and
+release).
 
 .. figure:: images/rcb_top_narrow.png
    :width: 360
@@ -84,7 +86,7 @@ in ``runs/narrow-01.rst`` (layouts) and ``runs/narrow-02.rst`` (sign-off and rel
      - 3.5%
      - 3.8%
      - 0.7%
-     - 0.5%
+     - 0.1%
    * - static IR drop (share)
      - 0.42% (1.0%)
      - 0.39% (1.0%)

@@ -57,14 +57,15 @@ plan's expectations (plan, *Narrow outline*):
 Project checks
 --------------
 
-Each ``make VARIANT=narrow check-*`` on the final layouts:
+Each ``make VARIANT=narrow check-*`` on the final layouts, as the clean-checkout run below gave them
+(the same lines as the working build's, whose SLVT run had read an earlier top):
 
 ::
 
   RESULT scan rcb_bank: 4 chains of 870 to 870 flops shift 128 bits through
   RESULT four-state: 254 clk and 124 hclk cycles watched, 0 unknown, 8 drain responses, 12 LDPC beats
   RESULT flat timing: setup WNS 41.3 ps (func ss), hold WNS 11.0 ps (func ff)
-  RESULT slvt: rcb_bank 3.8%, rcb_top 0.5%
+  RESULT slvt: rcb_bank 3.8%, rcb_top 0.1%
   RESULT outline: bank utilization 55.0%, bank 18,546 um2, die 284.96 x 349.00 um, 99,451 um2, aspect 1.225, channels 11.98, 11.98 um, layers held
   RESULT ir split: rcb_bank 0.39%, rcb_top 1.63%
   RESULT spares bank: pass, 19 clusters, 266 gates, 25 flops, 38 ties, reach 23.6 um
@@ -145,3 +146,66 @@ passed, 0 failed`` in ECO 1's, 178 in ECO 2's), with 408 to 455 random transfers
 Copies of the patched RTL with ``TOTAL`` one bit low, with 0x03C answering ``ERROR``, and with a
 write to 0x03C landing in ``DET_FLOOR`` each fail it (``host: 2 passed, 175 failed`` and so on); the
 old bench passed the first of these. The top bench is unchanged.
+
+Release bars
+------------
+
+``signoff run --release`` on the working build's layouts, which are the ones whose hashes the clean
+run below must reproduce:
+
+::
+
+  SIGNOFF PASS rcb_top_narrow: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  PASS  record       22 of 22 items passed
+  SIGNOFF PASS rcb_bank_narrow: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  PASS  record       15 of 15 items passed
+
+The top's run started while the clean run below was building its layouts, and the bank's while it
+ran its first sign-off, so both ran on a loaded machine; neither timed out.
+
+Release run
+-----------
+
+Release 1.6 is commit ``209d872``. A clone of that commit, with an empty ``build/`` and ``HOME`` and
+the commit not moved during the run, ran ``make signoff``:
+
+::
+
+  exit 0 seconds 8025
+
+It gave SIGNOFF PASS for all twelve configurations (``rcb_bank``, ``rcb_top``, ``rcb_top_floor``,
+``rcb_bank_900``, ``rcb_top_900``, ``rcb_bank_lp``, ``rcb_top_lp``, ``rcb_bank_spare``, ``rcb_top_spare``,
+``rcb_top_abort``, ``rcb_bank_narrow``, ``rcb_top_narrow``), and every project check passed on every
+top: 44 check and sign-off lines of the five builds and the seven checks on ECO 2's top, none failed.
+The twelve final DEFs are byte for byte those of the working build that was signed off above:
+
+============  ================================
+sha256        final DEF
+============  ================================
+``8ee090c7``  release 1.0 bank
+``f516bf0e``  release 1.0 top
+``5fb894de``  release 1.1 top (ECO 1)
+``689885d0``  release 1.2 bank
+``92a142e8``  release 1.2 top
+``4de0ba4b``  release 1.3 bank
+``ab8ae3ed``  release 1.3 top
+``da27125d``  release 1.4 bank (also release 1.5's)
+``e4b36689``  release 1.4 top
+``a2a51fb5``  release 1.5 top (ECO 2)
+``ef7b6759``  release 1.6 bank
+``d5f80103``  release 1.6 top
+============  ================================
+
+The ten released DEFs keep their release hashes, although the spare code in the flow's library
+changed (the split of a control unit runs only when a build asks for it). The run took 8,025 s
+against release 1.5's 6,840 s, the difference being the narrow build's layouts, two sign-off runs
+and its checks.
+
+Not checked
+-----------
+
+* The LDPC port slacks come from a one-off session, not from a make target.
+* ``make handoff VARIANT=narrow`` was run on the working build, not in the clean run; its views
+  come from the same DEFs.
+* The project's own equivalence run of ECO 2's netlist stays without an answer, as in abort-02; the
+  narrow top's netlist was proved by sign-off's ``equiv`` and ``rtl``.

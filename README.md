@@ -18,7 +18,7 @@ pictures, in [doc/releases.rst](doc/releases.rst).
 ## Status
 
 Release 1.6 is a derivative for a chip slot at most 285.0 um wide: release 1.5's function laid out again
-at both levels in a 284.96 x 349.00 um outline (`make VARIANT=narrow`), signed off in
+at both levels in a 284.96 x 349.00 um outline (`make VARIANT=narrow`), signed off from a clean checkout of commit `209d872` in
 `runs/narrow-02.rst`. The full-width line's current release is 1.5, at commit `7ca1fa9`. It is release 1.4 with one more register bit,
 `ERROR.ABORT`, made in metal only on the top from the spare cells by ECO 2: every cell, the base layers
 and M5 to M9 are release 1.4's. From a clean checkout of that commit, `make signoff` gives SIGNOFF PASS
@@ -43,7 +43,7 @@ Each configuration NAME is the sign-off file `signoff/NAME.toml`.
 | 1.3 | `91c087c` | release 1.1 at 800 MHz with clock gates, for less logic power | `rcb_bank_lp`, `rcb_top_lp` | [lp-03](runs/lp-03.rst) |
 | 1.4 | `526070c` | release 1.3 with spare gates and flops at both levels | `rcb_bank_spare`, `rcb_top_spare` | [spare-02](runs/spare-02.rst) |
 | 1.5 | `7ca1fa9` | `ERROR.ABORT` by ECO 2 in metal only on release 1.4's routed top, bank unchanged | `rcb_top_abort` | [abort-01](runs/abort-01.rst), [abort-02](runs/abort-02.rst) |
-| 1.6 | see narrow-02 | release 1.5's function in a narrower outline for a 285 um slot, both levels laid out again | `rcb_bank_narrow`, `rcb_top_narrow` | [narrow-01](runs/narrow-01.rst), [narrow-02](runs/narrow-02.rst) |
+| 1.6 | `209d872` | release 1.5's function in a narrower outline for a 285 um slot, both levels laid out again | `rcb_bank_narrow`, `rcb_top_narrow` | [narrow-01](runs/narrow-01.rst), [narrow-02](runs/narrow-02.rst) |
 
 ## Targets
 
@@ -67,7 +67,7 @@ table, with coverage, mutants and the hand-over, is under *Release 1.0* in
 | outline at 52% partition utilization (limits' goal) | bank 18,882 um2 (18,500 to 18,900), top 102,199 um2 (at most 103,000) | signoff goals | signoff-07 |
 | 1.6: slot at most 285.0 um wide, aspect 1.0 to 1.3 (height over width), die at most 103,500 um2 | 284.96 x 349.00 um, aspect 1.225, 99,451 um2; bank 18,546 um2 | signoff goals, check-outline | narrow-02 |
 | partitions 2x2 around the spine, channels at most 12 um | both channels 11.98 um | check-outline | signoff-07 |
-| SLVT at most 32% at each level | bank 3.5%, top 0.7%; 1.6: 3.8%, 0.5% | check-slvt | spare-02, narrow-02 |
+| SLVT at most 32% at each level | bank 3.5%, top 0.7%; 1.6: 3.8%, 0.1% | check-slvt | spare-02, narrow-02 |
 | static IR within 3% (1.0% bank, 2.0% top) | bank 0.42%, top 1.68%; 1.6: 0.39%, 1.63% | signoff ir, check-ir-split | spare-02, narrow-02 |
 | logic power 90% of release 1.1's (at most 3.3407 and 4.5629 mW) | bank 3.317 mW, top 4.513 mW; 1.6: 3.280 mW, 4.525 mW | signoff goals | spare-02, narrow-02 |
 | a spare of each kind within 25 um of every control register | bank 20.3 um, top 23.7 um; 1.6: 23.6 um, 20.9 um | check-spares | spare-02, narrow-02 |
