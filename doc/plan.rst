@@ -1574,3 +1574,149 @@ Power and hold cells
    the placement of the clock-gated groups against the root, and power recovery on the routed database
    (worth about 0.005 mW in release 1.3's trial). The hold cells should stay near release 1.5's,
    because the banks' pins, the hub and the port registers keep their places relative to each other.
+
+Sum memory of 256 x 256 (release 1.7)
+-------------------------------------
+
+A third chip takes the combiner with a memory set that has the kit's ``fakeram7_256x256`` (33.25 x 84 um,
+all 525 pins on one 84 um edge on M4) and no 256 x 128. Release 1.7 is that derivative: each bank's
+sum memory becomes two wide macros in place of four, the same 131,072 bits, so the design holds 18 SRAMs
+(two 256 x 256 and two 128 x 64 a bank, the decision and record memories at the top) against the base
+design's 26. Every other requirement holds as in release 1.5. The function, ports and registers are
+release 1.5's, and the bank keeps release 1.4's pins, pin order and outline (123.12 x 153.36 um), so
+that it drops into the chips that took release 1.5. The top is not laid out again: it is release 1.5's
+routed top (ECO 2) with the new bank's views and GDS, which tests the bank's port budgets as a
+contract. If the top fails with the new bank, the fix goes into the bank first.
+
+The change is a patch on top of ECO 1's and ECO 2's (``eco/sram256-rtl.patch``): a wrapper for the wide
+macro (``rcb_ram_sum_pair``) and the bank's two instances. ``make VARIANT=sram256`` builds the bank under
+``build/sram256`` with release 1.3's clock gating and release 1.4's spare cells. The released floorplan
+script places the sum macros in facing pairs whatever their number, and takes their sizes from the LEF.
+
+Access pattern
+   The combine pass drives ``sum_ce``, ``sum_we`` and ``sum_address`` for each of the four memories, and
+   the bank ORs in the drain read. Memories ``2p`` and ``2p+1`` share wide macro ``p``, so the macro's
+   missing write mask is harmless only if the two always agree. From ``rcb_combine``:
+
+   * At four lanes a beat is one cycle (``PARTS`` = 1) and every memory is in part 0. The read strobe
+     (``stage_valid[3]`` and ``stage3_first``), the update strobe, the write delay line and the address
+     (``stage3_word`` for a read, ``word_address`` for a write, loaded by the common update strobe from
+     ``stage4_word``) are the same expressions for all four memories. At two lanes memories 0 and 1 take
+     the first cycle of a beat and 2 and 3 the second, so the pairs (0, 1) and (2, 3) still agree.
+   * Segment start inside a word. Bank-local segment 1 starts at index 128, word 12, field 8. Its first
+     beat reaches stage 3 in cycle ``c`` and all four memories read word 12. In ``c+3`` field 8 is
+     updated into the held word, in ``c+4`` field 9, which is the word's last, and in ``c+5`` all four
+     write word 12 while word 13 was read in ``c+4``. Fields 0 to 7 of word 12 belong to segment 0, were
+     read with the word and are written back unchanged, in both halves alike.
+   * A dropped segment never starts a combine pass, and a segment refused on the first read (``W`` = 0)
+     changes only the data (written, not added), not the strobes.
+   * An abort gates every enable with the same ``abort`` and clears every write delay in the same cycle.
+   * The drain reads only while every bank is idle, with one address for all macros.
+
+   So the two lanes that share a macro agree on enable, write and address in every cycle, and the
+   macro's enable, write and address are taken from the even memory. No restructure is needed.
+   doc/interface.rst states the outcome, and a checker bound into the bank in the patched benches
+   (``rcb_sum_pair_check``) fails a run on the first cycle in which a pair disagrees.
+
+Address map
+   Position ``k`` of segment ``s`` (bank-local index ``i = 128q + (k div 4)``) lives in macro
+   ``p = (k mod 4) div 2``, half ``h = k mod 2``, word ``i div 10``, field ``i mod 10``: bits
+   ``128h + 12f + 11 : 128h + 12f``. A word holds 20 fields, ten of each memory, and bits 127:120 and
+   255:248 are written as zero. The largest word is still 230. The drain's field select at stage 5 takes
+   field ``f`` from both halves of both macros, the same four 12-bit values as before, so the drain keeps
+   its nine cycles and its equal latency from every bank.
+
+Floorplan
+   ===============================  ======================  ======================
+   Bank                             Release 1.4             Release 1.7
+   ===============================  ======================  ======================
+   die                              123.12 x 153.36 um      unchanged
+   synthesis (cells, area)          20,723, 9,140.2 um2     20,700, 9,133.6 um2
+   sum macros                       4 x 16.72 x 84 um       2 x 33.25 x 84 um
+   macros' area                     5,617.9 um2             5,586.0 um2
+   pairs, gap between pin edges     2, 22.04 um             1, 44.46 um
+   ===============================  ======================  ======================
+
+   * The two macros stay along the die-boundary edge (north in ``u_bank0``), where the four stood: the west
+     one mirrored (MY) with its pins facing east, the east one R0 with its pins facing west, and the
+     combine logic of all four memories between them. The 10 um strip at the east end stays free for the
+     feed from the pins. The pair's gap is what the core leaves: 120.96 - 2 x 33.25 - 10 = 44.46 um.
+   * Track count in the gap. Each macro brings 512 data wires (256 in, 256 out) and 11 controls out of
+     its 84 um edge, on M4 at 0.144 um (every third M4 track, against every sixth on the 256 x 128).
+     The gap has 1,235 M3 and 926 M5 tracks across it, 2.11 vertical tracks for each of the 1,024 data
+     wires; release 1.4's gaps had 612 and 459 for 512 wires, 2.09 each. So the vertical room per wire
+     is the same, and the horizontal layers keep 1,238 free M4 tracks and all of M2 and M6 along the
+     edge. What doubles is the via density next to the pin edges: a third of the M4 tracks there end in
+     a via down to M3 within a few microns. The cells that take these wires (480 held-word flops and their field
+     merges and selects) get 33.3 um of the gap's width outside the two hold strips, against 2 x 10.9 um
+     in release 1.4's two gaps.
+   * The hold-buffer strips (4 um at half density, 1.58 um off each pin edge) stay, one on each side
+     of the gap.
+   * The segment buffers and the pin band stay where release 1.4 has them.
+   * Utilization. The new synthesis is 9,133.6 um2. At 52% and the released aspect of 0.8 the script's
+     rule would give 120.96 x 151.20 um (18,289 um2), under the locked 18,500 to 18,900 um2, so the bank
+     keeps release 1.4's outline (18,882 um2, inside the range), which its pins need anyway. The
+     synthesized cells and macros fill 49.9% of the core there (release 1.4: 50.0%), and the placed
+     design about 53.5%.
+   * Routing. We judge the global-route congestion map before detailed routing, as for release 1.6:
+     no more than 1% of the die above 100%, and the densest GCells named. The pin edges of the gap are
+     where it will show. If the criterion fails, the fallback is a 2 um full placement blockage along
+     each pin edge inside the hold strip, which keeps M1 to M3 free for the vias and moves the hold
+     buffers 2 um further in.
+
+Timing
+   * Read-modify-write. The word is read in stage 3 and used straight from the macro in stage 4: the
+     field select (10 to 1), the 13-bit add, the saturation and the merge into the held word. The wide
+     macro has the same timing model as the 256 x 128 (clock to output 9 to 227 ps by load, setup and
+     hold 50 ps), each output still drives one field select, and the held words now sit in one gap
+     with their macro, so the path is the same logic on similar wires. Release 1.4's worst setup path
+     at sign-off (+83.8 ps) was in the inversion multiplier and the covariance loop, not here.
+   * Drain. Stage 4 reads both macros at the address registered at the pin edge, and stage 5 registers
+     the four fields at the pin edge. The farthest macro pin edge is now at x = 34.3 um (release 1.4:
+     17.8 um), so the longest drain wire is 17 um shorter, and the address fans out to two macros
+     instead of four.
+   * Port timing. The pin-edge registers and the pins do not move, so the bank's Liberty arcs per port
+     group should stay within about 20 ps of release 1.4's (``runs/bank_arcs.py`` compares the views).
+     Release 1.4's SS view gives, as the worst entry of each table, 788 ps clock to output on
+     ``drn_data`` and 700 to 733 ps on the other outputs, and 7 to 114 ps of setup and 146 to 182 ps of
+     hold on the data inputs. In release 1.5 every crossing at the top kept more than 580 ps of setup
+     and 64 ps of hold, so a change of 20 ps keeps every one of them, in both corners. The top is timed
+     only after the comparison has been made.
+
+Clock tree, power grid and IR
+   The tree has two macro clock pins instead of four, both at the north end of the gap, at the far end
+   of the bank from the clock pin. Insertion should stay about 217 ps and the port skew about 8.5 ps.
+   The macro grid and the M5 and M6 straps at 5.4 um stay. Sign-off takes 6.0 mW a wide macro, the
+   same 12 mW for the sum memory in the same area, so the static drop should stay near release 1.4's
+   0.42% (1.0% share); the load is more concentrated at each macro's corner pins, so we allow it up to
+   0.5%.
+
+Power and hold cells
+   ==============================  ===============  ===============================
+   Figure                          Release 1.4      Release 1.7, expected
+   ==============================  ===============  ===============================
+   bank logic power (goal 3.3407)  3.3166 mW        3.30 to 3.33 mW
+   hold cells                      780              about 800
+   clock tree buffers              218              about 210
+   ==============================  ===============  ===============================
+
+   Synthesis drops the 16 address flops of the odd memories' write words, whose outputs are unread,
+   and the address buffers drive two macros instead of four. The hold cells may rise a little at the
+   doubled pin density, since each macro input now has its hold buffer in half the edge length.
+
+Spares
+   The 30 um grid gives 4 x 5 tiles of 30.2 um. From the floorplan's geometry (macros with their halo and
+   the hold strips), the free share of each tile, by column from the west and row from the south, is:
+
+   ======  =====  =====  =====  =====  =====
+   column  row 0  row 1  row 2  row 3  row 4
+   ======  =====  =====  =====  =====  =====
+   0       100%   100%   18%    0%     0%
+   1       100%   100%   79%    73%    73%
+   2       33%    100%   51%    40%    40%
+   3       53%    100%   42%    28%    28%
+   ======  =====  =====  =====  =====  =====
+
+   So 17 grid clusters (release 1.4: 18) and the three control clusters. The nearest tiles to the quarter
+   are at 28% and 18%, more than 2% from it, so a small shift of a macro does not change the count. The
+   floorplan's own figures are compared with this table in the run record.
