@@ -39,8 +39,9 @@ set core_right [expr {[$core xMax] / double($unit)}]
 set core_top [expr {[$core yMax] / double($unit)}]
 
 # SUM MACROS
-# Four macros side by side along the north edge, in two pairs whose pin edges face each other across the
-# sum logic. The pairs stand back to back, and the east end keeps a strip for the feed from the pins.
+# The macros stand side by side along the north edge, in pairs whose pin edges face each other across the
+# sum logic: four 256 x 128 in two pairs back to back, or two 256 x 256 in one pair. The east end keeps
+# a strip for the feed from the pins.
 proc macros_of {master} {
     return [lsort -dictionary [lmap cell [get_cells -hierarchical -filter "ref_name == $master"] { get_full_name $cell }]]
 }
@@ -50,13 +51,14 @@ proc master_size {master} {
     return [list [expr {[$cell getWidth] / double($unit)}] [expr {[$cell getHeight] / double($unit)}]]
 }
 set sums [macros_of $sum_macro]
-if {[llength $sums] != 4} { error "floorplan: expected four $sum_macro, found [llength $sums]" }
+set pairs [expr {[llength $sums] / 2}]
+if {$pairs == 0 || [llength $sums] != 2 * $pairs} { error "floorplan: expected $sum_macro in pairs, found [llength $sums]" }
 lassign [master_size $sum_macro] sum_width sum_height
 set east_strip 10.0
-set sum_gap [expr {($core_right - $core_left - 4 * $sum_width - $east_strip) / 2.0}]
+set sum_gap [expr {($core_right - $core_left - [llength $sums] * $sum_width - $east_strip) / $pairs}]
 set sum_y [expr {$core_top - $sum_height - 0.05}]
 set x $core_left
-foreach name $sums orient {MY R0 MY R0} {
+foreach name $sums orient [lrepeat $pairs MY R0] {
     place_macro -macro_name $name -location [list $x $sum_y] -orientation $orient
     set x [expr {$x + $sum_width + ($orient eq "MY" ? $sum_gap : 0)}]
 }
