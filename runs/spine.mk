@@ -1,10 +1,12 @@
 # SPINE WIRES
-# SPINE_INPUT may name a copy of the build, laid out as build/ (top/final, bank/abstract).
+# SPINE_INPUT may name a copy of the build, laid out as build/ (top/final, bank/abstract). SPINE_TOP_DB
+# names a top that is not the build's own, such as release 1.5's top after ECO 2 with the spare build's
+# bank (make VARIANT=spare ldpc-port-report SPINE_TOP_DB=build/abort/top/final/rcb_top.odb).
 SPINE_INPUT ?= $(BUILD_ROOT)
+SPINE_TOP_DB ?= $(SPINE_INPUT)/top/final/rcb_top.odb
+SPINE_VIEWS := $(foreach corner,ss ff,$(SPINE_INPUT)/bank/abstract/rcb_bank_$(corner).lib)
 SPINE_DIR ?= $(BUILD_ROOT)/spine
 SPINE_COPIES := $(SPINE_DIR)/inputs
-SPINE_FILES := $(SPINE_INPUT)/top/final/rcb_top.odb \
-  $(foreach corner,ss ff,$(SPINE_INPUT)/bank/abstract/rcb_bank_$(corner).lib)
 
 spine-report: THREADS := 4
 
@@ -18,10 +20,38 @@ endef
 
 .PHONY: spine-report
 spine-report:
-	$(call need_files,$(SPINE_FILES),layouts)
+	$(call need_files,$(SPINE_TOP_DB) $(SPINE_VIEWS),layouts)
 	rm -rf $(SPINE_DIR)
-	$(call take_copies,$(SPINE_COPIES),$(SPINE_FILES))
+	$(call take_copies,$(SPINE_COPIES),$(SPINE_VIEWS))
+	cp $(SPINE_TOP_DB) $(SPINE_COPIES)/rcb_top.odb
 	$(call extract_spef,$(SPINE_COPIES),rcb_top)
 	$(call spine_session,ss,$(SLOW_LIBS))
 	$(call spine_session,ff,$(FAST_LIBS))
 	python3 runs/spine.py --rows $(SPINE_DIR) --layout $(SPINE_COPIES)/rcb_top.odb --out $(SPINE_DIR)/spine.txt
+
+# LDPC PORTS
+# Worst slack of the LDPC ports against their budgets in the functional constraints, on copies of the
+# same inputs as the spine report, in a folder of its own.
+LDPC_PORT_DIR ?= $(BUILD_ROOT)/ldpc_ports
+LDPC_PORT_COPIES := $(LDPC_PORT_DIR)/inputs
+
+ldpc-port-report: THREADS := 4
+
+# $(call ldpc_port_session,corner,libs)
+define ldpc_port_session
+	@printf '%s\n' $(2) $(foreach m,$(TOP_MACROS),$(call macro_lib,$(m))) $(abspath $(LDPC_PORT_COPIES)/rcb_bank_$(1).lib) > $(LDPC_PORT_DIR)/$(1).libs
+	$(call run_pnr,runs/ldpc_ports.tcl,$(LDPC_PORT_DIR)/$(1).log,LDPC_CORNER=$(1) LDPC_DB=$(abspath $(LDPC_PORT_COPIES)/rcb_top.odb) \
+	  LDPC_SPEF=$(abspath $(LDPC_PORT_COPIES)/rcb_top.spef) LDPC_LIB_LIST=$(abspath $(LDPC_PORT_DIR)/$(1).libs) \
+	  LDPC_SDC=$(abspath $(TOP_SDC)) LDPC_RESULT=$(abspath $(LDPC_PORT_DIR)/$(1).txt))
+endef
+
+.PHONY: ldpc-port-report
+ldpc-port-report:
+	$(call need_files,$(SPINE_TOP_DB) $(SPINE_VIEWS),layouts)
+	rm -rf $(LDPC_PORT_DIR)
+	$(call take_copies,$(LDPC_PORT_COPIES),$(SPINE_VIEWS))
+	cp $(SPINE_TOP_DB) $(LDPC_PORT_COPIES)/rcb_top.odb
+	$(call extract_spef,$(LDPC_PORT_COPIES),rcb_top)
+	$(call ldpc_port_session,ss,$(SLOW_LIBS))
+	$(call ldpc_port_session,ff,$(FAST_LIBS))
+	python3 runs/ldpc_ports.py --results $(LDPC_PORT_DIR) --layout $(LDPC_PORT_COPIES)/rcb_top.odb

@@ -99,6 +99,7 @@ Figures through the SRAM macros rest on their typical-only views and are estimat
 | `make eco-bench eco-unit eco-model-test` | the patched top bench, the floor counter's and the register host's unit benches and the patched model's tests, in the copy under `build/eco/src` |
 | `make eco-leaf-report` | arrival at the released sinks of the clock leaves that took ECO 1's flops, before and after |
 | `make spine-report` | wire, repeaters and delay of the spine buses in the routed top, one path a bit (`VARIANT=narrow` for the derivative) |
+| `make ldpc-port-report` | worst setup slack at SS and hold slack at FF of the LDPC ports against their budgets in the routed top (`VARIANT=narrow` for the derivative, and `VARIANT=spare SPINE_TOP_DB=build/abort/top/final/rcb_top.odb` for release 1.5's top after ECO 2) |
 | `make readme-images` | the layout pictures in `doc/images/` from the final layouts. `GRADE=900`, `VARIANT=lp`, `VARIANT=spare` and `VARIANT=narrow` draw that build's pictures, the spare and narrow builds' with each spare cluster ringed |
 
 The sign-off command `signoff` is a tool this project needs, and only its SIGNOFF PASS counts as
