@@ -717,6 +717,94 @@ latency, the two LDPC stations and the IR split sound.
      - Corrected in the plan.
      - document
 
+Sum memory of 256 x 256
+-----------------------
+
+The plan's section on the derivative with two ``fakeram7_256x256`` a bank (plan, *Sum memory of 256 x
+256*) was reviewed from the requirements, that section and the RTL it describes, after the section was
+committed and while the first bank was laid out. The reviewer ran one combine unit into four 256 x 128
+memories and an identical one into two wide pairs wired as in the patch, at both lane counts: every
+segment on a first and a later read, 40 aborts in a write cycle and 40 in a read cycle, and 400 drain
+reads, with the memories compared after every pass and the pairs compared in every cycle. That bench
+found no difference, and a wrong pairing ((0, 2) and (1, 3) at two lanes) failed it. The access
+pattern, the address map, the drain's nine cycles, the gap's geometry and the spare tile table held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - ``runs/bank_arcs.py`` does not match a pin name with a digit before the bracket, so the six
+       ``cfg_tap*`` and ``cfg_cov*`` buses are counted under other groups, and it keeps only the largest
+       clock to output, while the top's hold margin rests on the smallest at FF.
+     - minor
+     - The pattern takes digits, delay and constraint tables are read apart from transition tables, and
+       each output group gives its smallest and largest clock to output. Both corners' views are
+       compared.
+     - ``runs/bank_arcs.py`` on both corners (sram256-01)
+   * - M2
+     - The wide macro's clock to output is 218 ps at every load; 9 to 227 ps is its output transition.
+       Its view is typical only, which the section did not say.
+     - minor
+     - Corrected in the plan; the conclusion (the same timing model as the 256 x 128) stands.
+     - document; sign-off notes the typical-only views
+   * - M3
+     - The routing fallback, a 2 um placement blockage, frees neither M1 nor M2: the followpin rails
+       stay under every row, and a blockage does not cut rows.
+     - minor
+     - The fallback is now a wider halo on the pin side, which stops the rows and their rails. It was not
+       needed.
+     - global route of the bank: 0.3% of the die over 100%, no routing violations (sram256-01)
+   * - M4
+     - The worked example of a segment starting in word 12 gave cycles that match neither lane count.
+     - minor
+     - The plan gives both sequences, as traced in the simulator.
+     - the reviewer's trace; the pair checker in the bank benches
+   * - M5
+     - The edge holds 523 signal pins, not 525 (the supplies are bars across the macro), so 1,227 M4
+       tracks stay free, not 1,238.
+     - note
+     - Corrected in the plan.
+     - document
+   * - M6
+     - The utilization figures mixed the macros' Liberty and LEF areas. With the LEF footprints, as the
+       floorplan script counts them, the rule gives 122.04 x 152.28 um (18,584 um2), inside the locked
+       range, and the cells and macros fill 50.6% of the core.
+     - note
+     - Corrected in the plan. The outline is fixed, so the layout does not change.
+     - floorplan log, check-outline (sram256-02)
+   * - M7
+     - The margins quoted for the top's crossings (580 and 64 ps) are release 1.6's; release 1.5's are
+       575 and 60 ps.
+     - note
+     - Corrected in the plan; the top is timed with the new bank.
+     - sign-off of ``rcb_top_sram256``, flat timing (sram256-02)
+   * - M8
+     - The reason given for a higher IR drop (load concentrated at corner pins) is wrong: the supply
+       bars cover the macro, and 6.0 mW over 2,793 um2 is the 256 x 128's power density. The 6.0 mW is
+       an assumption of the limits, not a figure of the requirements.
+     - note
+     - Corrected in the plan, which now expects about 0.42%.
+     - sign-off ``ir`` of the bank (sram256-02)
+   * - M9
+     - The pair checker can fire only if the RTL's lane mapping is edited, cannot run on netlists, where
+       the odd memories' controls are gone, and does not look at the data.
+     - note
+     - It stays as an RTL guard. The data are checked by the bank's unit bench against its preloaded
+       sums and by the bank and top benches on RTL and netlists (sign-off ``bench`` and ``gatesim``).
+     - ``make sram256-unit``, sign-off of ``rcb_bank_sram256`` (sram256-02)
+   * - M10
+     - The top is reused with ``fakeram7_2048x39`` and ``fakeram_256x64``, and the section did not say
+       that the third chip's memory set holds them.
+     - note
+     - The plan and the integration notes state it as a condition of the release.
+     - document
+
 Changes made while writing the specification
 --------------------------------------------
 

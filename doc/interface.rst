@@ -450,6 +450,11 @@ record memory          One access a cycle, fixed priority: bank 0, 1, 2, 3, then
                        clear runs only in the start state, when no bank request exists.
 sum macros             The combine pass writes them only in the read and close states, drain
                        reads come only in the open window.
+wide sum macro         Release 1.7 holds sum memories 2p and 2p+1 as the low and high halves
+                       of one 256 x 256 macro. The two always take the same enable, write
+                       and address in the same cycle, so every write carries both halves'
+                       current words and no field of either is lost. The bank's benches
+                       check this rule in every cycle.
 read window opening    A beat with ``rc_seg_start`` in the open window opens a read if eight
                        reads are not yet combined and ``rc_valid`` was low for the 256 cycles
                        before it. Otherwise the beat is refused.

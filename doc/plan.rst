@@ -1586,7 +1586,9 @@ design's 26. Every other requirement holds as in release 1.5. The function, port
 release 1.5's, and the bank keeps release 1.4's pins, pin order and outline (123.12 x 153.36 um), so
 that it drops into the chips that took release 1.5. The top is not laid out again: it is release 1.5's
 routed top (ECO 2) with the new bank's views and GDS, which tests the bank's port budgets as a
-contract. If the top fails with the new bank, the fix goes into the bank first.
+contract. If the top fails with the new bank, the fix goes into the bank first. We take the chip's
+memory set to hold the top's two macros (``fakeram7_2048x39`` and ``fakeram_256x64``) as for release 1.5;
+without them the top could not be reused.
 
 The change is a patch on top of ECO 1's and ECO 2's (``eco/sram256-rtl.patch``): a wrapper for the wide
 macro (``rcb_ram_sum_pair``) and the bank's two instances. ``make VARIANT=sram256`` builds the bank under
@@ -1603,11 +1605,13 @@ Access pattern
      (``stage3_word`` for a read, ``word_address`` for a write, loaded by the common update strobe from
      ``stage4_word``) are the same expressions for all four memories. At two lanes memories 0 and 1 take
      the first cycle of a beat and 2 and 3 the second, so the pairs (0, 1) and (2, 3) still agree.
-   * Segment start inside a word. Bank-local segment 1 starts at index 128, word 12, field 8. Its first
-     beat reaches stage 3 in cycle ``c`` and all four memories read word 12. In ``c+3`` field 8 is
-     updated into the held word, in ``c+4`` field 9, which is the word's last, and in ``c+5`` all four
-     write word 12 while word 13 was read in ``c+4``. Fields 0 to 7 of word 12 belong to segment 0, were
-     read with the word and are written back unchanged, in both halves alike.
+   * Segment start inside a word. Bank-local segment 1 starts at index 128, word 12, field 8. At four
+     lanes all four memories read word 12 in cycle ``c``, field 8 is merged into the held word in
+     ``c+1``, field 9 (the word's last) in ``c+2`` while word 13 is read, and word 12 is written in
+     ``c+3``. At two lanes pair 0 reads word 12 in ``c``, merges field 8 in ``c+1`` and field 9 in
+     ``c+3``, reads word 13 in ``c+4`` and writes word 12 in ``c+5``, and pair 1 does each step one
+     cycle later. Fields 0 to 7 of word 12 belong to segment 0, were read with the word and are written
+     back unchanged, in both halves alike.
    * A dropped segment never starts a combine pass, and a segment refused on the first read (``W`` = 0)
      changes only the data (written, not added), not the strobes.
    * An abort gates every enable with the same ``abort`` and clears every write delay in the same cycle.
@@ -1642,33 +1646,34 @@ Floorplan
      combine logic of all four memories between them. The 10 um strip at the east end stays free for the
      feed from the pins. The pair's gap is what the core leaves: 120.96 - 2 x 33.25 - 10 = 44.46 um.
    * Track count in the gap. Each macro brings 512 data wires (256 in, 256 out) and 11 controls out of
-     its 84 um edge, on M4 at 0.144 um (every third M4 track, against every sixth on the 256 x 128).
+     its 84 um edge, 523 pins on M4 at 0.144 um (every third M4 track, against every sixth on the
+     256 x 128). The supplies are M4 bars across the whole macro, not edge pins.
      The gap has 1,235 M3 and 926 M5 tracks across it, 2.11 vertical tracks for each of the 1,024 data
      wires; release 1.4's gaps had 612 and 459 for 512 wires, 2.09 each. So the vertical room per wire
-     is the same, and the horizontal layers keep 1,238 free M4 tracks and all of M2 and M6 along the
-     edge. What doubles is the via density next to the pin edges: a third of the M4 tracks there end in
+     is the same, and 1,227 of the edge's 1,750 M4 tracks stay free, with M6 above them. What doubles is the via density next to the pin edges: a third of the M4 tracks there end in
      a via down to M3 within a few microns. The cells that take these wires (480 held-word flops and their field
      merges and selects) get 33.3 um of the gap's width outside the two hold strips, against 2 x 10.9 um
      in release 1.4's two gaps.
    * The hold-buffer strips (4 um at half density, 1.58 um off each pin edge) stay, one on each side
      of the gap.
    * The segment buffers and the pin band stay where release 1.4 has them.
-   * Utilization. The new synthesis is 9,133.6 um2. At 52% and the released aspect of 0.8 the script's
-     rule would give 120.96 x 151.20 um (18,289 um2), under the locked 18,500 to 18,900 um2, so the bank
-     keeps release 1.4's outline (18,882 um2, inside the range), which its pins need anyway. The
-     synthesized cells and macros fill 49.9% of the core there (release 1.4: 50.0%), and the placed
-     design about 53.5%.
+   * Utilization. The floorplan script counts the macros at their LEF footprints, which gives 9,250.1 um2
+     for the new synthesis (20,696 cells and six macros). At 52% and the released aspect of 0.8 its rule
+     would give 122.04 x 152.28 um (18,584 um2), inside the locked 18,500 to 18,900 um2. The bank keeps
+     release 1.4's outline (18,882 um2, also inside), which its pins need. The synthesized cells and
+     macros fill 50.6% of the core there (release 1.4: 50.8%), and the placed design about 53.3%.
    * Routing. We judge the global-route congestion map before detailed routing, as for release 1.6:
      no more than 1% of the die above 100%, and the densest GCells named. The pin edges of the gap are
-     where it will show. If the criterion fails, the fallback is a 2 um full placement blockage along
-     each pin edge inside the hold strip, which keeps M1 to M3 free for the vias and moves the hold
-     buffers 2 um further in.
+     where it will show. If the criterion fails, the fallback is a wider halo on the macros' pin side,
+     so that the rows, with their M1 and M2 rails, stop about 3 um from the pin edge and leave that
+     strip to the vias and the M2 and M3 wires; the hold strips move in by the same amount.
 
 Timing
    * Read-modify-write. The word is read in stage 3 and used straight from the macro in stage 4: the
      field select (10 to 1), the 13-bit add, the saturation and the merge into the held word. The wide
-     macro has the same timing model as the 256 x 128 (clock to output 9 to 227 ps by load, setup and
-     hold 50 ps), each output still drives one field select, and the held words now sit in one gap
+     macro has the same timing model as the 256 x 128 (one typical view, used at both corners with the
+     flow's derates: clock to output 218 ps at any load, output transition 9 to 227 ps, setup and hold
+     50 ps), each output still drives one field select, and the held words now sit in one gap
      with their macro, so the path is the same logic on similar wires. Release 1.4's worst setup path
      at sign-off (+83.8 ps) was in the inversion multiplier and the covariance loop, not here.
    * Drain. Stage 4 reads both macros at the address registered at the pin edge, and stage 5 registers
@@ -1676,20 +1681,19 @@ Timing
      17.8 um), so the longest drain wire is 17 um shorter, and the address fans out to two macros
      instead of four.
    * Port timing. The pin-edge registers and the pins do not move, so the bank's Liberty arcs per port
-     group should stay within about 20 ps of release 1.4's (``runs/bank_arcs.py`` compares the views).
-     Release 1.4's SS view gives, as the worst entry of each table, 788 ps clock to output on
-     ``drn_data`` and 700 to 733 ps on the other outputs, and 7 to 114 ps of setup and 146 to 182 ps of
-     hold on the data inputs. In release 1.5 every crossing at the top kept more than 580 ps of setup
-     and 64 ps of hold, so a change of 20 ps keeps every one of them, in both corners. The top is timed
-     only after the comparison has been made.
+     group should stay within about 20 ps of release 1.4's. ``runs/bank_arcs.py`` compares the views of
+     both corners: per group the largest setup and hold and the smallest and largest clock to output
+     over every table entry. In release 1.5 every crossing at the top kept more than 575 ps of setup and
+     60 ps of hold, so a change of 20 ps keeps every one of them, in both corners. The top is timed only
+     after the comparison has been made.
 
 Clock tree, power grid and IR
    The tree has two macro clock pins instead of four, both at the north end of the gap, at the far end
    of the bank from the clock pin. Insertion should stay about 217 ps and the port skew about 8.5 ps.
-   The macro grid and the M5 and M6 straps at 5.4 um stay. Sign-off takes 6.0 mW a wide macro, the
-   same 12 mW for the sum memory in the same area, so the static drop should stay near release 1.4's
-   0.42% (1.0% share); the load is more concentrated at each macro's corner pins, so we allow it up to
-   0.5%.
+   The macro grid and the M5 and M6 straps at 5.4 um stay. Sign-off takes 6.0 mW a wide macro, a figure
+   that the requirements do not give: the limits assume the 256 x 128's power per bit. That is the same
+   12 mW for the sum memory over the same area, drawn through supply bars across the whole macro, so
+   the static drop should stay near release 1.4's 0.42% (1.0% share).
 
 Power and hold cells
    ==============================  ===============  ===============================
