@@ -12,6 +12,7 @@ include checks/checks.mk
 include runs/spine.mk
 include eco/eco.mk
 include eco/abort.mk
+include eco/sram256.mk
 
 .PHONY: help
 help:
@@ -20,10 +21,10 @@ help:
 	@echo "ci-flow ci-floorplan-check"
 
 # Every sign-off run, then every project check, from a clean checkout: the layouts, views and GDS of
-# both levels, the ECO'd top, the 900 MHz grade, the low-power build, the spare build and the narrow
-# derivative are built first. Both halves run, and either failing fails the whole.
+# both levels, the ECO'd top, the 900 MHz grade, the low-power build, the spare build, the narrow
+# derivative and the bank with 256 x 256 sum memories are built first. Both halves run, and either failing fails the whole.
 SPEED_GRADES := 900
-BUILD_VARIANTS := lp spare narrow
+BUILD_VARIANTS := lp spare narrow sram256
 .PHONY: signoff grade-layouts variant-layouts
 signoff: layouts bank-gds top-gds eco-gds
 	for grade in $(SPEED_GRADES); do $(MAKE) GRADE=$$grade grade-layouts || exit 1; done
@@ -35,7 +36,13 @@ signoff: layouts bank-gds top-gds eco-gds
 
 # A variant's layouts, views and GDS (make GRADE=900 grade-layouts, make VARIANT=lp variant-layouts).
 # The spare build's include ECO 2's top and the patched synthesis that its sign-off reads.
+# The bank with 256 x 256 sum memories is laid out alone; its top is release 1.5's, with the new bank's
+# GDS streamed in.
+ifeq ($(VARIANT),sram256)
+variant-layouts: sram256-src bank-final bank-abstract bank-gds sram256-top
+else
 grade-layouts variant-layouts: layouts bank-gds top-gds
+endif
 variant-layouts: $(if $(filter spare,$(VARIANT)),abort-gds abort-synth)
 variant-layouts: $(if $(filter narrow,$(VARIANT)),abort-src)
 
@@ -52,6 +59,8 @@ else ifeq ($(VARIANT),spare)
 RELEASE ?= 1.5
 else ifeq ($(VARIANT),narrow)
 RELEASE ?= 1.6
+else ifeq ($(VARIANT),sram256)
+RELEASE ?= 1.7
 else
 RELEASE ?= 1.1
 endif
@@ -84,6 +93,26 @@ sed -i -e 's/ : 1250}\]$$/ : $(CORE_PERIOD_PS)}]/' -e 's/Without one, the block 
 endef
 
 .PHONY: handoff
+ifeq ($(VARIANT),sram256)
+# Release 1.7 hands over the new bank's views and the assembled top. The bank's LEF pins and the pin
+# files must equal release 1.5's, which are written again from the spare and ECO 2 builds to compare.
+RELEASE_15_PINS := $(SRAM256_DIR)/release-1.5-pins
+handoff: variant-layouts
+	rm -rf $(HANDOFF_DIR) $(RELEASE_15_PINS) && mkdir -p $(HANDOFF_DIR)/rcb_bank $(HANDOFF_DIR)/rcb_top
+	cp $(BANK_GDS) $(BANK_LEF) $(BANK_VIEW_FILES) $(BANK_VIEWS)/rcb_bank.spef $(BANK_DIR)/final/rcb_bank.v \
+	  constraints/rcb_bank.func.sdc constraints/rcb_bank.shift.sdc $(HANDOFF_DIR)/rcb_bank/
+	cp $(SRAM256_TOP_FINAL).gds $(HANDOFF_DIR)/rcb_top/
+	python3 flow/handoff/budgets.py --constraints constraints --top-ports $(SRAM256_TOP_FINAL).v \
+	  --bank-ports $(BANK_DIR)/final/rcb_bank.v --out $(HANDOFF_DIR)/budgets
+	python3 flow/handoff/pins.py --top-def $(SRAM256_TOP_FINAL).def --top-netlist $(SRAM256_TOP_FINAL).v \
+	  --bank-def $(BANK_DIR)/final/rcb_bank.def --bank-netlist $(BANK_DIR)/final/rcb_bank.v --out $(HANDOFF_DIR)/pins
+	python3 flow/handoff/pins.py --top-def $(RELEASED_TOP).def --top-netlist $(RELEASED_TOP).v \
+	  --bank-def build/spare/bank/final/rcb_bank.def --bank-netlist build/spare/bank/final/rcb_bank.v --out $(RELEASE_15_PINS)
+	diff -r $(RELEASE_15_PINS) $(HANDOFF_DIR)/pins
+	python3 flow/handoff/lef_pins.py build/spare/bank/abstract/rcb_bank.lef $(BANK_LEF)
+	echo "release $(RELEASE) (release 1.5's function and top, each bank's sum memory in two fakeram7_256x256)" > $(HANDOFF_DIR)/RELEASE
+	cd $(HANDOFF_DIR) && sha256sum RELEASE */* > SHA256SUMS && cat SHA256SUMS
+else
 handoff: layouts bank-gds $(HANDOFF_TOP_FINAL).gds $(HANDOFF_TOP_LIBS)
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/rcb_bank $(HANDOFF_DIR)/rcb_top
 	cp $(BANK_GDS) $(BANK_LEF) $(BANK_VIEW_FILES) $(BANK_VIEWS)/rcb_bank.spef $(BANK_DIR)/final/rcb_bank.v \
@@ -98,6 +127,7 @@ handoff: layouts bank-gds $(HANDOFF_TOP_FINAL).gds $(HANDOFF_TOP_LIBS)
 	$(if $(GRADE),$(GRADE_HANDOFF_SDC))
 	echo "release $(RELEASE)$(if $(GRADE), $(GRADE_NAME))$(if $(filter lp,$(VARIANT)), (low-power build at 800 MHz))$(if $(filter spare,$(VARIANT)), (low-power build at 800 MHz with spare cells$(if $(filter 1.5,$(RELEASE)),$(comma) ECO 2: ERROR.ABORT in metal only)))$(if $(filter narrow,$(VARIANT)), (release 1.5's function in the narrow outline for a 285 um slot))" > $(HANDOFF_DIR)/RELEASE
 	cd $(HANDOFF_DIR) && sha256sum RELEASE */* > SHA256SUMS && cat SHA256SUMS
+endif
 
 # The README's layout pictures, scaled down from the final layouts' pictures. With GRADE=900 or
 # VARIANT=lp, those of the variant, as rcb_top_900.png, rcb_bank_lp.png and so on.

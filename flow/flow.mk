@@ -93,6 +93,21 @@ TOP_POWER_WEIGHT := 10
 BANK_VARIANT_SETTINGS := SETUP_MARGIN=10 BANK_OUTLINE_UM="114.48 162.00"
 endif
 
+# make VARIANT=sram256 ... is the derivative for a chip whose memory set has the 256 x 256 macro and no
+# 256 x 128: release 1.5's function with each bank's sum memory in two wide macros (the patched copy
+# under build/sram256/src), the bank laid out again under build/sram256/ in release 1.4's outline with
+# the spare build's settings, and release 1.5's routed top around it (Sum memory of 256 x 256 in the
+# plan).
+ifeq ($(VARIANT),sram256)
+BUILD_ROOT := build/sram256
+BANK_CLOCK_GATING := 16
+TOP_POWER_WEIGHT := 10
+SUM_MACRO := fakeram7_256x256
+BANK_VARIANT_SETTINGS := SETUP_MARGIN=10 BANK_OUTLINE_UM="123.12 153.36" SUM_MACRO=$(SUM_MACRO)
+BANK_RTL = $(SRAM256_BANK_RTL)
+BANK_RTL_INPUTS = build/sram256/src/applied
+endif
+
 # SPARE CELLS
 # The kit of a cluster, the tiles that get one, and the control units that get one more each.
 SPARE_KIT := flow/spare_kit.txt
@@ -102,7 +117,7 @@ TOP_SPARE_CLOCKS := u_host.u_front=hclk
 BANK_SPARES := SPARE_KIT=$(abspath $(SPARE_KIT)) SPARE_TILE_UM="30 30" SPARE_CONTROL_UNITS="$(BANK_SPARE_UNITS)"
 TOP_SPARES := SPARE_KIT=$(abspath $(SPARE_KIT)) SPARE_TILE_UM="26 48" SPARE_CONTROL_UNITS="$(TOP_SPARE_UNITS)" \
   SPARE_CONTROL_CLOCKS="$(TOP_SPARE_CLOCKS)" SPARE_BETWEEN=rcb_bank
-ifneq ($(filter spare narrow,$(VARIANT)),)
+ifneq ($(filter spare narrow sram256,$(VARIANT)),)
 SPARE_FILES := $(SPARE_KIT)
 BANK_VARIANT_SETTINGS += $(BANK_SPARES)
 TOP_VARIANT_SETTINGS := $(TOP_SPARES)
@@ -132,13 +147,15 @@ endef
 # BANK
 BANK_DIR := $(BUILD_ROOT)/bank
 BANK_RTL ?= $(PACKAGE) $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/bank/*.sv))
+BANK_RTL_INPUTS ?= $(BANK_RTL)
 BANK_SDC := constraints/rcb_bank.func.sdc
-BANK_MACROS := fakeram_256x128 fakeram7_128x64
+SUM_MACRO ?= fakeram_256x128
+BANK_MACROS := $(SUM_MACRO) fakeram7_128x64
 BANK_NETLIST := $(BANK_DIR)/synth/rcb_bank.v
 BANK_FLOW := flow/rcb_bank/setup.tcl
 
 $(BANK_DIR)/stamps/synth $(BANK_NETLIST): SYNTH_CLOCK_GATING = $(BANK_CLOCK_GATING)
-$(BANK_DIR)/stamps/synth: $(BANK_RTL) FORCE
+$(BANK_DIR)/stamps/synth: $(BANK_RTL_INPUTS) FORCE
 	$(call stamp,$@,$(BANK_RTL) $(BANK_SDC) tools/synth.tcl,$(SYNTH_LIBS) $(SYNTH_DONT_USE) $(CORE_PERIOD_PS) $(SYNTH_EFFORT) $(SYNTH_CLOCK_GATING))
 $(BANK_NETLIST): $(BANK_DIR)/stamps/synth
 	$(call run_synth,rcb_bank,$(BANK_RTL),$(BANK_SDC),$(BANK_DIR)/synth,$(foreach m,$(BANK_MACROS),$(call macro_lib,$(m))),)
@@ -316,6 +333,12 @@ BANK_SPARE_CLUSTERS := 16 3
 TOP_SPARE_CLUSTERS := 14 5
 endif
 
+# The bank with 256 x 256 sum memories keeps the 4 x 5 tiles of 30.2 um. The three tiles on the west
+# macro's pin edge get none (18, 0 and 0% free). The top is release 1.5's.
+ifeq ($(VARIANT),sram256)
+BANK_SPARE_CLUSTERS := 17 3
+endif
+
 SPARE_CHECK := python3 checks/spare_check.py --kit $(SPARE_KIT) --platform $(PLATFORM_DIR) --reach 25
 BANK_SPARE_PLAN := --level bank --clusters $(BANK_SPARE_CLUSTERS) --control-units $(BANK_SPARE_UNITS) --control-registers $(BANK_SPARE_UNITS) u_record
 TOP_SPARE_PLAN := --level top --clusters $(TOP_SPARE_CLUSTERS) --control-units $(TOP_SPARE_UNITS) --control-clocks $(TOP_SPARE_CLOCKS) \
@@ -325,7 +348,7 @@ ci-floorplan-check: floorplan-check-bank floorplan-check-top
 
 floorplan-check-bank: $(BANK_DIR)/4_place.odb
 	$(FLOORPLAN_CHECK) --level bank --def $(BANK_DIR)/4_place.def --flow flow/rcb_bank --settings '$(BANK_VARIANT_SETTINGS)'
-	$(if $(filter spare narrow,$(VARIANT)),$(SPARE_CHECK) $(BANK_SPARE_PLAN) --def $(BANK_DIR)/4_place.def --placed $(BANK_DIR)/4_1_global.def)
+	$(if $(filter spare narrow sram256,$(VARIANT)),$(SPARE_CHECK) $(BANK_SPARE_PLAN) --def $(BANK_DIR)/4_place.def --placed $(BANK_DIR)/4_1_global.def)
 
 floorplan-check-top: $(TOP_DIR)/4_place.odb
 	$(FLOORPLAN_CHECK) --level top --def $(TOP_DIR)/4_place.def --flow flow/rcb_top --lef $(BANK_LEF)
@@ -334,9 +357,9 @@ floorplan-check-top: $(TOP_DIR)/4_place.odb
 # Each level's final layout drawn by OpenROAD from its DEF. The spare build's pictures cover the die
 # exactly and ring each spare cluster in yellow.
 KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-PICTURE_SCRIPT := $(if $(filter spare narrow,$(VARIANT)),flow/picture_die.tcl,flow/lib/picture.tcl)
+PICTURE_SCRIPT := $(if $(filter spare narrow sram256,$(VARIANT)),flow/picture_die.tcl,flow/lib/picture.tcl)
 # $(call mark_spares,picture,def)
-mark_spares = $(if $(filter spare narrow,$(VARIANT)),convert $(1) -fill none -stroke yellow -strokewidth 10 \
+mark_spares = $(if $(filter spare narrow sram256,$(VARIANT)),convert $(1) -fill none -stroke yellow -strokewidth 10 \
   -draw "$$(python3 flow/picture_marks.py --def $(2) | paste -sd ' ' -)" $(1))
 
 .PHONY: pictures
