@@ -44,14 +44,18 @@ check-scan:
 	$(call need_files,$(TOP_FINAL).v,top-final)
 	$(call take_copies,$(SCAN_DIR)/inputs,$(BANK_FINAL).v $(TOP_FINAL).v)
 	$(SCAN_CHECK) prepare --top rcb_bank --netlist $(SCAN_DIR)/inputs/rcb_bank.v --platform $(PLATFORM_DIR) \
-	  --out $(SCAN_DIR)/bank --clock clk --high rst_n
+	  --out $(SCAN_DIR)/bank --clock clk --high rst_n $(SCAN_MODELS)
 	$(call run_fourstate,$(SCAN_DIR)/bank/files.f,$(SCAN_DIR)/bank,scan_shift_tb,$(SCAN_DIR)/bank/sim.log,$(FOURSTATE_NETLIST_OPTIONS))
 	$(SCAN_CHECK) judge --top rcb_bank --out $(SCAN_DIR)/bank
 	$(SCAN_CHECK) prepare --top rcb_top --netlist $(SCAN_DIR)/inputs/rcb_top.v \
 	  --block rcb_bank=$(SCAN_DIR)/inputs/rcb_bank.v --platform $(PLATFORM_DIR) \
-	  --out $(SCAN_DIR)/top --clock clk --clock hclk --high rst_n --high hresetn $(if $(SPARE_USED),--used $(SPARE_USED))
+	  --out $(SCAN_DIR)/top --clock clk --clock hclk --high rst_n --high hresetn $(if $(SPARE_USED),--used $(SPARE_USED)) \
+	  $(SCAN_MODELS)
 	$(call run_fourstate,$(SCAN_DIR)/top/files.f,$(SCAN_DIR)/top,scan_shift_tb,$(SCAN_DIR)/top/sim.log,$(FOURSTATE_NETLIST_OPTIONS))
 	$(SCAN_CHECK) judge --top rcb_top --out $(SCAN_DIR)/top
+
+# The derivative with 256 x 256 sum memories has its macro's model in the patched copy.
+SCAN_MODELS := $(if $(filter sram256,$(VARIANT)),--models build/sram256/src/sim/models)
 
 # FOUR-STATE RUN
 FOURSTATE_DIR := $(CHECKS_DIR)/fourstate
@@ -64,6 +68,14 @@ FOURSTATE_FILES = build/abort/src/rtl/rcb_pkg.sv $(sort $(wildcard build/abort/s
   $(sort $(wildcard build/abort/src/rtl/bank/*.sv)) $(sort $(wildcard build/abort/src/rtl/top/*.sv)) \
   $(sort $(wildcard sim/models/*.sv)) checks/fourstate_tb.sv
 check-fourstate: build/abort/src/applied
+endif
+
+# The derivative with 256 x 256 sum memories reads its own patched copy, models included.
+ifeq ($(VARIANT),sram256)
+FOURSTATE_FILES = build/sram256/src/rtl/rcb_pkg.sv $(sort $(wildcard build/sram256/src/rtl/common/*.sv)) \
+  $(sort $(wildcard build/sram256/src/rtl/bank/*.sv)) $(sort $(wildcard build/sram256/src/rtl/top/*.sv)) \
+  $(sort $(wildcard build/sram256/src/sim/models/*.sv)) checks/fourstate_tb.sv
+check-fourstate: build/sram256/src/applied
 endif
 
 .PHONY: check-fourstate
@@ -123,6 +135,9 @@ OUTLINE_LIMITS :=
 ifeq ($(VARIANT),narrow)
 OUTLINE_LIMITS := --max-width 285.0 --aspect 1.0 1.3 --max-area 103500 --bank-area 18500 18900
 endif
+ifeq ($(VARIANT),sram256)
+OUTLINE_LIMITS := --bank-area 18500 18900
+endif
 
 .PHONY: check-outline
 check-outline:
@@ -149,6 +164,9 @@ IR_BANK_SHARE := 1.0
 IR_TOP_SHARE := 2.0
 IR_BANK_MACRO_MW := fakeram_256x128 3.0 fakeram7_128x64 1.5
 IR_TOP_MACRO_MW := fakeram7_2048x39 4.0 fakeram_256x64 2.0
+ifeq ($(VARIANT),sram256)
+IR_BANK_MACRO_MW := fakeram7_256x256 6.0 fakeram7_128x64 1.5
+endif
 
 # A speed grade's own sign-off runs, share and SRAM powers (scaled by 900/800).
 ifeq ($(GRADE),900)
@@ -161,7 +179,7 @@ IR_TOP_MACRO_MW := fakeram7_2048x39 4.5 fakeram_256x64 2.25
 endif
 
 # The low-power build, with or without spares, keeps the 800 MHz shares and powers.
-ifneq ($(filter lp spare narrow,$(VARIANT)),)
+ifneq ($(filter lp spare narrow sram256,$(VARIANT)),)
 BANK_SIGNOFF := $(SIGNOFF_OUT)/rcb_bank_$(VARIANT)
 TOP_SIGNOFF := $(SIGNOFF_OUT)/rcb_top_$(VARIANT)
 endif
@@ -195,14 +213,15 @@ check-ir-split:
 # clusters and reach (Spare cells in the plan). After a metal-only fix, SPARE_USED names the file that
 # lists the top's spares it used.
 SPARES_DIR := $(CHECKS_DIR)/spares
+TOP_PLACED := $(TOP_DIR)/4_1_global.def
 
 .PHONY: check-spares
 check-spares:
 	$(call need_files,$(BANK_FINAL).def $(BANK_DIR)/4_1_global.def $(BANK_LEF),bank-final bank-abstract)
-	$(call need_files,$(TOP_FINAL).def $(TOP_DIR)/4_1_global.def,top-final)
+	$(call need_files,$(TOP_FINAL).def $(TOP_PLACED),top-final)
 	$(call take_copies,$(SPARES_DIR),$(BANK_FINAL).def $(TOP_FINAL).def $(BANK_LEF))
 	cp $(BANK_DIR)/4_1_global.def $(SPARES_DIR)/rcb_bank_placed.def
-	cp $(TOP_DIR)/4_1_global.def $(SPARES_DIR)/rcb_top_placed.def
+	cp $(TOP_PLACED) $(SPARES_DIR)/rcb_top_placed.def
 	$(SPARE_CHECK) $(BANK_SPARE_PLAN) --def $(SPARES_DIR)/rcb_bank.def --placed $(SPARES_DIR)/rcb_bank_placed.def
 	$(SPARE_CHECK) $(TOP_SPARE_PLAN) --def $(SPARES_DIR)/rcb_top.def --placed $(SPARES_DIR)/rcb_top_placed.def \
 	  --lef $(SPARES_DIR)/rcb_bank.lef $(if $(SPARE_USED),--used $(SPARE_USED))
@@ -210,7 +229,7 @@ check-spares:
 # SIGN-OFF
 # Both levels' sign-off runs, then every check above, each item to its own log and one line each.
 SIGNOFF_ITEMS := signoff-bank signoff-top check-scan check-fourstate check-flat-timing check-slvt check-outline check-ir-split \
-  $(if $(filter spare narrow,$(VARIANT)),check-spares)
+  $(if $(filter spare narrow sram256,$(VARIANT)),check-spares)
 
 .PHONY: signoff-bank signoff-top signoff-all
 # SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv.

@@ -464,14 +464,18 @@ def check_bank(design, sizes, report, flow, settings):
     check_setting(report, f'{flow}/floorplan.tcl', r'^set utilization 0\.52$', 'outline set at 52% utilization of the synthesized netlist')
     check_utilization(design, sizes, report, 50.0, 60.0)
 
-    sums = macros(design, sizes, 'fakeram_256x128')
+    # The sum memory is 512 bits wide in all: four 256 x 128 macros, or two 256 x 256.
+    sum_macro = settings.get('SUM_MACRO', 'fakeram_256x128')
+    pairs = 256 // int(sum_macro.rsplit('x', 1)[1])
+    sums = macros(design, sizes, sum_macro)
     segments = macros(design, sizes, 'fakeram7_128x64')
-    report.check(len(sums) == 4 and len(segments) == 2, f'four sum macros and two segment buffers ({len(sums)}, {len(segments)})')
+    report.check(len(sums) == 2 * pairs and len(segments) == 2,
+                 f'{2 * pairs} {sum_macro} and two segment buffers ({len(sums)}, {len(segments)})')
     report.check(all(orient in ('R0', 'MY') for _, _, orient in sums + segments), 'macros R0 or MY only')
     report.check(all(abs(box[3] - core[3]) <= 1.0 for _, box, _ in sums), 'sum macros along the north edge')
-    report.check([orient for _, _, orient in sums] == ['MY', 'R0', 'MY', 'R0'],
-                 'sum macros in two pairs whose pin edges face each other (MY R0 MY R0 from the west)')
-    gaps = [sums[i + 1][1][0] - sums[i][1][2] for i in (0, 2)] if len(sums) == 4 else []
+    report.check([orient for _, _, orient in sums] == ['MY', 'R0'] * pairs,
+                 f'sum macros in {pairs} pairs whose pin edges face each other ({" ".join(["MY R0"] * pairs)} from the west)')
+    gaps = [sums[i + 1][1][0] - sums[i][1][2] for i in range(0, 2 * pairs, 2)] if len(sums) == 2 * pairs else []
     report.check(bool(gaps) and min(gaps) >= 10.0, f'sum logic between the pairs, gaps {[round(g, 1) for g in gaps]} um')
     report.check(len(segments) == 2 and all(abs(box[1] - core[1]) <= 1.0 for _, box, _ in segments)
                  and core[2] - segments[1][1][2] <= 15.0 and segments[1][1][0] - segments[0][1][2] <= 20.0,

@@ -216,7 +216,8 @@ def prepare(args):
 
     cell_paths, models = write_cell_models(args.platform, args.out)
     # The project's own SRAM models; the kit's clock gate model wins over the project's RTL one.
-    macros = {os.path.splitext(name)[0]: os.path.join(SIM_MODELS, name) for name in os.listdir(SIM_MODELS)}
+    macros = {os.path.splitext(name)[0]: os.path.join(folder, name)
+              for folder in [SIM_MODELS] + args.models for name in sorted(os.listdir(folder))}
     missing = sorted(master for master in used if master not in models and master not in macros and master not in blocks)
     if missing:
         problems.append(f'no simulation model for {missing}')
@@ -302,6 +303,7 @@ def main():
     parser.add_argument('--clock', action='append', default=[])
     parser.add_argument('--high', action='append', default=[])
     parser.add_argument('--used', help='file of spare cells that a fix has put into use')
+    parser.add_argument('--models', action='append', default=[], help='another folder of SRAM models')
     args = parser.parse_args()
     try:
         if args.step == 'prepare':
