@@ -330,6 +330,34 @@ north row (M5)              128.124 to 171.708 um   119.484 to 163.068 um
   control).
 * Power and IR: the power grid keeps its pitches, with supply at the M9 straps every 50 um as before.
 
+Release 1.7: sum memory of 256 x 256
+------------------------------------
+
+Release 1.7 is a derivative for a chip whose memory set has ``fakeram7_256x256`` and no 256 x 128. Each
+bank's sum memory is two ``fakeram7_256x256`` in place of four ``fakeram_256x128``, the same 131,072 bits,
+so the design holds 18 SRAMs (two 256 x 256 and two 128 x 64 in each bank, and the decision and record
+memories at the top) against 26 in the other releases. Function, registers and latencies are release
+1.5's. The bank was laid out again in release 1.4's outline with release 1.4's pins (`Retry combiner
+plan`, *Sum memory of 256 x 256*), and the top is release 1.5's routed top unchanged, with the new bank
+inside. ``make handoff VARIANT=sram256`` writes the views to ``build/sram256/handoff/``.
+
+* What changes: the bank's GDS (its sum macros are ``fakeram7_256x256``), its routed netlist and SPEF, its
+  Liberty views at SS, TT and FF (the arcs per port group move by up to about 50 ps at SS, mostly
+  against the bank, and the top keeps its margins with them), its power, and the assembled top GDS.
+* What stays: the bank's LEF (size and every pin shape equal release 1.4's, which ``make handoff``
+  checks), the pin files of every neighbour (compared with release 1.5's by ``make handoff``), both
+  levels' constraints and the budget tables, the top's layout, netlist and spares, and everything
+  firmware sees.
+* The chip must provide ``fakeram7_2048x39`` and ``fakeram_256x64`` for the top as well: release 1.7 is
+  release 1.5's top and cannot be used without them.
+* Telling the builds apart: the LEFs of both levels are identical to release 1.5's, and the ``ID``
+  register is unchanged, so neither the floorplan nor firmware can see the difference. The bank's GDS
+  holds ``fakeram7_256x256`` cells where release 1.5's holds ``fakeram_256x128``, and the hand-off's
+  ``RELEASE`` file names release 1.7. A chip's netlist must record which bank views it took.
+* Test: each bank chain now has 866 flops (870 in release 1.5), because the 16 write-address flops of
+  the odd memories are gone. Top chains 0 to 15, which run through the banks, change with them, and
+  chains 16 to 19 are release 1.5's. Patterns must be made again from release 1.7's netlists.
+
 Test
 ----
 

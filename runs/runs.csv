@@ -49,3 +49,4 @@ bank-narrow-01,2026-12-24,bank,7_eco,41.3,0.0,11.0,2,0,3433.7,23407,3.8,54.4
 top-narrow-01,2026-12-24,top,7_eco,112.0,0.0,14.6,,0,,14687,0.5,81.9
 top-narrow-02,2026-12-24,top,7_eco,127.1,0.0,16.7,,0,,13996,,
 top-narrow-03,2026-12-24,top,7_eco,57.5,0.0,16.6,7,0,1966.9,14061,0.1,81.8
+bank-sram256-01,2026-12-24,bank,7_eco,48.1,0.0,11.1,3,0,3456.0,23525,3.9,53.4

@@ -62,6 +62,19 @@ rcb_bank_spare,setup_slack_ns,0.083834
 rcb_bank_spare,synth_cells,20717
 rcb_bank_spare,timed_endpoints,19334
 rcb_bank_spare,wire_length_um,156078
+rcb_bank_sram256,cell_area_um2,3460.07
+rcb_bank_sram256,core_area_um2,18289.2
+rcb_bank_sram256,die_area_um2,18881.7
+rcb_bank_sram256,excepted_endpoints,0
+rcb_bank_sram256,exceptions,2
+rcb_bank_sram256,hold_slack_ns,0.006133
+rcb_bank_sram256,logic_power_mw,3.247
+rcb_bank_sram256,period_ns,1.25
+rcb_bank_sram256,power_mw,27.3935
+rcb_bank_sram256,setup_slack_ns,0.059013
+rcb_bank_sram256,synth_cells,20696
+rcb_bank_sram256,timed_endpoints,19211
+rcb_bank_sram256,wire_length_um,154632
 rcb_top,bench_cycles,68777
 rcb_top,bench_drain_latency_max_cycles,9
 rcb_top,bench_drain_latency_min_cycles,9
@@ -193,3 +206,22 @@ rcb_top_spare,setup_slack_ns,0.101597
 rcb_top_spare,synth_cells,9048
 rcb_top_spare,timed_endpoints,16400
 rcb_top_spare,wire_length_um,280418
+rcb_top_sram256,bench_cycles,68857
+rcb_top_sram256,bench_drain_latency_max_cycles,9
+rcb_top_sram256,bench_drain_latency_min_cycles,9
+rcb_top_sram256,bench_positions_per_cycle,4
+rcb_top_sram256,cell_area_um2,1982.43
+rcb_top_sram256,core_area_um2,100790
+rcb_top_sram256,die_area_um2,102199
+rcb_top_sram256,drain_latency_spread_cycles,0
+rcb_top_sram256,excepted_endpoints,2046
+rcb_top_sram256,exceptions,15
+rcb_top_sram256,hold_slack_ns,0.013507
+rcb_top_sram256,logic_power_mw,4.51417
+rcb_top_sram256,max_delays_ns,11.25
+rcb_top_sram256,period_ns,1.25
+rcb_top_sram256,power_mw,124.652
+rcb_top_sram256,setup_slack_ns,0.101518
+rcb_top_sram256,synth_cells,9063
+rcb_top_sram256,timed_endpoints,16405
+rcb_top_sram256,wire_length_um,280650

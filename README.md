@@ -5,7 +5,8 @@ readers of a TDMR head. For every 512-position segment it estimates the readers'
 from the detector's decisions, inverts it into two combining weights, adds the weighted read into a
 running sum, and drains the normalized sector to the detector as 8-bit soft samples. It is built in
 ASAP7 at 800 MHz as four copies of a hardened partition (`rcb_bank`) placed 2x2 around a central spine
-that holds the top level (`rcb_top`), with 26 SRAM macros.
+that holds the top level (`rcb_top`), with 26 SRAM macros (18 in release 1.7, whose sum memories are
+256 x 256 macros).
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the chip's integration notes and hand-off views in
@@ -17,6 +18,10 @@ pictures, in [doc/releases.rst](doc/releases.rst).
 
 ## Status
 
+Release 1.7 is a derivative for a chip whose memory set has the 256 x 256 macro and no 256 x 128:
+release 1.5's function and routed top, with each bank's sum memory in two `fakeram7_256x256` and the
+bank laid out again in release 1.4's outline and pins (`make VARIANT=sram256`, `runs/sram256-01.rst`
+and `runs/sram256-02.rst`).
 Release 1.6 is a derivative for a chip slot at most 285.0 um wide: release 1.5's function laid out again
 at both levels in a 284.96 x 349.00 um outline (`make VARIANT=narrow`), signed off from a clean checkout of commit `209d872` in
 `runs/narrow-02.rst`. The full-width line's current release is 1.5, at commit `7ca1fa9`. It is release 1.4 with one more register bit,
@@ -44,13 +49,15 @@ Each configuration NAME is the sign-off file `signoff/NAME.toml`.
 | 1.4 | `526070c` | release 1.3 with spare gates and flops at both levels | `rcb_bank_spare`, `rcb_top_spare` | [spare-02](runs/spare-02.rst) |
 | 1.5 | `7ca1fa9` | `ERROR.ABORT` by ECO 2 in metal only on release 1.4's routed top, bank unchanged | `rcb_top_abort` | [abort-01](runs/abort-01.rst), [abort-02](runs/abort-02.rst) |
 | 1.6 | `209d872` | release 1.5's function in a narrower outline for a 285 um slot, both levels laid out again | `rcb_bank_narrow`, `rcb_top_narrow` | [narrow-01](runs/narrow-01.rst), [narrow-02](runs/narrow-02.rst) |
+| 1.7 | see sram256-02 | release 1.5 with each bank's sum memory in two 256 x 256 macros, the bank laid out again, release 1.5's routed top | `rcb_bank_sram256`, `rcb_top_sram256` | [sram256-01](runs/sram256-01.rst), [sram256-02](runs/sram256-02.rst) |
 
 ## Targets
 
 Figures after "1.6:" are the narrow derivative's (narrow-02). Rows whose run is abort-02 are release 1.5's top, and rows whose run is spare-02 release 1.4's
 figures, which release 1.5 keeps for its bank and, being metal-only, for its outline, cells and
 layers. Rows whose run is signoff-07 are release 1.0's figures for what later releases do not restate.
-Every release keeps release 1.0's outline and pins byte for byte. The check names the part of the run that gave the
+Every release but 1.6 keeps release 1.0's outline and pins byte for byte; release 1.6 keeps its pins'
+sides, order, layers and pitch in its own outline. The check names the part of the run that gave the
 figure: `signoff` is a whole sign-off run of that level (its `report.json`), `bench` the testbench
 under sign-off, and `check-*` the project's own scripts run by `make signoff`. Release 1.0's full
 table, with coverage, mutants and the hand-over, is under *Release 1.0* in
@@ -82,7 +89,7 @@ Figures through the SRAM macros rest on their typical-only views and are estimat
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: model self-tests, unit benches, sign-off's lock, design, bench, coverage and mutant checks at both levels, the partition's flow through global placement with its equivalence proof, early sign-off of both levels, the floorplan, pin order and scan check of the placements, ECO 1's function checks and equivalence, and the lock and early sign-off of the 900 MHz grade, the low-power build, the spare build and the narrow derivative |
+| `bash .ci/run` | the test command: model self-tests, unit benches, sign-off's lock, design, bench, coverage and mutant checks at both levels, the partition's flow through global placement with its equivalence proof, early sign-off of both levels, the floorplan, pin order and scan check of the placements, ECO 1's function checks and equivalence, and the lock and early sign-off of the 900 MHz grade, the low-power build, the spare build and the narrow derivative, and for the 256 x 256 derivative its patched copy, unit bank bench with the pair checker, lock and design checks, bank flow with equivalence, early sign-off and floorplan check |
 | `make bench` | the top-level testbench, twelve runs |
 | `make gate-bench` | the partition bench with the clock-gate checker bound in, every run from zeros and from a random start |
 | `make cases`, `make bank-cases` | regenerate `tests/cases/` from the reference model, and `tests/bank/` for the partition testbench |
@@ -92,6 +99,8 @@ Figures through the SRAM macros rest on their typical-only views and are estimat
 | `make GRADE=900 grade-layouts`, `make VARIANT=lp variant-layouts`, and the same with `VARIANT=spare` or `VARIANT=narrow` | the layouts, views and GDS of both levels of release 1.2, 1.3, 1.4 or 1.6, under `build/grade900/`, `build/lp/`, `build/spare/` or `build/narrow/` |
 | `make GRADE=900 signoff-all`, and the same with `VARIANT=lp`, `VARIANT=spare` or `VARIANT=narrow` | that build's sign-off runs and every project check on its layouts |
 | `make handoff GRADE=900`, and the same with `VARIANT=lp`, `VARIANT=spare` or `VARIANT=narrow` | the hand-off views of release 1.2, 1.3, 1.5 (`RELEASE=1.4` for release 1.4's) or 1.6, in that build's `handoff/` folder |
+| `make VARIANT=sram256 variant-layouts`, `make VARIANT=sram256 signoff-all`, `make VARIANT=sram256 handoff` | release 1.7: the patched copy, the bank's layout, views and GDS and the assembled top under `build/sram256/`, its sign-off runs and every project check (with `check-released-top`, which holds the top's DEF to release 1.5's), and its hand-off views with the LEF and pin files compared to release 1.5's |
+| `make sram256-unit sram256-bench` | release 1.7's unit bank bench with the pair checker bound in, at two and four lanes, and its top bench, in the copy under `build/sram256/src` |
 | `make VARIANT=spare abort-layout abort-equiv` | ECO 2's metal-only stage on release 1.4's routed top, and the project's own equivalence run (no answer on this netlist, see abort-02) |
 | `make abort-bench abort-unit abort-model-test` | ECO 2's patched top bench, unit benches and model tests, in the copy under `build/abort/src` |
 | `make VARIANT=spare abort-endpoint-report abort-layer-report abort-picture` | ECO 2's endpoints before and after, the GDS layers that changed, and the picture of its area |
