@@ -3,8 +3,104 @@ Retry combiner releases
 
 Each release of the retry combiner is built and signed off from a clean checkout of its own commit.
 Later releases keep release 1.0's outline, pins and pin order, so that their views replace the earlier
-ones in the chip, and the older releases still build byte for byte from the current checkout
+ones in the chip (release 1.6, for a narrower slot, keeps only the pins' sides, order, layers and pitch), and the older releases still build byte for byte from the current checkout
 (``runs/spare-02.rst``).
+
+Release 1.7
+-----------
+
+Release 1.7 is a derivative for a chip whose memory set has ``fakeram7_256x256`` and no 256 x 128. It is
+release 1.5's function with each bank's sum memory in two 256 x 256 macros in place of four 256 x 128
+(a patch on top of ECO 1's and ECO 2's), the bank laid out again in release 1.4's outline and pins with
+the spare build's settings, and release 1.5's routed top unchanged around it (plan, *Sum memory of 256 x
+256*). The design then holds 18 SRAMs. ``make VARIANT=sram256`` builds it under ``build/sram256/``.
+``signoff/rcb_bank_sram256.toml`` holds the bank's ports, pins, pin order and outline to release 1.4's
+routed bank, and ``signoff/rcb_top_sram256.toml`` the top's netlist and clock tree to release 1.5's;
+``check-released-top`` holds the top's DEF to release 1.5's byte for byte. The runs are in
+``runs/sram256-01.rst`` (layout) and ``runs/sram256-02.rst`` (sign-off and release).
+
+.. figure:: images/rcb_bank_sram256.png
+   :width: 240
+
+   The bank with two 256 x 256 sum macros, 123.12 x 153.36 um: the macros along the die-boundary edge
+   with their pin edges facing across the combine logic, the segment buffers by the pin band at the
+   east edge, spare clusters ringed. The top is release 1.5's picture.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 17 17 17 17
+
+   * - Figure
+     - Bank 1.5
+     - Bank 1.7
+     - Top 1.5
+     - Top 1.7
+   * - SRAMs
+     - 6
+     - 4
+     - 26
+     - 18
+   * - power on the workload at TT
+     - 32.030 mW
+     - 27.393 mW
+     - 143.199 mW
+     - 124.652 mW
+   * - logic power (goal: at most 3.3407 and 4.5629 mW)
+     - 3.317 mW
+     - 3.247 mW
+     - 4.513 mW
+     - 4.514 mW
+   * - setup at SS, TT, FF
+     - +83.8, +191.4, +245.7 ps
+     - +59.0, +196.4, +248.6 ps
+     - +101.5, +269.2, +347.8 ps
+     - +101.5, +263.7, +351.9 ps
+   * - hold at SS, TT, FF
+     - +36.7, +22.2, +11.5 ps
+     - +21.6, +13.6, +6.1 ps
+     - +40.0, +24.5, +13.5 ps
+     - +40.0, +24.5, +13.5 ps
+   * - flat timing, setup (SS) and hold (FF)
+     -
+     -
+     - +81.6, +12.0 ps
+     - +48.1, +11.1 ps
+   * - clock latency, port skew
+     - 217.2, 8.5 ps
+     - 197.5, 13.7 ps
+     - 374.6, 21.5 ps
+     - 374.6, 21.5 ps
+   * - SLVT share of cells
+     - 3.5%
+     - 3.9%
+     - 0.7%
+     - 0.7%
+   * - static IR drop (share)
+     - 0.42% (1.0%)
+     - 0.42% (1.0%)
+     - 1.68% (2.0%)
+     - 1.43% (2.0%)
+   * - cell area, hold cells, clock tree buffers
+     - 3,457 um2, 780, 218
+     - 3,460 um2, 842, 151
+     - 1,982 um2, 1,961, 117
+     - unchanged
+   * - spare clusters (grid, control)
+     - 18, 3
+     - 17, 3
+     - 14, 4
+     - unchanged
+
+The power figures count the SRAMs at their Liberty power, and the wide macro's is lower than two
+256 x 128's, so the total falls while logic power moves by 0.07 mW in the bank. The bank's setup falls
+by 25 ps to +59.0 ps, on the covariance loop (``leak_select`` into ``u_loop11``), and its worst hold is
+an input port into the segment buffer's beat register (``wr_data[44]``, +6.1 ps at FF). The top's
+timing moves only at TT and FF, through the bank's new views; its worst setup and hold paths are its
+own. Figures through the SRAM macros rest on their typical-only views and are estimates.
+
+``make handoff VARIANT=sram256`` writes release 1.7's views to ``build/sram256/handoff/`` and checks
+that the bank's LEF and every pin file equal release 1.5's. The integration notes (`Retry combiner
+integration notes`, *Release 1.7*) say what changes and how the chip tells the builds apart.
 
 Release 1.6
 -----------

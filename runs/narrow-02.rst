@@ -204,7 +204,10 @@ and its checks.
 Not checked
 -----------
 
-* The LDPC port slacks come from a one-off session, not from a make target.
+* The LDPC port slacks come from a one-off session, not from a make target. ``make ldpc-port-report``,
+  added for release 1.7, now gives them: it reproduces the release 1.6 column exactly, and shows that
+  the release 1.5 column was read on release 1.4's top. On ECO 2's top the four figures are +259.4,
+  +331.2, +30.8 and +39.5 ps (sram256-02).
 * ``make handoff VARIANT=narrow`` was run on the working build, not in the clean run; its views
   come from the same DEFs.
 * The project's own equivalence run of ECO 2's netlist stays without an answer, as in abort-02; the

@@ -1,0 +1,111 @@
+sram256-02: sign-off of the 256 x 256 derivative, release 1.7
+=============================================================
+
+The bank of sram256-01 (bank-sram256-01) and release 1.5's routed top with its views signed off with
+``signoff run --record`` on each configuration, then every project check with ``VARIANT=sram256``, the
+hand-off, CI on a fresh clone with nothing else running, the release bars, and the release run from a
+clean checkout.
+
+Sign-off
+--------
+
+::
+
+  SIGNOFF PASS rcb_bank_sram256: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS rcb_top_sram256: 30 passed; not applicable: antenna, rebuilt, faults, record
+  figures: ... setup_slack_ns=0.059013 hold_slack_ns=0.006133 ... logic_power_mw=3.247
+  figures: bench_drain_latency_max_cycles=9 bench_drain_latency_min_cycles=9 ... setup_slack_ns=0.10152 hold_slack_ns=0.013507 ... logic_power_mw=4.5142
+
+Two configuration faults came up in partial runs before these. The bank's ``[frozen]`` start, release
+1.4's routed bank, could not be read until ``fakeram_256x128`` was named as a macro (``unknown library
+cell referenced (fakeram_256x128)``), and the top's first ``[frozen]`` table, started from release 1.5's
+DEF, was refused: ``frozen.start is the final layout itself``. Sign-off's own start cannot be release
+1.5's database either (``incompatible database schema revision``), so the top's table starts from
+release 1.5's routed netlist and keeps ports, netlist and clock tree, and ``check-released-top`` holds
+the DEF to release 1.5's SHA-256, which covers placement, pins, pin order, outline and every layer.
+
+=====================================  ====================  ====================  ====================  ====================
+Figure                                 Bank 1.5              Bank 1.7              Top 1.5               Top 1.7
+=====================================  ====================  ====================  ====================  ====================
+setup at SS, TT, FF (func)             +83.8, +191.4,        +59.0, +196.4,        +101.5, +269.2,       +101.5, +263.7,
+                                       +245.7 ps             +248.6 ps             +347.8 ps             +351.9 ps
+hold at SS, TT, FF                     +36.7, +22.2, +11.5   +21.6, +13.6, +6.1    +40.0, +24.5, +13.5   +40.0, +24.5, +13.5
+setup in shift mode at SS              +5,586.7 ps           +5,603.7 ps           +5,413.7 ps           +5,413.7 ps
+worst setup path                       ``scan_mode`` to      covariance loop       ``scan_en`` to        unchanged
+                                       ``rec_addr``          (``u_loop11``)        ``ahb_hresp`` SE
+worst hold path (FF)                                         ``wr_data[44]`` into
+                                                             the beat register
+read-modify-write, worst into a held   +175.7 ps             +206.5 ps
+word (``word_hold``), SS
+drain, worst into ``drn_data``, SS     +380.5 ps             +466.1 ps
+clock latency, skew, port skew         217.2, 15.9, 8.5 ps   197.5, 26.3, 13.7 ps  374.6, 33.4, 21.5 ps  374.6, 33.4, 21.5 ps
+power on the workload at TT            32.030 mW             27.393 mW             143.199 mW            124.652 mW
+logic power (goal 3.3407, 4.5629 mW)   3.317 mW              3.247 mW              4.513 mW              4.514 mW
+static IR drop (share)                 0.42% (1.0%)          0.42% (1.0%)          1.68% (2.0%)          1.43% (2.0%)
+cell area                              3,457 um2             3,460 um2             1,982 um2             1,982 um2
+wire length                            156,078 um            154,632 um            280,650 um            280,650 um
+mutants (all, control)                 93.3%                 93.3%, 85.0%          86.7%                 86.7%, 85.0%
+=====================================  ====================  ====================  ====================  ====================
+
+Release 1.5's columns are its sign-off runs of ``rcb_bank_spare`` and ``rcb_top_abort``. Against the
+plan (plan, *Sum memory of 256 x 256*):
+
+* Logic power fell by 0.07 mW in the bank, inside the plan's range, with 67 fewer clock buffers and 16
+  fewer flops; the top's moved by 0.001 mW. The total power falls by 4.6 mW a bank because the wide
+  macro's Liberty power is lower than two 256 x 128's; the IR figures use the limits' 6.0 mW a macro.
+* The paths through the sum macros gained setup, as the plan expected: the worst path into a held
+  word (from ``stage4_first``, through the macro's read data select) by 30.8 ps, and the worst into the
+  drain's output register (from the field select) by 85.6 ps.
+* The bank's IR drop is release 1.4's 0.42%, as the review expected; the top's fell to 1.43% with the
+  banks' lower power.
+* The bank lost 24.8 ps of setup, on the covariance loop (``leak_select`` into ``u_loop11``), not on
+  the read-modify-write or drain paths that the plan looked at. The loop's logic is unchanged, and the
+  path was not traced further.
+* The bank's hold fell to +6.1 ps, on input ports into the segment buffer's beat register, a path that
+  the sum macros do not touch; the port skew rose from 8.5 to 13.7 ps with a shorter tree (197.5 ps).
+* The top's worst setup and hold at SS are release 1.5's own paths. Its TT and FF figures move through
+  the new bank views.
+
+Project checks
+--------------
+
+``make VARIANT=sram256 check-*`` on the working build:
+
+::
+
+  RESULT scan rcb_bank: 4 chains of 866 to 866 flops shift 128 bits through
+  RESULT scan rcb_top: 20 chains of 78 to 866 flops shift 128 bits through
+  RESULT four-state: 254 clk and 124 hclk cycles watched, 0 unknown, 8 drain responses, 12 LDPC beats
+  RESULT flat timing: setup WNS 48.1 ps (func ss), hold WNS 11.1 ps (func ff)
+  RESULT slvt: rcb_bank 3.9%, rcb_top 0.7%
+  RESULT outline: bank utilization 53.8%, bank 18,882 um2, aspect 1.119, channels 11.98, 11.98 um, layers held
+  RESULT ir split: rcb_bank 0.42%, rcb_top 1.43%
+  RESULT spares bank: pass, 20 clusters, 280 gates, 26 flops, 40 ties, reach 24.5 um
+  RESULT spares top: pass, 18 clusters, 252 gates, 26 flops, 36 ties, 9 used, reach 23.7 um over all spares and 23.9 um over unused
+  RESULT released top: pass, the top's DEF is release 1.5's (a2a51fb5...)
+
+The scan check needed the wide macro's model from the patched copy (``--models``); its first run
+failed with ``no simulation model for ['fakeram7_256x256']``. Flat timing times the new bank's routed
+netlist and SPEF inside release 1.5's top.
+
+The bank's spare reach is 24.5 um, 0.5 um inside the 25 um bound, from ``u_drain``'s output
+registers, which sit by the pin band at the east edge with the nearest grid clusters on either side.
+
+Hand-off
+--------
+
+``make VARIANT=sram256 handoff`` wrote release 1.7's views to ``build/sram256/handoff/`` and compared
+them with release 1.5's: ``diff -r`` of the pin files written again from release 1.5's DEFs found no
+difference, and ``flow/handoff/lef_pins.py`` gave ``PASS  size 123.12 x 153.36 um and 482 pins (536
+shapes) equal``.
+
+CI
+--
+
+CI gained six steps for the derivative: its patched copy, the unit bank bench with the pair checker
+(22 s), the lock and design checks of both configurations, the bank through global placement with
+its equivalence proof (21 s), early sign-off in the background, and the floorplan and spare check.
+Alone on a fresh clone with an empty ``HOME`` it then took 1,300 s, past its 20 minutes, with 42 of 42
+passed. The released levels' early sign-off runs (62 and 32 s), which read only what earlier steps
+wrote, were moved to the background beside the floorplan check and the variants' steps, as the
+variants' early runs had been in release 1.6. Alone on a fresh clone again: 42 of 42 in 1,111 s.

@@ -53,7 +53,8 @@ Each configuration NAME is the sign-off file `signoff/NAME.toml`.
 
 ## Targets
 
-Figures after "1.6:" are the narrow derivative's (narrow-02). Rows whose run is abort-02 are release 1.5's top, and rows whose run is spare-02 release 1.4's
+Figures after "1.6:" are the narrow derivative's (narrow-02), and after "1.7:" those of the derivative
+with 256 x 256 sum memories (sram256-02), whose top is release 1.5's. Rows whose run is abort-02 are release 1.5's top, and rows whose run is spare-02 release 1.4's
 figures, which release 1.5 keeps for its bank and, being metal-only, for its outline, cells and
 layers. Rows whose run is signoff-07 are release 1.0's figures for what later releases do not restate.
 Every release but 1.6 keeps release 1.0's outline and pins byte for byte; release 1.6 keeps its pins'
@@ -65,23 +66,23 @@ table, with coverage, mutants and the hand-over, is under *Release 1.0* in
 
 | target | measured | check | run |
 |---|---|---|---|
-| 800 MHz at SS, setup with 5% OCV and 40 ps uncertainty | bank +83.8 ps (spare-02), top +101.5 ps (abort-02); 1.6: bank +50.2 ps, top +64.9 ps | signoff | spare-02, abort-02, narrow-02 |
-| hold at SS and FF | bank +11.5 ps, top +13.5 ps (both at FF); 1.6: +10.4 ps, +15.8 ps | signoff | spare-02, narrow-02 |
-| flat timing with extracted parasitics across both levels | setup +81.6 ps (SS), hold +12.0 ps (FF); 1.6: +41.3 ps, +11.0 ps | check-flat-timing | spare-02, narrow-02 |
+| 800 MHz at SS, setup with 5% OCV and 40 ps uncertainty | bank +83.8 ps (spare-02), top +101.5 ps (abort-02); 1.6: bank +50.2 ps, top +64.9 ps; 1.7: bank +59.0 ps, top +101.5 ps | signoff | spare-02, abort-02, narrow-02, sram256-02 |
+| hold at SS and FF | bank +11.5 ps, top +13.5 ps (both at FF); 1.6: +10.4 ps, +15.8 ps; 1.7: +6.1 ps, +13.5 ps | signoff | spare-02, narrow-02, sram256-02 |
+| flat timing with extracted parasitics across both levels | setup +81.6 ps (SS), hold +12.0 ps (FF); 1.6: +41.3 ps, +11.0 ps; 1.7: +48.1 ps, +11.1 ps | check-flat-timing | spare-02, narrow-02, sram256-02 |
 | drain latency within 10 cycles, identical from every bank | 9 cycles on every response, spread 0 | bench (signoff goals) | signoff-07 |
 | line rate, four positions a cycle | 4.0 positions a cycle | bench `workload` | signoff-07 |
 | outline: rectangle, aspect 1.0 to 1.3 | 302.24 x 338.14 um, aspect 1.119 | check-outline | signoff-07 |
 | outline at 52% partition utilization (limits' goal) | bank 18,882 um2 (18,500 to 18,900), top 102,199 um2 (at most 103,000) | signoff goals | signoff-07 |
 | 1.6: slot at most 285.0 um wide, aspect 1.0 to 1.3 (height over width), die at most 103,500 um2 | 284.96 x 349.00 um, aspect 1.225, 99,451 um2; bank 18,546 um2 | signoff goals, check-outline | narrow-02 |
 | partitions 2x2 around the spine, channels at most 12 um | both channels 11.98 um | check-outline | signoff-07 |
-| SLVT at most 32% at each level | bank 3.5%, top 0.7%; 1.6: 3.8%, 0.1% | check-slvt | spare-02, narrow-02 |
-| static IR within 3% (1.0% bank, 2.0% top) | bank 0.42%, top 1.68%; 1.6: 0.39%, 1.63% | signoff ir, check-ir-split | spare-02, narrow-02 |
-| logic power 90% of release 1.1's (at most 3.3407 and 4.5629 mW) | bank 3.317 mW, top 4.513 mW; 1.6: 3.280 mW, 4.525 mW | signoff goals | spare-02, narrow-02 |
-| a spare of each kind within 25 um of every control register | bank 20.3 um, top 23.7 um; 1.6: 23.6 um, 20.9 um | check-spares | spare-02, narrow-02 |
+| SLVT at most 32% at each level | bank 3.5%, top 0.7%; 1.6: 3.8%, 0.1%; 1.7: 3.9%, 0.7% | check-slvt | spare-02, narrow-02, sram256-02 |
+| static IR within 3% (1.0% bank, 2.0% top) | bank 0.42%, top 1.68%; 1.6: 0.39%, 1.63%; 1.7: 0.42%, 1.43% | signoff ir, check-ir-split | spare-02, narrow-02, sram256-02 |
+| logic power 90% of release 1.1's (at most 3.3407 and 4.5629 mW) | bank 3.317 mW, top 4.513 mW; 1.6: 3.280 mW, 4.525 mW; 1.7: 3.247 mW, 4.514 mW | signoff goals | spare-02, narrow-02, sram256-02 |
+| a spare of each kind within 25 um of every control register | bank 20.3 um, top 23.7 um; 1.6: 23.6 um, 20.9 um; 1.7: 24.5 um, 23.7 um | check-spares | spare-02, narrow-02, sram256-02 |
 | full scan, 20 top-level chains | 20 chains, 78 to 870 flops, shift clean | check-scan | signoff-07 |
 | no unknown control output after reset | 0 unknown over 254 clk cycles | check-fourstate | signoff-07 |
-| 26 SRAMs | 26 (six a bank, two at the top) | signoff macros | signoff-07 |
-| DRC, LVS and the release bars at both levels | SIGNOFF PASS `rcb_bank_spare` and `rcb_top_spare`, also with `--release`; 1.6: `rcb_bank_narrow` and `rcb_top_narrow` | signoff | spare-02, narrow-02 |
+| 26 SRAMs | 26 (six a bank, two at the top); 1.7: 18 (four a bank), the specification's 26 being the base design's count | signoff macros | signoff-07, sram256-02 |
+| DRC, LVS and the release bars at both levels | SIGNOFF PASS `rcb_bank_spare` and `rcb_top_spare`, also with `--release`; 1.6: `rcb_bank_narrow` and `rcb_top_narrow`; 1.7: `rcb_bank_sram256` and `rcb_top_sram256` | signoff | spare-02, narrow-02, sram256-02 |
 
 Figures through the SRAM macros rest on their typical-only views and are estimates.
 
@@ -112,6 +113,8 @@ Figures through the SRAM macros rest on their typical-only views and are estimat
 | `make readme-images` | the layout pictures in `doc/images/` from the final layouts. `GRADE=900`, `VARIANT=lp`, `VARIANT=spare` and `VARIANT=narrow` draw that build's pictures, the spare and narrow builds' with each spare cluster ringed |
 
 The sign-off command `signoff` is a tool this project needs, and only its SIGNOFF PASS counts as
-signed off. The synthesis, layout, simulation and equivalence tools, their versions and the step each
+signed off. It refuses a `[frozen]` start that is the final layout itself, so release 1.7's top, a byte
+copy of release 1.5's, is held there by its netlist and clock tree only, and its placement, pins,
+outline and layers by the project's `check-released-top`. The synthesis, layout, simulation and equivalence tools, their versions and the step each
 one runs are listed in [tools/README.rst](tools/README.rst). `build/` may be a link to a scratch
 folder.
