@@ -91,6 +91,32 @@ netlist and SPEF inside release 1.5's top.
 The bank's spare reach is 24.5 um, 0.5 um inside the 25 um bound, from ``u_drain``'s output
 registers, which sit by the pin band at the east edge with the nearest grid clusters on either side.
 
+Crossings and LDPC ports
+------------------------
+
+``make VARIANT=sram256 spine-report`` and ``ldpc-port-report`` with
+``SPINE_TOP_DB=build/sram256/assembled/final/rcb_top.odb`` time the released top's wires against the
+new bank's views, one corner a session. The worst slack of each crossing group over the four banks,
+against the same report on release 1.4's top with release 1.4's bank (``build/spare/spine``, whose
+crossings ECO 2 did not touch):
+
+===========================  ==================  ==================
+Crossing, worst slack        release 1.4 / 1.5   release 1.7
+===========================  ==================  ==================
+write, hub to bank, SS       +578.8 ps           +595.8 ps
+write, hub to bank, FF hold  +66.2 ps            +70.3 ps
+drain request, SS            +668.8 ps           +722.1 ps
+drain request, FF hold       +95.1 ps            +92.2 ps
+drain return, SS             +591.6 ps           +631.6 ps
+drain return, FF hold        +73.3 ps            +51.5 ps
+===========================  ==================  ==================
+
+Every crossing keeps more than 595 ps of setup and 51 ps of hold. The drain return lost 21.8 ps of hold,
+as the new views' earlier ``drn_data`` (23.6 ps at FF, sram256-01) predicted; the plan's 20 ps bound on
+the arcs' change was exceeded there by 3.6 ps and on ``dec_rdata`` setup at SS by 29.9 ps, and both
+still leave the top positive. The LDPC ports do not touch the banks, and give ECO 2's figures:
++259.4 ps (``ldpc_n_*`` in, SS), +331.2 ps (``ldpc_s_*`` out, SS), +30.8 and +39.5 ps (hold, FF).
+
 Hand-off
 --------
 
