@@ -135,3 +135,16 @@ Alone on a fresh clone with an empty ``HOME`` it then took 1,300 s, past its 20 
 passed. The released levels' early sign-off runs (62 and 32 s), which read only what earlier steps
 wrote, were moved to the background beside the floorplan check and the variants' steps, as the
 variants' early runs had been in release 1.6. Alone on a fresh clone again: 42 of 42 in 1,111 s.
+
+Release bars
+------------
+
+``signoff run --release`` on the working build's layouts, whose final DEFs the clean run below must
+reproduce. Both ran while the clean run was building its layouts:
+
+::
+
+  SIGNOFF PASS rcb_bank_sram256: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  PASS  record       15 of 15 items passed
+  SIGNOFF PASS rcb_top_sram256: 31 passed; not applicable: antenna, rebuilt, faults
+  PASS  record       21 of 21 items passed
