@@ -17,7 +17,9 @@ the spare build's settings, and release 1.5's routed top unchanged around it (pl
 ``signoff/rcb_bank_sram256.toml`` holds the bank's ports, pins, pin order and outline to release 1.4's
 routed bank, and ``signoff/rcb_top_sram256.toml`` the top's netlist and clock tree to release 1.5's;
 ``check-released-top`` holds the top's DEF to release 1.5's byte for byte. The runs are in
-``runs/sram256-01.rst`` (layout) and ``runs/sram256-02.rst`` (sign-off and release).
+``runs/sram256-01.rst`` (layout) and ``runs/sram256-02.rst`` (sign-off and release). Its commit is
+``b13c76e``, built and signed off from a clean checkout with the twelve released layouts byte for byte
+unchanged.
 
 .. figure:: images/rcb_bank_sram256.png
    :width: 240

@@ -148,3 +148,53 @@ reproduce. Both ran while the clean run was building its layouts:
   PASS  record       15 of 15 items passed
   SIGNOFF PASS rcb_top_sram256: 31 passed; not applicable: antenna, rebuilt, faults
   PASS  record       21 of 21 items passed
+
+Release run
+-----------
+
+Release 1.7 is commit ``b13c76e``. A clone of that commit, with an empty ``build/`` and ``HOME`` and the
+commit not moved during the run, ran ``make signoff``:
+
+::
+
+  exit 0 seconds 9460
+
+It gave SIGNOFF PASS for all fourteen configurations (the twelve released ones, ``rcb_bank_sram256``
+and ``rcb_top_sram256``), and every project check passed on every top: 67 sign-off and check lines,
+none failed. The fourteen final DEFs:
+
+============  ==========================================
+sha256        final DEF
+============  ==========================================
+``8ee090c7``  release 1.0 bank
+``f516bf0e``  release 1.0 top
+``5fb894de``  release 1.1 top (ECO 1)
+``689885d0``  release 1.2 bank
+``92a142e8``  release 1.2 top
+``4de0ba4b``  release 1.3 bank
+``ab8ae3ed``  release 1.3 top
+``da27125d``  release 1.4 bank (also release 1.5's)
+``e4b36689``  release 1.4 top
+``a2a51fb5``  release 1.5 top (ECO 2)
+``ef7b6759``  release 1.6 bank
+``d5f80103``  release 1.6 top
+``9f43532c``  release 1.7 bank
+``a2a51fb5``  release 1.7 top, release 1.5's
+============  ==========================================
+
+The twelve released DEFs keep their release hashes, although the bank's setup and floorplan scripts
+changed (the sum macro is a setting, and its macros are placed in pairs whatever their number), and the
+release 1.7 bank equals the working build's that was signed off above. The run took 9,460 s against
+release 1.6's 8,025 s, the difference being the derivative's bank layout, two sign-off runs and its
+checks.
+
+Not checked
+-----------
+
+* ``make handoff VARIANT=sram256`` was run on the working build, not in the clean run; its views come
+  from the same DEFs.
+* The unit host bench does not build in the derivative's copy, because it names the deleted
+  ``rcb_ram_sum.sv``; no target of the derivative runs it, and the host is release 1.5's.
+* The bank's loss of 24.8 ps of setup on the covariance loop was not traced.
+* The top's ``[frozen]`` table covers its netlist and clock tree only; the rest of its layout is held by
+  ``check-released-top``, since sign-off refuses a start equal to the final layout.

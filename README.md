@@ -21,7 +21,9 @@ pictures, in [doc/releases.rst](doc/releases.rst).
 Release 1.7 is a derivative for a chip whose memory set has the 256 x 256 macro and no 256 x 128:
 release 1.5's function and routed top, with each bank's sum memory in two `fakeram7_256x256` and the
 bank laid out again in release 1.4's outline and pins (`make VARIANT=sram256`, `runs/sram256-01.rst`
-and `runs/sram256-02.rst`).
+and `runs/sram256-02.rst`), signed off from a clean checkout of commit `b13c76e`, where `make signoff`
+gave SIGNOFF PASS for all fourteen configurations with the twelve released layouts byte for byte
+unchanged.
 Release 1.6 is a derivative for a chip slot at most 285.0 um wide: release 1.5's function laid out again
 at both levels in a 284.96 x 349.00 um outline (`make VARIANT=narrow`), signed off from a clean checkout of commit `209d872` in
 `runs/narrow-02.rst`. The full-width line's current release is 1.5, at commit `7ca1fa9`. It is release 1.4 with one more register bit,
@@ -49,7 +51,7 @@ Each configuration NAME is the sign-off file `signoff/NAME.toml`.
 | 1.4 | `526070c` | release 1.3 with spare gates and flops at both levels | `rcb_bank_spare`, `rcb_top_spare` | [spare-02](runs/spare-02.rst) |
 | 1.5 | `7ca1fa9` | `ERROR.ABORT` by ECO 2 in metal only on release 1.4's routed top, bank unchanged | `rcb_top_abort` | [abort-01](runs/abort-01.rst), [abort-02](runs/abort-02.rst) |
 | 1.6 | `209d872` | release 1.5's function in a narrower outline for a 285 um slot, both levels laid out again | `rcb_bank_narrow`, `rcb_top_narrow` | [narrow-01](runs/narrow-01.rst), [narrow-02](runs/narrow-02.rst) |
-| 1.7 | see sram256-02 | release 1.5 with each bank's sum memory in two 256 x 256 macros, the bank laid out again, release 1.5's routed top | `rcb_bank_sram256`, `rcb_top_sram256` | [sram256-01](runs/sram256-01.rst), [sram256-02](runs/sram256-02.rst) |
+| 1.7 | `b13c76e` | release 1.5 with each bank's sum memory in two 256 x 256 macros, the bank laid out again, release 1.5's routed top | `rcb_bank_sram256`, `rcb_top_sram256` | [sram256-01](runs/sram256-01.rst), [sram256-02](runs/sram256-02.rst) |
 
 ## Targets
 
