@@ -10,6 +10,7 @@ include flow/flow.mk
 -include flow/stream.mk
 include checks/checks.mk
 include runs/spine.mk
+include runs/grade.mk
 include eco/eco.mk
 include eco/abort.mk
 include eco/sram256.mk

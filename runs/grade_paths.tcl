@@ -1,14 +1,7 @@
-# Worst setup slack of each path class on a signed-off layout, with its extracted parasitics, at the
-# core period that CORE_PERIOD_PS names. Used to derive the 900 MHz budget from the 800 MHz layouts.
-# Settings: LIBS, ODB, SPEF, SDC, CLASSES (a Tcl list of name, start pattern, end pattern), OUT.
-
 suppress_message STA 1212
 foreach lib $::env(LIBS) { read_liberty $lib }
 read_db $::env(ODB)
-sta::set_path_divider [lindex [exec grep -m1 DIVIDER $::env(SPEF)] 1]
 read_spef $::env(SPEF)
-sta::set_path_divider /
-source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 foreach file $::env(SDC) { source $file }
