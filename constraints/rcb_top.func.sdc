@@ -57,7 +57,13 @@ set_output_delay {*}$core -min 0 [get_ports {ldpc_s_*}]
 set core_scan_in [get_ports {scan_in[*]}]
 set core_scan_in [lsearch -all -inline -not -exact [lmap port $core_scan_in { get_full_name $port }] {scan_in[19]}]
 set core_scan_out [lsearch -all -inline -not -exact [lmap port [get_ports {scan_out[*]}] { get_full_name $port }] {scan_out[19]}]
-set_input_delay {*}$core -max 625 [get_ports $core_scan_in]
+set scan_data_ps 625
+# At 1 GHz the borrowed 625 ps leaves the chain ends, which are captured only in shift, under 340 ps
+# for the spine and the bank's own pin-to-flop path, so there they take scan_en's 300 ps.
+if {$core_period <= 1000} {
+    set scan_data_ps 300
+}
+set_input_delay {*}$core -max $scan_data_ps [get_ports $core_scan_in]
 set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
 
 # scan_en is static in functional mode and fans out from the north edge to every flop and all four
@@ -65,7 +71,7 @@ set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
 # inside the core-to-fabric bound on its way to the fabric flops.
 set_input_delay {*}$core -max 300 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
-set_output_delay {*}$core -max 625 [get_ports $core_scan_out]
+set_output_delay {*}$core -max $scan_data_ps [get_ports $core_scan_out]
 set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
 
 # PORT BUDGETS hclk
@@ -103,5 +109,10 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 # scan_en, timed on clk, reaches the fabric flops' scan enables under this bound too; it is static
 # outside shift.
 set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk] -to [get_clocks hclk]
+# At 1 GHz scan_en keeps the fabric period to the fabric flops' scan enables. It is static outside
+# shift, and a capture in the fabric domain comes on hclk, so one core period is no bound for it there.
+if {$core_period <= 1000} {
+    set_max_delay -ignore_clock_latency 2500 -from [get_ports scan_en] -to [get_clocks hclk]
+}
 # As above, the fabric side samples only after the synchronized acknowledge.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]

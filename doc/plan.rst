@@ -1724,3 +1724,201 @@ Spares
    So 17 grid clusters (release 1.4: 18) and the three control clusters. The nearest tiles to the quarter
    are at 28% and 18%, more than 2% from it, so a small shift of a macro does not change the count. The
    floorplan's own figures are compared with this table in the run record.
+
+Speed grade 1 GHz (release 1.8)
+-------------------------------
+
+Release 1.8 is the 1 GHz grade of release 1.5: the same function (ECO 1's and ECO 2's patched copy for
+the top, the released bank RTL), release 1.3's clock gating and release 1.4's spare cells, laid out
+again at both levels in release 1.0's outline with release 1.0's pins, pin orders and bank placements,
+and closed with ``clk`` at 1.0 ns. ``make GRADE=1000`` builds it under ``build/grade1000/``. ``hclk``,
+scan shift, uncertainty, corners, derates, the neighbours' budgets in ps, layers, channels and the SLVT
+limit do not change. The static IR budget is split as 0.7% for the bank and 2.3% for the top, and the
+SRAM powers for IR are scaled by 1000/800. The released builds keep their own folders and DEFs.
+
+Budget at 1.0 ns
+   ``make grade-paths GRADE_PATHS_FROM=900 GRADE_PATHS_PERIOD=1000`` (release 1.2) and
+   ``GRADE_PATHS_FROM=spare`` (release 1.4) time the signed-off layouts again at 1.0 ns with sign-off's
+   SS parasitics. Every path inside ``clk`` loses 111 ps against release 1.2 and 250 ps against release
+   1.4. Worst setup slack and failing endpoints by class:
+
+   .. list-table::
+      :header-rows: 1
+      :widths: 46 18 18
+
+      * - Path class
+        - Release 1.2 layout
+        - Release 1.4 layout
+      * - bank: covariance loop (``leak_select`` fanout, carry-save sum, carry-propagate adder)
+        - -51.6 (37)
+        - -157.5 (63)
+      * - bank: estimate drive (``leak_select`` to the pair registers)
+        - -57.3 (34)
+        - -160.4 (84)
+      * - bank: inversion and weight multiplies
+        - -29.3 (12)
+        - -159.7 (152)
+      * - bank: combine unit, weight sum and weighted add
+        - -8.0 (2)
+        - -122.0 (512)
+      * - bank: segment buffer read to noise
+        - -45.8 (7)
+        - -135.9 (4)
+      * - bank: sum read-modify-write into the macros
+        - +360.1
+        - +591.1
+      * - bank: drain read
+        - +139.9
+        - +103.4
+      * - bank: ``scan_en`` into the clock gates' test enables and the scan flops
+        - +41.9
+        - -10.5 (2)
+      * - bank: data inputs, data outputs (600 ps outside)
+        - +143.4, +85.2
+        - +112.2, +58.3
+      * - top: normalizer multiplies and rounding
+        - -8.5 (1)
+        - -64.7 (52)
+      * - top: ``scan_en`` to the fabric flops (``ahb_hresp``)
+        - -32.0 (7)
+        - -148.2 (4)
+      * - top: scan chain ends in the functional mode (``scan_in`` into a bank, a bank to ``scan_out``)
+        - -58.8 (16)
+        - -155.0 (25)
+      * - top: LDPC port to north station, station to station, south station to port
+        - -51.8 (198), +375.9, +87.3
+        - +12.7, +363.1, +85.5
+      * - top: ``rc_`` inputs, ``det_`` inputs, ``det_soft_`` outputs
+        - +135.2, +119.3, +84.8
+        - +190.6, +142.5, +85.9
+      * - top: write bus to the west and east banks
+        - +445.5, +360.7
+        - +414.1, +340.0
+      * - top: drain address to the banks, drain data to the return multiplexer
+        - +416.4, +526.4
+        - +426.6, +348.8
+      * - top: synchronized reset to the banks, the banks' record and decision requests
+        - +258.4, +193.9
+        - +177.1, +177.4
+      * - top: window and host logic
+        - +104.3
+        - +57.6
+
+   * Release 1.4's bank was synthesized for 1.25 ns, so its cones are 100 to 160 ps long at 1.0 ns.
+     Release 1.2's, built for 1.111 ns, misses by 30 to 57 ps in the loop, the drive, the segment buffer
+     and the inversion. Synthesis for 1.0 ns meets the clock by its own estimate with 5 ps to spare in
+     the bank (21,261 cells) and 0 ps at the top (9,141 cells), in RVT and LVT only. At 1.111 ns the
+     same estimate read 0 and 7 ps and the layouts closed at +54.9 and +53.0 ps, so the grade's layout
+     is expected to close with SLVT on the four bank classes above.
+   * The bank's data inputs and outputs keep over 58 ps at 600 ps outside, and every crossing of the
+     spine (write bus, drain, reset, requests) keeps over 175 ps. The write and drain buses need no
+     stage, and none may be added.
+   * ``scan_en`` at the top fails only into the four fabric flops of the front end. scan_en is timed on
+     ``clk`` and reaches them under the core-to-fabric bound of one core period, which falls with the
+     grade. scan_en is static outside shift, and a capture in the fabric domain comes on ``hclk``, so at
+     1 GHz it keeps one ``hclk`` period (2,500 ps) to those flops. This is an exception between two
+     clocks, written with its reason in the top's functional constraints. Into the ``clk`` flops, the
+     clock gates and the banks, scan_en keeps its 300 ps outside budget and the tree closes it.
+   * The scan chain ends borrowed the LDPC budget (625 ps) in the functional mode, only so that the
+     shift paths get their hold repair there. At 1.0 ns that leaves 335 ps for the spine from the north
+     edge to the bank and the bank's own path from its pin to the chain's first flop, which release 1.2's
+     layout missed by 59 ps. The chain ends are captured only in shift, which is timed at 10 ns in its
+     own mode. At 1 GHz they take scan_en's 300 ps outside budget, with the same hold budget of 0.
+     Nothing else in the constraints changes with the grade, apart from the period.
+   * The LDPC input path is mostly hold delay. In both releases the north port reaches its station
+     through three or four hold cells (210 to 260 ps at SS), which the 0 ps early budget at FF calls for.
+     Release 1.4's top left +12.7 ps at 1.0 ns and release 1.2's, with a fourth cell, -51.8 ps. The
+     stations stay where they are. Each edge keeps 625 ps, so 335 ps remain inside for the port, the
+     hold cells and the station's clock offset from the mean arrival, and the tree must not place the
+     north station's clock early. We judge this path at the tree stage on its hold cell count and both
+     slacks. If its setup fails, the first remedy is the station's clock branch (its gate sits on a
+     leaf of the trunk near the north pin), not a change of budget.
+   * The clock-domain crossings are bounded by the core period, 1,000 ps. The AHB request, acknowledge
+     and data paths kept over +300 ps at 1.111 ns. The core reset's minimum length of 16 ``clk`` cycles
+     is 16 ns at 1.0 ns, which still covers the fabric side's two-stage synchronizer and a transfer in
+     flight (7.5 ns), and the benches run every reset case at the grade's period.
+
+Covariance loop between two layouts
+   The loop's slack fell from above +83.8 ps (release 1.4's bank, whose worst path was ``scan_mode`` to
+   ``rec_addr``) to +59.0 ps (release 1.7's bank, ``u_loop11``), while the bank's clock skew rose from
+   15.9 to 26.3 ps. The trace is in run record sram256-02 (*Covariance loop slack*), and its lesson is
+   carried into the floorplan and clock plan below.
+
+SLVT budget
+   Synthesis maps to RVT and LVT. Timing repair takes SLVT only where a path needs it. The levers are
+   used in this order: synthesis for the period, SLVT by path class, sizing and placement, and only then
+   an RTL patch. No global swap is made.
+
+   .. list-table::
+      :header-rows: 1
+      :widths: 40 30 30
+
+      * - Path classes
+        - Release 1.2 (900 MHz)
+        - 1 GHz, expected
+      * - bank: loop, drive, inversion, segment buffer, combine
+        - about 1,180 cells (4.9% of 24,024)
+        - 2,000 to 3,000 cells (8 to 12%)
+      * - top: normalizer, host, LDPC input
+        - about 340 cells (2.4% of 14,378)
+        - under 1,000 cells (under 7%)
+
+   An SLVT cell is about 20% faster than its LVT twin at SS. The loop's 25 stages of about 40 ps
+   each need 50 to 60 ps from the repair on top of the netlist built for 1.0 ns, which puts a third to
+   a half of the loop's cells on SLVT. At TT an SLVT NAND2x1 leaks 4.27 nW against 0.43 nW in LVT and
+   0.05 nW in RVT (the kit's typical Liberty, mean over input states), so 3,000 SLVT cells leak about
+   15 uW a bank, under 0.5% of its logic power. A share above 20% at any stage stops the run for a
+   look at the paths, since it would show repair spending SLVT on paths that the netlist should fix.
+
+Hold at FF
+   The faster cells shorten the fast corner's paths too. Release 1.4 took 780 hold cells in the bank and
+   1,761 to 1,871 at the top, release 1.2 took about 960 and 2,060. We expect 900 to 1,100 in the bank
+   and 2,000 to 2,300 at the top, with the hold margins of the releases (10 ps at the tree and the
+   route, 12 ps in the ECO stage). Every hold cell on a setup-critical path costs about twice its FF
+   delay at SS, so the count and the LDPC input's cells are recorded at each stage.
+
+Clock tree and power grid
+   The clock structure, the wire settings and the skew bounds are release 1.4's: one tree a level,
+   the bank's pin-edge registers early in its tree, the SRAM clock pins on the register tree, and the
+   top's tree balancing the four bank clock pins with the views' insertion, the hub registers and the
+   two LDPC stations within sign-off's port-skew bound. Release 1.4's bank had 217 ps of insertion,
+   15.9 ps of skew and 8.5 ps of port skew, and the top 375 ps, 33.4 ps and 21.5 ps. No useful skew is
+   planned. The power grid is release 1.0's at both levels.
+
+   Static IR follows the power. At 800 MHz the bank read 0.42% and the top 1.68%, at 900 MHz 0.48% and
+   1.90%. Scaled to 1 GHz with the limits' SRAM powers, we expect 0.53% in the bank against 0.7% and
+   2.10% at the top against 2.3%. The top's margin is 0.2 points, so a top above 2.2% at the first
+   sign-off gets its feed points looked at before any other change.
+
+Power goals
+   Logic power scales with the clock on the released workload: release 1.0's bank took 3.712 mW at
+   800 MHz and release 1.2's 4.181 mW at 900 MHz, 1.126 times for 1.125 times the clock, with 4.9% SLVT.
+   From release 1.4's 3.3166 mW (bank) and 4.5127 mW (top), 1.25 times gives 4.146 and 5.641 mW. We
+   allow 5% for the SLVT, the sizing and the extra hold cells, so the grade's goals are 4.353 mW for
+   the bank and 5.923 mW for the top. Both benches run at 1.0 ns (``+period_ns=1.0``) with ``hclk`` at
+   2.5 ns, so the register crossing runs at the grade's ratio and power is read at the grade's clock.
+
+Spares
+   The spare settings are release 1.4's: 30 um tiles in the bank and 26 x 48 um tiles over the spine,
+   a cluster in each tile that is at least a quarter free, and one more for each control unit (with
+   ``hclk`` spares for the front end). The floorplan and macros are release 1.4's, so we expect the same
+   tile table, 18 grid and 3 control clusters in the bank and 14 and 4 at the top, and a reach of at
+   most 25 um. The counts are derived again from the new placement by the spare check.
+
+Bank port budgets and flat timing
+   The rule of the 900 MHz grade holds: the outside takes 60% of the period, 600 ps, which leaves the
+   bank 360 ps inside. The bank is repaired with a setup margin of 10 ps, and is released only with at
+   least +10 ps of setup at SS in its own sign-off, since flat timing read the loop up to 9 ps worse
+   than the bank alone. The top is signed off against the bank's real views and checked flat.
+
+Fallbacks
+   If a class misses after the layout's own repair, the next attempts are, in order: SLVT for that class
+   by a scripted swap on its failing cones in the ECO stage; a denser placement of the loop between
+   the segment buffers and the pins; and last an RTL patch on top of ECO 1's and ECO 2's, which keeps
+   every port's cycle behaviour, adds no stage to the loop, the drain or the LDPC stations, and is
+   proved equal or bench-checked. None is planned.
+
+What stays
+   Outline, pins and pin order (held by ``[frozen]`` against release 1.4's routed bank and top), macro
+   places, bank placements, power grid, scan chains and their order rule, latencies (drain 9 cycles,
+   LDPC 2 cycles), RTL and benches.

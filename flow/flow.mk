@@ -63,6 +63,7 @@ VARIANT ?= $(GRADE)
 # make GRADE=900 ... builds at that grade's core period, under build/grade900/. The constraints read the
 # period from CORE_PERIOD_PS.
 GRADE_PERIOD_PS.900 := 1111
+GRADE_PERIOD_PS.1000 := 1000
 ifneq ($(GRADE),)
 ifeq ($(GRADE_PERIOD_PS.$(GRADE)),)
 $(error no core period for speed grade $(GRADE))
@@ -72,6 +73,14 @@ export CORE_PERIOD_PS := $(GRADE_PERIOD_PS.$(GRADE))
 SYNTH_EFFORT := high
 # Flat timing read the bank's loop 9 ps worse than the bank alone, so the bank keeps that margin.
 BANK_VARIANT_SETTINGS := SETUP_MARGIN=10
+endif
+
+# The 1 GHz grade is release 1.5's function (the top from the ECO 2 copy) with release 1.3's clock gating
+# and release 1.4's spare cells, laid out again in release 1.0's outline (Speed grade 1 GHz in the plan).
+ifeq ($(GRADE),1000)
+BANK_CLOCK_GATING := 16
+TOP_POWER_WEIGHT := 10
+BANK_VARIANT_SETTINGS := SETUP_MARGIN=10 BANK_OUTLINE_UM="123.12 153.36"
 endif
 
 # make VARIANT=lp ... builds at 800 MHz under build/lp/, in release 1.0's outline, for less power.
@@ -117,7 +126,7 @@ TOP_SPARE_CLOCKS := u_host.u_front=hclk
 BANK_SPARES := SPARE_KIT=$(abspath $(SPARE_KIT)) SPARE_TILE_UM="30 30" SPARE_CONTROL_UNITS="$(BANK_SPARE_UNITS)"
 TOP_SPARES := SPARE_KIT=$(abspath $(SPARE_KIT)) SPARE_TILE_UM="26 48" SPARE_CONTROL_UNITS="$(TOP_SPARE_UNITS)" \
   SPARE_CONTROL_CLOCKS="$(TOP_SPARE_CLOCKS)" SPARE_BETWEEN=rcb_bank
-ifneq ($(filter spare narrow sram256,$(VARIANT)),)
+ifneq ($(filter spare narrow sram256 1000,$(VARIANT)),)
 SPARE_FILES := $(SPARE_KIT)
 BANK_VARIANT_SETTINGS += $(BANK_SPARES)
 TOP_VARIANT_SETTINGS := $(TOP_SPARES)
@@ -196,7 +205,7 @@ bank-abstract: $(BANK_VIEW_FILES)
 
 # TOP
 TOP_DIR := $(BUILD_ROOT)/top
-ifeq ($(VARIANT),narrow)
+ifneq ($(filter narrow 1000,$(VARIANT)),)
 TOP_RTL = $(subst build/eco/src/,build/abort/src/,$(ECO_TOP_RTL))
 TOP_RTL_INPUTS = build/abort/src/applied
 ACTIVITY_SRC := build/abort/src
@@ -219,7 +228,7 @@ BANK_FAST_LIB := $(BANK_VIEWS)/rcb_bank_ff.lib
 # With a power weight, the top's synthesis reads the ports of the top bench's workload run, the run whose
 # activity gives sign-off's power.
 TOP_ACTIVITY := $(if $(TOP_POWER_WEIGHT),$(TOP_DIR)/activity/rcb_top.vcd)
-ACTIVITY_DESIGN := $(if $(filter narrow,$(VARIANT)),designs/rcb_top_abort.json,designs/rcb_top_floor.json)
+ACTIVITY_DESIGN := $(if $(filter narrow 1000,$(VARIANT)),designs/rcb_top_abort.json,designs/rcb_top_floor.json)
 TOP_ACTIVITY_RUN := +test=workload +cases=$(ACTIVITY_SRC)/tests/cases +period_ns=1.25
 $(TOP_DIR)/activity/rcb_top.vcd: $(ACTIVITY_SRC)/applied flow/power/port_dump.sv $(ACTIVITY_DESIGN) tools/tools.mk
 	mkdir -p $(dir $@)
@@ -348,7 +357,7 @@ ci-floorplan-check: floorplan-check-bank floorplan-check-top
 
 floorplan-check-bank: $(BANK_DIR)/4_place.odb
 	$(FLOORPLAN_CHECK) --level bank --def $(BANK_DIR)/4_place.def --flow flow/rcb_bank --settings '$(BANK_VARIANT_SETTINGS)'
-	$(if $(filter spare narrow sram256,$(VARIANT)),$(SPARE_CHECK) $(BANK_SPARE_PLAN) --def $(BANK_DIR)/4_place.def --placed $(BANK_DIR)/4_1_global.def)
+	$(if $(filter spare narrow sram256 1000,$(VARIANT)),$(SPARE_CHECK) $(BANK_SPARE_PLAN) --def $(BANK_DIR)/4_place.def --placed $(BANK_DIR)/4_1_global.def)
 
 floorplan-check-top: $(TOP_DIR)/4_place.odb
 	$(FLOORPLAN_CHECK) --level top --def $(TOP_DIR)/4_place.def --flow flow/rcb_top --lef $(BANK_LEF)
@@ -357,9 +366,9 @@ floorplan-check-top: $(TOP_DIR)/4_place.odb
 # Each level's final layout drawn by OpenROAD from its DEF. The spare build's pictures cover the die
 # exactly and ring each spare cluster in yellow.
 KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-PICTURE_SCRIPT := $(if $(filter spare narrow sram256,$(VARIANT)),flow/picture_die.tcl,flow/lib/picture.tcl)
+PICTURE_SCRIPT := $(if $(filter spare narrow sram256 1000,$(VARIANT)),flow/picture_die.tcl,flow/lib/picture.tcl)
 # $(call mark_spares,picture,def)
-mark_spares = $(if $(filter spare narrow sram256,$(VARIANT)),convert $(1) -fill none -stroke yellow -strokewidth 10 \
+mark_spares = $(if $(filter spare narrow sram256 1000,$(VARIANT)),convert $(1) -fill none -stroke yellow -strokewidth 10 \
   -draw "$$(python3 flow/picture_marks.py --def $(2) | paste -sd ' ' -)" $(1))
 
 .PHONY: pictures
