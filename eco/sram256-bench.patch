@@ -1,3 +1,15 @@
+diff -ruN a/tb/bank/gate.mk b/tb/bank/gate.mk
+--- a/tb/bank/gate.mk
++++ b/tb/bank/gate.mk
+@@ -4,7 +4,7 @@
+ # $finish line, so a run's verdict is the last line before that one.
+ GATE_BUILD := build/tb/gate
+ GATE_BENCH := $(GATE_BUILD)/obj/bench
+-GATE_MODELS := sim/models/ICGx1_ASAP7_75t_R.sv sim/models/fakeram7_128x64.sv sim/models/fakeram_256x128.sv
++GATE_MODELS := sim/models/ICGx1_ASAP7_75t_R.sv sim/models/fakeram7_128x64.sv sim/models/fakeram7_256x256.sv
+ GATE_FILES := tb/bank/rcb_bank_tb.sv tb/bank/rcb_gate_check.sv
+ GATE_PERIOD_NS := 1.25
+ GATE_RTL := python3 -c "import json; print(' '.join(json.load(open('designs/rcb_bank.json'))['files']))"
 diff -ruN a/tb/bank/rcb_sum_pair_check.sv b/tb/bank/rcb_sum_pair_check.sv
 --- a/tb/bank/rcb_sum_pair_check.sv
 +++ b/tb/bank/rcb_sum_pair_check.sv
@@ -155,9 +167,68 @@ diff -ruN a/tb/unit/bank/tb_bank.sv b/tb/unit/bank/tb_bank.sv
      // RECORDS AND EVENTS
      for (int word = 0; word < 256; word++) begin
        check(rec_mem[word] == rec_expected[word],
+diff -ruN a/tb/unit/host/tb_common.sv b/tb/unit/host/tb_common.sv
+--- a/tb/unit/host/tb_common.sv
++++ b/tb/unit/host/tb_common.sv
+@@ -93,13 +93,13 @@
+   logic         ram_ce = 1'b0;
+   logic         ram_we = 1'b0;
+   logic [10:0]  ram_addr = '0;
+-  logic [127:0] ram_wdata = '0;
++  logic [255:0] ram_wdata = '0;
+   logic [63:0]  seg_rdata;
+-  logic [127:0] sum_rdata;
++  logic [255:0] sum_rdata;
+   logic [38:0]  dec_rdata;
+   logic [63:0]  rec_rdata;
+   logic [63:0]  seg_model [128];
+-  logic [127:0] sum_model [256];
++  logic [255:0] sum_model [256];
+   logic [38:0]  dec_model [2048];
+   logic [63:0]  rec_model [256];
+   logic [7:0]   written [2048];
+@@ -116,7 +116,7 @@
+     .rdata (seg_rdata)
+   );
+ 
+-  rcb_ram_sum u_sum (
++  rcb_ram_sum_pair u_sum (
+     .clk   (clk),
+     .ce    (ram_ce),
+     .we    (ram_we),
+@@ -166,7 +166,7 @@
+     ram_ce <= ce;
+     ram_we <= we;
+     ram_addr <= addr;
+-    ram_wdata <= {4{$urandom()}};
++    ram_wdata <= {8{$urandom()}};
+     @(posedge clk);
+   endtask
+ 
 diff -ruN a/tb/unit/unit.mk b/tb/unit/unit.mk
 --- a/tb/unit/unit.mk
 +++ b/tb/unit/unit.mk
+@@ -40,9 +40,9 @@
+ # REGISTER HOST
+ HOST_DIR := build/unit_host
+ HOST_RTL := rtl/rcb_pkg.sv rtl/common/rcb_sync.sv rtl/common/rcb_reset_sync.sv rtl/common/rcb_clock_gate.sv \
+-	rtl/common/rcb_ram_seg.sv rtl/common/rcb_ram_sum.sv rtl/common/rcb_ram_dec.sv rtl/common/rcb_ram_rec.sv \
++	rtl/common/rcb_ram_seg.sv rtl/common/rcb_ram_sum_pair.sv rtl/common/rcb_ram_dec.sv rtl/common/rcb_ram_rec.sv \
+ 	rtl/top/rcb_host.sv rtl/top/rcb_ahb_front.sv rtl/top/rcb_ahb_core.sv rtl/top/rcb_regs.sv rtl/top/rcb_ldpc_station.sv
+-HOST_MODELS := sim/models/ICGx1_ASAP7_75t_R.sv sim/models/AO22x1_ASAP7_75t_R.sv sim/models/INVx1_ASAP7_75t_R.sv sim/models/fakeram7_128x64.sv sim/models/fakeram_256x128.sv \
++HOST_MODELS := sim/models/ICGx1_ASAP7_75t_R.sv sim/models/AO22x1_ASAP7_75t_R.sv sim/models/INVx1_ASAP7_75t_R.sv sim/models/fakeram7_128x64.sv sim/models/fakeram7_256x256.sv \
+ 	sim/models/fakeram7_2048x39.sv sim/models/fakeram_256x64.sv
+ HOST_TB := tb/unit/host/tb_common.sv tb/unit/host/tb_host.sv
+ HOST_SEEDS := 1 2 3
+@@ -64,7 +64,7 @@
+ $(HOST_DIR)/tb_host: $(HOST_RTL) $(HOST_MODELS) $(HOST_TB) rtl/top/rcb_host.vlt
+ 	mkdir -p $(HOST_DIR)
+ 	for top in rcb_host rcb_ldpc_station rcb_clock_gate rcb_reset_sync rcb_sync \
+-	  rcb_ram_seg rcb_ram_sum rcb_ram_dec rcb_ram_rec; do \
++	  rcb_ram_seg rcb_ram_sum_pair rcb_ram_dec rcb_ram_rec; do \
+ 	  verilator --lint-only -Wall --top-module $$top rtl/top/rcb_host.vlt $(HOST_RTL) $(HOST_MODELS) || exit 1; \
+ 	done
+ 	verilator --binary --timing -j 2 --timescale 1ps/1ps --x-assign unique --x-initial unique \
 @@ -82,12 +82,14 @@
  # BANK
  # Smoke test of one bank against simple models of the top's decision and record memories, bit exact
@@ -175,7 +246,7 @@ diff -ruN a/tb/unit/unit.mk b/tb/unit/unit.mk
  UNIT_BANK_RUNS := gap=512,dec_latency=8,rec_latency=8 gap=512,dec_latency=24,rec_latency=24 \
  	gap=128,dec_latency=24,rec_latency=24
  
-@@ -111,11 +113,11 @@
+@@ -111,20 +113,22 @@
  	grep -q 'localparam int LANES = $*;' $@
  
  $(UNIT_BANK_DIR)/lanes%/tb_bank: $(UNIT_BANK_DIR)/lanes%/rcb_pkg.sv $(UNIT_BANK_RTL) $(UNIT_BANK_MODELS) \
@@ -189,3 +260,30 @@ diff -ruN a/tb/unit/unit.mk b/tb/unit/unit.mk
  	  > $(@D)/build.log 2>&1 || (tail -30 $(@D)/build.log; exit 1)
  
  # TOP LEVEL
+-# Smoke test of rcb_top with the real banks, built and run at two and four lanes.
++# Smoke test of rcb_top with the real banks, built and run at two and four lanes, with the sum pair
++# checker bound into each bank.
+ UNIT_TOP_DIR := build/unit_top
+ UNIT_TOP_RTL := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv)) $(sort $(wildcard rtl/bank/*.sv))
+ UNIT_TOP_MODELS := $(sort $(wildcard sim/models/*.sv))
+ UNIT_TOP_LINT := $(sort $(wildcard rtl/top/*.vlt rtl/bank/*.vlt))
+ UNIT_TOP_TB := tb/unit/top/tb_top.sv
++UNIT_TOP_CHECKS := tb/bank/rcb_sum_pair_check.sv
+ 
+ .PHONY: unit-top
+ unit-top: $(UNIT_TOP_DIR)/lanes2/tb_top $(UNIT_TOP_DIR)/lanes4/tb_top
+@@ -140,11 +144,12 @@
+ 	sed 's/localparam int LANES = [0-9]*;/localparam int LANES = $*;/' $< > $@
+ 	grep -q 'localparam int LANES = $*;' $@
+ 
+-$(UNIT_TOP_DIR)/lanes%/tb_top: $(UNIT_TOP_DIR)/lanes%/rcb_pkg.sv $(UNIT_TOP_RTL) $(UNIT_TOP_MODELS) $(UNIT_TOP_LINT) $(UNIT_TOP_TB)
++$(UNIT_TOP_DIR)/lanes%/tb_top: $(UNIT_TOP_DIR)/lanes%/rcb_pkg.sv $(UNIT_TOP_RTL) $(UNIT_TOP_MODELS) $(UNIT_TOP_LINT) $(UNIT_TOP_TB) \
++	  $(UNIT_TOP_CHECKS)
+ 	verilator --lint-only -Wall --top-module rcb_top $(UNIT_TOP_LINT) $< $(UNIT_TOP_RTL) $(UNIT_TOP_MODELS)
+ 	verilator --binary --timing -j 2 --timescale 1ps/1ps --x-assign unique --x-initial unique \
+ 	  -Wno-fatal -Wno-lint -Wno-style -CFLAGS -O1 --Mdir $(@D)/obj -o ../tb_top --top-module tb_top \
+-	  $(UNIT_TOP_LINT) $< $(UNIT_TOP_RTL) $(UNIT_TOP_MODELS) $(UNIT_TOP_TB) \
++	  $(UNIT_TOP_LINT) $< $(UNIT_TOP_RTL) $(UNIT_TOP_MODELS) $(UNIT_TOP_TB) $(UNIT_TOP_CHECKS) \
+ 	  > $(@D)/build.log 2>&1 || (tail -30 $(@D)/build.log; exit 1)
+ 
+ # FLOOR COUNT

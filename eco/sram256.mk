@@ -20,13 +20,18 @@ $(SRAM256_SRC)/applied: $(SRAM256_DIR)/stamps/src
 .PHONY: sram256-src
 sram256-src: $(SRAM256_SRC)/applied
 
-.PHONY: sram256-bench sram256-unit
+.PHONY: sram256-bench sram256-unit sram256-unit-all
 sram256-bench: $(SRAM256_SRC)/applied
 	$(MAKE) --no-print-directory -C $(SRAM256_SRC) -f tb/tb.mk bench
 
 # The bank's unit bench at two and four lanes, with the pair rule's checker bound in.
 sram256-unit: $(SRAM256_SRC)/applied
 	$(MAKE) --no-print-directory -C $(SRAM256_SRC) -f tb/unit/unit.mk unit-bank
+
+# Every unit bench in the copy. The host bench checks the pair's wrapper and macro model, and the top's
+# bench binds the pair checker into each bank.
+sram256-unit-all: $(SRAM256_SRC)/applied
+	$(MAKE) --no-print-directory -C $(SRAM256_SRC) -f tb/unit/unit.mk unit-estimate unit-host unit-bank unit-top unit-floor
 
 ifeq ($(VARIANT),sram256)
 # TOP
