@@ -55,3 +55,28 @@ ldpc-port-report:
 	$(call ldpc_port_session,ss,$(SLOW_LIBS))
 	$(call ldpc_port_session,ff,$(FAST_LIBS))
 	python3 runs/ldpc_ports.py --results $(LDPC_PORT_DIR) --layout $(LDPC_PORT_COPIES)/rcb_top.odb
+
+# COVARIANCE LOOP
+# The loop's setup paths on release 1.4's bank (build/spare) and release 1.7's (build/sram256), each
+# final layout with its own sign-off SS parasitics, in a session of the level's own (pnr-script). The
+# loop is timed with cells alone, with the wires, and with the routed tree.
+LOOP_SLACK_DIR ?= build/loop_slack
+LOOP_SLACK_BUILDS := spare sram256
+LOOP_SLACK_SETTINGS := LOOP_PREFIX=u_estimate.u_loop LOOP_BROADCAST="u_estimate.leak_select u_estimate.count" \
+  LOOP_CLASSES="leak u_estimate.leak_select own u_estimate.u_loop count u_estimate.count drive u_estimate.u_drive"
+
+loop-slack-report: THREADS := 4
+
+.PHONY: loop-slack-report
+loop-slack-report:
+	$(call need_files,$(foreach build,$(LOOP_SLACK_BUILDS),build/$(build)/bank/final/rcb_bank.odb),layouts)
+	$(call need_files,$(foreach build,$(LOOP_SLACK_BUILDS),$(SIGNOFF_OUT)/rcb_bank_$(build)/parasitics/SS.spef),signoff-all)
+	rm -rf $(LOOP_SLACK_DIR) && mkdir -p $(LOOP_SLACK_DIR)
+	for build in $(LOOP_SLACK_BUILDS); do \
+	  $(LOOP_SLACK_SETTINGS) LOOP_SPEF=$(abspath $(SIGNOFF_OUT))/rcb_bank_$$build/parasitics/SS.spef \
+	    LOOP_ROWS=$(abspath $(LOOP_SLACK_DIR))/$$build.rows \
+	    $(MAKE) --no-print-directory VARIANT=$$build pnr-script LEVEL=BANK SCRIPT=runs/loop_slack.tcl THREADS=$(THREADS) || exit 1; \
+	  cp build/$$build/bank/logs/script.log $(LOOP_SLACK_DIR)/$$build.log; \
+	done
+	python3 runs/loop_slack.py --before $(LOOP_SLACK_DIR)/spare.rows --after $(LOOP_SLACK_DIR)/sram256.rows \
+	  --out $(LOOP_SLACK_DIR)/loop_slack.txt

@@ -59,8 +59,8 @@ plan (plan, *Sum memory of 256 x 256*):
 * The bank's IR drop is release 1.4's 0.42%, as the review expected; the top's fell to 1.43% with the
   banks' lower power.
 * The bank lost 24.8 ps of setup, on the covariance loop (``leak_select`` into ``u_loop11``), not on
-  the read-modify-write or drain paths that the plan looked at. The loop's logic is unchanged, and the
-  path was not traced further.
+  the read-modify-write or drain paths that the plan looked at. The loop's logic is unchanged. The
+  trace is under *Covariance loop slack* below.
 * The bank's hold fell to +6.1 ps, on input ports into the segment buffer's beat register, a path that
   the sum macros do not touch; the port skew rose from 8.5 to 13.7 ps with a shorter tree (197.5 ps).
 * The top's worst setup and hold at SS are release 1.5's own paths. Its TT and FF figures move through
@@ -188,6 +188,84 @@ release 1.7 bank equals the working build's that was signed off above. The run t
 release 1.6's 8,025 s, the difference being the derivative's bank layout, two sign-off runs and its
 checks.
 
+Covariance loop slack
+---------------------
+
+The loop itself lost 34.3 ps at sign-off, from +93.3 ps (``u_loop22``, release 1.4's bank,
+``rcb_bank_spare``) to +59.0 ps (``u_loop11``, ``rcb_bank_sram256``). The bank's worst slack fell by
+only 24.8 ps because release 1.4's worst path was ``scan_mode`` to ``rec_addr``. ``make
+loop-slack-report`` (``runs/loop_slack.tcl`` in a ``pnr-script`` session on each final layout with
+sign-off's own SS SPEF, then ``runs/loop_slack.py``) times the worst path into each of the 79 loop
+registers three times: with the cells alone (no parasitics, ideal clock), with the SS wires, and with
+the routed tree as well. The last step gives +92.5 and +58.3 ps, within 0.9 ps of sign-off. Figures
+from ``build/loop_slack/loop_slack.txt``:
+
+=========================================  ================  ================  ========
+Figure                                     release 1.4 bank  release 1.7 bank  change
+=========================================  ================  ================  ========
+worst loop slack, cells alone              +168.4 ps         +142.7 ps         -25.6
+worst loop slack, with SS wires            +100.5 ps         +69.9 ps          -30.6
+worst loop slack, with wires and tree      +92.5 ps          +58.3 ps          -34.1
+mean of the worst 50, cells alone          +207.5 ps         +208.0 ps         +0.5
+mean of the worst 50, wires and tree       +126.2 ps         +115.9 ps         -10.3
+worst path: launch - capture - CRPR        14.8 ps           13.2 ps           -1.7
+worst path: clock to output, cells, wires  86.1, 989.0, 3.6  49.2, 1047.6,
+                                                             11.8 ps
+worst path: stages (SLVT, LVT, RVT)        20 (2, 8, 9)      21 (2, 10, 9)
+loop logic: cells, SLVT and LVT share      1,994, 31.3%      1,968, 39.6%
+loop logic: box, routed wire               57.8 x 22.7 um,   52.5 x 20.2 um,
+                                           8,978 um          8,586 um
+loop registers: box, to nearest sum macro  22.7 x 20.2 um,   24.6 x 20.0 um,
+                                           30.6 um           24.5 um
+worst 50 starting at ``leak_select``       2                 29
+=========================================  ================  ================  ========
+
+Most of the loss is in the gates themselves. With no wires and an ideal clock, release 1.7's worst
+loop endpoint is already 25.6 ps slower. The SS wires cost it 5.0 ps more than release 1.4's and the
+tree 3.5 ps more. Over the worst 50 endpoints the cells alone are equal, so the loss lies in the
+tail of a few dozen endpoints. Most of those now start at ``leak_select`` (29 of the worst 50, against
+2), but its broadcast is no slower: its 118 and 134 repeaters reach the loop logic after 149 and
+155 ps on average. The worst 50 lose their time after the first logic cell, 858.4 ps there in
+release 1.4 against 897.3 ps, in the same number of stages (19.1).
+
+Neither skew nor placement explains it. The loop registers with ``leak_select`` and ``count`` span
+8.7 ps of clock arrival in both trees (sign-off's sink arrivals). The bank's skew rose from 15.9 to
+26.3 ps on a spare flop (``spare_g1_3``) at 183.0 ps and ``u_prefetch`` at 209.3 ps, not on the loop. On the worst path
+the clock term is 1.7 ps smaller in release 1.7. The loop's logic is 5.3 um narrower and uses 393 um
+less wire, and its registers stand as far from the pins (44 to 46 um). Nor is it the threshold mix,
+since release 1.7's loop logic has more SLVT and LVT. What differs is the sizing and the small
+restructures that repair left in the loop.
+The route stage of release 1.4 kept its repair, which lifted the estimated worst slack from 21.6 to
+65.5 ps and passed through the loop (``u_loop22.value[22]`` in its first step). Release 1.7's made it
+worse and was dropped, so its loop kept the netlist of the tree stage:
+
+::
+
+  release 1.4, 6_route.log:  Resized 3200 instances: 637 up, 0 up match, 117 down, 2446 VT
+                             Rebuilt 14 cones of logic; ...
+  release 1.7, 6_route.log:  The repair is taken back (WNS 39.106, TNS 0.0, area +0.0%): timed in
+                             full, it ended worse than it began.
+
+For the 1 GHz layout in release 1.4's floorplan this means:
+
+* The loop must be closed in its netlist. Shifted by 250 ps, release 1.4's loop misses 1.0 ns by
+  157.5 ps at sign-off. With no wires and an ideal clock it still misses by 81.6 ps, so no floorplan or
+  tree can close it. They cost it 67.9 ps (wires) and 8.0 ps (tree) at the worst endpoint.
+* The floorplan should keep the estimate unit between the segment buffers and the sum macros, as in
+  release 1.4. Moving the sum macros did not move or spread the loop, and a 9% narrower loop in
+  release 1.7 still paid 5.0 ps more in wire, so we do not count on a tighter region for more than
+  part of the 68 ps wire cost. The ``leak_select`` broadcast (about 5,400 um of tree a layout) is the
+  part that no placement shortens.
+* The clock plan should keep the loop registers and their broadcast registers under the estimate
+  unit's gate on few leaves, as both releases did. They span 8.7 ps, and the tree costs the worst
+  endpoint 8.0 and 11.5 ps, nearly all of it the derate below the common point (the worst paths'
+  launch and capture registers are 1.2 and 0.7 ps apart in sign-off's arrivals). The bank's own skew
+  bound is not the loop's guide. Useful skew should be avoided, because 48 of release 1.4's worst 50
+  and 21 of release 1.7's run between registers of one loop, where a shift gives one path what it takes
+  from the next.
+* The loop's cells-alone slack should be read after the tree and the route stages. A route-stage
+  repair that is taken back leaves the loop as the tree stage left it, which cost 25.6 ps here.
+
 Not checked
 -----------
 
@@ -195,6 +273,7 @@ Not checked
   from the same DEFs.
 * The unit host bench does not build in the derivative's copy, because it names the deleted
   ``rcb_ram_sum.sv``; no target of the derivative runs it, and the host is release 1.5's.
-* The bank's loss of 24.8 ps of setup on the covariance loop was not traced.
+* The loop's cells-alone slack was not timed stage by stage from a make target, so the route stage's
+  part in the loss rests on the two layout logs.
 * The top's ``[frozen]`` table covers its netlist and clock tree only; the rest of its layout is held by
   ``check-released-top``, since sign-off refuses a start equal to the final layout.
