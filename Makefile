@@ -22,9 +22,9 @@ help:
 	@echo "ci-flow ci-floorplan-check"
 
 # Every sign-off run, then every project check, from a clean checkout: the layouts, views and GDS of
-# both levels, the ECO'd top, the 900 MHz grade, the low-power build, the spare build, the narrow
+# both levels, the ECO'd top, the 900 MHz and 1 GHz grades, the low-power build, the spare build, the narrow
 # derivative and the bank with 256 x 256 sum memories are built first. Both halves run, and either failing fails the whole.
-SPEED_GRADES := 900
+SPEED_GRADES := 900 1000
 BUILD_VARIANTS := lp spare narrow sram256
 .PHONY: signoff grade-layouts variant-layouts
 signoff: layouts bank-gds top-gds eco-gds
@@ -46,13 +46,16 @@ grade-layouts variant-layouts: layouts bank-gds top-gds
 endif
 variant-layouts: $(if $(filter spare,$(VARIANT)),abort-gds abort-synth)
 variant-layouts: $(if $(filter narrow,$(VARIANT)),abort-src)
+grade-layouts: $(if $(filter 1000,$(GRADE)),abort-src)
 
 # Hand-off views of both levels for the chip's integration: GDS, abstract LEF, Liberty at SS, TT and
 # FF, the routed netlist, extracted SPEF and the constraints of both modes. The top's netlist
 # instantiates the bank, whose netlist and SPEF go with it. Release 1.1 hands over the top after ECO 1;
 # RELEASE=1.0 writes the views of release 1.0 from the same checkout.
 HANDOFF_DIR := $(BUILD_ROOT)/handoff
-ifneq ($(GRADE),)
+ifeq ($(GRADE),1000)
+RELEASE ?= 1.8
+else ifneq ($(GRADE),)
 RELEASE ?= 1.2
 else ifeq ($(VARIANT),lp)
 RELEASE ?= 1.3
@@ -93,6 +96,21 @@ sed -i -e 's/ : 1250}\]$$/ : $(CORE_PERIOD_PS)}]/' -e 's/Without one, the block 
 	grep -q ' : $(CORE_PERIOD_PS)}\]$$' $(HANDOFF_DIR)/rcb_top/rcb_top.func.sdc
 endef
 
+# The 1 GHz grade drops in for release 1.5, so its pin files and both LEFs' pins must equal release
+# 1.5's. Its pin files are written again from the spare and ECO 2 builds to compare, and its LEFs are
+# release 1.4's, which ECO 2 kept.
+RELEASE_15_TOP := build/abort/top/final/rcb_top
+RELEASE_15_BANK := build/spare/bank/final/rcb_bank
+define GRADE_1000_COMPARE
+env -u CORE_PERIOD_PS $(MAKE) --no-print-directory VARIANT=spare GRADE= build/spare/top/abstract/rcb_top_ss.lib
+	rm -rf $(HANDOFF_DIR)/../release-1.5-pins
+	python3 flow/handoff/pins.py --top-def $(RELEASE_15_TOP).def --top-netlist $(RELEASE_15_TOP).v \
+	  --bank-def $(RELEASE_15_BANK).def --bank-netlist $(RELEASE_15_BANK).v --out $(HANDOFF_DIR)/../release-1.5-pins
+	diff -r $(HANDOFF_DIR)/../release-1.5-pins $(HANDOFF_DIR)/pins
+	python3 flow/handoff/lef_pins.py build/spare/bank/abstract/rcb_bank.lef $(HANDOFF_DIR)/rcb_bank/rcb_bank.lef
+	python3 flow/handoff/lef_pins.py build/spare/top/abstract/rcb_top.lef $(HANDOFF_DIR)/rcb_top/rcb_top.lef
+endef
+
 .PHONY: handoff
 ifeq ($(VARIANT),sram256)
 # Release 1.7 hands over the new bank's views and the assembled top. The bank's LEF pins and the pin
@@ -126,7 +144,8 @@ handoff: layouts bank-gds $(HANDOFF_TOP_FINAL).gds $(HANDOFF_TOP_LIBS)
 	python3 flow/handoff/pins.py --top-def $(HANDOFF_TOP_FINAL).def --top-netlist $(HANDOFF_TOP_FINAL).v \
 	  --bank-def $(BANK_DIR)/final/rcb_bank.def --bank-netlist $(BANK_DIR)/final/rcb_bank.v --out $(HANDOFF_DIR)/pins
 	$(if $(GRADE),$(GRADE_HANDOFF_SDC))
-	echo "release $(RELEASE)$(if $(GRADE), $(GRADE_NAME))$(if $(filter lp,$(VARIANT)), (low-power build at 800 MHz))$(if $(filter spare,$(VARIANT)), (low-power build at 800 MHz with spare cells$(if $(filter 1.5,$(RELEASE)),$(comma) ECO 2: ERROR.ABORT in metal only)))$(if $(filter narrow,$(VARIANT)), (release 1.5's function in the narrow outline for a 285 um slot))" > $(HANDOFF_DIR)/RELEASE
+	$(if $(filter 1000,$(GRADE)),$(GRADE_1000_COMPARE))
+	echo "release $(RELEASE)$(if $(GRADE), $(GRADE_NAME))$(if $(filter lp,$(VARIANT)), (low-power build at 800 MHz))$(if $(filter spare,$(VARIANT)), (low-power build at 800 MHz with spare cells$(if $(filter 1.5,$(RELEASE)),$(comma) ECO 2: ERROR.ABORT in metal only)))$(if $(filter narrow,$(VARIANT)), (release 1.5's function in the narrow outline for a 285 um slot))$(if $(filter 1000,$(GRADE)), (release 1.5's function))" > $(HANDOFF_DIR)/RELEASE
 	cd $(HANDOFF_DIR) && sha256sum RELEASE */* > SHA256SUMS && cat SHA256SUMS
 endif
 

@@ -62,8 +62,9 @@ FOURSTATE_DIR := $(CHECKS_DIR)/fourstate
 FOURSTATE_FILES := $(PACKAGE) $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/bank/*.sv)) \
   $(sort $(wildcard rtl/top/*.sv)) $(sort $(wildcard sim/models/*.sv)) checks/fourstate_tb.sv
 
-# The narrow derivative has release 1.5's function, so its run reads ECO 2's patched copy.
-ifeq ($(VARIANT),narrow)
+# The narrow derivative and the 1 GHz grade have release 1.5's function, so their run reads ECO 2's
+# patched copy.
+ifneq ($(filter narrow 1000,$(VARIANT)),)
 FOURSTATE_FILES = build/abort/src/rtl/rcb_pkg.sv $(sort $(wildcard build/abort/src/rtl/common/*.sv)) \
   $(sort $(wildcard build/abort/src/rtl/bank/*.sv)) $(sort $(wildcard build/abort/src/rtl/top/*.sv)) \
   $(sort $(wildcard sim/models/*.sv)) checks/fourstate_tb.sv
@@ -178,6 +179,16 @@ IR_BANK_MACRO_MW := fakeram_256x128 3.375 fakeram7_128x64 1.6875
 IR_TOP_MACRO_MW := fakeram7_2048x39 4.5 fakeram_256x64 2.25
 endif
 
+# The 1 GHz grade's shares and SRAM powers (scaled by 1000/800).
+ifeq ($(GRADE),1000)
+BANK_SIGNOFF := $(SIGNOFF_OUT)/rcb_bank_1000
+TOP_SIGNOFF := $(SIGNOFF_OUT)/rcb_top_1000
+IR_BANK_SHARE := 0.7
+IR_TOP_SHARE := 2.3
+IR_BANK_MACRO_MW := fakeram_256x128 3.75 fakeram7_128x64 1.875
+IR_TOP_MACRO_MW := fakeram7_2048x39 5.0 fakeram_256x64 2.5
+endif
+
 # The low-power build, with or without spares, keeps the 800 MHz shares and powers.
 ifneq ($(filter lp spare narrow sram256,$(VARIANT)),)
 BANK_SIGNOFF := $(SIGNOFF_OUT)/rcb_bank_$(VARIANT)
@@ -229,7 +240,7 @@ check-spares:
 # SIGN-OFF
 # Both levels' sign-off runs, then every check above, each item to its own log and one line each.
 SIGNOFF_ITEMS := signoff-bank signoff-top check-scan check-fourstate check-flat-timing check-slvt check-outline check-ir-split \
-  $(if $(filter spare narrow sram256,$(VARIANT)),check-spares)
+  $(if $(filter spare narrow sram256 1000,$(VARIANT)),check-spares)
 
 .PHONY: signoff-bank signoff-top signoff-all
 # SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv.

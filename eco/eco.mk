@@ -112,9 +112,9 @@ $(addprefix eco-,$(ECO_CHECKS)): eco-%: $(ECO_SRC)/applied
 
 ifeq ($(VARIANT),)
 SIGNOFF_ITEMS += signoff-eco $(addprefix eco-,$(ECO_CHECKS))
-else ifneq ($(VARIANT),narrow)
+else ifeq ($(filter narrow 1000,$(VARIANT)),)
 # A variant's top has the ECO's function, so its four-state run reads the patched RTL. The narrow
-# derivative's reads ECO 2's copy (checks.mk).
+# derivative's and the 1 GHz grade's read ECO 2's copy (checks.mk).
 FOURSTATE_FILES = $(ECO_FOURSTATE_FILES)
 endif
 
