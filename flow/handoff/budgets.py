@@ -38,6 +38,10 @@ class SdcError(HandoffError):
     pass
 
 
+COMPARISONS = {ast.Lt: lambda a, b: a < b, ast.LtE: lambda a, b: a <= b, ast.Gt: lambda a, b: a > b,
+               ast.GtE: lambda a, b: a >= b, ast.Eq: lambda a, b: a == b, ast.NotEq: lambda a, b: a != b}
+
+
 # TCL SUBSET
 class Word:
     def __init__(self, parts, expand=False):
@@ -283,6 +287,7 @@ class Sdc:
         self.driver = {}
         self.load = {}
         self.max_delay = {}
+        self.bounds = {}
         self.false_hold = set()
         self.crossings = []
         self.derates = []
@@ -420,6 +425,8 @@ class Sdc:
                 left, right = value(node.left), value(node.right)
                 return {ast.Add: left + right, ast.Sub: left - right, ast.Mult: left * right}.get(
                     type(node.op), left / right if type(node.op) is ast.Div and right else math.nan)
+            if isinstance(node, ast.Compare) and len(node.ops) == 1 and type(node.ops[0]) in COMPARISONS:
+                return int(COMPARISONS[type(node.ops[0])](value(node.left), value(node.comparators[0])))
             if isinstance(node, ast.Call) and isinstance(node.func, ast.Name) and node.func.id == 'round' \
                     and len(node.args) == 1:
                 return math.floor(value(node.args[0]) + 0.5)
@@ -428,6 +435,14 @@ class Sdc:
         if not math.isfinite(result):
             raise SdcError(f'line {line}: expression "{text}" has no finite value')
         return result
+
+    # A grade's own constraints stand in "if {arithmetic} {commands}", without else.
+    def command_if(self, args, line):
+        if len(args) != 2:
+            raise SdcError(f'line {line}: if is understood only with a condition and one body')
+        if self.arithmetic(text_of(args[0], line), line):
+            return self.evaluate(text_of(args[1], line), line)
+        return ''
 
     def command_source(self, args, line):
         if len(args) != 1 or text_of(args[0], line) != SIGNOFF_SDC:
@@ -628,8 +643,12 @@ class Sdc:
                 raise SdcError(f'line {line}: set_max_delay from clocks is understood only to clocks')
             self.crossings.append((origin.names, found['-to'].names, value))
             return ''
+        if isinstance(found.get('-to'), Clocks):
+            for bit in self.resolve_ports(origin, line):
+                self.bounds.setdefault(bit, []).append((value, found['-to'].names))
+            return ''
         if '-to' in found:
-            raise SdcError(f'line {line}: set_max_delay from ports is understood only without -to')
+            raise SdcError(f'line {line}: set_max_delay from ports is understood only without -to or to clocks')
         for bit in self.resolve_ports(origin, line):
             self.max_delay[bit] = (value, bool(found.get('-ignore_clock_latency')))
         return ''
@@ -702,6 +721,8 @@ def port_entry(sdc, bit):
     else:
         return None
 
+    for value, clocks in sdc.bounds.get(bit, []):
+        notes.append(f'max delay {fmt(value)} ps to the {" and ".join(clocks)} registers')
     entry['driving_cell'] = sdc.driver.get(bit, '') if entry['direction'] != 'output' else ''
     entry['load_ff'] = fmt(sdc.load.get(bit)) if entry['direction'] != 'input' else ''
     entry['note'] = '; '.join(notes)
