@@ -39,3 +39,31 @@ foreach class [lsort [dict keys $worst]] {
     puts $out [format "%s,%.1f,%d,%.1f,%s" $class [dict get $worst $class] [value $failing $class] [value $total $class] [dict get $example $class]]
 }
 close $out
+
+# SLVT BY CLASS
+# Each SLVT cell goes to the class of the worst setup path through its output.
+if {[info exists ::env(SLVT_OUT)]} {
+    set by_class [dict create]
+    foreach inst [get_cells *] {
+        set master [get_property $inst ref_name]
+        if {![string match *_ASAP7_75t_SL $master] || [regexp {^(DECAP|FILLER|TAPCELL)} $master]} { continue }
+        set outputs [get_pins -quiet -of_objects $inst -filter "direction == output"]
+        set class unconstrained
+        if {[llength $outputs]} {
+            set path [lindex [find_timing_paths -through $outputs -path_delay max -group_path_count 1] 0]
+            if {$path ne ""} {
+                set start [get_full_name [get_property $path startpoint]]
+                set end [get_full_name [get_property $path endpoint]]
+                set class other
+                foreach {name start_pattern end_pattern} $::env(CLASSES) {
+                    if {[regexp -- $start_pattern $start] && [regexp -- $end_pattern $end]} { set class $name; break }
+                }
+            }
+        }
+        dict incr by_class $class
+    }
+    set out [open $::env(SLVT_OUT) w]
+    puts $out "class,slvt_cells"
+    foreach class [lsort [dict keys $by_class]] { puts $out "$class,[dict get $by_class $class]" }
+    close $out
+}
