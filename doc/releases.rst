@@ -15,11 +15,13 @@ release 1.5's function with each bank's sum memory in two 256 x 256 macros in pl
 the spare build's settings, and release 1.5's routed top unchanged around it (plan, *Sum memory of 256 x
 256*). The design then holds 18 SRAMs. ``make VARIANT=sram256`` builds it under ``build/sram256/``.
 ``signoff/rcb_bank_sram256.toml`` holds the bank's ports, pins, pin order and outline to release 1.4's
-routed bank, and ``signoff/rcb_top_sram256.toml`` the top's netlist and clock tree to release 1.5's;
-``check-released-top`` holds the top's DEF to release 1.5's byte for byte. The runs are in
-``runs/sram256-01.rst`` (layout) and ``runs/sram256-02.rst`` (sign-off and release). Its commit is
-``b13c76e``, built and signed off from a clean checkout with the twelve released layouts byte for byte
-unchanged.
+routed bank, and ``signoff/rcb_top_sram256.toml`` the top's netlist and clock tree to release 1.5's.
+Sign-off refuses a ``[frozen]`` start that is the final layout itself, and this top is a byte copy of
+release 1.5's, so ``check-released-top`` holds the top's DEF (placement, pins, outline and layers) to
+release 1.5's byte for byte. The runs are in ``runs/sram256-01.rst`` (layout) and
+``runs/sram256-02.rst`` (sign-off and release). Its commit is ``b13c76e``, built and signed off from a
+clean checkout with the twelve released layouts byte for byte unchanged. There ``make signoff`` gave
+SIGNOFF PASS for all fourteen configurations, and every project check passed on every top.
 
 .. figure:: images/rcb_bank_sram256.png
    :width: 240
@@ -223,13 +225,17 @@ Release 1.5
 
 Release 1.5 is release 1.4 with ``ERROR.ABORT`` (bit 10, interfaces, *Abort flag*) made in metal only
 on the top by ECO 2 (plan, *ECO 2 in metal only*), built and signed off from a clean checkout in
-``runs/abort-02.rst``. Its commit is ``7ca1fa9``. The bank is release 1.4's. ``make VARIANT=spare``
-builds it: the stage rewires eight spare gates and one spare flop on release 1.4's routed top, routes
-the 21 touched nets on M2 to M4 in a scratch session that holds every other net as special wire, and
-splices their wiring into the DEF. Every cell, the clock tree, the base layers and M5 to M9 with V4 to
+``runs/abort-02.rst``. Its commit is ``7ca1fa9``. From that checkout ``make signoff`` gives SIGNOFF PASS
+for the configurations of every release, ``rcb_top_abort`` among them, every project check passes on
+every top, and the earlier releases build with byte-identical layouts. The bank is release 1.4's.
+``make VARIANT=spare`` builds it: the stage rewires eight spare gates and one spare flop on release
+1.4's routed top, routes the 21 touched nets on M2 to M4 in a scratch session that holds every other
+net as special wire, and splices their wiring into the DEF. Every cell, the clock tree, the base layers and M5 to M9 with V4 to
 V9 are release 1.4's; the GDS differs on M2, V1, V2, M3, V3 and M4 only. ``signoff/rcb_top_abort.toml``
 holds it to release 1.4's routed top with a ``[frozen]`` table and goals of zero cells added,
-removed, resized and moved.
+removed, resized and moved. Sign-off's equivalence check proves every register of ECO 2's netlist,
+but the project's own equivalence run on it (``make VARIANT=spare abort-equiv``) gives no answer
+(``runs/abort-02.rst``).
 
 .. image:: images/rcb_top_abort.png
    :width: 200
@@ -717,3 +723,217 @@ Each figure below names the run that gave it. ``signoff`` is a whole sign-off ru
 The top's own logic is 41% under the requirements' estimate of 16,000 cells, and nothing was added to
 reach it. Timing figures of paths through the fakeram macros rest on their typical-only views and are
 estimates, as sign-off notes.
+
+Building the releases
+---------------------
+
+Every release builds from the current checkout with make, each build in its own folder. ``build/``
+may be a link to a scratch folder. Without an option make builds release 1.0's layouts and, with
+ECO 1's stage on its routed top, release 1.1's. A grade or variant is chosen as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 22 26
+
+   * - Build
+     - Option
+     - Folder
+     - Releases
+   * - 800 MHz, ECO 1 on the top
+     -
+     - ``build/``, ECO 1 in ``build/eco/``
+     - 1.0, 1.1
+   * - 900 MHz grade
+     - ``GRADE=900``
+     - ``build/grade900/``
+     - 1.2
+   * - low-power build
+     - ``VARIANT=lp``
+     - ``build/lp/``
+     - 1.3
+   * - spare build, ECO 2 on its top
+     - ``VARIANT=spare``
+     - ``build/spare/``, ECO 2 in ``build/abort/``
+     - 1.4, 1.5
+   * - narrow derivative
+     - ``VARIANT=narrow``
+     - ``build/narrow/``
+     - 1.6
+   * - 256 x 256 sum memories
+     - ``VARIANT=sram256``
+     - ``build/sram256/``
+     - 1.7
+   * - 1 GHz grade
+     - ``GRADE=1000``
+     - ``build/grade1000/``
+     - 1.8, not yet released
+
+The partition is verified on its own ports by its testbench in ``tb/bank``. The top's testbench and
+the clock-gate bench count beside it for coverage and mutants. The RTL is frozen at commit
+``381c068`` (the reset synchronizer bypass kept as cells). A later RTL change needs a reason from a
+report, a review or a failing test, and the run records list each one.
+
+Tests and sign-off
+~~~~~~~~~~~~~~~~~~
+
+``bash .ci/run`` is the test command. It installs any missing plain tool, checks that the project's
+tools and the sign-off command are present, and runs:
+
+* the reference model's self-tests and those of ECO 1's and ECO 2's patched models
+* the unit benches, those of ECO 1's and ECO 2's patched copies, and every unit bench in the 256 x 256
+  derivative's patched copy, its bank bench with the pair checker bound in
+* sign-off's lock, design, bench, coverage and mutant checks at both levels and on ECO 1's top, and
+  the lock, design and bench checks on ECO 2's top
+* the partition's flow through global placement with its equivalence proof, the top's synthesis,
+  early sign-off of both levels, the floorplan, pin order and scan check of the placements, and ECO 1's
+  equivalence
+* for the 900 MHz grade and the low-power build, the lock and design checks of both configurations,
+  the bank through global placement and its early sign-off (the grade's top also through synthesis
+  and early sign-off)
+* for the spare build, the narrow derivative and the 256 x 256 derivative, the lock and design checks,
+  the bank through global placement with its equivalence proof, its early sign-off, and its floorplan
+  and spare check
+* for the 1 GHz grade, the lock and design checks, and the bank through global placement with its
+  equivalence proof, floorplan and spare check and early sign-off, on four threads
+
+The early sign-off runs, the ECOs' function checks, the 256 x 256 copy's unit benches and the 1 GHz
+grade's bank steps run in the background beside the other steps and are judged at the end.
+
+``make signoff`` builds the layouts of every release and of the 1 GHz grade, runs their sign-off
+configurations, and runs every project check on every top: ``check-scan``, ``check-fourstate``,
+``check-flat-timing``, ``check-slvt``, ``check-outline``, ``check-ir-split``, ``check-spares`` for the
+spare, narrow, 256 x 256 and 1 GHz builds, and ``check-released-top`` for the 256 x 256 build.
+``make GRADE=900 signoff-all``, and the same with another grade or variant, runs one build's sign-off
+and checks on its layouts. The sign-off command ``signoff`` is a tool this project needs, and only its
+SIGNOFF PASS counts as signed off.
+
+Commands
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Command
+     - What it does
+   * - ``make bench``
+     - the top-level testbench, twelve runs
+   * - ``make gate-bench``
+     - the partition bench with the clock-gate checker bound in, every run from zeros and from a
+       random start
+   * - ``make cases``, ``make bank-cases``
+     - regenerate ``tests/cases/`` from the reference model, and ``tests/bank/`` for the partition
+       testbench
+   * - ``make bank-route top-route``
+     - the layout of each level, stage by stage
+   * - ``make handoff``
+     - release 1.1's hand-off views in ``build/handoff/`` (``RELEASE=1.0`` for release 1.0's): GDS,
+       abstract LEF, Liberty at SS, TT and FF, routed netlist, extracted SPEF, both modes'
+       constraints, the budget tables and the pin files
+   * - ``make GRADE=900 grade-layouts``, ``make VARIANT=lp variant-layouts``, and the same with
+       ``VARIANT=spare`` or ``VARIANT=narrow``
+     - the layouts, views and GDS of both levels of release 1.2, 1.3, 1.4 or 1.6, under
+       ``build/grade900/``, ``build/lp/``, ``build/spare/`` or ``build/narrow/``
+   * - ``make GRADE=900 signoff-all``, and the same with ``VARIANT=lp``, ``VARIANT=spare`` or
+       ``VARIANT=narrow``
+     - that build's sign-off runs and every project check on its layouts
+   * - ``make handoff GRADE=900``, and the same with ``VARIANT=lp``, ``VARIANT=spare`` or
+       ``VARIANT=narrow``
+     - the hand-off views of release 1.2, 1.3, 1.5 (``RELEASE=1.4`` for release 1.4's) or 1.6, in
+       that build's ``handoff/`` folder
+   * - ``make VARIANT=sram256 variant-layouts``, ``make VARIANT=sram256 signoff-all``,
+       ``make VARIANT=sram256 handoff``
+     - release 1.7: the patched copy, the bank's layout, views and GDS and the assembled top under
+       ``build/sram256/``, its sign-off runs and every project check (with ``check-released-top``,
+       which holds the top's DEF to release 1.5's), and its hand-off views with the LEF and pin files
+       compared to release 1.5's
+   * - ``make sram256-unit sram256-bench``
+     - release 1.7's unit bank bench with the pair checker bound in, at two and four lanes, and its
+       top bench, in the copy under ``build/sram256/src``
+   * - ``make VARIANT=spare abort-layout abort-equiv``
+     - ECO 2's metal-only stage on release 1.4's routed top, and the project's own equivalence run
+       (no answer on this netlist, see ``runs/abort-02.rst``)
+   * - ``make abort-bench abort-unit abort-model-test``
+     - ECO 2's patched top bench, unit benches and model tests, in the copy under
+       ``build/abort/src``
+   * - ``make VARIANT=spare abort-endpoint-report abort-layer-report abort-picture``
+     - ECO 2's endpoints before and after, the GDS layers that changed, and the picture of its area
+   * - ``make eco-layout eco-equiv``
+     - ECO 1's stage on the released routed top, and its netlist proved against the patched RTL
+   * - ``make eco-bench eco-unit eco-model-test``
+     - the patched top bench, the floor counter's and the register host's unit benches and the
+       patched model's tests, in the copy under ``build/eco/src``
+   * - ``make eco-leaf-report``
+     - arrival at the released sinks of the clock leaves that took ECO 1's flops, before and after
+   * - ``make spine-report``
+     - wire, repeaters and delay of the spine buses in the routed top, one path a bit
+       (``VARIANT=narrow`` for the derivative)
+   * - ``make ldpc-port-report``
+     - worst setup slack at SS and hold slack at FF of the LDPC ports against their budgets in the
+       routed top (``VARIANT=narrow`` for the derivative, and ``VARIANT=spare
+       SPINE_TOP_DB=build/abort/top/final/rcb_top.odb`` for release 1.5's top after ECO 2)
+   * - ``make readme-images``
+     - the layout pictures in ``doc/images/`` from the final layouts. ``GRADE=900``, ``VARIANT=lp``,
+       ``VARIANT=spare`` and ``VARIANT=narrow`` draw that build's pictures, the spare and narrow
+       builds' with each spare cluster ringed
+
+Target figures
+~~~~~~~~~~~~~~
+
+The README's targets table has a column for each current build, and each figure comes from the
+check named below. ``signoff`` is a whole sign-off run of that level (its ``report.json``), ``bench``
+the testbench under sign-off, and ``check-*`` the project's own scripts run by ``make signoff``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Target
+     - Check
+   * - 800 MHz at SS, setup with 5% OCV and 40 ps uncertainty; hold at SS and FF
+     - signoff
+   * - flat timing with extracted parasitics across both levels
+     - check-flat-timing
+   * - drain latency within 10 cycles, identical from every bank
+     - bench (signoff goals)
+   * - line rate, four positions a cycle
+     - bench ``workload``
+   * - outline: rectangle, aspect 1.0 to 1.3; partitions 2x2 around the spine, channels at most 12 um
+     - check-outline
+   * - outline at 52% partition utilization (limits' goal): bank 18,500 to 18,900 um2, top at most
+       103,000 um2
+     - signoff goals
+   * - release 1.6: slot at most 285.0 um wide, aspect 1.0 to 1.3 (height over width), die at most
+       103,500 um2
+     - signoff goals, check-outline
+   * - SLVT at most 32% at each level
+     - check-slvt
+   * - static IR within 3% (1.0% bank, 2.0% top)
+     - signoff ir, check-ir-split
+   * - logic power 90% of release 1.1's (at most 3.3407 and 4.5629 mW)
+     - signoff goals
+   * - a spare of each kind within 25 um of every control register
+     - check-spares
+   * - full scan, 20 top-level chains
+     - check-scan
+   * - no unknown control output after reset
+     - check-fourstate
+   * - 26 SRAMs
+     - signoff macros
+   * - DRC, LVS and the release bars at both levels
+     - signoff
+
+The release 1.5 column takes release 1.4's figures from ``runs/spare-02.rst`` (``rcb_bank_spare`` and
+``rcb_top_spare``, SIGNOFF PASS also with ``--release``), which release 1.5 keeps for its bank and,
+being metal-only, for its outline, cells and layers. The top's setup is release 1.5's own from
+``runs/abort-02.rst``. Drain latency, line rate, the outline, the areas, the channels, scan, the
+four-state run and the SRAM count are release 1.0's figures from ``runs/signoff-07.rst``, which later
+releases do not restate. The release 1.6 column comes from ``runs/narrow-02.rst`` (``rcb_bank_narrow``,
+``rcb_top_narrow``) and the release 1.7 column from ``runs/sram256-02.rst`` (``rcb_bank_sram256``,
+``rcb_top_sram256``), whose top is release 1.5's. In those two columns "met" is a sign-off goal, and
+"pass" a project check, that passed in the release run without a figure in the run record. Release
+1.7 holds 18 SRAMs (four a bank), the specification's 26 being the base design's count.
+
+Release 1.8's column will come from ``runs/grade1000-02.rst``. It runs at 1 GHz with its own goals:
+static IR shares of 0.7% in the bank and 2.3% at the top, and logic power at most 4.353 and 5.923 mW.
+Release 1.0's full table, with coverage, mutants and the hand-over, is under *Release 1.0* above.
