@@ -23,8 +23,8 @@ set_load 10 [all_outputs]
 
 # PORT BUDGETS
 # Every bank pin faces a pin-edge register inside and a hub register of the top outside.
-# The top's side (clock to output, spine wire and repeaters) takes 750 ps of every
-# crossing, which leaves the bank 460 ps between its pin and its own pin-edge register.
+# The top's side (clock to output, spine wire and repeaters) takes 60% of the period, 750 ps at
+# 800 MHz, which leaves the bank 460 ps between its pin and its own pin-edge register.
 # The early input budget is 0, as in shift mode, where the scan inputs come straight from the
 # tester: the layout repairs hold in this mode only, so this one has to cover both.
 source /opt/signoff/sdc.tcl
@@ -64,8 +64,8 @@ set_output_delay {*}$outside -min 0 [get_ports {drn_data*}]
 
 # scan
 # Shift runs at 10 ns in its own mode. Here the scan ports keep the core budget, so that the
-# shift paths between flops get their hold repair in the functional flow. scan_mode has no load in
-# the bank but keeps its port, so it gets the same budget.
+# shift paths between flops get their hold repair in the functional flow. scan_mode reaches only the
+# reset bypass, which the top holds off in this mode, and gets the same budget.
 set_input_delay {*}$outside -max $outside_ps [get_ports {scan_en scan_mode scan_in*}]
 set_input_delay {*}$outside -min $outside_early_ps [get_ports {scan_en scan_mode scan_in*}]
 set_output_delay {*}$outside -max $outside_ps [get_ports {scan_out*}]

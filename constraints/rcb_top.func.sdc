@@ -58,7 +58,7 @@ set core_scan_in [get_ports {scan_in[*]}]
 set core_scan_in [lsearch -all -inline -not -exact [lmap port $core_scan_in { get_full_name $port }] {scan_in[19]}]
 set core_scan_out [lsearch -all -inline -not -exact [lmap port [get_ports {scan_out[*]}] { get_full_name $port }] {scan_out[19]}]
 set scan_data_ps 625
-# At 1 GHz the borrowed 625 ps leaves the chain ends, which are captured only in shift, under 340 ps
+# At 1 GHz the borrowed 625 ps leaves the chain ends, which are captured only in shift, 335 ps
 # for the spine and the bank's own pin-to-flop path, so there they take scan_en's 300 ps.
 if {$core_period <= 1000} {
     set scan_data_ps 300

@@ -1764,6 +1764,12 @@ Budget at 1.0 ns
       * - bank: segment buffer read to noise
         - -45.8 (7)
         - -135.9 (4)
+      * - bank: noise former (target taps into the noise registers) and lane products
+        - -24.0 (6)
+        - -152.2 (86)
+      * - bank: ``scan_mode`` through the reset bypass into the record and control registers
+        - +21.4
+        - -16.7 (8)
       * - bank: sum read-modify-write into the macros
         - +360.1
         - +591.1
@@ -1809,7 +1815,11 @@ Budget at 1.0 ns
      and the inversion. Synthesis for 1.0 ns meets the clock by its own estimate with 5 ps to spare in
      the bank (21,261 cells) and 0 ps at the top (9,141 cells), in RVT and LVT only. At 1.111 ns the
      same estimate read 0 and 7 ps and the layouts closed at +54.9 and +53.0 ps, so the grade's layout
-     is expected to close with SLVT on the four bank classes above.
+     is expected to close with SLVT on the five bank classes above (the noise former included).
+   * ``scan_mode`` reaches the bank's record and control registers through the reset bypass, so it has
+     a load in the bank, against what the bank's constraints say. The top holds it at 0 in the
+     functional mode, so only the bank's own sign-off times it, at the 600 ps data budget. It stays so,
+     and the bank's repair closes it like a data input.
    * The bank's data inputs and outputs keep over 58 ps at 600 ps outside, and every crossing of the
      spine (write bus, drain, reset, requests) keeps over 175 ps. The write and drain buses need no
      stage, and none may be added.
@@ -1818,7 +1828,16 @@ Budget at 1.0 ns
      grade. scan_en is static outside shift, and a capture in the fabric domain comes on ``hclk``, so at
      1 GHz it keeps one ``hclk`` period (2,500 ps) to those flops. This is an exception between two
      clocks, written with its reason in the top's functional constraints. Into the ``clk`` flops, the
-     clock gates and the banks, scan_en keeps its 300 ps outside budget and the tree closes it.
+     clock gates and the banks, scan_en keeps its 300 ps outside budget. On release 1.4's layout it
+     also failed into the south banks' pins (-16.9 and -14.3 ps, five repeaters after 300 ps) and, in
+     the bank, into the inversion unit's clock gate (-10.5 ps, whose clock arrives 136 ps before the
+     mean). Release 1.2's layouts passed both (+34.9 and +41.9 ps), so the grade's repair must rebuild
+     the scan_en tree as release 1.2's did. The split is 300 ps outside the top, at most 290 ps of spine
+     to the bank pin, and the bank's own 360 ps.
+   * The test protocol must therefore let a capture in the fabric domain come at least 2.5 ns after
+     scan_en falls, and a capture in the core domain one ``clk`` cycle after it. The integration notes
+     say so. Hold on scan_en into the fabric flops is checked in no mode, as in every release, and is
+     the tester's.
    * The scan chain ends borrowed the LDPC budget (625 ps) in the functional mode, only so that the
      shift paths get their hold repair there. At 1.0 ns that leaves 335 ps for the spine from the north
      edge to the bank and the bank's own path from its pin to the chain's first flop, which release 1.2's
@@ -1826,23 +1845,41 @@ Budget at 1.0 ns
      own mode. At 1 GHz they take scan_en's 300 ps outside budget, with the same hold budget of 0.
      Nothing else in the constraints changes with the grade, apart from the period.
    * The LDPC input path is mostly hold delay. In both releases the north port reaches its station
-     through three or four hold cells (210 to 260 ps at SS), which the 0 ps early budget at FF calls for.
-     Release 1.4's top left +12.7 ps at 1.0 ns and release 1.2's, with a fourth cell, -51.8 ps. The
-     stations stay where they are. Each edge keeps 625 ps, so 335 ps remain inside for the port, the
-     hold cells and the station's clock offset from the mean arrival, and the tree must not place the
-     north station's clock early. We judge this path at the tree stage on its hold cell count and both
-     slacks. If its setup fails, the first remedy is the station's clock branch (its gate sits on a
-     leaf of the trunk near the north pin), not a change of budget.
+     through three or four hold cells (210 to 260 ps at SS). The 0 ps early budget calls for far less:
+     on release 1.4's top the worst setup bit (``ldpc_n_data[178]``) keeps +50.2 ps of hold at FF,
+     so 61 ps of its 101 ps at FF would do, and trimming to that would give about +114 ps of setup at
+     1.0 ns in place of +12.7 ps. On release 1.2's top all of the 255 failing bits keep 48 to 71 ps of
+     hold at FF, so its -51.8 ps is the hold repair's overshoot, not the budget. Of the station clock's
+     45.8 ps lead on the mean, 37.5 ps is the 5% derate on uncommon insertion, since an input delay's
+     reference pin gets no pessimism removal. A later clock on the station cannot help: a hold cell
+     costs about 2.5 times its FF delay at SS, while the clock path costs 1.66 times, so each ps of
+     clock moved and hold repaired again loses about 0.84 ps of setup.
+   * So the stations and budgets stay, and the path is judged by each bit's hold slack at FF and its
+     setup at SS, not by its count of hold cells. If its setup fails, the remedy is a hold trim in the
+     ECO stage: on the ``ldpc_n_*`` paths a hold cell is removed or made smaller where the bit's FF hold
+     slack less the cell's delay stays above the 10 ps margin, with both corners timed again. SLVT is no
+     lever there.
    * The clock-domain crossings are bounded by the core period, 1,000 ps. The AHB request, acknowledge
      and data paths kept over +300 ps at 1.111 ns. The core reset's minimum length of 16 ``clk`` cycles
-     is 16 ns at 1.0 ns, which still covers the fabric side's two-stage synchronizer and a transfer in
-     flight (7.5 ns), and the benches run every reset case at the grade's period.
+     is 16 ns at 1.0 ns, which still covers what it must clear (about 13 ns: the fabric side's
+     two-stage synchronizer, a transfer in flight and the core's request synchronizer), and the
+     benches run every reset case at the grade's period.
 
 Covariance loop between two layouts
-   The loop's slack fell from above +83.8 ps (release 1.4's bank, whose worst path was ``scan_mode`` to
-   ``rec_addr``) to +59.0 ps (release 1.7's bank, ``u_loop11``), while the bank's clock skew rose from
-   15.9 to 26.3 ps. The trace is in run record sram256-02 (*Covariance loop slack*), and its lesson is
-   carried into the floorplan and clock plan below.
+   The loop's slack fell by 34.3 ps, from +93.3 ps (release 1.4's bank) to +59.0 ps (release 1.7's,
+   ``u_loop11``), while the bank's clock skew rose from 15.9 to 26.3 ps. Run record sram256-02
+   (*Covariance loop slack*) traces it to the gates: with no wires and an ideal clock the loop is
+   already 25.6 ps slower, because release 1.7's route-stage repair was taken back and its loop kept
+   the tree stage's netlist. Skew does not explain it (the loop's registers span 8.7 ps in both trees),
+   nor does placement. For the grade this means:
+
+   * the loop is closed in its netlist and by the layout's repair, not by the floorplan or the tree.
+     Release 1.4's loop misses 1.0 ns by 81.6 ps even with no wires and an ideal clock;
+   * the floorplan keeps the estimate unit between the segment buffers and the sum macros, and the
+     tree keeps the loop registers and their broadcast registers on few leaves under the estimate
+     unit's gate, with no useful skew;
+   * each stage's report is read for the loop, since a repair that is taken back can cost about
+     25 ps without a warning.
 
 SLVT budget
    Synthesis maps to RVT and LVT. Timing repair takes SLVT only where a path needs it. The levers are
@@ -1859,23 +1896,32 @@ SLVT budget
       * - bank: loop, drive, inversion, segment buffer, combine
         - about 1,180 cells (4.9% of 24,024)
         - 2,000 to 3,000 cells (8 to 12%)
-      * - top: normalizer, host, LDPC input
+      * - top: normalizer, host
         - about 340 cells (2.4% of 14,378)
         - under 1,000 cells (under 7%)
 
-   An SLVT cell is about 20% faster than its LVT twin at SS. The loop's 25 stages of about 40 ps
-   each need 50 to 60 ps from the repair on top of the netlist built for 1.0 ns, which puts a third to
-   a half of the loop's cells on SLVT. At TT an SLVT NAND2x1 leaks 4.27 nW against 0.43 nW in LVT and
-   0.05 nW in RVT (the kit's typical Liberty, mean over input states), so 3,000 SLVT cells leak about
-   15 uW a bank, under 0.5% of its logic power. A share above 20% at any stage stops the run for a
-   look at the paths, since it would show repair spending SLVT on paths that the netlist should fix.
+   At SS an SLVT cell takes about 0.81 of its LVT twin's delay and 0.61 of its RVT twin's, and an LVT
+   cell 0.76 of its RVT twin's (the kit's Liberty). The worst loop path of release 1.2's bank is 16
+   cells and 986.5 ps, 74% of it in RVT cells, and needs 61 ps at 1.0 ns with the 10 ps margin: two
+   full adders from RVT to SLVT, or three from RVT to LVT with no SLVT at all. Release 1.4's is 21
+   cells and 1,078.8 ps, with a hold cell of 39.3 ps, and needs 167.5 ps: six RVT cells to SLVT, or
+   every RVT cell to LVT and the hold cell removed. So the repair's own order (LVT before SLVT where it
+   suffices) is the one we want. A netlist like release 1.2's puts about 4,000 bank cells on paths
+   under +10 ps at 1.0 ns (16.7%), one like release 1.4's 9,800 (42%). The estimate above holds for the
+   first, and the count of such cells after placement is the early test of it.
+
+   At TT an SLVT NAND2x1 leaks 4.27 nW against 0.43 nW in LVT and 0.05 nW in RVT (the kit's typical
+   Liberty, mean over input states), so 3,000 SLVT cells leak about 15 uW a bank, under 0.5% of its
+   logic power. A share above 20% at any stage stops the run for a look at the paths, since it would
+   show repair spending SLVT on paths that the netlist should fix.
 
 Hold at FF
    The faster cells shorten the fast corner's paths too. Release 1.4 took 780 hold cells in the bank and
    1,761 to 1,871 at the top, release 1.2 took about 960 and 2,060. We expect 900 to 1,100 in the bank
    and 2,000 to 2,300 at the top, with the hold margins of the releases (10 ps at the tree and the
-   route, 12 ps in the ECO stage). Every hold cell on a setup-critical path costs about twice its FF
-   delay at SS, so the count and the LDPC input's cells are recorded at each stage.
+   route, 12 ps in the ECO stage). Every hold cell on a setup-critical path costs about 2.5 times its FF
+   delay at SS (the kit's ratio of about 2.0, raised by the derates and slews), so the count and the
+   LDPC input's hold slack are recorded at each stage.
 
 Clock tree and power grid
    The clock structure, the wire settings and the skew bounds are release 1.4's: one tree a level,
