@@ -1739,7 +1739,7 @@ SRAM powers for IR are scaled by 1000/800. The released builds keep their own fo
 Budget at 1.0 ns
    ``make grade-paths GRADE_PATHS_FROM=900 GRADE_PATHS_PERIOD=1000`` (release 1.2) and
    ``GRADE_PATHS_FROM=spare`` (release 1.4) time the signed-off layouts again at 1.0 ns with sign-off's
-   SS parasitics. Every path inside ``clk`` loses 111 ps against release 1.2 and 250 ps against release
+   SS parasitics, with the 800 MHz constraints and then with the grade's two exceptions below. Every path inside ``clk`` loses 111 ps against release 1.2 and 250 ps against release
    1.4. Worst setup slack and failing endpoints by class:
 
    .. list-table::
@@ -1785,12 +1785,19 @@ Budget at 1.0 ns
       * - top: normalizer multiplies and rounding
         - -8.5 (1)
         - -64.7 (52)
-      * - top: ``scan_en`` to the fabric flops (``ahb_hresp``)
+      * - top: ``scan_en``, with one core period to the fabric flops (``ahb_hresp``)
         - -32.0 (7)
         - -148.2 (4)
-      * - top: scan chain ends in the functional mode (``scan_in`` into a bank, a bank to ``scan_out``)
+      * - top: ``scan_en``, with the grade's ``hclk`` bound to the fabric flops
+        - +31.2
+        - -16.9 (2, the south banks' pins)
+      * - top: scan chain ends in the functional mode at 625 ps (``scan_in`` into a bank, a bank to
+          ``scan_out``)
         - -58.8 (16)
         - -155.0 (25)
+      * - top: the same at the grade's 300 ps
+        - +267.2
+        - +201.4
       * - top: LDPC port to north station, station to station, south station to port
         - -51.8 (198), +375.9, +87.3
         - +12.7, +363.1, +85.5
