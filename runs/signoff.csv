@@ -11,6 +11,19 @@ rcb_bank,setup_slack_ns,0.050322
 rcb_bank,synth_cells,21820
 rcb_bank,timed_endpoints,19025
 rcb_bank,wire_length_um,163590
+rcb_bank_1000,cell_area_um2,3533.16
+rcb_bank_1000,core_area_um2,18289.2
+rcb_bank_1000,die_area_um2,18881.7
+rcb_bank_1000,excepted_endpoints,0
+rcb_bank_1000,exceptions,2
+rcb_bank_1000,hold_slack_ns,0.011263
+rcb_bank_1000,logic_power_mw,4.13246
+rcb_bank_1000,period_ns,1
+rcb_bank_1000,power_mw,39.8327
+rcb_bank_1000,setup_slack_ns,0.037419
+rcb_bank_1000,synth_cells,21255
+rcb_bank_1000,timed_endpoints,19334
+rcb_bank_1000,wire_length_um,163777
 rcb_bank_900,cell_area_um2,3536.32
 rcb_bank_900,core_area_um2,18289.2
 rcb_bank_900,die_area_um2,18881.7
