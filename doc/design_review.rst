@@ -805,6 +805,80 @@ pattern, the address map, the drain's nine cycles, the gap's geometry and the sp
      - The plan and the integration notes state it as a condition of the release.
      - document
 
+Speed grade 1 GHz
+-----------------
+
+The plan's section on the 1 GHz grade (plan, *Speed grade 1 GHz*) was reviewed from the requirements,
+that section, the functional constraints and the grade's limits, after the section was committed and
+while the first layouts ran. The reviewer timed release 1.2's and release 1.4's layouts again at
+1.0 ns with the grade's constraints, at SS with their SS parasitics and at FF with release 1.4's fast
+views, and recomputed the IR drop, the power goals and the drain latency, which held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The north LDPC input is limited by too much hold delay, not by its budget. On release 1.4's top,
+       ``ldpc_n_data[178]`` keeps +50.2 ps of hold at FF behind 255 ps of delay cells at SS, and +12.7 ps
+       of setup at 1.0 ns. On release 1.2's, all 255 failing bits keep 48 to 71 ps of hold at FF. The
+       plan's remedy, a later clock on the station, loses about 0.84 ps of setup for each ps moved,
+       since a hold cell costs 2.5 times its FF delay at SS and the clock path 1.66 times.
+     - serious
+     - The path is judged on each bit's FF hold and SS setup. The remedy is a hold trim on the
+       ``ldpc_n_*`` paths in the ECO stage, and the station's clock is not moved. LDPC is no SLVT class.
+     - ``make GRADE=1000 ldpc-port-report`` and ``grade-paths`` on the grade's top (grade1000-01)
+   * - F2
+     - On release 1.4's layout ``scan_en`` also fails into the south banks' pins (-16.9 and -14.3 ps)
+       and, in the bank, into the inversion unit's clock gate (-10.5 ps), which the plan did not list.
+       Release 1.2's tree passed both.
+     - minor
+     - Listed, with the split of the budget (300 ps outside, at most 290 ps of spine, 360 ps in the bank).
+       The test protocol's dead time after scan_en falls is in the integration notes.
+     - sign-off ``slack`` of both grade levels, ``grade-paths`` (grade1000-01); document
+   * - F3
+     - Two failing bank classes were missing from the plan's table: the noise former and lane products
+       (-152.2 ps, 86 endpoints, on release 1.4's bank) and ``scan_mode`` through the reset bypass
+       (-16.7 ps), although the bank's constraints said that ``scan_mode`` has no load there.
+     - minor
+     - Both added to the table and the SLVT classes. ``scan_mode`` keeps the data budget, since only
+       the bank's own sign-off times it, and the constraint comment is corrected.
+     - ``grade-paths`` on the grade's bank (grade1000-01)
+   * - F4
+     - The loop's arithmetic was not the reports': release 1.2's worst loop path is 16 cells and
+       986.5 ps (74% RVT), release 1.4's 21 cells and 1,078.8 ps, not 25 stages of 40 ps. Two RVT full
+       adders to SLVT, or three to LVT, close release 1.2's. A netlist like release 1.4's would put 42%
+       of the bank's cells on paths under +10 ps and trip the 20% stop.
+     - minor
+     - The plan now takes its figures from the reports, prefers LVT where it suffices, and reads the
+       cells under +10 ps after placement as the first test of the SLVT estimate.
+     - SLVT by class from ``grade-paths`` and ``check-slvt`` (grade1000-01)
+   * - F5
+     - A hold cell costs 2.5 times its FF delay at SS, not twice, and release 1.4's worst loop path
+       ends in a 39.3 ps hold cell that hold does not need.
+     - minor
+     - Corrected in the plan. The loop's hold cells are read in the grade's worst paths.
+     - hold cells per level (grade1000-01)
+   * - F6
+     - The ``scan_en`` exception and the chain ends' 300 ps are sound, but a capture in the fabric
+       domain must come at least 2.5 ns after ``scan_en`` changes, which was written nowhere, and a
+       comment gave 340 ps for 335 ps.
+     - note
+     - The condition is in the integration notes (*Release 1.8*), and the comment is corrected.
+     - document
+   * - F7
+     - The section cited a loop trace that the review could not find, the reset length cited 7.5 ns
+       where about 13 ns must be cleared, and the bank's constraints kept a comment of 750 and 460 ps.
+     - note
+     - The trace is in run record sram256-02 (*Covariance loop slack*). The reset figure and the comment
+       are corrected; 16 ``clk`` cycles (16 ns) still cover 13 ns.
+     - document; the benches' reset runs at 1.0 ns (sign-off ``bench``)
+
 Changes made while writing the specification
 --------------------------------------------
 
