@@ -50,3 +50,5 @@ top-narrow-01,2026-12-24,top,7_eco,112.0,0.0,14.6,,0,,14687,0.5,81.9
 top-narrow-02,2026-12-24,top,7_eco,127.1,0.0,16.7,,0,,13996,,
 top-narrow-03,2026-12-24,top,7_eco,57.5,0.0,16.6,7,0,1966.9,14061,0.1,81.8
 bank-sram256-01,2026-12-24,bank,7_eco,48.1,0.0,11.1,3,0,3456.0,23525,3.9,53.4
+bank-1000-01,2026-12-25,bank,7_eco,29.3,0.0,11.9,1,0,3529.0,23888,5.0,54.0
+top-1000-01,2026-12-25,top,7_eco,33.7,0.0,12.6,10,0,1978.2,14256,1.2,81.0

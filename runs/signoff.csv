@@ -106,6 +106,25 @@ rcb_top,setup_slack_ns,0.152576
 rcb_top,synth_cells,9522
 rcb_top,timed_endpoints,16137
 rcb_top,wire_length_um,283145
+rcb_top_1000,bench_cycles,70691
+rcb_top_1000,bench_drain_latency_max_cycles,9
+rcb_top_1000,bench_drain_latency_min_cycles,9
+rcb_top_1000,bench_positions_per_cycle,4
+rcb_top_1000,cell_area_um2,1980.91
+rcb_top_1000,core_area_um2,100790
+rcb_top_1000,die_area_um2,102199
+rcb_top_1000,drain_latency_spread_cycles,0
+rcb_top_1000,excepted_endpoints,2126
+rcb_top_1000,exceptions,16
+rcb_top_1000,hold_slack_ns,0.01189
+rcb_top_1000,logic_power_mw,5.80726
+rcb_top_1000,max_delays_ns,13.5
+rcb_top_1000,period_ns,1
+rcb_top_1000,power_mw,178.279
+rcb_top_1000,setup_slack_ns,0.043817
+rcb_top_1000,synth_cells,9051
+rcb_top_1000,timed_endpoints,16405
+rcb_top_1000,wire_length_um,296430
 rcb_top_900,bench_cycles,69481
 rcb_top_900,bench_drain_latency_max_cycles,9
 rcb_top_900,bench_drain_latency_min_cycles,9
