@@ -358,6 +358,42 @@ inside. ``make handoff VARIANT=sram256`` writes the views to ``build/sram256/han
   the odd memories are gone. Top chains 0 to 15, which run through the banks, change with them, and
   chains 16 to 19 are release 1.5's. Patterns must be made again from release 1.7's netlists.
 
+Release 1.8: 1 GHz grade
+------------------------
+
+Release 1.8 is a faster grade of release 1.5: the same function, registers and latencies, the same
+outline, pins and pin order, closed with ``clk`` at 1 GHz (1.0 ns). Both levels were laid out again from
+release 1.5's RTL (`Retry combiner plan`, *Speed grade 1 GHz*), and the views replace release 1.5's in
+place. ``make handoff GRADE=1000`` writes them to ``build/grade1000/handoff/`` and compares the pin files
+and both LEFs' pins with release 1.5's, which are equal.
+
+* Clock: ``clk`` at 1.0 ns. ``hclk`` stays at 400 MHz and scan shift at 100 MHz, so the register
+  crossing runs at a ratio of 2.5. The handed-over functional SDCs default to 1000 ps, and the crossing
+  and reset bounds follow the period.
+* Mean clock arrival at the top's port registers: 363.1, 270.0 and 217.6 ps for ``clk`` and 113.3,
+  81.5 and 64.2 ps for ``hclk`` at SS, TT and FF, with every port register within 19.7 ps of its mean.
+* ``rst_n`` must stay low for 16 ``clk`` cycles, 16 ns at the grade's clock.
+* The neighbours' budgets in ps are those of the table above. The bank's budget tables are derived
+  again: the top takes 600 ps of every crossing and the bank 360 ps (60% of the period outside).
+* Scan ports in the functional mode: ``scan_in[18:0]`` and ``scan_out[18:0]`` take 300 ps, as
+  ``scan_en`` does, in place of 625 ps, and ``scan_en`` is bounded by one ``hclk`` period (2.5 ns) to
+  the fabric flops, in place of one core period. The test protocol must therefore let a capture in the
+  ``hclk`` domain come at least 2.5 ns after ``scan_en`` falls, and a capture in the ``clk`` domain at
+  least one ``clk`` cycle after it. Hold on ``scan_en`` into the fabric flops is left to the tester, as
+  in every release.
+* Test: the bank's chains have 870 flops each, and top chains 16 to 18 have 817, 817 and 815 flops and
+  all three give their input inverted at ``scan_out``. Patterns must be made again from release 1.8's
+  netlists.
+* Power and drop: 178.3 mW at TT on the workload (release 1.5: 143.2 mW), of which the top's own logic
+  is 5.81 mW and each bank's 4.13 mW. The static drop is 0.53% in a bank and 2.08% at the top, against
+  the grade's split of 0.7% and 2.3%, with the SRAM powers for IR scaled by 1000/800.
+* Leakage at TT is 0.80 mW a bank and 0.27 mW at the top, SRAMs included, as in release 1.5: the
+  grade has 5.0% SLVT cells in a bank and 1.2% at the top, which add a few microwatts.
+* Telling the grade apart: the LEFs of both levels and the pin files equal release 1.5's, and the ``ID``
+  register is unchanged, so neither the floorplan nor firmware can see the grade. The Liberty views
+  (their arcs are those of the new layouts), the netlists, SPEF, GDS and the hand-off's ``RELEASE`` file
+  differ. A chip's netlist must record which grade it took.
+
 Test
 ----
 
