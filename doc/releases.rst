@@ -6,6 +6,129 @@ Later releases keep release 1.0's outline, pins and pin order, so that their vie
 ones in the chip (release 1.6, for a narrower slot, keeps only the pins' sides, order, layers and pitch), and the older releases still build byte for byte from the current checkout
 (``runs/spare-02.rst``).
 
+Release 1.8
+-----------
+
+Release 1.8 is the 1 GHz grade of release 1.5: its function (ECO 1's and ECO 2's patched copy at the
+top, the released bank RTL), release 1.3's clock gating and release 1.4's spare cells, synthesized and
+laid out again at both levels for a 1.0 ns core period in release 1.0's outline, pins, pin orders and
+bank placements (plan, *Speed grade 1 GHz*). ``make GRADE=1000`` builds it under ``build/grade1000/``.
+``signoff/rcb_bank_1000.toml`` and ``signoff/rcb_top_1000.toml`` hold ports, pins, pin order and outline
+to release 1.4's routed bank and top, which ECO 2 kept. At 1 GHz the top's scan chain ends take
+``scan_en``'s 300 ps functional budget, and ``scan_en`` keeps one ``hclk`` period to the fabric flops
+(the plan gives the reasons). Both levels closed on their first layout, with 5.0% SLVT in the bank
+and 1.2% at the top. The runs are in ``runs/grade1000-01.rst`` (layout) and ``runs/grade1000-02.rst``
+(sign-off and release).
+
+.. figure:: images/rcb_top_1000.png
+   :width: 360
+
+   The routed top of the 1 GHz grade, 302.24 x 338.14 um: the four banks around the spine, spare
+   clusters ringed, as in release 1.4's floorplan.
+
+The figures are the sign-off runs of release 1.2 (``rcb_bank_900``, ``rcb_top_900``), release 1.5
+(``rcb_bank_spare``, ``rcb_top_abort``) and release 1.8 (``rcb_bank_1000``, ``rcb_top_1000``). The top's
+power counts the banks at their own runs' figures, and its logic power is the top's own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - Figure
+     - Bank 1.2
+     - Bank 1.5
+     - Bank 1.8
+     - Top 1.2
+     - Top 1.5
+     - Top 1.8
+   * - clock
+     - 900 MHz
+     - 800 MHz
+     - 1 GHz
+     - 900 MHz
+     - 800 MHz
+     - 1 GHz
+   * - setup at SS, TT, FF (ps)
+     - +54.9, +158.5, +209.1
+     - +83.8, +191.4, +245.7
+     - +37.4, +130.9, +176.0
+     - +53.0, +172.1, +224.9
+     - +101.5, +269.2, +347.8
+     - +43.8, +147.0, +200.2
+   * - hold at SS, FF (ps)
+     - +25.9, +10.5
+     - +36.7, +11.5
+     - +28.3, +11.3
+     - +42.7, +15.0
+     - +40.0, +13.5
+     - +33.4, +11.9
+   * - worst path at SS
+     - lane square to estimate drive
+     - ``scan_mode`` to ``rec_addr``
+     - lane product to estimate drive
+     - ``scan_in`` into a bank
+     - ``scan_en`` to ``ahb_hresp``
+     - LDPC port to north station
+   * - clock insertion, skew, port skew (ps)
+     - 196.4, 13.4, 7.5
+     - 217.2, 15.9, 8.5
+     - 214.6, 14.5, 8.2
+     - 361.5, 22.3, 12.2
+     - 374.6, 33.4, 21.5
+     - 363.1, 31.1, 19.7
+   * - SLVT cells (share)
+     - 1,175 (4.9%)
+     - 829 (3.5%)
+     - 1,197 (5.0%)
+     - 2.4%
+     - 0.7%
+     - 169 (1.2%)
+   * - hold cells, clock buffers
+     - 945, 135
+     - 780, 218
+     - 725, 144
+     - 1,943, 120
+     - 1,961, 117
+     - 1,959, 148
+   * - power on the workload at TT
+     - 36.406 mW
+     - 32.030 mW
+     - 39.833 mW
+     - 163.330 mW
+     - 143.199 mW
+     - 178.279 mW
+   * - logic power (1.8 goals: 4.353 and 5.923 mW)
+     - 4.181 mW
+     - 3.317 mW
+     - 4.132 mW
+     - 5.850 mW
+     - 4.513 mW
+     - 5.807 mW
+   * - static IR drop (1.8 shares: 0.7% and 2.3%)
+     - 0.48%
+     - 0.42%
+     - 0.53%
+     - 1.90%
+     - 1.68%
+     - 2.08%
+   * - synthesized, placed cells
+     - 21,419, 24,024
+     - 20,717, 23,538
+     - 21,255, 23,984
+     - 9,455, 14,378
+     - 9,063, 14,423
+     - 9,051, 14,317
+   * - utilization
+     - 54.5%
+     - 54.1%
+     - 54.5%
+     - 81.1%
+     - 81.1%
+     - 81.1%
+
+Flat timing across both levels reads +29.3 ps of setup at SS and +11.9 ps of hold at FF, the drain
+latency is 9 cycles from every bank at 1.0 ns, and the workload runs at 4.0 positions a cycle.
+
 Release 1.7
 -----------
 
@@ -766,7 +889,7 @@ ECO 1's stage on its routed top, release 1.1's. A grade or variant is chosen as 
    * - 1 GHz grade
      - ``GRADE=1000``
      - ``build/grade1000/``
-     - 1.8, not yet released
+     - 1.8
 
 The partition is verified on its own ports by its testbench in ``tb/bank``. The top's testbench and
 the clock-gate bench count beside it for coverage and mutants. The RTL is frozen at commit
@@ -934,6 +1057,6 @@ releases do not restate. The release 1.6 column comes from ``runs/narrow-02.rst`
 "pass" a project check, that passed in the release run without a figure in the run record. Release
 1.7 holds 18 SRAMs (four a bank), the specification's 26 being the base design's count.
 
-Release 1.8's column will come from ``runs/grade1000-02.rst``. It runs at 1 GHz with its own goals:
+Release 1.8's column comes from ``runs/grade1000-02.rst`` (``rcb_bank_1000``, ``rcb_top_1000``). It runs at 1 GHz with its own goals:
 static IR shares of 0.7% in the bank and 2.3% at the top, and logic power at most 4.353 and 5.923 mW.
 Release 1.0's full table, with coverage, mutants and the hand-over, is under *Release 1.0* above.
