@@ -23,8 +23,9 @@ function out again at both levels in a 284.96 x 349.00 um outline for a slot at 
 Release 1.7 (`b13c76e`) is release 1.5 with each bank's sum memory in two `fakeram7_256x256`, for a
 chip with no 256 x 128 macro. Each was signed off from a clean checkout of its commit with `make
 signoff` (abort-02, narrow-02, sram256-02), and the earlier releases built there with their layouts
-byte for byte unchanged. Release 1.8, a 1 GHz grade of release 1.5 (`make GRADE=1000`), is in
-progress and not signed off.
+byte for byte unchanged. Release 1.8 (`make GRADE=1000`) is release 1.5's function at 1 GHz in the
+same outline and pins, laid out again at both levels. Both levels passed sign-off and the release bars
+on their first layout (grade1000-01, grade1000-02).
 
 Open points:
 
@@ -52,31 +53,31 @@ Each configuration NAME is the sign-off file `signoff/NAME.toml`.
 
 | target | 1.5 full width | 1.6 narrow | 1.7 sram256 | 1.8 1 GHz |
 |---|---|---|---|---|
-| 800 MHz at SS, setup with 5% OCV and 40 ps uncertainty, bank | +83.8 ps | +50.2 ps | +59.0 ps | — |
-| the same, top | +101.5 ps | +64.9 ps | +101.5 ps | — |
-| hold at SS and FF, bank (worst at FF) | +11.5 ps | +10.4 ps | +6.1 ps | — |
-| the same, top | +13.5 ps | +15.8 ps | +13.5 ps | — |
-| flat timing across both levels, setup at SS | +81.6 ps | +41.3 ps | +48.1 ps | — |
-| the same, hold at FF | +12.0 ps | +11.0 ps | +11.1 ps | — |
-| drain latency within 10 cycles, identical from every bank | 9 cycles | met | 9 cycles | — |
-| line rate, four positions a cycle | 4.0 | met | met | — |
-| outline: rectangle, aspect 1.0 to 1.3 (1.6: at most 285.0 um wide) | 302.24 x 338.14 um | 284.96 x 349.00 um | 302.24 x 338.14 um | — |
-| aspect (height over width) | 1.119 | 1.225 | 1.119 | — |
-| bank area, 18,500 to 18,900 um2 | 18,882 um2 | 18,546 um2 | 18,882 um2 | — |
-| die area, at most 103,000 um2 (1.6: 103,500) | 102,199 um2 | 99,451 um2 | 102,199 um2 | — |
-| partitions 2x2 around the spine, channels at most 12 um | 11.98 um | 11.98 um | 11.98 um | — |
-| SLVT at most 32%, bank | 3.5% | 3.8% | 3.9% | — |
-| the same, top | 0.7% | 0.1% | 0.7% | — |
-| static IR within 3%, bank (1.0%) | 0.42% | 0.39% | 0.42% | — |
-| the same, top (2.0%) | 1.68% | 1.63% | 1.43% | — |
-| logic power 90% of release 1.1's, bank, at most 3.3407 mW | 3.317 mW | 3.280 mW | 3.247 mW | — |
-| the same, top, at most 4.5629 mW | 4.513 mW | 4.525 mW | 4.514 mW | — |
-| spare of each kind within 25 um of every control register, bank | 20.3 um | 23.6 um | 24.5 um | — |
-| the same, top | 23.7 um | 20.9 um | 23.7 um | — |
-| full scan, 20 top-level chains | 20 chains | pass | 20 chains | — |
-| no unknown control output after reset | 0 unknown | 0 unknown | 0 unknown | — |
-| 26 SRAMs (the base design's count) | 26 | 26 | 18 | — |
-| DRC, LVS and release bars at both levels | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | — |
+| core clock at SS (1.8: 1 GHz, others 800 MHz), setup with 5% OCV and 40 ps uncertainty, bank | +83.8 ps | +50.2 ps | +59.0 ps | +37.4 ps |
+| the same, top | +101.5 ps | +64.9 ps | +101.5 ps | +43.8 ps |
+| hold at SS and FF, bank (worst at FF) | +11.5 ps | +10.4 ps | +6.1 ps | +11.3 ps |
+| the same, top | +13.5 ps | +15.8 ps | +13.5 ps | +11.9 ps |
+| flat timing across both levels, setup at SS | +81.6 ps | +41.3 ps | +48.1 ps | +29.3 ps |
+| the same, hold at FF | +12.0 ps | +11.0 ps | +11.1 ps | +11.9 ps |
+| drain latency within 10 cycles, identical from every bank | 9 cycles | met | 9 cycles | 9 cycles |
+| line rate, four positions a cycle | 4.0 | met | met | 4.0 |
+| outline: rectangle, aspect 1.0 to 1.3 (1.6: at most 285.0 um wide) | 302.24 x 338.14 um | 284.96 x 349.00 um | 302.24 x 338.14 um | 302.24 x 338.14 um |
+| aspect (height over width) | 1.119 | 1.225 | 1.119 | 1.119 |
+| bank area, 18,500 to 18,900 um2 | 18,882 um2 | 18,546 um2 | 18,882 um2 | 18,882 um2 |
+| die area, at most 103,000 um2 (1.6: 103,500) | 102,199 um2 | 99,451 um2 | 102,199 um2 | 102,199 um2 |
+| partitions 2x2 around the spine, channels at most 12 um | 11.98 um | 11.98 um | 11.98 um | 11.98 um |
+| SLVT at most 32%, bank | 3.5% | 3.8% | 3.9% | 5.0% |
+| the same, top | 0.7% | 0.1% | 0.7% | 1.2% |
+| static IR within 3%, bank (1.0%) | 0.42% | 0.39% | 0.42% | 0.53% (0.7%) |
+| the same, top (2.0%) | 1.68% | 1.63% | 1.43% | 2.08% (2.3%) |
+| logic power 90% of release 1.1's, bank, at most 3.3407 mW | 3.317 mW | 3.280 mW | 3.247 mW | 4.132 mW (goal 4.353) |
+| the same, top, at most 4.5629 mW | 4.513 mW | 4.525 mW | 4.514 mW | 5.807 mW (goal 5.923) |
+| spare of each kind within 25 um of every control register, bank | 20.3 um | 23.6 um | 24.5 um | 19.7 um |
+| the same, top | 23.7 um | 20.9 um | 23.7 um | 22.0 um |
+| full scan, 20 top-level chains | 20 chains | pass | 20 chains | 20 chains |
+| no unknown control output after reset | 0 unknown | 0 unknown | 0 unknown | 0 unknown |
+| 26 SRAMs (the base design's count) | 26 | 26 | 18 | 26 |
+| DRC, LVS and release bars at both levels | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 
 Figures are from spare-02 and abort-02 for 1.5 (release 1.0's from signoff-07 where no later run
 restates them), narrow-02 for 1.6, sram256-02 for 1.7 and `runs/grade1000-02.rst` for 1.8. A cell
