@@ -1975,3 +1975,11 @@ What stays
    Outline, pins and pin order (held by ``[frozen]`` against release 1.4's routed bank and top), macro
    places, bank placements, power grid, scan chains and their order rule, latencies (drain 9 cycles,
    LDPC 2 cycles), RTL and benches.
+
+Result
+   Both levels closed on the first layout (run record grade1000-01): the bank at +37.4 ps and the top
+   at +43.8 ps of setup at SS in sign-off, flat timing at +29.3 ps, SLVT at 5.0% and 1.2%, 725 and 1,959
+   hold cells, static drop 0.53% and 2.08%, and logic power 4.132 and 5.807 mW. Synthesis for 1.0 ns did
+   most of the work, so the bank took 1,197 SLVT cells against the 2,000 to 3,000 expected, and the
+   north LDPC input kept +40.9 ps of setup and +15.1 ps of hold without a trim. The fallbacks above
+   were not needed.
