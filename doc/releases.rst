@@ -26,6 +26,12 @@ and 1.2% at the top. The runs are in ``runs/grade1000-01.rst`` (layout) and ``ru
    The routed top of the 1 GHz grade, 302.24 x 338.14 um: the four banks around the spine, spare
    clusters ringed, as in release 1.4's floorplan.
 
+.. figure:: images/rcb_bank_1000.png
+   :width: 240
+
+   The grade's bank, 123.12 x 153.36 um, in release 1.4's floorplan: the four sum macros along the
+   die-boundary edge in facing pairs, the segment buffers by the pin band, spare clusters ringed.
+
 The figures are the sign-off runs of release 1.2 (``rcb_bank_900``, ``rcb_top_900``), release 1.5
 (``rcb_bank_spare``, ``rcb_top_abort``) and release 1.8 (``rcb_bank_1000``, ``rcb_top_1000``). The top's
 power counts the banks at their own runs' figures, and its logic power is the top's own.
