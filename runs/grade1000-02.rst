@@ -150,5 +150,7 @@ Release bars
    mutants, top:  86.667 % (at least 85), 26 of 30 caught; control 85 % (at least 70), 17 of 20 caught
 
 The bank's control mutants sit exactly at the bar. The draw is sign-off's own at a fixed seed, and the
-survivors are the bank's known ones (``rcb_dec_prefetch``, ``rcb_estimate.busy`` and the combine's
-abort terms), which no bench here was changed to catch.
+release RTL and benches are locked. The ten survivors are in the prefetch's request count, the estimate's
+busy flag, the clock gates' reset term, the combine's write delay, go and abort terms, the inversion's
+start, the segment buffer's estimate valid and open flags, and the control's fill start. No bench was
+changed here to catch them, so they stay listed as the bank's known survivors.
