@@ -18,7 +18,9 @@ to release 1.4's routed bank and top, which ECO 2 kept. At 1 GHz the top's scan 
 ``scan_en``'s 300 ps functional budget, and ``scan_en`` keeps one ``hclk`` period to the fabric flops
 (the plan gives the reasons). Both levels closed on their first layout, with 5.0% SLVT in the bank
 and 1.2% at the top. The runs are in ``runs/grade1000-01.rst`` (layout) and ``runs/grade1000-02.rst``
-(sign-off and release).
+(sign-off and release). Its commit is ``46a9cf1``, built and signed off from a clean checkout with the
+fourteen earlier layouts byte for byte unchanged. There ``make signoff`` gave SIGNOFF PASS for all
+sixteen configurations, and every project check passed on every top.
 
 .. figure:: images/rcb_top_1000.png
    :width: 360

@@ -154,3 +154,30 @@ release RTL and benches are locked. The ten survivors are in the prefetch's requ
 busy flag, the clock gates' reset term, the combine's write delay, go and abort terms, the inversion's
 start, the segment buffer's estimate valid and open flags, and the control's fill start. No bench was
 changed here to catch them, so they stay listed as the bank's known survivors.
+
+Clean checkout
+--------------
+
+``make signoff`` on a clean clone of commit ``46a9cf1`` (not moved during the run), with an empty home
+folder, exited 0 in 10,259 s. The release runs above and a short CI rehearsal of the grade's new steps
+ran beside its first hour. It gave SIGNOFF PASS for all sixteen configurations, ``rcb_bank_1000`` with
+30 and ``rcb_top_1000`` with 31 passed (the record item compared with the committed rows), and all 76
+check lines passed, none failed. The fourteen released final DEFs kept their release hashes, and both
+grade DEFs equal the working build's that was signed off above:
+
+::
+
+   8ee090c7 build/bank/final/rcb_bank.def          da27125d build/spare/bank/final/rcb_bank.def
+   f516bf0e build/top/final/rcb_top.def            e4b36689 build/spare/top/final/rcb_top.def
+   5fb894de build/eco/top/final/rcb_top.def        a2a51fb5 build/abort/top/final/rcb_top.def
+   689885d0 build/grade900/bank/final/rcb_bank.def ef7b6759 build/narrow/bank/final/rcb_bank.def
+   92a142e8 build/grade900/top/final/rcb_top.def   d5f80103 build/narrow/top/final/rcb_top.def
+   4de0ba4b build/lp/bank/final/rcb_bank.def       9f43532c build/sram256/bank/final/rcb_bank.def
+   ab8ae3ed build/lp/top/final/rcb_top.def         a2a51fb5 build/sram256/assembled/final/rcb_top.def
+   792d3bcf build/grade1000/bank/final/rcb_bank.def
+   62154f67 build/grade1000/top/final/rcb_top.def
+
+So the constraint changes, which every released top and bank stage reads, left every released layout
+byte for byte as it was, and the grade's layouts repeat exactly from the committed files. The run took
+799 s longer than release 1.7's (9,460 s), the difference being the grade's two layouts, two sign-off
+runs and checks, with the release runs beside it.

@@ -23,9 +23,11 @@ function out again at both levels in a 284.96 x 349.00 um outline for a slot at 
 Release 1.7 (`b13c76e`) is release 1.5 with each bank's sum memory in two `fakeram7_256x256`, for a
 chip with no 256 x 128 macro. Each was signed off from a clean checkout of its commit with `make
 signoff` (abort-02, narrow-02, sram256-02), and the earlier releases built there with their layouts
-byte for byte unchanged. Release 1.8 (`make GRADE=1000`) is release 1.5's function at 1 GHz in the
-same outline and pins, laid out again at both levels. Both levels passed sign-off and the release bars
-on their first layout (grade1000-01, grade1000-02).
+byte for byte unchanged. Release 1.8 (`46a9cf1`, `make GRADE=1000`) is release 1.5's function at
+1 GHz in the same outline and pins, laid out again at both levels. It was signed off from a clean
+checkout of its commit, where `make signoff` gave SIGNOFF PASS for all sixteen configurations with the
+fourteen earlier layouts byte for byte unchanged, and both grade levels pass the release bars
+(grade1000-01, grade1000-02).
 
 Open points:
 
@@ -48,6 +50,7 @@ Each configuration NAME is the sign-off file `signoff/NAME.toml`.
 | 1.5 | `7ca1fa9` | `ERROR.ABORT` by ECO 2 in metal only on release 1.4's routed top, bank unchanged | `rcb_top_abort` | [abort-01](runs/abort-01.rst), [abort-02](runs/abort-02.rst) |
 | 1.6 | `209d872` | release 1.5's function in a narrower outline for a 285 um slot, both levels laid out again | `rcb_bank_narrow`, `rcb_top_narrow` | [narrow-01](runs/narrow-01.rst), [narrow-02](runs/narrow-02.rst) |
 | 1.7 | `b13c76e` | release 1.5 with each bank's sum memory in two 256 x 256 macros, the bank laid out again, release 1.5's routed top | `rcb_bank_sram256`, `rcb_top_sram256` | [sram256-01](runs/sram256-01.rst), [sram256-02](runs/sram256-02.rst) |
+| 1.8 | `46a9cf1` | release 1.5's function at 1 GHz in the same outline and pins, both levels laid out again | `rcb_bank_1000`, `rcb_top_1000` | [grade1000-01](runs/grade1000-01.rst), [grade1000-02](runs/grade1000-02.rst) |
 
 ## Targets
 
@@ -80,7 +83,7 @@ Each configuration NAME is the sign-off file `signoff/NAME.toml`.
 | DRC, LVS and release bars at both levels | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 
 Figures are from spare-02 and abort-02 for 1.5 (release 1.0's from signoff-07 where no later run
-restates them), narrow-02 for 1.6, sram256-02 for 1.7 and `runs/grade1000-02.rst` for 1.8. A cell
+restates them), narrow-02 for 1.6, sram256-02 for 1.7 and grade1000-02 for 1.8. A cell
 reading met or pass is a goal or check that passed with no figure recorded. Release 1.8 runs at 1 GHz
 with its own IR and power goals, and *Target figures* in [doc/releases.rst](doc/releases.rst) names
 each row's check.
