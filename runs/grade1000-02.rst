@@ -181,3 +181,17 @@ So the constraint changes, which every released top and bank stage reads, left e
 byte for byte as it was, and the grade's layouts repeat exactly from the committed files. The run took
 799 s longer than release 1.7's (9,460 s), the difference being the grade's two layouts, two sign-off
 runs and checks, with the release runs beside it.
+
+CI
+--
+
+``.ci/run`` on a fresh clone of commit ``982afeb`` with an empty home folder, with nothing else running,
+passed 44 of 44 steps in 1,005 s (release 1.7's CI took 1,111 s). The grade adds its lock and design
+check in line (14 s) and its bank through global placement, equivalence proof, floorplan and spare
+check and early sign-off in the background on four threads (93 s). The 256 x 256 copy's every unit bench
+moved to the background too (93 s), in place of the bank unit bench in line.
+
+A rehearsal of the new steps on a fresh clone of the release commit failed the grade's lock step: the
+grade's top names ECO 2's patched copy, which CI had not yet made at that point. The step now follows
+ECO 2's copy (``982afeb``), and the unit benches of the 256 x 256 copy hold the copy as made (``make
+-o``), so that they cannot race the steps beside them on its stamp. Neither change touches the build.
