@@ -38,8 +38,7 @@ diff -ruN a/rtl/bank/rcb_bank.sv b/rtl/bank/rcb_bank.sv
 diff -ruN a/rtl/bank/rcb_bank.vlt b/rtl/bank/rcb_bank.vlt
 --- a/rtl/bank/rcb_bank.vlt
 +++ b/rtl/bank/rcb_bank.vlt
-@@ -10,5 +10,10 @@
- lint_off -rule UNUSEDSIGNAL -file "*/rcb_bank.sv" -match "*'scan_mode'*"
+@@ -10,4 +10,9 @@
  lint_off -rule UNUSEDSIGNAL -file "*/rcb_bank.sv" -match "*'scan_in'*"
  
 -// Bits 127:120 of a sum word are written as zero and never read.
