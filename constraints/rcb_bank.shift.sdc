@@ -16,8 +16,8 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram*}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram*}]
 
 # SHIFT MODE
-# Scan enable is held high for the whole shift, and scan_mode with it, as at the top. scan_mode has no
-# load inside the bank, whose reset comes already synchronized from the top.
+# Scan enable is held high for the whole shift, and scan_mode with it, as at the top. scan_mode selects
+# the rst_n pin in place of the bank's own reset register as the reset of every bank register.
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports scan_mode]
 
