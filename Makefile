@@ -8,6 +8,7 @@ comma := ,
 include tools/tools.mk
 include flow/flow.mk
 -include flow/stream.mk
+include eco/protocol.mk
 include checks/checks.mk
 include runs/spine.mk
 include runs/grade.mk

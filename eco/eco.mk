@@ -1,10 +1,11 @@
 # ECO 1: FLOOR_COUNT
 # The released RTL, bench, model and cases stay as they are. The ECO's changes are patches, applied to
-# a copy under build/eco/src, which its synthesis, bench and sign-off read.
+# a copy under build/eco/src after the protocol checks' patches, which its synthesis, bench and sign-off
+# read.
 # A variant's top reads the same copy.
 ECO_DIR := $(if $(VARIANT),build,$(BUILD_ROOT))/eco
 ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHES := eco/floor-count-rtl.patch eco/floor-count-bench.patch eco/floor-count-unit.patch
+ECO_PATCHES := $(PROTOCOL_PATCHES) eco/floor-count-rtl.patch eco/floor-count-bench.patch eco/floor-count-unit.patch
 ECO_BASE := $(sort $(shell find rtl tb model tests sim -type f ! -name '*.pyc'))
 ECO_COPIED := rtl tb model tests sim
 

@@ -208,7 +208,7 @@ diff -ruN a/tb/unit/host/tb_common.sv b/tb/unit/host/tb_common.sv
 diff -ruN a/tb/unit/unit.mk b/tb/unit/unit.mk
 --- a/tb/unit/unit.mk
 +++ b/tb/unit/unit.mk
-@@ -40,9 +40,9 @@
+@@ -61,9 +61,9 @@
  # REGISTER HOST
  HOST_DIR := build/unit_host
  HOST_RTL := rtl/rcb_pkg.sv rtl/common/rcb_sync.sv rtl/common/rcb_reset_sync.sv rtl/common/rcb_clock_gate.sv \
@@ -220,7 +220,7 @@ diff -ruN a/tb/unit/unit.mk b/tb/unit/unit.mk
  	sim/models/fakeram7_2048x39.sv sim/models/fakeram_256x64.sv
  HOST_TB := tb/unit/host/tb_common.sv tb/unit/host/tb_host.sv
  HOST_SEEDS := 1 2 3
-@@ -64,7 +64,7 @@
+@@ -85,7 +85,7 @@
  $(HOST_DIR)/tb_host: $(HOST_RTL) $(HOST_MODELS) $(HOST_TB) rtl/top/rcb_host.vlt
  	mkdir -p $(HOST_DIR)
  	for top in rcb_host rcb_ldpc_station rcb_clock_gate rcb_reset_sync rcb_sync \
@@ -228,8 +228,8 @@ diff -ruN a/tb/unit/unit.mk b/tb/unit/unit.mk
 +	  rcb_ram_seg rcb_ram_sum_pair rcb_ram_dec rcb_ram_rec; do \
  	  verilator --lint-only -Wall --top-module $$top rtl/top/rcb_host.vlt $(HOST_RTL) $(HOST_MODELS) || exit 1; \
  	done
- 	verilator --binary --timing -j 2 --timescale 1ps/1ps --x-assign unique --x-initial unique \
-@@ -82,12 +82,14 @@
+ 	verilator --binary --timing --assert -j 2 --timescale 1ps/1ps --x-assign unique --x-initial unique \
+@@ -103,12 +103,14 @@
  # BANK
  # Smoke test of one bank against simple models of the top's decision and record memories, bit exact
  # against the reference model, at two and four lanes, at line rate and with segments back to back.
@@ -246,14 +246,14 @@ diff -ruN a/tb/unit/unit.mk b/tb/unit/unit.mk
  UNIT_BANK_RUNS := gap=512,dec_latency=8,rec_latency=8 gap=512,dec_latency=24,rec_latency=24 \
  	gap=128,dec_latency=24,rec_latency=24
  
-@@ -111,20 +113,22 @@
+@@ -132,20 +134,22 @@
  	grep -q 'localparam int LANES = $*;' $@
  
  $(UNIT_BANK_DIR)/lanes%/tb_bank: $(UNIT_BANK_DIR)/lanes%/rcb_pkg.sv $(UNIT_BANK_RTL) $(UNIT_BANK_MODELS) \
 -	  $(UNIT_BANK_LINT) $(UNIT_BANK_TB)/tb_bank.sv
 +	  $(UNIT_BANK_LINT) $(UNIT_BANK_TB)/tb_bank.sv $(UNIT_BANK_CHECKS)
  	verilator --lint-only -Wall --top-module rcb_bank $(UNIT_BANK_LINT) $< $(UNIT_BANK_RTL) $(UNIT_BANK_MODELS)
- 	verilator --binary --timing -j 2 --timescale 1ns/1ps --x-assign unique --x-initial unique \
+ 	verilator --binary --timing --assert -j 2 --timescale 1ns/1ps --x-assign unique --x-initial unique \
  	  -Wno-fatal -Wno-lint -Wno-style -CFLAGS -O1 --Mdir $(@D)/obj -o ../tb_bank --top-module tb_bank \
 -	  $(UNIT_BANK_LINT) $< $(UNIT_BANK_RTL) $(UNIT_BANK_MODELS) $(UNIT_BANK_TB)/tb_bank.sv \
 +	  $(UNIT_BANK_LINT) $< $(UNIT_BANK_RTL) $(UNIT_BANK_MODELS) $(UNIT_BANK_TB)/tb_bank.sv $(UNIT_BANK_CHECKS) \
@@ -272,7 +272,7 @@ diff -ruN a/tb/unit/unit.mk b/tb/unit/unit.mk
  
  .PHONY: unit-top
  unit-top: $(UNIT_TOP_DIR)/lanes2/tb_top $(UNIT_TOP_DIR)/lanes4/tb_top
-@@ -140,11 +144,12 @@
+@@ -161,11 +165,12 @@
  	sed 's/localparam int LANES = [0-9]*;/localparam int LANES = $*;/' $< > $@
  	grep -q 'localparam int LANES = $*;' $@
  
@@ -280,7 +280,7 @@ diff -ruN a/tb/unit/unit.mk b/tb/unit/unit.mk
 +$(UNIT_TOP_DIR)/lanes%/tb_top: $(UNIT_TOP_DIR)/lanes%/rcb_pkg.sv $(UNIT_TOP_RTL) $(UNIT_TOP_MODELS) $(UNIT_TOP_LINT) $(UNIT_TOP_TB) \
 +	  $(UNIT_TOP_CHECKS)
  	verilator --lint-only -Wall --top-module rcb_top $(UNIT_TOP_LINT) $< $(UNIT_TOP_RTL) $(UNIT_TOP_MODELS)
- 	verilator --binary --timing -j 2 --timescale 1ps/1ps --x-assign unique --x-initial unique \
+ 	verilator --binary --timing --assert -j 2 --timescale 1ps/1ps --x-assign unique --x-initial unique \
  	  -Wno-fatal -Wno-lint -Wno-style -CFLAGS -O1 --Mdir $(@D)/obj -o ../tb_top --top-module tb_top \
 -	  $(UNIT_TOP_LINT) $< $(UNIT_TOP_RTL) $(UNIT_TOP_MODELS) $(UNIT_TOP_TB) \
 +	  $(UNIT_TOP_LINT) $< $(UNIT_TOP_RTL) $(UNIT_TOP_MODELS) $(UNIT_TOP_TB) $(UNIT_TOP_CHECKS) \
