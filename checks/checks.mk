@@ -243,12 +243,13 @@ SIGNOFF_ITEMS := signoff-bank signoff-top check-scan check-fourstate check-flat-
   $(if $(filter spare narrow sram256 1000,$(VARIANT)),check-spares)
 
 .PHONY: signoff-bank signoff-top signoff-all
-# SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv.
+# SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv. The released configurations read
+# the RTL with the protocol checks from its copy.
 SIGNOFF_ARGS ?=
-signoff-bank:
+signoff-bank: $(PROTOCOL_SRC)/applied
 	signoff run signoff/rcb_bank$(if $(VARIANT),_$(VARIANT)).toml $(SIGNOFF_ARGS)
 
-signoff-top:
+signoff-top: $(PROTOCOL_SRC)/applied
 	signoff run signoff/rcb_top$(if $(VARIANT),_$(VARIANT)).toml $(SIGNOFF_ARGS)
 
 signoff-all:

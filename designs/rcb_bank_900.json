@@ -1,25 +1,25 @@
 {
   "top": "rcb_bank",
   "files": [
-    "rtl/rcb_pkg.sv",
-    "rtl/common/rcb_clock_gate.sv",
-    "rtl/common/rcb_ram_seg.sv",
-    "rtl/common/rcb_ram_sum.sv",
-    "rtl/common/rcb_sync.sv",
-    "rtl/bank/rcb_bank.sv",
-    "rtl/bank/rcb_bank_ctrl.sv",
-    "rtl/bank/rcb_combine.sv",
-    "rtl/bank/rcb_dec_prefetch.sv",
-    "rtl/bank/rcb_drain_read.sv",
-    "rtl/bank/rcb_est_drive.sv",
-    "rtl/bank/rcb_est_loop.sv",
-    "rtl/bank/rcb_est_product.sv",
-    "rtl/bank/rcb_est_square.sv",
-    "rtl/bank/rcb_estimate.sv",
-    "rtl/bank/rcb_inv_multiplier.sv",
-    "rtl/bank/rcb_invert.sv",
-    "rtl/bank/rcb_record_port.sv",
-    "rtl/bank/rcb_seg_buffer.sv"
+    "build/protocol/src/rtl/rcb_pkg.sv",
+    "build/protocol/src/rtl/common/rcb_clock_gate.sv",
+    "build/protocol/src/rtl/common/rcb_ram_seg.sv",
+    "build/protocol/src/rtl/common/rcb_ram_sum.sv",
+    "build/protocol/src/rtl/common/rcb_sync.sv",
+    "build/protocol/src/rtl/bank/rcb_bank.sv",
+    "build/protocol/src/rtl/bank/rcb_bank_ctrl.sv",
+    "build/protocol/src/rtl/bank/rcb_combine.sv",
+    "build/protocol/src/rtl/bank/rcb_dec_prefetch.sv",
+    "build/protocol/src/rtl/bank/rcb_drain_read.sv",
+    "build/protocol/src/rtl/bank/rcb_est_drive.sv",
+    "build/protocol/src/rtl/bank/rcb_est_loop.sv",
+    "build/protocol/src/rtl/bank/rcb_est_product.sv",
+    "build/protocol/src/rtl/bank/rcb_est_square.sv",
+    "build/protocol/src/rtl/bank/rcb_estimate.sv",
+    "build/protocol/src/rtl/bank/rcb_inv_multiplier.sv",
+    "build/protocol/src/rtl/bank/rcb_invert.sv",
+    "build/protocol/src/rtl/bank/rcb_record_port.sv",
+    "build/protocol/src/rtl/bank/rcb_seg_buffer.sv"
   ],
   "inc": [],
   "clocks": [

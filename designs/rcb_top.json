@@ -1,41 +1,41 @@
 {
   "top": "rcb_top",
   "files": [
-    "rtl/rcb_pkg.sv",
-    "rtl/common/rcb_clock_gate.sv",
-    "rtl/common/rcb_ram_dec.sv",
-    "rtl/common/rcb_ram_rec.sv",
-    "rtl/common/rcb_ram_seg.sv",
-    "rtl/common/rcb_ram_sum.sv",
-    "rtl/common/rcb_reset_sync.sv",
-    "rtl/common/rcb_sync.sv",
-    "rtl/bank/rcb_bank.sv",
-    "rtl/bank/rcb_bank_ctrl.sv",
-    "rtl/bank/rcb_combine.sv",
-    "rtl/bank/rcb_dec_prefetch.sv",
-    "rtl/bank/rcb_drain_read.sv",
-    "rtl/bank/rcb_est_drive.sv",
-    "rtl/bank/rcb_est_loop.sv",
-    "rtl/bank/rcb_est_product.sv",
-    "rtl/bank/rcb_est_square.sv",
-    "rtl/bank/rcb_estimate.sv",
-    "rtl/bank/rcb_inv_multiplier.sv",
-    "rtl/bank/rcb_invert.sv",
-    "rtl/bank/rcb_record_port.sv",
-    "rtl/bank/rcb_seg_buffer.sv",
-    "rtl/top/rcb_ahb_core.sv",
-    "rtl/top/rcb_ahb_front.sv",
-    "rtl/top/rcb_dec_mem.sv",
-    "rtl/top/rcb_drain_seq.sv",
-    "rtl/top/rcb_host.sv",
-    "rtl/top/rcb_ldpc_station.sv",
-    "rtl/top/rcb_norm.sv",
-    "rtl/top/rcb_rec_mem.sv",
-    "rtl/top/rcb_regs.sv",
-    "rtl/top/rcb_return_mux.sv",
-    "rtl/top/rcb_top.sv",
-    "rtl/top/rcb_window.sv",
-    "rtl/top/rcb_write_bus.sv"
+    "build/protocol/src/rtl/rcb_pkg.sv",
+    "build/protocol/src/rtl/common/rcb_clock_gate.sv",
+    "build/protocol/src/rtl/common/rcb_ram_dec.sv",
+    "build/protocol/src/rtl/common/rcb_ram_rec.sv",
+    "build/protocol/src/rtl/common/rcb_ram_seg.sv",
+    "build/protocol/src/rtl/common/rcb_ram_sum.sv",
+    "build/protocol/src/rtl/common/rcb_reset_sync.sv",
+    "build/protocol/src/rtl/common/rcb_sync.sv",
+    "build/protocol/src/rtl/bank/rcb_bank.sv",
+    "build/protocol/src/rtl/bank/rcb_bank_ctrl.sv",
+    "build/protocol/src/rtl/bank/rcb_combine.sv",
+    "build/protocol/src/rtl/bank/rcb_dec_prefetch.sv",
+    "build/protocol/src/rtl/bank/rcb_drain_read.sv",
+    "build/protocol/src/rtl/bank/rcb_est_drive.sv",
+    "build/protocol/src/rtl/bank/rcb_est_loop.sv",
+    "build/protocol/src/rtl/bank/rcb_est_product.sv",
+    "build/protocol/src/rtl/bank/rcb_est_square.sv",
+    "build/protocol/src/rtl/bank/rcb_estimate.sv",
+    "build/protocol/src/rtl/bank/rcb_inv_multiplier.sv",
+    "build/protocol/src/rtl/bank/rcb_invert.sv",
+    "build/protocol/src/rtl/bank/rcb_record_port.sv",
+    "build/protocol/src/rtl/bank/rcb_seg_buffer.sv",
+    "build/protocol/src/rtl/top/rcb_ahb_core.sv",
+    "build/protocol/src/rtl/top/rcb_ahb_front.sv",
+    "build/protocol/src/rtl/top/rcb_dec_mem.sv",
+    "build/protocol/src/rtl/top/rcb_drain_seq.sv",
+    "build/protocol/src/rtl/top/rcb_host.sv",
+    "build/protocol/src/rtl/top/rcb_ldpc_station.sv",
+    "build/protocol/src/rtl/top/rcb_norm.sv",
+    "build/protocol/src/rtl/top/rcb_rec_mem.sv",
+    "build/protocol/src/rtl/top/rcb_regs.sv",
+    "build/protocol/src/rtl/top/rcb_return_mux.sv",
+    "build/protocol/src/rtl/top/rcb_top.sv",
+    "build/protocol/src/rtl/top/rcb_window.sv",
+    "build/protocol/src/rtl/top/rcb_write_bus.sv"
   ],
   "inc": [],
   "clocks": [
