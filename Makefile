@@ -12,6 +12,7 @@ include eco/protocol.mk
 include checks/checks.mk
 include runs/spine.mk
 include runs/grade.mk
+include runs/close.mk
 include eco/eco.mk
 include eco/abort.mk
 include eco/sram256.mk
