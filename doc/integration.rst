@@ -107,8 +107,9 @@ carry the insertion as their clock tree paths.
 
 ``rst_n`` and ``hresetn`` may be asserted asynchronously and are released through synchronizers
 inside. ``rst_n`` must stay low for 16 ``clk`` cycles (20 ns) and ``hresetn`` for 4 ``hclk`` cycles
-(10 ns). While ``rst_n`` is low the register bus answers every transfer with ERROR; the block accepts
-nothing at its other ports until a sector is started.
+(10 ns). While ``rst_n`` is low the register bus answers every transfer with ERROR, and the read
+channel and detector ports accept nothing until a sector is started. The LDPC pass-through carries
+beats from the end of a core reset on.
 
 Port budgets
 ------------

@@ -264,13 +264,14 @@ Offset  Name             Access  Reset        Fields
 0x008   ``SEGMENTS``     RW      72           bits 6:0, segments a read (4 to 72 in steps of 4)
 0x00C   ``TARGET``       RW      0            bits 7:0 t0, 15:8 t1, 23:16 t2 (two's complement)
 0x010   ``LEAK``         RW      6            bits 3:0, leak shift L (2 to 10)
-0x014   ``VREF``         RW      256          bits 15:0, reference variance
-0x018   ``DET_FLOOR``    RW      0            bits 31:0, determinant floor
+0x014   ``VREF``         RW      256          bits 15:0, reference variance (unsigned)
+0x018   ``DET_FLOOR``    RW      0            bits 31:0, determinant floor (unsigned)
 0x01C   ``COV_INIT11``   RW      2048         bits 20:0, seed c11 (record format)
 0x020   ``COV_INIT22``   RW      2048         bits 20:0, seed c22 (record format)
 0x024   ``COV_INIT12``   RW      0            bits 21:0, seed c12 (record format, two's complement)
-0x028   ``STATUS``       RO      --           bits 2:0 state, 7:4 reads combined, 11:8 bank idle,
-                                              23:12 decision words loaded
+0x028   ``STATUS``       RO      --           bits 2:0 state, 7:4 reads combined, 11:8 bank idle
+                                              (bit 8 + b for bank b, which takes the segments s
+                                              with s mod 4 = b), 23:12 decision words loaded
 0x02C   ``ERROR``        RW1C    0            sticky bits, table below
 0x030   ``REC_ADDR``     RW      0            bits 7:0; a write starts a read of that record word
 0x034   ``REC_DATA0``    RO      0            bits 31:0 of the record word last read
@@ -285,7 +286,9 @@ cycles of the end of the clear.
 
 ``STATUS.state`` codes: 0 idle, 1 start, 2 open (load-and-drain window), 3 read, 4 close, 5 abort.
 
-``ERROR`` bits (write 1 to clear; an event in the same cycle as a clearing write leaves its bit set):
+``ERROR`` bits (write 1 to clear; an event in the same cycle as a clearing write leaves its bit set).
+A refusal sets its bit at the second ``clk`` edge after the edge that samples the refused beat, load or
+drain request.
 
 ===  ===========  =========================================================================
 Bit  Name         Set when
@@ -293,7 +296,8 @@ Bit  Name         Set when
 0    ``BEAT``     a sample beat is refused (any reason but ``NINTH``)
 1    ``LOAD``     a decision load is refused (outside the open window, or past the sector)
 2    ``DRAIN``    a drain request is refused (outside the open window)
-3    ``NINTH``    a beat would open a read window but eight reads are combined
+3    ``NINTH``    a beat with ``rc_seg_start`` would open a read window but eight reads are
+                  combined
 4    ``SEGMENT``  a segment is malformed: cut short by the next segment start, or its bank
                   still holds two segments
 5    ``CONFIG``   an illegal configuration value was written
@@ -357,14 +361,17 @@ reached from the ports.
 
 Firmware that serves both releases can tell them apart by a read of 0x03C, which gets ERROR from
 release 1.0. To pair ``LAST`` with a read number, read ``STATUS`` and then ``FLOOR_COUNT`` in the open
-window: neither changes there, since a read takes at least 9,216 cycles. A segment refused or dropped
+window: neither the read count nor ``FLOOR_COUNT`` changes there, since both change only in the close
+and at a sector start. A segment refused or dropped
 in its read (``ERROR.SEGMENT``) never reaches its inversion, so ``LAST`` does not count it.
 
 Abort flag (added in release 1.5)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``STATUS`` shows the abort state only until every bank is idle, under ten cycles, and then the start
-state while the clear runs, so the retry firmware can miss the abort. ``ERROR.ABORT`` keeps it. The
+``STATUS`` shows the abort state only until every bank is idle, for 7 to 35 cycles: the abort reaches
+the banks two cycles after the ``START``, each bank raises ``idle`` within 32 cycles of it (*Bank
+protocols*), and the top registers ``idle`` once. It then shows the start state while the clear runs, so
+the retry firmware can miss the abort. ``ERROR.ABORT`` keeps it. The
 bit is set in the cycle in which a ``START`` meets the read or close state, the cycle in which the
 abort is sent to the banks (``STATUS.state`` goes from 3 or 4 to 5 at the next edge), and it shows
 from the next cycle. A ``START`` that meets the close in the cycle in which the close would count the
@@ -395,9 +402,9 @@ The abort is sent in the cycle after the ``START`` write's own access, and regis
 least four cycles apart, so from the ports no access meets an abort in one cycle. The first two rows
 are defined for completeness, as for the other ``ERROR`` bits. The nearest order that the ports can
 give, a clearing write or a read of ``ERROR`` as the access right after the aborting ``START``, clears
-the bit or reads it as 1. At the nominal clock ratio accesses come about 16 cycles apart, longer than
-the abort state, so a second ``START`` lands in the start state, and a clearing write followed by a
-``START`` inside the abort state (the third row's last sentence) is defined for completeness too.
+the bit or reads it as 1. At the nominal clock ratio accesses come about 16 cycles apart, less than
+the longest abort state, so a second ``START`` can land in the abort state or in the start state
+(third row), and so can a ``START`` that follows a clearing write.
 
 AHB-Lite front end
 ------------------
@@ -407,8 +414,9 @@ transfers get a zero-wait OKAY. A taken transfer with ``ahb_hsize`` other than w
 aligned to a word, or an offset above 0x03C (0x038 before release 1.1) gets a two-cycle ERROR response
 and has no effect. Any other
 transfer crosses to the core: the data phase holds ``ahb_hreadyout`` low until the core has done the
-access, then completes with OKAY (and ``ahb_hrdata`` for a read). At the nominal 2:1 clock ratio a
-lone transfer takes five or six ``hclk`` cycles and back-to-back transfers eight each.
+access, then completes with OKAY (and ``ahb_hrdata`` for a read). At the nominal 2:1 ratio the data
+phase of a lone transfer takes six ``hclk`` cycles and that of each back-to-back transfer eight,
+counted from the edge that samples the address phase to the edge that samples ``ahb_hreadyout`` high.
 
 The crossing is a four-phase request and acknowledge. The fabric side holds address, direction and
 write data in registers without reset, raises the request, and waits for the synchronized acknowledge;
@@ -422,16 +430,19 @@ Each reset is asserted asynchronously and released through a two-stage synchroni
 Minimum lengths: ``rst_n`` low for 16 ``clk`` cycles, ``hresetn`` low for 4 ``hclk`` cycles, with both
 clocks running.
 
-* While the core is in reset (from the second ``clk`` edge after ``rst_n`` falls until two cycles after it
-  rises), beats, loads and drain requests are ignored, no drain response is produced, ``det_soft_valid`` and ``ldpc_s_ctrl[0]`` are low, and
-  an LDPC beat is dropped. A core reset ends any read or window and returns the top to idle. The
-  configuration registers return to their reset values; the SRAM contents are kept.
+* Core reset: beats, loads, drain requests and LDPC beats sampled from the first ``clk`` edge after
+  ``rst_n`` falls through the second edge after it rises are dropped, and no drain response is produced
+  for them. ``det_soft_valid`` and ``ldpc_s_ctrl[0]`` are low from the second edge after the fall. Inputs
+  sampled from the third edge after the rise are taken. A core reset ends any read or window and
+  returns the top to idle. The configuration registers return to their reset values; the SRAM contents
+  are kept.
 * The fabric side learns of a core reset through a synchronizer of its own. While it sees the core in
   reset it answers every taken transfer with ERROR and starts no crossing, and a transfer that waits for
   the acknowledge completes with ERROR. A transfer taken within two ``hclk`` cycles after ``rst_n`` rises
   gets ERROR; one taken eight or more cycles after gets OKAY.
-* While the fabric side is in reset (``hresetn`` low and the two ``hclk`` cycles after it rises) every taken
-  transfer gets ERROR, and the core side sees no new request. A crossing in flight when ``hresetn`` falls is
+* While ``hresetn`` is low every taken transfer gets ERROR, and the core side sees no new request. A
+  transfer whose address phase is sampled at the first or second ``hclk`` edge after ``hresetn`` rises
+  also gets ERROR, and one sampled at the third is taken. A crossing in flight when ``hresetn`` falls is
   done once or not at all (the order is free); the front end then waits for the acknowledge to fall before
   its next request.
 * Both resets together: each side behaves as above; no register access takes place until both have ended.

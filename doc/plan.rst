@@ -97,28 +97,64 @@ Read window
    * A segment refused whole or dropped still takes its segment index, and its beats count towards the
      end of the read.
    * When segment ``SEGMENTS - 1`` has its 128th beat, or is dropped, the read's input is complete
-     (close state) and later beats are refused. A beat with ``rc_seg_start`` after segment ``SEGMENTS - 1``
-     has started drops it if it is incomplete and is itself refused.
+     (close state) and later beats are refused. A read whose last segment is cut short stays in the
+     read state until a beat with ``rc_seg_start`` drops it. That beat is refused and completes the
+     read's input.
 
 Close
    Once every segment sent to a bank is done and every bank is idle, the read count increments, the load
    and drain pointers return to zero, the reciprocal of segment 0 is prepared, and the window opens
-   again. The close takes at most ``1024 / LANES + 128`` cycles from the read's last beat (640 at two
-   lanes). From release 1.1 the floor counts load in the cycle in which the read count increments.
+   again. From release 1.1 the floor counts load in the cycle in which the read count increments.
+
+   The close is counted from the beat that completes the read's input to the first drain request that
+   is taken. Its length follows from the bank's schedule (*Segment processing in a bank*; run record
+   close-01 traces the hand-overs), in cycles after a segment's last beat at the port, with ``L`` =
+   ``LANES``:
+
+   * A segment whose bank is free starts its estimate pass at cycle 4. Its snapshot is written and
+     inverted, and its combine starts, by ``512 / L + 50``, and the bank's next estimate pass can start
+     a cycle later. It is given back (its ``seg_done`` counted by the top) at ``1024 / L + 67``, or 25
+     cycles earlier when its determinant takes the floor. The window opens 25 cycles after the read's
+     last segment is given back.
+   * A bank starts an estimate pass only once the previous segment's snapshot is written and inverted,
+     so a segment can wait behind the segment four before it. The wait is longest when the three
+     segments between them have one beat each (they are dropped): the later segment's last beat then
+     comes 131 cycles after the earlier one's, and its pass starts ``512 / L + 51 - 131 - 4`` =
+     ``512 / L - 84`` cycles late. A segment that waited gives its successor in the bank no further
+     wait, since that successor cannot start before the waiting segment's predecessor is given back.
+   * Each bound below allows 36 cycles for waits on the record port (at most three cycles an access,
+     behind the other banks) and on decision words, which the schedule leaves out.
+
+   =========================================  ====================  =========  ==========
+   Bound                                      Cycles                Two lanes  Four lanes
+   =========================================  ====================  =========  ==========
+   close, last segment not waiting            ``1024 / L + 128``    640        384
+   close, every legal read                    ``1536 / L + 44``     812        428
+   a whole segment is given back, earliest    ``1024 / L + 42``     554        298
+   a whole segment is given back, latest      ``1536 / L + 19``     787        403
+   =========================================  ====================  =========  ==========
+
+   A dropped segment is given back 5 cycles after the beat that drops it. A bank holds every segment
+   sent to it until it is given back, and a segment start is refused whole when the two segments sent
+   before it to the same bank are both still held. For a start that comes between a whole segment's
+   earliest and latest give-back, that segment may still be held or not: the outcome is free.
 
 Abort
    ``START`` written in the read or close state aborts the read: further beats are refused, the banks get
    ``abort`` and drop their work without writing sums or records, and the start state follows once every
-   bank is idle (at most 40 cycles). The abort with its start takes at most 168 cycles.
+   bank is idle. The abort state lasts 7 to 35 cycles: the abort reaches the banks two cycles after the
+   ``START`` meets the read or close state, a bank raises ``idle`` within 32 cycles of it, and the top
+   registers ``idle`` once before it moves on. It lasts at least 7 because the top ignores ``idle`` for the
+   first six cycles. The abort with its start takes at most 163 cycles.
 
 Refusals
    Every refused beat sets ``ERROR.BEAT`` (the beats of a segment refused whole set it too, beside
-   ``ERROR.SEGMENT``), except a beat that meets the quiet rule in the open window
+   ``ERROR.SEGMENT``), except a beat with ``rc_seg_start`` that meets the quiet rule in the open window
    with eight reads combined, which sets ``ERROR.NINTH``. A refused beat or load is dropped. A refused drain request is answered, nine cycles later, with zero
    samples and does not move the drain pointer. Each refusal sets its ``ERROR`` bit.
 
-The quiet count starts from zero after a core reset, so a read can open at the earliest 256 cycles
-after the reset ends. A drain in the open window before the first read of a sector is taken, moves
+The quiet count starts from zero at the second ``clk`` edge after ``rst_n`` rises, so a segment start
+sampled 256 edges later can open a read and one sampled 255 edges later cannot. A drain in the open window before the first read of a sector is taken, moves
 the pointer and returns zeros, since every ``W`` is zero.
 
 The quiet rule is there because the read channel has no back-pressure: after an abort or a core reset
