@@ -395,6 +395,27 @@ and both LEFs' pins with release 1.5's, which are equal.
   (their arcs are those of the new layouts), the netlists, SPEF, GDS and the hand-off's ``RELEASE`` file
   differ. A chip's netlist must record which grade it took.
 
+Release 1.9: specification corrections
+---------------------------------------
+
+Release 1.9 changes no netlist, layout or Liberty view of any release. It corrects the specification
+where it said something the design does not do, and the estimate unit's two ordering checks run in
+every bench again (`Retry combiner plan`, *Protocol checks in the benches*).
+
+* Close: a detector that drains on a fixed schedule must allow 428 cycles (the released four lanes) from
+  the beat that completes a read's input before its first drain request, and 384 when every segment of
+  the read is whole. A read whose last segment is cut short completes its input only at the next beat
+  with ``rc_seg_start``, which is refused (`Retry combiner plan`, *Sector operation*).
+* Abort: ``STATUS`` shows the abort state for 7 to 35 cycles, so a second ``START`` that follows the
+  first within that time lands in the abort state and aborts nothing (interfaces, *Abort flag*).
+* Resets: the edges at which each port stops and starts taking inputs are in the interfaces, *Resets at
+  the ports*.
+* Constraints: the bank's shift-mode file keeps its constraints, and its comment now says that
+  ``scan_mode`` selects the ``rst_n`` pin as the reset of every bank register. ``make handoff`` writes
+  this file for every release, so it differs in that comment from the copies handed over before
+  release 1.9. The comparisons between releases in these notes are between files that ``make handoff``
+  writes from one checkout.
+
 Test
 ----
 

@@ -2019,3 +2019,24 @@ Result
    most of the work, so the bank took 1,197 SLVT cells against the 2,000 to 3,000 expected, and the
    north LDPC input kept +40.9 ps of setup and +15.1 ps of hold without a trim. The fallbacks above
    were not needed.
+
+Protocol checks in the benches (release 1.9)
+--------------------------------------------
+
+The covariance loop rests on one ordering rule: the estimate unit starts no pass while groups of the
+last one are still in its pipe, and takes no group while no pass runs. An abort, for example, lets the
+bank's ``idle`` rise while the estimate gate still runs. Two immediate assertions in the estimate unit
+check the rule in every cycle: ``pass_order`` (no ``start`` while a stage holds a valid group) and
+``group_order`` (no ``group_valid`` unless the unit is busy or starting).
+
+* Each is judged only once the unit has seen a reset. Its flag starts low by its declaration, because
+  every register powers up at random and the checks would otherwise fire before the reset has acted.
+* The released RTL and benches stay as they are. The checks, and the benches built with ``--assert``,
+  are patches applied to a copy under ``build/protocol/src`` (``make protocol-src``), which the released
+  configurations' sign-off reads, and first in every ECO's copy. The simulator evaluates immediate
+  assertions unless told otherwise, so sign-off's own builds of the top-level and partition benches
+  evaluate them too.
+* A unit case drives each forbidden order once (``make protocol-unit``, ``unit-estimate-order``). Both
+  runs stop on their check, and both pass without it.
+* Synthesis drops the checks and the flag: the bank's netlist is byte for byte the same with and
+  without them, so no layout changes (run record protocol-01).
