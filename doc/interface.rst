@@ -433,8 +433,8 @@ clocks running.
 * Core reset: beats, loads, drain requests and LDPC beats sampled from the first ``clk`` edge after
   ``rst_n`` falls through the second edge after it rises are dropped, and no drain response is produced
   for them. ``det_soft_valid`` and ``ldpc_s_ctrl[0]`` are low from the second edge after the fall. Inputs
-  sampled from the third edge after the rise are taken. A core reset ends any read or window and
-  returns the top to idle. The configuration registers return to their reset values; the SRAM contents
+  sampled from the third edge after the rise are judged as in normal operation. A core reset ends any
+  read or window and returns the top to idle. The configuration registers return to their reset values; the SRAM contents
   are kept.
 * The fabric side learns of a core reset through a synchronizer of its own. While it sees the core in
   reset it answers every taken transfer with ERROR and starts no crossing, and a transfer that waits for
