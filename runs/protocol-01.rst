@@ -56,8 +56,8 @@ What the checks change elsewhere
 --------------------------------
 
 * Synthesis: the bank synthesized from the RTL with the checks gives a netlist byte for byte equal to
-  the released one, so no layout or view changes. The equivalence run of the bank placed from it
-  against that RTL is EQUIVALENT.
+  the released one, so no layout or view changes. The equivalence run proves the bank placed from it
+  equal to that RTL.
 * Sign-off's ``rtl`` check on that placed bank against the RTL with the checks: 7 of 7 passed.
 * Mutants: the draw and the scores are the same with and without the checks, 93.3% overall and 80.0%
   on control logic for the bank, 86.7% and 85.0% for the top. Only the run that catches one top
