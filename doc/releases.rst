@@ -6,6 +6,26 @@ Later releases keep release 1.0's outline, pins and pin order, so that their vie
 ones in the chip (release 1.6, for a narrower slot, keeps only the pins' sides, order, layers and pitch), and the older releases still build byte for byte from the current checkout
 (``runs/spare-02.rst``).
 
+Release 1.9
+-----------
+
+Release 1.9 changes no netlist, layout or Liberty view. It corrects the specification where it said
+something the design does not do, and puts the estimate unit's two ordering checks back into every
+bench (plan, *Protocol checks in the benches*):
+
+* The close is bounded for every legal read, including a last segment that waits behind the segment
+  four before it in its bank (``1536 / LANES + 44`` cycles, 428 at the released four lanes), and counts
+  from the beat that completes the read's input; the abort state lasts 7 to 35 cycles (run record
+  close-01, ``make close-schedule``).
+* The checks and the benches built with ``--assert`` are patches applied to ``build/protocol/src``,
+  which the released configurations' sign-off reads, and first in every ECO's copy (run record
+  protocol-01).
+* The bank's lint waivers and its shift-mode constraint file say what ``scan_mode`` does; no constraint
+  changed.
+
+Its commit is ``e043f97``. A clean checkout of it gave SIGNOFF PASS for all sixteen configurations and
+passed every project check, with every final layout byte for byte unchanged (run record release-04).
+
 Release 1.8
 -----------
 

@@ -27,7 +27,10 @@ byte for byte unchanged. Release 1.8 (`46a9cf1`, `make GRADE=1000`) is release 1
 1 GHz in the same outline and pins, laid out again at both levels. It was signed off from a clean
 checkout of its commit, where `make signoff` gave SIGNOFF PASS for all sixteen configurations with the
 fourteen earlier layouts byte for byte unchanged, and both grade levels pass the release bars
-(grade1000-01, grade1000-02).
+(grade1000-01, grade1000-02). Release 1.9 (`e043f97`) changes no layout: it corrects the specification
+(the close bound for every legal read, the abort state's length, reset edges) and runs the estimate
+unit's protocol checks in every bench. A clean checkout of it gave SIGNOFF PASS for all sixteen
+configurations with every final layout byte for byte unchanged (release-04).
 
 Open points:
 
@@ -51,6 +54,7 @@ Each configuration NAME is the sign-off file `signoff/NAME.toml`.
 | 1.6 | `209d872` | release 1.5's function in a narrower outline for a 285 um slot, both levels laid out again | `rcb_bank_narrow`, `rcb_top_narrow` | [narrow-01](runs/narrow-01.rst), [narrow-02](runs/narrow-02.rst) |
 | 1.7 | `b13c76e` | release 1.5 with each bank's sum memory in two 256 x 256 macros, the bank laid out again, release 1.5's routed top | `rcb_bank_sram256`, `rcb_top_sram256` | [sram256-01](runs/sram256-01.rst), [sram256-02](runs/sram256-02.rst) |
 | 1.8 | `46a9cf1` | release 1.5's function at 1 GHz in the same outline and pins, both levels laid out again | `rcb_bank_1000`, `rcb_top_1000` | [grade1000-01](runs/grade1000-01.rst), [grade1000-02](runs/grade1000-02.rst) |
+| 1.9 | `e043f97` | specification corrections and the estimate unit's protocol checks in every bench; no layout changes | every configuration above | [close-01](runs/close-01.rst), [protocol-01](runs/protocol-01.rst), [release-04](runs/release-04.rst) |
 
 ## Targets
 
