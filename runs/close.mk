@@ -1,6 +1,7 @@
 # CLOSE SCHEDULE
 # The close after a read's last beat, the give-back of whole segments and the abort state's length,
-# measured at the ports of the released RTL at two and four lanes (runs/close-01.rst). The trace run
+# measured at the ports of the released RTL at two and four lanes (runs/close-01.rst, close-02.rst).
+# The close runs report reads in which no segment waited apart from the rest. The trace run
 # prints bank 3's hand-overs for the read with three one-beat segments and for a well-formed read.
 CLOSE_DIR := build/close_schedule
 CLOSE_LANES := 2 4

@@ -153,6 +153,23 @@ module close_schedule;
     end
   end
 
+  // WAITS
+  // A segment waits when its fill ends while the bank's estimate unit still holds the segment four
+  // before it, running or in its snapshot.
+  bit read_waited = 1'b0;
+  logic [BANKS-1:0] fill_blocked;
+
+  assign fill_blocked = {
+    dut.u_bank3.u_ctrl.fill_done & (dut.u_bank3.u_ctrl.est_running | dut.u_bank3.u_ctrl.snap_full),
+    dut.u_bank2.u_ctrl.fill_done & (dut.u_bank2.u_ctrl.est_running | dut.u_bank2.u_ctrl.snap_full),
+    dut.u_bank1.u_ctrl.fill_done & (dut.u_bank1.u_ctrl.est_running | dut.u_bank1.u_ctrl.snap_full),
+    dut.u_bank0.u_ctrl.fill_done & (dut.u_bank0.u_ctrl.est_running | dut.u_bank0.u_ctrl.snap_full)};
+
+  always @(posedge clk) begin
+    if (fill_blocked != '0)
+      read_waited = 1'b1;
+  end
+
   // HAND-OVERS
   // With +trace, bank 3's hand-overs and give-backs, by the old cycle value at each edge.
   bit trace = 1'b0;
@@ -194,6 +211,7 @@ module close_schedule;
   endtask
 
   task automatic send(int beats [], int gaps []);
+    read_waited = 1'b0;
     foreach (beats[s]) begin
       if (gaps[s] > 0)
         quiet(gaps[s]);
@@ -210,6 +228,10 @@ module close_schedule;
   // Drain requests from the cycle after the read's last beat; the first one taken ends the close.
   int close_min = 1 << 30;
   int close_max = 0;
+  int still_min = 1 << 30;
+  int still_max = 0;
+  int still_reads = 0;
+  int waited_reads = 0;
 
   task automatic close(string name);
     longint last;
@@ -227,9 +249,17 @@ module close_schedule;
         taken = cycle - 2;
     end
     det_drain_req <= 1'b0;
-    $display("%s: first drain taken %0d cycles after the last beat", name, taken - last);
+    $display("%s: first drain taken %0d cycles after the last beat%s", name, taken - last,
+             read_waited ? ", a segment waited" : "");
     close_min = int'(taken - last) < close_min ? int'(taken - last) : close_min;
     close_max = int'(taken - last) > close_max ? int'(taken - last) : close_max;
+    if (read_waited) begin
+      waited_reads++;
+    end else begin
+      still_reads++;
+      still_min = int'(taken - last) < still_min ? int'(taken - last) : still_min;
+      still_max = int'(taken - last) > still_max ? int'(taken - last) : still_max;
+    end
     repeat (20)
       @(negedge clk);
   endtask
@@ -297,6 +327,24 @@ module close_schedule;
         close($sformatf("gap %0d", gap));
       end
 
+      // segment 6 waits behind segment 2, and the cut-short segment 7 is dropped by a refused start
+      for (int cut = 1; cut <= 3; cut++) begin
+        for (int cut7 = 1; cut7 <= 3; cut7++) begin
+          start_sector(8);
+          send('{128, 128, 128, cut, cut, cut, 128, cut7}, '{0, 0, 0, 0, 0, 0, 0, 0});
+          beat(1'b1);
+          close($sformatf("cut %0d, last %0d and dropped", cut, cut7));
+        end
+      end
+
+      // no wait, the cut-short segment 7 dropped by a refused start
+      for (int cut7 = 1; cut7 <= 3; cut7++) begin
+        start_sector(8);
+        send('{128, 128, 128, 128, 128, 128, 128, cut7}, '{0, 0, 0, 0, 0, 0, 0, 0});
+        beat(1'b1);
+        close($sformatf("whole, last %0d and dropped", cut7));
+      end
+
       // well-formed reads, one of them the second read of its sector
       start_sector(8);
       send('{128, 128, 128, 128, 128, 128, 128, 128}, '{0, 0, 0, 0, 0, 0, 0, 0});
@@ -305,8 +353,9 @@ module close_schedule;
       send('{128, 128, 128, 128, 128, 128, 128, 128}, '{0, 0, 0, 0, 0, 0, 0, 0});
       close("well-formed, second read");
 
-      $display("RESULT LANES %0d floor %0d: close %0d to %0d cycles, whole segments given back %0d to %0d cycles after their last beat (%0d)",
-               LANES, floor_value, close_min, close_max, back_min, back_max, backs);
+      $display("RESULT LANES %0d floor %0d: close %0d to %0d cycles (%0d reads), with no segment waiting %0d to %0d cycles (%0d reads), whole segments given back %0d to %0d cycles after their last beat (%0d)",
+               LANES, floor_value, close_min, close_max, still_reads + waited_reads, still_min, still_max,
+               still_reads, back_min, back_max, backs);
     end else begin
       // a START at spread offsets from the first beat of a read, through its close
       for (int offset = 0; offset < 1500; offset += 5) begin
