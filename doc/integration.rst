@@ -402,10 +402,11 @@ Release 1.9 changes no netlist, layout or Liberty view of any release. It correc
 where it said something the design does not do, and the estimate unit's two ordering checks run in
 every bench again (`Retry combiner plan`, *Protocol checks in the benches*).
 
-* Close: a detector that drains on a fixed schedule must allow 428 cycles (the released four lanes) from
-  the beat that completes a read's input before its first drain request, and 384 when every segment of
-  the read is whole. A read whose last segment is cut short completes its input only at the next beat
-  with ``rc_seg_start``, which is refused (`Retry combiner plan`, *Sector operation*).
+* Close: a detector that drains on a fixed schedule must wait, from the beat that completes a read's
+  input to its first drain request, for the close bound that the plan gives for every legal read
+  (`Retry combiner plan`, *Sector operation*, Close). The lower bound in the same table holds only for
+  a read in which no segment waits. A read whose last segment is cut short completes its input only at
+  the next beat with ``rc_seg_start``, which is refused.
 * Abort: ``STATUS`` shows the abort state for 7 to 35 cycles, so a second ``START`` that follows the
   first within that time lands in the abort state and aborts nothing (interfaces, *Abort flag*).
 * Resets: the edges at which each port stops and starts taking inputs are in the interfaces, *Resets at

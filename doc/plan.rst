@@ -114,21 +114,23 @@ Close
    * A segment whose bank is free starts its estimate pass at cycle 4. Its snapshot is written and
      inverted, and its combine starts, by ``512 / L + 50``, and the bank's next estimate pass can start
      a cycle later. It is given back (its ``seg_done`` counted by the top) at ``1024 / L + 67``, or 25
-     cycles earlier when its determinant takes the floor. The window opens 25 cycles after the read's
-     last segment is given back.
+     cycles earlier when its determinant takes the floor. The window opens 25 cycles after the last
+     give-back of the read, which need not be its last segment's.
    * A bank starts an estimate pass only once the previous segment's snapshot is written and inverted,
      so a segment can wait behind the segment four before it. The wait is longest when the three
      segments between them have one beat each (they are dropped): the later segment's last beat then
      comes 131 cycles after the earlier one's, and its pass starts ``512 / L + 51 - 131 - 4`` =
      ``512 / L - 84`` cycles late. A segment that waited gives its successor in the bank no further
      wait, since that successor cannot start before the waiting segment's predecessor is given back.
+     A waiting segment is given back up to ``1536 / L - 17`` cycles after its last beat, so it can end
+     the close of a read whose last segment does not wait, for example one cut short after it.
    * Each bound below allows 36 cycles for waits on the record port (at most three cycles an access,
      behind the other banks) and on decision words, which the schedule leaves out.
 
    =========================================  ====================  =========  ==========
    Bound                                      Cycles                Two lanes  Four lanes
    =========================================  ====================  =========  ==========
-   close, last segment not waiting            ``1024 / L + 128``    640        384
+   close, no segment of the read waits        ``1024 / L + 128``    640        384
    close, every legal read                    ``1536 / L + 44``     812        428
    a whole segment is given back, earliest    ``1024 / L + 42``     554        298
    a whole segment is given back, latest      ``1536 / L + 19``     787        403

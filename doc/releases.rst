@@ -13,10 +13,9 @@ Release 1.9 changes no netlist, layout or Liberty view. It corrects the specific
 something the design does not do, and puts the estimate unit's two ordering checks back into every
 bench (plan, *Protocol checks in the benches*):
 
-* The close is bounded for every legal read, including a last segment that waits behind the segment
-  four before it in its bank (``1536 / LANES + 44`` cycles, 428 at the released four lanes), and counts
-  from the beat that completes the read's input; the abort state lasts 7 to 35 cycles (run record
-  close-01, ``make close-schedule``).
+* The close is bounded for every legal read, including one in which a segment waits behind the
+  segment four before it in its bank, and counts from the beat that completes the read's input; the
+  abort state lasts 7 to 35 cycles (run record close-01, ``make close-schedule``).
 * The checks and the benches built with ``--assert`` are patches applied to ``build/protocol/src``,
   which the released configurations' sign-off reads, and first in every ECO's copy (run record
   protocol-01).
