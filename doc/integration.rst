@@ -417,6 +417,15 @@ every bench again (`Retry combiner plan`, *Protocol checks in the benches*).
   release 1.9. The comparisons between releases in these notes are between files that ``make handoff``
   writes from one checkout.
 
+Release 1.10: close bound
+-------------------------
+
+Release 1.10 changes no netlist, layout or Liberty view of any release. It corrects the condition of
+the plan's lower close bound, which holds for a read in which no segment waits, not for every read
+whose last segment does not wait (`Retry combiner plan`, *Sector operation*, Close). A detector that
+uses the lower bound must know that no segment of the read waited. Otherwise it allows the bound for
+every legal read.
+
 Test
 ----
 

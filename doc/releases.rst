@@ -6,6 +6,15 @@ Later releases keep release 1.0's outline, pins and pin order, so that their vie
 ones in the chip (release 1.6, for a narrower slot, keeps only the pins' sides, order, layers and pitch), and the older releases still build byte for byte from the current checkout
 (``runs/spare-02.rst``).
 
+Release 1.10
+------------
+
+Release 1.10 changes no netlist, layout or Liberty view. It corrects the condition of the plan's
+lower close bound: it holds for a read in which no segment waits. A segment that waits behind the
+segment four before it can be given back after a cut-short last segment and end the close, which
+then stays within the bound for every legal read (plan, *Sector operation*; run record close-02,
+``make close-schedule``).
+
 Release 1.9
 -----------
 
