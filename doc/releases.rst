@@ -15,6 +15,9 @@ segment four before it can be given back after a cut-short last segment and end 
 then stays within the bound for every legal read (plan, *Sector operation*; run record close-02,
 ``make close-schedule``).
 
+Its commit is ``6373e19``. A clean checkout of it gave SIGNOFF PASS for all sixteen configurations and
+passed every project check, with every final layout byte for byte unchanged (run record release-05).
+
 Release 1.9
 -----------
 

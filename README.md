@@ -30,7 +30,10 @@ fourteen earlier layouts byte for byte unchanged, and both grade levels pass the
 (grade1000-01, grade1000-02). Release 1.9 (`e043f97`) changes no layout: it corrects the specification
 (the close bound for every legal read, the abort state's length, reset edges) and runs the estimate
 unit's protocol checks in every bench. A clean checkout of it gave SIGNOFF PASS for all sixteen
-configurations with every final layout byte for byte unchanged (release-04).
+configurations with every final layout byte for byte unchanged (release-04). Release 1.10 (`6373e19`)
+changes no layout either: it corrects the condition of the plan's lower close bound to reads in which
+no segment waits (close-02). A clean checkout of it gave SIGNOFF PASS for all sixteen configurations,
+with every final layout byte for byte unchanged (release-05).
 
 Open points:
 
@@ -55,6 +58,7 @@ Each configuration NAME is the sign-off file `signoff/NAME.toml`.
 | 1.7 | `b13c76e` | release 1.5 with each bank's sum memory in two 256 x 256 macros, the bank laid out again, release 1.5's routed top | `rcb_bank_sram256`, `rcb_top_sram256` | [sram256-01](runs/sram256-01.rst), [sram256-02](runs/sram256-02.rst) |
 | 1.8 | `46a9cf1` | release 1.5's function at 1 GHz in the same outline and pins, both levels laid out again | `rcb_bank_1000`, `rcb_top_1000` | [grade1000-01](runs/grade1000-01.rst), [grade1000-02](runs/grade1000-02.rst) |
 | 1.9 | `e043f97` | specification corrections and the estimate unit's protocol checks in every bench; no layout changes | every configuration above | [close-01](runs/close-01.rst), [protocol-01](runs/protocol-01.rst), [release-04](runs/release-04.rst) |
+| 1.10 | `6373e19` | the plan's lower close bound holds for reads in which no segment waits; no layout changes | every configuration above | [close-02](runs/close-02.rst), [release-05](runs/release-05.rst) |
 
 ## Targets
 
