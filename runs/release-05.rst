@@ -43,4 +43,5 @@ Not run
 
 * ``signoff run --release`` was not repeated on any configuration.
 * The hand-off was not written from this clone.
-* CI was not run locally. The release changes no file that CI reads.
+* CI was not run locally. Of the files CI reads, the release changes only a comment in
+  ``runs/close.mk``, which the Makefile includes (``make close-schedule`` ran with it).
